@@ -1,0 +1,75 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their cover
+.. ============================================================================
+
+=============================
+Malaita-RC design review
+=============================
+
+1  Scope
+========
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and a second time by reading the plan against the
+requirements. Each fault below was shown with a concrete failing case. The
+plan was fixed, and every row names the testbench run or flow run that covers
+it. The runs are those of the testbench described in the Malaita-RC
+specification, section 9.
+
+2  Findings
+===========
+
+The first review's findings are listed in table 1.
+
+.. table:: Table 1. Findings of the first review
+
+   ====== ======== ============================================================ ============================================================ ===================================================
+   Id     Severity Failing case                                                 Fix                                                          Covered by
+   ====== ======== ============================================================ ============================================================ ===================================================
+   DR-01  serious  A bank-conflict stall froze the lanes while takes were still  Takes are issued only into free slots of an eight-entry       Run ``adversarial`` (most anchor-pass cycles meet
+                   in flight. The reply due in the first stalled cycle was      per-lane return table that is never clock-gated. Returns     a take and an add on one bank), checked bit-exactly
+                   dropped and later replies paired with the wrong block.       are written by slot, so order and stalls do not matter.     against the model, with the bench's loss assertion.
+   DR-02  serious  ``fp_ofs_ready`` held low for 100 cycles during the          Per-lane offset FIFOs with a registered almost-full that     Run ``stalls`` (random and 100-cycle ready-low
+                   launched pass lost offsets.                                  holds the lane back. Ready inputs only reach flops.          periods on both streams during the launched pass).
+   DR-03  serious  A core reset in mid-burst left the NoC sending stale beats   ``rst_n`` also resets the NoC port and the encoder's inputs. Run ``resets`` (core reset in mid-burst and
+                   that were taken as the next run's summaries.                 RREADY, ARVALID and the stream valids fall with it.          mid-stream, then START in the first fabric cycle).
+   DR-04  serious  The first AHB access after ``hresetn`` was lost, and a       ``hresetn`` resets the AHB slave directly, HREADYOUT is 1    Run ``resets`` (an access in the first cycle after
+                   START in the first cycle after ``rst_n`` was dropped.        in reset, and a START that meets a core reset stays pending. each reset, alone and together, at minimum length).
+   DR-05  serious  A register write just after START was seen by the core       A shadow copy of the configuration is taken at START and     Run ``config_after_start``.
+                   half old and half new.                                       held until the core acknowledges.
+   DR-06  serious  In lockstep a bi-predicted block held all four lanes, and    Per-lane record FIFOs, requests held at their lanes, bank    Model cycle estimate, run ``workload`` (figures
+                   a generated workload took 85,000 cycles against 80,000.      arbitration per cycle; the cycle model runs first.           rerun_cycles, lanes, stall_cycles).
+   DR-07  serious  An I frame's half was never taken, and a P-frame record with Per-frame-type rules: B adds both lists, P takes and adds     Run ``scenecut`` (cuts at the first, a middle and
+                   list 1 added into the half its own pass was taking.          list 0 only, I takes only.                                   the last frame; P records with list 1 and bi).
+   DR-08  serious  Macro clock pins on an ordinary leaf moved it by 64 ps and   Each macro has its own leaf driver in its channel.           Clock report script at every corner and the
+                   gave 136 ps of clock slew.                                                                                                sign-off clock checks.
+   DR-09  minor    Two operations on one word in different halves wrote back a  Every operation writes one half through the bit write mask,  Run ``zerovec``.
+                   stale other half.                                            and the bypass is keyed on word and half.
+   DR-10  minor    No single skew K gives four banks for every 2x2 group at     Second skew M, with K and M tabulated for every width.       Model bank-table self-test, run ``width256``.
+                   widths near multiples of 256 blocks.
+   DR-11  minor    The throughput budget treated record supply and lane work    Budget per pair of buffer turns, max(128 + C, 2C).           As DR-06.
+                   as independent.
+   DR-12  minor    The crossbar was undercounted, so the outline was short.     Outline set from the first synthesis area.                   Cell count per unit in the run records.
+   DR-13  minor    Hold buffers on the macro inputs were in no area budget.     Pair channels of at least 20 um, hold buffers budgeted.      Placement density and hold-buffer count in the run
+                                                                                                                                             records.
+   ====== ======== ============================================================ ============================================================ ===================================================
+
+The second review's cases are listed in table 2. Every case held for the plan.
+
+.. table:: Table 2. Cases of the second review
+
+   ====== ======== ============================================================ ============================================================ ===================================================
+   Id     Severity Failing case                                                 Fix                                                          Covered by
+   ====== ======== ============================================================ ============================================================ ===================================================
+   SR-01  serious  Four-entry bank queues could receive seven updates before    The bank queues were removed. Each lane holds its requests   Runs ``adversarial`` and ``workload``, checked
+                   the registered stall reached the lanes, losing an update.    in its own bundle FIFO until the crossbar grants them, so    bit-exactly, with the loss assertion.
+                                                                                nothing is dropped whatever the arrival pattern.
+   SR-02  serious  The anchor's offset map could not wait for the launch, and   The anchor's descriptor is sent and accepted before its own  Run ``stalls`` with the encoder-like sink, which
+                   an encoder that needs the descriptor first kept the stream   pass, and its offsets leave during the pass.                 takes a frame's offsets only after its descriptor.
+                   stopped.
+   SR-03  serious  A fabric reset during START changed the shadow registers     Shadow registers have no reset and load only on a taken      Run ``resets`` (fabric reset at each hclk offset of
+                   while the core captured them.                                START. After a fabric reset no START is taken until the      a START crossing).
+                                                                                synchronized acknowledge is low.
+   SR-04  serious  The first frame of a new channel never got an offset map or  OPTIONS.UNCODED_ANCHOR ends the run with a take-only pass     Run ``uncoded``.
+                   a launch.                                                    over frame 0, launched alone as an I frame.
+   ====== ======== ============================================================ ============================================================ ===================================================
