@@ -26,20 +26,21 @@ The first review's findings are listed in table 1.
    ====== ======== ============================================================ ============================================================ ===================================================
    Id     Severity Failing case                                                 Fix                                                          Covered by
    ====== ======== ============================================================ ============================================================ ===================================================
-   DR-01  serious  A bank-conflict stall froze the lanes while takes were still  Takes are issued only into free slots of an eight-entry       Run ``adversarial`` (most anchor-pass cycles meet
+   DR-01  serious  A bank-conflict stall froze the lanes while takes were still Takes are issued only into free slots of an eight-entry      Run ``adversarial`` (most anchor-pass cycles meet
                    in flight. The reply due in the first stalled cycle was      per-lane return table that is never clock-gated. Returns     a take and an add on one bank), checked bit-exactly
-                   dropped and later replies paired with the wrong block.       are written by slot, so order and stalls do not matter.     against the model, with the bench's loss assertion.
+                   dropped and later replies paired with the wrong block.       are written by slot, so order and stalls do not matter.      against the model, with the bench's loss assertion.
    DR-02  serious  ``fp_ofs_ready`` held low for 100 cycles during the          Per-lane offset FIFOs with a registered almost-full that     Run ``stalls`` (random and 100-cycle ready-low
                    launched pass lost offsets.                                  holds the lane back. Ready inputs only reach flops.          periods on both streams during the launched pass).
    DR-03  serious  A core reset in mid-burst left the NoC sending stale beats   ``rst_n`` also resets the NoC port and the encoder's inputs. Run ``resets`` (core reset in mid-burst and
                    that were taken as the next run's summaries.                 RREADY, ARVALID and the stream valids fall with it.          mid-stream, then START in the first fabric cycle).
    DR-04  serious  The first AHB access after ``hresetn`` was lost, and a       ``hresetn`` resets the AHB slave directly, HREADYOUT is 1    Run ``resets`` (an access in the first cycle after
-                   START in the first cycle after ``rst_n`` was dropped.        in reset, and a START that meets a core reset stays pending. each reset, alone and together, at minimum length).
+                   START in the first cycle after ``rst_n`` was dropped.        in reset, and a START that meets a core reset is held        each reset, alone and together, at minimum length).
+                                                                                pending.
    DR-05  serious  A register write just after START was seen by the core       A shadow copy of the configuration is taken at START and     Run ``config_after_start``.
                    half old and half new.                                       held until the core acknowledges.
    DR-06  serious  In lockstep a bi-predicted block held all four lanes, and    Per-lane record FIFOs, requests held at their lanes, bank    Model cycle estimate, run ``workload`` (figures
                    a generated workload took 85,000 cycles against 80,000.      arbitration per cycle; the cycle model runs first.           rerun_cycles, lanes, stall_cycles).
-   DR-07  serious  An I frame's half was never taken, and a P-frame record with Per-frame-type rules: B adds both lists, P takes and adds     Run ``scenecut`` (cuts at the first, a middle and
+   DR-07  serious  An I frame's half was never taken, and a P-frame record with Per-frame-type rules: B adds both lists, P takes and adds    Run ``scenecut`` (cuts at the first, a middle and
                    list 1 added into the half its own pass was taking.          list 0 only, I takes only.                                   the last frame; P records with list 1 and bi).
    DR-08  serious  Macro clock pins on an ordinary leaf moved it by 64 ps and   Each macro has its own leaf driver in its channel.           Clock report script at every corner and the
                    gave 136 ps of clock slew.                                                                                                sign-off clock checks.
@@ -70,6 +71,7 @@ The second review's cases are listed in table 2. Every case held for the plan.
    SR-03  serious  A fabric reset during START changed the shadow registers     Shadow registers have no reset and load only on a taken      Run ``resets`` (fabric reset at each hclk offset of
                    while the core captured them.                                START. After a fabric reset no START is taken until the      a START crossing).
                                                                                 synchronized acknowledge is low.
-   SR-04  serious  The first frame of a new channel never got an offset map or  OPTIONS.UNCODED_ANCHOR ends the run with a take-only pass     Run ``uncoded``.
+   SR-04  serious  The first frame of a new channel never got an offset map or  OPTIONS.UNCODED_ANCHOR ends the run with a take-only pass    Run ``uncoded``.
                    a launch.                                                    over frame 0, launched alone as an I frame.
    ====== ======== ============================================================ ============================================================ ===================================================
+

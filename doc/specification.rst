@@ -1,0 +1,950 @@
+.. ============================================================================
+.. specification.rst : function, design and verification of Malaita-RC
+.. ============================================================================
+
+========================
+Malaita-RC specification
+========================
+
+1  Overview
+===========
+
+Malaita-RC is the multi-pass rate-control and GOP sequencing engine of the
+broadcast encoder. It is one flat ASAP7 block, ``malaita_rc``, with 19 SRAM
+macros. The core runs on ``clk`` at 1.11 GHz (900 ps), and software reaches
+the block through an AHB-Lite register port on the 400 MHz fabric clock
+``hclk``. For a window of up to 64 frames, the block reads the lookahead
+engine's frame summaries and block records from DRAM over a 256-bit AXI4 read
+master. It decides the frame types, propagates the importance of each block
+backward through the window into 16 accumulator banks, and then launches the
+window's first mini-GOP. The launch sends the anchor's per-block quantizer
+offsets and one descriptor per frame to the final-pass encoder on two 64-bit
+streams.
+
+The number of propagation lanes is the top-level parameter ``LANES`` (L). It
+is planned at 4 and allowed from 2 to 4. The chosen value is the parameter's
+default, because the block is built without overrides, and software reads it
+from the LANES register. A lane handles one single-list block per cycle, and a
+bi-predicted block takes two lane cycles.
+
+The ports, registers and output words are specified in the Malaita-RC
+interface.
+
+2  Data formats
+===============
+
+2.1  Block record
+-----------------
+
+The lookahead engine writes one 64-bit record for each block of 16x16 samples.
+The records of frame f start at RECORD_BASE + f x FRAME_STRIDE in raster
+order, and block (x, y) is record p = y x W + x of its frame. Four records
+share a 256-bit beat, record k of a beat in bits 64k+63 to 64k, and a frame of
+B = W x H blocks takes ceil(B/4) beats. Records past B in the last beat are
+ignored. The fields of a record are listed in table 1.
+
+.. table:: Table 1. Block record
+
+   =======  ===========  ==================================================
+   Bits     Field        Format
+   =======  ===========  ==================================================
+   15:0     intra        intra cost, unsigned
+   31:16    inter        inter cost, unsigned
+   33:32    list select  0 list 0, 1 list 1, 2 bi-predicted, 3 no reference
+   41:34    mv0.x        signed, 8 bits
+   48:42    mv0.y        signed, 7 bits
+   56:49    mv1.x        signed, 8 bits
+   63:57    mv1.y        signed, 7 bits
+   =======  ===========  ==================================================
+
+Vectors are in quarter samples of the lookahead picture, and 64 units make one
+block. An x component reaches about two blocks either way and a y component
+one block.
+
+2.2  Frame summary
+------------------
+
+The summary of frame f is one 256-bit beat at SUMMARY_BASE + 32 x f, for f
+from 0 to N - 1. Its fields are listed in table 2. Frame 0's summary is read
+but not used.
+
+.. table:: Table 2. Frame summary
+
+   =======  ===========  ==========================
+   Bits     Field        Format
+   =======  ===========  ==========================
+   31:0     intra_sum    sum of intra costs, unsigned
+   63:32    inter_sum    sum of inter costs, unsigned
+   255:64   unused       ignored
+   =======  ===========  ==========================
+
+2.3  Addresses
+--------------
+
+SUMMARY_BASE, RECORD_BASE and FRAME_STRIDE keep only bits 31:9, and summary
+tables and frames start on 512-byte boundaries. Because bursts are at most 16
+beats (512 bytes) long and start at multiples of 512 bytes from these bases,
+no burst crosses a 4 KB boundary.
+
+2.4  Numbers
+------------
+
+Accumulators, amounts and takes are unsigned Q24.8 values of 32 bits and
+saturate at 2^32 - 1. The factors F and S are unsigned Q4.4 (0x10 is 1.0). The
+thresholds CUT_THR and B_THR are ratios in units of 1/64. Offsets are 7-bit
+two's complement numbers in quarter-QP steps. The offset word and the launch
+descriptor are specified in the Malaita-RC interface, section 3.
+
+3  Frame decision
+=================
+
+The sequencer reads the N summaries and computes two flags for each frame f
+from 1 to N - 1, with unsigned products of 40 bits::
+
+   cut[f]  = inter_sum[f] * 64 >= CUT_THR * intra_sum[f]
+   easy[f] = inter_sum[f] * 64 <= B_THR * intra_sum[f]
+
+A cut frame starts a new scene. An easy frame is predicted well enough to be
+coded as a B frame. Frame 0 is the window's first anchor, and with
+last = N - 1 the sequencer forms the mini-GOPs as follows::
+
+   a = 0
+   while a < last:
+       n = 1
+       while n < 4 and a + n < last and not cut[a + n] and easy[a + n]:
+           n = n + 1
+       anchor = a + n
+       type[anchor] = I if cut[anchor] else P
+       type[a + 1 .. anchor - 1] = B
+       a = anchor
+
+A mini-GOP holds one to four frames and ends with its anchor. A cut frame
+always becomes an I anchor, and the last frame of the window is always an
+anchor. The anchors are A(0) = 0 < A(1) < ... < A(m) = N - 1, and mini-GOP j
+holds frames A(j-1) + 1 to A(j). The type codes are I = 0, P = 1 and B = 2.
+B frames are never references.
+
+4  Propagation
+==============
+
+4.1  Passes and halves
+----------------------
+
+A bank word holds two accumulators for one block position, half 0 and half 1.
+Anchor A(j) owns half (j mod 2). For mini-GOP j the previous half is (j - 1)
+mod 2, which belongs to A(j-1), and the next half is j mod 2, which belongs to
+A(j).
+
+A run first clears both halves of all words, which takes 128 cycles. It then
+walks the mini-GOPs from j = m down to j = 1. For each mini-GOP it runs one B
+pass for each of its B frames in ascending order, followed by the anchor pass
+of A(j), which takes its propagate-in from the next half. The walk ends with
+the launched pass of section 7.
+
+A pass never takes from a half that it adds into. A B pass takes nothing, and
+an anchor pass takes from the next half and adds only into the previous half.
+The take leaves the next half at zero, ready to collect for A(j-2) when the
+walk reaches mini-GOP j - 1. Each pass starts only after the previous one has
+drained, which means that the lanes, the crossbar, the banks and the offset
+path have been idle for two consecutive cycles after the pass's last record
+was dispatched. A take therefore sees all adds of the earlier passes.
+
+4.2  Record use by frame type
+-----------------------------
+
+Each frame type uses its records by the rule of table 3.
+
+.. table:: Table 3. Record use by frame type
+
+   =====  ==========================  ================================================================
+   Type   Propagate-in                Lane jobs per record
+   =====  ==========================  ================================================================
+   B      0                           list 0: one job, mv0 into the previous half, whole amount.
+                                      list 1: one job, mv1 into the next half, whole amount.
+                                      bi-predicted: two jobs in two lane cycles (section 4.5).
+                                      no reference: no job, one lane cycle.
+   P      taken from its position     list 0, list 1 and bi-predicted: one job, mv0 into the previous
+          in the next half            half, whole amount. No reference: take only.
+   I      taken from its position     take only
+          in the next half
+   =====  ==========================  ================================================================
+
+Every record of a P or I pass takes, whatever its list select. The taken value
+is the record's propagate-in and, in the launched pass, the input of its
+offset (section 6). The list-1 vector of a P-frame record is not used, because
+its target half is being taken in the same pass. Because an I pass only takes,
+no importance propagates across a scene cut.
+
+4.3  Amount
+-----------
+
+A job's amount is (intra x F + propagate-in) x (intra - min(inter, intra)) /
+intra in Q24.8, with the division done as a multiply by a table reciprocal.
+The exact computation is::
+
+   if intra == 0:
+       amount = 0
+   else:
+       D      = intra - min(inter, intra)                    16 bits
+       lz     = leading zeros of intra as a 16-bit value      0 to 15
+       idx    = ((intra << lz) >> 8) & 0x7F                   7 bits
+       q      = (D * RECIP[idx]) >> (15 - lz)                 17 bits, at most 65,791
+       base   = min(2^32 - 1, ((intra * F) << 4) + prop_in)   32 bits
+       amount = min(2^32 - 1, (base * q) >> 16)               32 bits
+
+   RECIP[i] = floor(2^24 / (2 * (128 + i) + 1)),   i = 0 to 127
+
+RECIP is computed with integer arithmetic and runs from 65,280 down to
+32,832. RECIP and the log2 table of section 6 are generated by one script of
+the project into the RTL package and the reference model, and both are
+committed. For
+example, intra 1,000, inter 250, propagate-in 0 and F = 0x10 give lz = 6,
+idx = 122, RECIP[122] = 33,487, q = 49,053, base = 256,000 and an amount of
+191,613 (748.5 in cost units).
+
+4.4  Targets and weights
+------------------------
+
+A job moves its value along a vector (vx, vy) from block (x, y). The
+displaced block covers a 2x2 group of blocks, and each covered block gets a
+part by bilinear overlap weight::
+
+   bx = vx >>> 6    (arithmetic, -2 to 1)     fx = vx & 63
+   by = vy >>> 6    (arithmetic, -1 to 0)     fy = vy & 63
+
+   corner c = 0: (0, 0)   1: (1, 0)   2: (0, 1)   3: (1, 1)     as (dx, dy)
+   tx = x + bx + dx      ty = y + by + dy
+   wx = fx if dx else 64 - fx
+   wy = fy if dy else 64 - fy
+   w  = wx * wy                                 0 to 4096
+   part = (value * w) >> 12                     exact product, truncated
+
+A corner is dropped when tx or ty lies outside the frame or w is 0. Its
+target position is ty x W + tx. A part of 0 with a nonzero weight still
+makes an add, which changes nothing. For example, the vector (80, -20) on
+block (2, 1) of a frame 8 blocks wide has bx = 1, fx = 16, by = -1 and
+fy = 44. Its corners are positions 3, 4, 11 and 12 with weights 960, 320,
+2,112 and 704, and an amount of 191,613 gives parts of 44,909, 14,969, 98,800
+and 32,933.
+
+4.5  Bi-predicted split
+-----------------------
+
+A bi-predicted record of a B frame makes two jobs in consecutive lane cycles
+of its own lane. The first moves a0 = amount >> 1 along mv0 into the previous
+half, and the second moves a1 = amount - a0 along mv1 into the next half. An
+amount of 191,613 splits into 95,806 and 95,807.
+
+4.6  Saturation and order
+-------------------------
+
+Each add carries a non-negative value. A sequence of saturating adds on one
+accumulator therefore gives min(2^32 - 1, sum of the values) in any order,
+because the partial sums never decrease and are exact until one reaches the
+ceiling, where the accumulator then stays. The same holds when the crossbar
+first adds two values with saturation and sends the sum as one add. Since a
+pass never takes from a half that it adds into and each pass starts after the
+previous one has drained, the value of each take and of each accumulator at
+the end of a run depends only on the records. The order of lanes, arbitration,
+stalls and merges does not change any result. The testbench relies on this and
+compares offsets, descriptors and accumulators bit-exactly with the reference
+model whatever the timing.
+
+5  Accumulator banks
+====================
+
+5.1  Mapping
+------------
+
+Block position p (0 to 2,047) is held in one word of one bank, with
+K = BANKMAP[3:0] and M = BANKMAP[7:4]::
+
+   word = p >> 4
+   bank = (p + K * (p >> 4) + M * (p >> 8)) mod 16
+
+The term added to p is the same for the 16 positions of one word. These
+positions therefore fall on 16 different banks for any K and M, and the
+mapping is a bijection. K and M only decide how often the requests of one
+cycle meet on a bank. Correctness does not depend on them, because a bank
+serves one request at a time.
+
+The bank skew table below gives the K and M chosen by the model for each frame
+width from 2 to 1,024 blocks, read as row plus column. At all listed widths
+each 2x2 group of blocks falls on four different banks. At widths without a
+mark each 5x2 group does as well, which covers the (L + 1) x 2 targets that L
+lanes produce on neighbouring blocks with coherent motion. A ``*`` marks the
+widths at which only the 2x2 groups are guaranteed distinct. Frames wider than
+1,024 blocks have a single row, where any K and M serve. The reference width
+of 60 blocks uses K = 3 and M = 0.
+
+.. include:: bank_table.inc.rst
+
+5.2  Operations
+---------------
+
+A macro word holds half 1 in bits 63:32 and half 0 in bits 31:0. An operation
+writes at most one half, through the macro's bit write mask, and leaves the
+other half untouched. The four operations are listed in table 4.
+
+.. table:: Table 4. Bank operations
+
+   ======  ======  ==============================================  =========
+   Name    Halves  Effect                                          Returns
+   ======  ======  ==============================================  =========
+   add     one     saturating add of the value                     nothing
+   take    one     writes zero                                     old value
+   read    one     no write (debug readback)                       old value
+   clear   both    zero in every word, 128 cycles at run start     nothing
+   ======  ======  ==============================================  =========
+
+5.3  Read-add-write loop
+------------------------
+
+A bank has four stages around its two-port 128x64 macro. The input stage
+registers the operation and starts the macro read. The read stage waits for
+the registered macro output and compares the operation's word and half with
+the newer writes still in flight. The add stage selects the old value from the
+macro or from one of the three newer writes (the write stage and the two
+behind it), adds with saturation or gives zero for a take, and loads the write
+stage, which drives the macro write port in the next cycle. The macro returns
+the old word when one address is read and written at one edge, and the bypass
+covers the writes that the read cannot see.
+
+The loop from the write stage through the select and the saturating add back
+to the write stage is one cycle. It has no multicycle or false path. The
+bypass select is registered one cycle early to keep the address compare out of
+the loop. A bank accepts one operation per cycle, and returns the old value of
+a take or read 4 cycles after the operation enters it.
+
+6  Offsets
+==========
+
+In the launched pass each record's take also gives its block's offset::
+
+   ie     = max(intra, 1)
+   x      = min(2^32 - 1, (ie << 8) + take)
+   d      = LOG2(x) - LOG2(ie << 8)
+   mag    = min(48, (S * d + 512) >> 10)
+   offset = -mag                                   7-bit two's complement
+
+   LOG2(v) = 256 * e + LOG2T[m]     for v >= 1, with
+       e = 31 - clz32(v)
+       m = ((v << clz32(v)) >> 24) & 0x7F
+
+   LOG2T[i] = floor(256 * log2(1 + (2i + 1) / 256) + 0.5),   i = 0 to 127
+
+LOG2 is log2 in Q.8, from the seven bits below the leading one, taken at the
+middle of each interval. LOG2T runs from 1 to 255. It was computed once in
+floating point and committed, which keeps later rounding differences out of
+the results. LOG2 does not decrease with v, and d is therefore not negative.
+With S in Q4.4 and d in Q.8, S x d is in Q.12, and the shift by 10 gives
+quarter-QP steps rounded half up, which is half away from zero for the
+negative offset. The clamp limits the offset to -12 QP. Offsets are zero or
+negative, because a block that later frames reference deserves a lower
+quantizer. For example, intra 1,000, a take of 256,000 and S = 0x20 give d =
+256, mag = 8 and an offset of -8 (0x78).
+
+7  Launch
+=========
+
+With OPTIONS.UNCODED_ANCHOR at 0, the anchor pass of A(1) is the launched
+pass. The sequencer sends the anchor's descriptor first and starts the pass
+only after the descriptor has been accepted. The pass streams one offset word
+for each block as soon as its take has returned. The offset map thus leaves
+during the anchor's pass and is not stored. After the pass has drained, one
+descriptor follows for each B frame from 1 to A(1) - 1 in ascending order,
+with ZERO_MAP set and an offset word count of 0. The encoder uses zero offsets
+for those frames. The descriptors therefore appear in coding order.
+
+Frame 0 is normally the last anchor of the previous window and has already
+been coded. In the first window of a channel it has not, and
+OPTIONS.UNCODED_ANCHOR = 1 launches it instead. The pass of A(1) then runs
+without launch, and one more pass follows over frame 0 as an I frame that
+takes from half 0 and is launched. Its descriptor carries frame 0, type I and
+a mini-GOP length field of 0, and no B descriptors follow.
+
+A run is done when its last descriptor and offset word have been accepted and
+the pipeline has drained.
+
+8  Microarchitecture and performance
+====================================
+
+8.1  Units
+----------
+
+The block consists of the units in table 5. Each unit is one module, and the
+SRAM macros, clock gates and synchronizers sit behind wrappers. The cell
+counts are planned figures at L = 4, counted as synthesized standard
+cells.
+
+.. table:: Table 5. Units and planned cells
+
+   ======================  ================  ==========================================  =============
+   Unit                    Module            Function                                    Planned cells
+   ======================  ================  ==========================================  =============
+   AXI reader              axi_reader        summary and record bursts, error checks             2,500
+   record buffer           record_buffer     RB0 and RB1 ping-pong, dispatch to lanes            2,000
+   summary store           summary_store     SB, one word per window frame                         500
+   sequencer               sequencer         decision, pass order, drains, run control           4,000
+   propagation lane, L     propagation_lane  record FIFO, take slots, amount, weights      11,000 each
+   update crossbar         update_crossbar   arbitration, merge, take returns                   20,000
+   accumulator bank, 16    accumulator_bank  read-add-write loop around one macro             900 each
+   offset unit             offset_unit       log2 paths, both output streams                     3,500
+   register port           ahb_regs          AHB-Lite slave, registers, crossings                3,000
+   ======================  ================  ==========================================  =============
+
+The total at L = 4 is about 94,000 cells, and the flow adds about 10,000 hold
+buffers on the macro inputs. The crossbar and the offset unit shrink with the
+lanes, and about 60,000 cells are expected at L = 2. The count is taken
+again at the first synthesis, and L is then chosen within 2 to 4.
+
+8.2  Data flow and latency
+--------------------------
+
+The AXI reader fills the summary store and then, pass by pass, the two record
+buffers, each of which holds a chunk of up to 64 beats (256 records).
+Records are dispatched in raster order, record r of a frame to lane r mod L.
+A lane computes the targets, takes its propagate-in, computes the amount and
+the weights, and hands a bundle of up to four corner adds to the crossbar.
+The crossbar arbitrates the lanes' takes and adds onto the 16 banks. In the
+launched pass the lanes also hand each block's take to the offset unit,
+which computes the offsets and drives both output streams.
+
+Without bank conflicts, a record reaches its accumulator writes within 22
+cycles of its record buffer read. The budget is given in table 6.
+
+.. table:: Table 6. Latency from record buffer read to accumulator write
+
+   =============================================  ======
+   Step                                           Cycles
+   =============================================  ======
+   record buffer read and lane FIFO                    2
+   unpack and targets                                  1
+   take through the crossbar and back                  6
+   amount                                              4
+   weight split                                        2
+   crossbar                                            3
+   bank loop, write at its end                         3
+   spare                                               1
+   total                                              22
+   =============================================  ======
+
+8.3  Lanes and flow control
+---------------------------
+
+The record buffer sends one buffer word per cycle when all lanes that the word
+feeds can accept. Each lane has its own record FIFO of eight entries and
+reports almost full, at five entries or more, from a register. Dispatch halts
+while a lane that the next word feeds is almost full, and STALL_CYCLES counts
+those cycles. The lanes thus run independently, and a bi-predicted record
+holds only its own lane for its second cycle.
+
+In a P or I pass each record allocates one of its lane's eight take slots in
+order and sends a take request, which is held in a one-entry register at the
+lane until the crossbar grants it. The old value returns by slot number, and
+the slot table is not clock-gated, which keeps returns from being lost while
+the lane stalls. Records leave the slot table in order, each once its slot is
+filled. Records of a B pass do not wait.
+
+Each job produces one bundle of up to four corner adds, which waits in the
+lane's bundle FIFO of four entries. The head bundle is presented to the
+crossbar and leaves when all its corners have been granted. A lane stops
+taking new records when its bundle FIFO holds two bundles, its offset FIFO
+is almost full or its slot table is full, all judged from registered counts.
+There are no queues per bank. A request waits at its lane until it is
+granted, so nothing is dropped whatever the arrival pattern.
+
+8.4  Crossbar
+-------------
+
+For each bank the crossbar collects the lanes' take requests and head-bundle
+corners that address it and grants one of them per cycle. The lanes are
+served in round-robin order, with a pointer per bank that moves past the
+granted lane, and within a lane the take comes before corners 0 to 3. Grants
+return to the lanes in the same cycle. The granted operation is registered at
+the crossbar output and again at the bank input, and the crossbar returns
+each take's old value to its lane and slot through a fixed delay line. A
+debug read is issued to its bank in a cycle with no lane request for that
+bank.
+
+The crossbar merges the adds that two adjacent lanes share. With the same
+whole-block motion, corner 1 of lane l and corner 0 of lane l + 1 land on the
+same word, and so do corner 3 and corner 2. When such a pair has the same
+bank, word and half in one cycle, it is sent as one add of the saturated sum,
+and both corners are granted.
+
+8.5  Reference workload
+-----------------------
+
+Throughput is measured on the reference workload of table 7. Its records and
+summaries are produced by the reference model's case generator.
+
+.. table:: Table 7. Reference workload
+
+   ======================  ==============================================================
+   Item                    Value
+   ======================  ==============================================================
+   frame size              60 x 34 blocks (B = 2,040)
+   window                  64 frames, frame 0 the first anchor
+   frame types             IBBBPBBPPBBBPBPBBPBBBPBIBBPBBBPBPPBBBPBBPBBBPBBIBBBPBPBBPPBBBPBP
+   anchors and passes      3 I (frame 0 and the cuts), 20 P, 41 B, 22 mini-GOPs, 63 passes
+   scene cuts              frames 23 and 47
+   list mix                40% list 0, 30% list 1, 25% bi-predicted, 5% no reference
+   vectors                 smooth field of a global pan with slow drift and three local
+                           regions, up to two blocks in x and one block in y, with small
+                           jitter, and 10% of blocks random over the full range
+   costs                   intra about 200 to 6,000 per block, inter 10% to 130% of intra
+   registers               F 0x10, S 0x20, CUT_THR 0x3A, B_THR 0x30, K 3, M 0
+   AXI slave               first beat 64 core cycles after the address handshake, then one
+                           beat per cycle
+   work                    128,520 records, 44,880 takes, 139,196 lane jobs, 536,895 adds
+   launch                  frame 4 (P) with 2,040 offset words, then B frames 1 to 3
+   ======================  ==============================================================
+
+8.6  Cycle estimate
+-------------------
+
+The reference model includes a cycle model at bank level that follows the
+figures of this section. Its estimates of the rerun cycles on the reference
+workload are listed in table 8 against the target of 320,000 / L cycles. The
+figures are model estimates. The RTL's count is measured by the workload run
+of section 9.
+
+.. table:: Table 8. Rerun cycles estimated by the model
+
+   =====  ========  =============  ===================  ========================
+   Lanes  Target    No merge       Merge of equal adds  Merge of adjacent lanes
+   =====  ========  =============  ===================  ========================
+   4      80,000    71,275         68,875               70,256
+   3      106,666   82,061         78,855               not estimated
+   2      160,000   101,767        96,845               not estimated
+   =====  ========  =============  ===================  ========================
+
+The merge of any equal adds is the most that merging can give. The crossbar
+implements the merge of adjacent lanes of section 8.4. With the
+first beat 128 cycles after the address, the model gives 79,137 cycles at
+L = 4 with the merge of equal adds.
+
+9  Verification
+===============
+
+9.1  Reference model and cases
+------------------------------
+
+The reference model is written in C and computes all outputs of a run
+bit-exactly by sections 3 to 7. Its case generator writes the test inputs and
+expected outputs into tests/cases/NAME/, with the files of table 9. The
+command ``make cases`` regenerates them from fixed seeds. The files are
+committed, and the first line of each names the command. All cases use SUMMARY_BASE 0,
+RECORD_BASE 0x1000 and FRAME_STRIDE 0x4000. The generator builds each case's
+summaries from its intended mini-GOPs and stops with an error if the decision
+of section 3 gives other types.
+
+.. table:: Table 9. Case files
+
+   ================  ========================================================================
+   File              Contents
+   ================  ========================================================================
+   config.hex        pairs of register address and value, written in order before START,
+                     ending with address FFFFFFFF
+   mem.hex           DRAM image in 256-bit words with ``@`` word addresses (byte address / 32)
+   expect_ofs.hex    the count, then the offset words, compared as a set keyed by position
+   expect_lch.hex    the count, then the descriptors in their required order
+   expect_acc.hex    4,096 accumulators at run end, index half x 2048 + position, 0 past B
+   info.txt          frame types, pass list, descriptors and cycle estimates, for reading only
+   ================  ========================================================================
+
+``make -C model check`` runs the model's self-test, which covers the tables,
+the bank mapping and its table, and the worked examples of sections 4 and 6.
+``make -C model estimate`` prints the cycle estimate of section 8.6, and
+``make -C model tables`` regenerates the lookup tables and the bank skew table.
+
+9.2  Testbench
+--------------
+
+The self-checking testbench ``tb_malaita_rc`` is written from this
+specification and the Malaita-RC interface, independently of the RTL. It
+holds an AXI slave model with the reference latency and a memory of 65,536
+words (2 MB) that answers SLVERR outside it, an AHB-Lite master, and a sink
+with programmable back-pressure on each stream. The offset sink can act as
+the encoder, which accepts a frame's offset words only after its descriptor.
+The bench checks the offset words as a set keyed by frame and position, the
+descriptors in order with their sequence numbers, the accumulators through
+the debug readback, the interrupt and status, and the port rules of the
+Malaita-RC interface. A run is chosen with ``+test=NAME`` and ``+seed=N`` and
+ends with the line ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed in
+table 10, with the findings of the Malaita-RC design review that each
+covers.
+
+.. table:: Table 10. Testbench runs
+
+   ===================  ============  ===========================================================
+   Run                  Case          Covers
+   ===================  ============  ===========================================================
+   workload             workload      sustained throughput without back-pressure, the FIGURE
+                                      lines, the activity for power analysis, all outputs and a
+                                      sample of the accumulators (DR-06, DR-11)
+   small                small         register reset values, ID and LANES, a run with all
+                                      accumulators read back, two runs in a row (sequence
+                                      numbers 0 and 1), the ERROR response to a non-word access,
+                                      addresses outside the map, an invalid configuration, and
+                                      injected AXI errors (SLVERR, nonzero RID, missing and
+                                      early RLAST)
+   stalls               small         random ready and 100-cycle ready-low periods on both
+                                      streams during the launched pass, the encoder-like offset
+                                      sink, and gaps in ARREADY and RVALID (DR-02, SR-02)
+   adversarial          adversarial   takes and adds on one bank in most anchor-pass cycles,
+                                      saturation with F = S = 0xFF, and the assertion that no
+                                      take return is lost (DR-01, SR-01)
+   scenecut             scenecut      cuts at frame 1, a middle frame and the last frame, and
+                                      P-frame records with list 1 or bi-prediction (DR-07)
+   zerovec              zerovec       both halves of one word in consecutive cycles, and
+                                      neighbouring list-0 and list-1 adds on one word (DR-09)
+   width256             width256      a 256-block row with K = 0 and M = 5 from the bank skew
+                                      table, and the largest frame of 2,048 blocks (DR-10)
+   uncoded              uncoded       the uncoded first anchor (SR-04)
+   config_after_start   small         every configuration register written in the fabric
+                                      cycles right after START. The run must match the case, and
+                                      the registers must read back the new values (DR-05).
+   resets               small         each reset alone and both together at their minimum
+                                      lengths, from random start states, in mid-burst, in
+                                      mid-stream and in each cycle of a START crossing, with an
+                                      access in the first fabric cycle after each reset and a
+                                      START in the first fabric cycle after rst_n is released.
+                                      The outcomes are checked against the Malaita-RC interface,
+                                      section 7 (DR-03, DR-04, SR-03).
+   ===================  ============  ===========================================================
+
+The workload run prints three lines for the throughput goal::
+
+   FIGURE rerun_cycles N
+   FIGURE lanes L
+   FIGURE stall_cycles N
+
+They carry RUN_CYCLES, the LANES register and STALL_CYCLES, read after the
+run. The goal is rerun_cycles x lanes <= 320,000.
+
+9.3  Project checks
+-------------------
+
+The sign-off command runs the testbench on the RTL and the netlists, with
+coverage and mutants, and checks equivalence, crossings, timing in both modes
+at both corners, the physical rules and the static IR drop. Scripts of the
+project cover the rest:
+
+* a scan flush, which shifts a pattern through every chain of the stitched
+  netlist in the simulator,
+* a short four-state simulation in which no control output is unknown after
+  reset,
+* the core clock's insertion delay and skew at each corner, with the macro
+  clock pins included (section 10.2),
+* the share of SLVT cells (section 12.4),
+* a floorplan check of the placed design and the flow settings against
+  sections 10.6 and 11 (utilization, keep-outs, pin sides, macro
+  orientation, chains and routing layers),
+* a report of the worst path through each bank's loop, which shows the loop
+  closing in one cycle without an exception.
+
+The current results are in the README.
+
+10  Clocks, resets and scan
+===========================
+
+10.1  Clocks
+------------
+
+The block has two clocks, listed in table 11. They are asynchronous to each
+other.
+
+.. table:: Table 11. Clocks
+
+   =======  ==============  ==============  ==================================
+   Clock    Functional      Scan shift      Use
+   =======  ==============  ==============  ==================================
+   clk      900 ps          5 ns            core, AXI port and both streams
+   hclk     2.5 ns          5 ns            AHB-Lite port and its registers
+   =======  ==============  ==============  ==================================
+
+10.2  Clock tree
+----------------
+
+The core clock enters on the west edge and runs on a trunk to the die centre,
+where a balanced tree starts. Its insertion delay at SS must be at most
+380 ps and its skew at most 60 ps, both with the macro clock pins included.
+The NoC port and the final-pass encoder hang on the same balanced tree, so
+port budgets count from the mean clock arrival at the registers. A bank
+presents 50 fF of clock load (rclk and wclk) and a 64x256 macro 25 fF, so
+each macro has its own leaf driver in its channel. That driver is fed from
+the level that feeds the channel's register leaves, and the macros join the
+tree after it is built. The tree uses M5 to M7.
+
+Pipeline stages are gated with ICG cells through the clock gate wrapper, one
+gate for each lane stage and each bank stage group. The gate's test enable is
+``scan_en``, which opens all gates while the chains shift.
+
+10.3  Crossings
+---------------
+
+Each signal that crosses between the clocks is a synchronizer or is qualified
+by one, as listed in table 12. The synchronizers are two flops. Those on the
+core side are reset by the core reset, and the start request synchronizer
+resets to 1, so a request seen at release counts as stale until it has been
+low once. Those on the fabric side have no reset and keep sampling during
+hresetn, and the first cycle after it already shows the core's state.
+
+.. table:: Table 12. Clock-domain crossings
+
+   ===========================================  ==============  ============================
+   Signal                                       Direction       Scheme
+   ===========================================  ==============  ============================
+   start request                                hclk to clk     synchronizer
+   fabric in reset flag                         hclk to clk     synchronizer
+   debug request                                hclk to clk     synchronizer
+   start acknowledge                            clk to hclk     synchronizer
+   core ready flag                              clk to hclk     synchronizer
+   debug acknowledge                            clk to hclk     synchronizer
+   shadow configuration, debug address          hclk to clk     qualified by the request
+   run results and error flag, debug data       clk to hclk     qualified by the acknowledge
+   ===========================================  ==============  ============================
+
+A qualified signal is stable from its request until the other side has taken
+it, and the taking register is enabled by the synchronized handshake.
+
+10.4  Resets
+------------
+
+``rst_n`` is the core reset. It is asserted asynchronously and released on a
+clk edge. It clears the two flops of the reset synchronizer at once, and the
+synchronizer's output resets the core flops synchronously. ARVALID, RREADY and
+both stream valids are gated with that output, so they fall as soon as rst_n
+falls. The NoC port's AXI interface and the final-pass encoder's stream inputs
+share rst_n, so no beat or stream word of an interrupted run survives a core
+reset. The contents of the banks are not cleared by a reset, because each run
+clears them at its start.
+
+``hresetn`` is the fabric reset and is synchronous to hclk. It resets the
+fabric registers directly, so the first access after its release is taken,
+and HREADYOUT is 1 during it. It does not reset the shadow configuration.
+
+Table 13 gives the outcome of each reset alone and of both together. The
+outcomes as seen at the ports and registers are restated in the Malaita-RC
+interface, section 7.
+
+.. table:: Table 13. Reset outcomes
+
+   ===========================  ==========================================  ==========================================
+   Event                        Core                                        Fabric and software
+   ===========================  ==========================================  ==========================================
+   rst_n alone, core idle       returns to idle, sequence number to 0       STATUS.CORE_RESET is 1 until the core is
+                                                                            ready, and a START written meanwhile is
+                                                                            held pending and then delivered
+   rst_n alone, run in flight   abandons the run at once, the port valids   drops the request and sets ABORTED in
+                                fall with rst_n, sequence number to 0       STATUS and IRQ_STATUS, with no DONE and
+                                                                            RUN_CYCLES unchanged
+   hresetn alone, core idle     unaffected                                  registers take their reset values, the
+                                                                            shadow keeps its contents
+   hresetn alone, run in        runs to its end, with every output word     a pending START is dropped, BUSY reads 1
+   flight                       sent                                        and START is ignored until the run ends,
+                                                                            and the run's DONE is not reported
+   both together                returns to idle, sequence number to 0       registers take their reset values, no
+                                                                            DONE or ABORTED is reported, and
+                                                                            CORE_RESET is 1 until the core is ready
+   ===========================  ==========================================  ==========================================
+
+If the core sees the fabric in reset while a START request is up but not yet
+acknowledged, it abandons that request and waits for it to drop.
+
+10.5  Minimum reset lengths
+---------------------------
+
+rst_n must be low for at least 16 clk cycles and hresetn for at least 8 hclk
+cycles. Each reset clears the flops of its domain at its first clock edge, and
+the lengths are set by the crossings.
+
+* The core's ready flag falls at the first clk edge of a core reset and
+  stays low for the whole reset. 16 clk cycles (14.4 ns) span at least five
+  hclk edges, so the fabric's two-flop synchronizer always sees the flag low,
+  and the fabric's second check of it before reporting DONE sees it as well.
+  An aborted run is therefore not reported as done.
+* The fabric in reset flag rises at the first hclk edge of a fabric reset,
+  together with the fall of the start request. 8 hclk cycles (20 ns) are
+  about 22 clk cycles, far longer than the three that the core needs to see
+  both, so a request that the core has not acknowledged is always abandoned.
+  The fabric-side synchronizers are not reset and settle within two hclk
+  cycles of any change, which is well inside the 8 cycles.
+
+10.6  Scan
+----------
+
+Full scan uses 16 chains, balanced to within one flop. Flops are swapped for
+scan flops after the floorplan, and the chains are stitched by location after
+global placement. The chains invert, because ASAP7 SDFH flops have only an
+inverted output. A chain that changes clock domain does so once, through a
+DLLx1 lockup latch. In shift mode both clocks run at 5 ns from the tester, and
+``scan_en`` and ``test_mode`` are 1. ``test_mode`` holds the reset
+synchronizer's output released, so the chains shift through all flops. No
+chain ends on the first stage of a synchronizer. Until stitching, the RTL ties
+``scan_out`` to 0 and leaves ``scan_in`` unread.
+
+11  Floorplan and power
+=======================
+
+11.1  Sizes
+-----------
+
+The outline is a rectangle with an aspect ratio of 1.6:1, long edge north,
+at 62% starting utilization of cells and macros over the core. Its first
+size follows from the estimates in table 14, and it is set again from the
+area of the first synthesis.
+
+.. table:: Table 14. Area estimate
+
+   =========================================================  ===============
+   Item                                                       Area
+   =========================================================  ===============
+   3 macros of 64x256, 3 x 33.25 x 46.8 um                     4,668 um2
+   16 macros of 128x64, 16 x 8.36 x 33.6 um                    4,494 um2
+   standard cells, 93,900 at an average of 0.125 um2          11,738 um2
+   hold buffers on the macro inputs                              600 um2
+   total                                                      21,500 um2
+   core at 62% utilization                                    34,678 um2
+   outline at 1.6:1                                           236 x 147 um
+   =========================================================  ===============
+
+Each pair of banks shares a channel. The channel holds both banks' loops
+(about 1,800 cells, 225 um2), the hold buffers on their 288 input pins
+(about 56 um2 at the average of 0.19 um2 per macro input pin) and two clock
+leaf drivers, about 285 um2 in all. The channel runs along the 33.6 um pin
+edge of the macros, so a width of 20 um (672 um2) starts at about 42%
+density, against 52% at 16 um. That leaves room for the 420 signal pins of
+the two macros and lets each loop be placed within about 20 um of its
+macro's pins. The pair channel is therefore at least 20 um wide.
+
+11.2  Regions
+-------------
+
+The arrangement follows the data flow from north to south, as listed in
+table 15.
+
+.. table:: Table 15. Regions from north to south
+
+   ============================  ================================================================
+   Region                        Contents
+   ============================  ================================================================
+   north band                    RB0 and RB1 side by side under the AXI pins, their pins facing
+                                 a shared channel with the AXI reader and the record read mux,
+                                 and SB west of them
+   west, above the banks         register port, crossings and the sequencer beside SB, with the
+                                 clock, reset, AHB and scan pins on the west edge
+   centre                        the L lanes in a row under the record buffers, and the update
+                                 crossbar at the die centre
+   east, above the banks         offset unit, with the stream pins on the east edge
+   south and lower corners       the 16 banks as eight facing pairs, six along the south edge
+                                 and one above each end pair
+   ============================  ================================================================
+
+The six pairs along the south edge take 6 x (2 x 8.36 + 20) = 220 um of the
+236 um edge, which leaves about 15 um for the gaps between the pairs' backs.
+Each bank lies within about 120 um of the crossbar.
+
+11.3  Macro placement
+---------------------
+
+Both macro types have all their pins on one long edge. Macros stay in R0 or
+MY, with their pins toward their logic. The two banks of a pair thus face each
+other across their channel, as do RB0 and RB1. A macro is flush with the core
+edge or at least 14 um from it. Each bank's loop is placed in its pair channel
+within about 20 um of the macro's pins.
+
+11.4  Pins
+----------
+
+The pins are placed on three edges, as listed in table 16. The south edge
+has none.
+
+.. table:: Table 16. Pin sides
+
+   =======  ===========================================================  =====
+   Edge     Ports                                                        Pins
+   =======  ===========================================================  =====
+   north    m_axi_ar* and m_axi_r*                                        323
+   east     fp_ofs_* and fp_lch_*                                         132
+   west     clk, rst_n, hclk, hresetn, ahb_*, irq, test_mode, scan_en,   125
+            scan_in, scan_out
+   =======  ===========================================================  =====
+
+11.5  Power grid and IR drop
+----------------------------
+
+The power grid uses the layers of table 17. Signal and clock routing is
+limited to M1 to M7.
+
+.. table:: Table 17. Power grid
+
+   ==========  ================================
+   Layers      Use
+   ==========  ================================
+   M1, M2      standard cell rails
+   M5, M6      straps
+   M7          sparse straps
+   M8, M9      mesh
+   ==========  ================================
+
+Static IR drop must stay within 3% on each rail. The analysis assumes 2.5 mW
+for each bank macro and 4 mW for each 64x256 macro, 52 mW for the 19 macros
+in all. The macro figures are estimates.
+
+12  Timing budgets
+==================
+
+12.1  Ports
+-----------
+
+Port inputs reach their first flop through at most a short decode, and
+outputs come from flops. ARREADY is the exception, because the AXI reader
+uses it in the cycle it arrives so that ARVALID falls right after the
+handshake. Output valids are gated with the core reset (section 10.4). The
+delay budgeted outside the block, and what remains inside after the setup
+uncertainty, are given in table 18. Budgets count from the mean clock arrival at the
+registers.
+
+.. table:: Table 18. Port budgets
+
+   =====================  =======  ===========  ===========  ===========
+   Ports                  Clock    Period       Outside      Inside
+   =====================  =======  ===========  ===========  ===========
+   m_axi_*                clk      900 ps       405 ps       468 ps
+   fp_*                   clk      900 ps       315 ps       558 ps
+   ahb_*, hresetn, irq    hclk     2,500 ps     1,250 ps     1,175 ps
+   scan_in, scan_out      clk      900 ps       450 ps       423 ps
+   =====================  =======  ===========  ===========  ===========
+
+In shift mode the scan ports get 2,500 ps outside of the 5 ns period, and the
+other ports keep their functional budgets.
+
+12.2  Uncertainty and derates
+-----------------------------
+
+The setup uncertainty is 27 ps on clk and 75 ps on hclk, and 75 ps on both
+clocks in shift mode. The hold uncertainty is 8 ps. Cells and nets are derated
+by 5% (0.95 early, 1.05 late). Both SRAM macros have a typical view only, and
+their cells are derated by 10% (0.90 early, 1.10 late). Figures that rest on
+these views, among them the paths through a macro and the macro power of
+section 11.5, are estimates.
+
+12.3  Exceptions
+----------------
+
+No path inside one clock domain has a multicycle or false path, the bank
+loop included. A path between the clocks ends at a synchronizer's first
+stage or at a register that a synchronized handshake enables. It is held to
+one core period (900 ps) so that qualified data settle before their enable
+arrives, and its hold check is dropped because the clocks have no phase
+relation. rst_n reaches only the asynchronous clears of the reset
+synchronizer, and its wires are held to 900 ps.
+
+12.4  Threshold mix
+-------------------
+
+LVT is the main threshold. SLVT is used only where slack needs it and for at
+most 32% of the cells, and RVT recovers leakage where slack allows.
