@@ -1,0 +1,2 @@
+rtl/models/fakeram7_64x256.sv
+rtl/models/fakeregfile_128x64.sv

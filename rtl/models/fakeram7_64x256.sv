@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram7_64x256.sv : behavioural model of the 64x256 SRAM macro
+// ============================================================================
+
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] storage [64];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      storage[addr_in] <= wd_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= storage[addr_in];
+    end
+  end
+
+endmodule
