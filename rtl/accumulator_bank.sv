@@ -32,14 +32,14 @@ module accumulator_bank #(
   // Stage registers
   // ==========================================================================
 
-  // input stage, issues the macro read
+  // input stage, drives the macro read
   logic        in_valid;
   logic [1:0]  in_kind;
   logic [6:0]  in_word;
   logic        in_half;
   logic [31:0] in_value;
 
-  // read stage, macro output settling
+  // read stage
   logic        read_valid;
   logic [1:0]  read_kind;
   logic [6:0]  read_word;
@@ -188,15 +188,15 @@ module accumulator_bank #(
 
   assign add_writes = add_valid && add_kind != OP_READ;
 
-  assign hit_add   = add_writes
-                  && add_word == read_word
-                  && (add_kind == OP_CLEAR || add_half == read_half);
-  assign hit_write = write_valid
-                  && write_word == read_word
-                  && (read_half ? write_high : write_low);
+  assign hit_add    = add_writes
+                   && add_word == read_word
+                   && (add_kind == OP_CLEAR || add_half == read_half);
+  assign hit_write  = write_valid
+                   && write_word == read_word
+                   && (read_half ? write_high : write_low);
   assign hit_recent = recent_valid
-                  && recent_word == read_word
-                  && (read_half ? recent_high : recent_low);
+                   && recent_word == read_word
+                   && (read_half ? recent_high : recent_low);
 
   // ==========================================================================
   // Add stage
@@ -206,13 +206,13 @@ module accumulator_bank #(
     if (!rst_n) begin
       add_valid   <= 1'b0;
       from_write  <= 1'b0;
-      from_recent  <= 1'b0;
+      from_recent <= 1'b0;
       from_oldest <= 1'b0;
       from_array  <= 1'b0;
     end else begin
       add_valid   <= read_valid;
       from_write  <= hit_add;
-      from_recent  <= !hit_add && hit_write;
+      from_recent <= !hit_add && hit_write;
       from_oldest <= !hit_add && !hit_write && hit_recent;
       from_array  <= !hit_add && !hit_write && !hit_recent;
     end
@@ -232,7 +232,7 @@ module accumulator_bank #(
   logic [31:0] new_value;
 
   assign old_value = ({32{from_write}}  & write_data)
-                   | ({32{from_recent}}  & recent_data)
+                   | ({32{from_recent}} & recent_data)
                    | ({32{from_oldest}} & oldest_data)
                    | ({32{from_array}}  & add_stored);
 
@@ -259,10 +259,10 @@ module accumulator_bank #(
     write_high  <= add_kind == OP_CLEAR || add_half;
     write_data  <= new_value;
 
-    recent_word  <= write_word;
-    recent_low   <= write_low;
-    recent_high  <= write_high;
-    recent_data  <= write_data;
+    recent_word <= write_word;
+    recent_low  <= write_low;
+    recent_high <= write_high;
+    recent_data <= write_data;
 
     oldest_data <= recent_data;
   end

@@ -58,49 +58,6 @@ module update_crossbar #(
   localparam int SOURCES          = 5;
 
   // ==========================================================================
-  // Merge of shared corners
-  // ==========================================================================
-
-  // Neighbouring lanes hold horizontally adjacent blocks, so with the same
-  // whole-block motion corner 1 of one lane is corner 0 of the next, and
-  // corner 3 is corner 2. Such a pair is sent as one add of the saturated sum
-  // on the left lane's corner, and the right lane's corner is granted with it.
-  // The right corner keeps its own request, so it can still win alone.
-  logic [LANES-1:0]            merge_upper;
-  logic [LANES-1:0]            merge_lower;
-  logic [LANES-1:0][3:0][31:0] corner_value;
-
-  function automatic logic [31:0] saturated_sum(input logic [31:0] a, input logic [31:0] b);
-    logic [32:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    return sum[31:0] | {32{sum[32]}};
-  endfunction
-
-  always_comb begin
-    merge_upper  = '0;
-    merge_lower  = '0;
-    corner_value = upd_value;
-
-    for (int l = 0; l + 1 < LANES; l++) begin
-      merge_upper[l] = upd_valid[l][1] && upd_valid[l+1][0]
-                    && upd_bank[l][1] == upd_bank[l+1][0]
-                    && upd_word[l][1] == upd_word[l+1][0]
-                    && upd_half[l] == upd_half[l+1];
-      merge_lower[l] = upd_valid[l][3] && upd_valid[l+1][2]
-                    && upd_bank[l][3] == upd_bank[l+1][2]
-                    && upd_word[l][3] == upd_word[l+1][2]
-                    && upd_half[l] == upd_half[l+1];
-
-      if (merge_upper[l]) begin
-        corner_value[l][1] = saturated_sum(upd_value[l][1], upd_value[l+1][0]);
-      end
-      if (merge_lower[l]) begin
-        corner_value[l][3] = saturated_sum(upd_value[l][3], upd_value[l+1][2]);
-      end
-    end
-  end
-
-  // ==========================================================================
   // Requests per bank
   // ==========================================================================
 
@@ -126,8 +83,8 @@ module update_crossbar #(
   // Round-robin over lanes
   // ==========================================================================
 
-  // priority_mask holds the lanes after the last winner; an empty mask falls
-  // back to plain lowest-lane order
+  // The mask holds the lanes after the last winner. When none of them
+  // requests, the lowest requesting lane wins.
   logic [15:0][LANES-1:0] priority_mask;
   logic [15:0][LANES-1:0] lane_win;
   logic [15:0][LANES-1:0] lanes_after_win;
@@ -152,10 +109,10 @@ module update_crossbar #(
   // ==========================================================================
 
   // Held until its bank has no lane request
-  logic       dbg_pending;
-  logic [3:0] dbg_pending_bank;
-  logic [6:0] dbg_pending_word;
-  logic       dbg_pending_half;
+  logic        dbg_pending;
+  logic [3:0]  dbg_pending_bank;
+  logic [6:0]  dbg_pending_word;
+  logic        dbg_pending_half;
   logic [15:0] dbg_grant;
 
   always_comb begin
@@ -169,26 +126,19 @@ module update_crossbar #(
   // ==========================================================================
 
   logic [15:0][LANES-1:0][SOURCES-1:0] grant;
-  logic [LANES-1:0][3:0]               corner_grant;
 
   always_comb begin
-    take_grant   = '0;
-    corner_grant = '0;
+    take_grant = '0;
+    upd_grant  = '0;
 
     for (int b = 0; b < 16; b++) begin
       for (int l = 0; l < LANES; l++) begin
         grant[b][l]   = first[b][l] & {SOURCES{lane_win[b][l]}};
         take_grant[l] = take_grant[l] | grant[b][l][0];
         for (int c = 0; c < 4; c++) begin
-          corner_grant[l][c] = corner_grant[l][c] | grant[b][l][c+1];
+          upd_grant[l][c] = upd_grant[l][c] | grant[b][l][c+1];
         end
       end
-    end
-
-    upd_grant = corner_grant;
-    for (int l = 0; l + 1 < LANES; l++) begin
-      upd_grant[l+1][0] = corner_grant[l+1][0] | (merge_upper[l] & corner_grant[l][1]);
-      upd_grant[l+1][2] = corner_grant[l+1][2] | (merge_lower[l] & corner_grant[l][3]);
     end
   end
 
@@ -220,7 +170,7 @@ module update_crossbar #(
         for (int c = 0; c < 4; c++) begin
           next_word[b]  = next_word[b]  | ({7{grant[b][l][c+1]}}  & upd_word[l][c]);
           next_half[b]  = next_half[b]  | (grant[b][l][c+1] & upd_half[l]);
-          next_value[b] = next_value[b] | ({32{grant[b][l][c+1]}} & corner_value[l][c]);
+          next_value[b] = next_value[b] | ({32{grant[b][l][c+1]}} & upd_value[l][c]);
         end
       end
     end
@@ -230,7 +180,7 @@ module update_crossbar #(
     logic             bank_enable;
     logic             bank_clk;
     logic             valid_q;
-    logic [LANES-1:0] mask_q;
+    logic [LANES-1:1] mask_q;
     logic [1:0]       kind_q;
     logic [6:0]       word_q;
     logic             half_q;
@@ -255,7 +205,7 @@ module update_crossbar #(
       end else begin
         valid_q <= next_valid[b];
         if (|lane_request[b]) begin
-          mask_q <= lanes_after_win[b];
+          mask_q <= lanes_after_win[b][LANES-1:1];
         end
       end
     end
@@ -272,7 +222,7 @@ module update_crossbar #(
     assign op_word[b]       = word_q;
     assign op_half[b]       = half_q;
     assign op_value[b]      = value_q;
-    assign priority_mask[b] = mask_q;
+    assign priority_mask[b] = {mask_q, 1'b0};
   end
 
   // ==========================================================================
