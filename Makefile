@@ -1,0 +1,200 @@
+# ============================================================================
+# Makefile : model, bench, synthesis, layout, checks and sign-off
+# ============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP    := malaita_rc
+BUILD  := build
+OUT    := $(BUILD)/$(TOP)
+STAMPS := $(BUILD)/stamps
+CONFIG := signoff/$(TOP).toml
+
+# Entries of a file list, without comments and blank lines
+listed = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(1) 2>/dev/null)
+
+RTL_LIST   := rtl/files.f
+RTL        := $(call listed,$(RTL_LIST))
+RTL_MODELS := $(wildcard rtl/models/*.sv)
+BENCH_LIST := tb/files.f
+BENCH      := $(call listed,$(BENCH_LIST))
+KIT_MODELS := $(wildcard tb/models/*.sv)
+CASES      := $(shell find tests/cases -type f 2>/dev/null | sort)
+MODEL_SRC  := $(wildcard model/*.c model/*.h) model/Makefile
+
+# Results of the layout stages in flow/flow.mk
+SYNTH_NETLIST  := $(OUT)/synth.v
+SYNTH_SDC      := $(OUT)/synth.sdc
+SYNTH_REPORTS  := $(OUT)/synth
+PLACED_DEF     ?= $(OUT)/placed.def
+ROUTED_NETLIST ?= $(OUT)/final.v
+FINAL_DEF      ?= $(OUT)/final.def
+FINAL_GDS      ?= $(OUT)/final.gds
+OWN_CHECKS     ?= layout-checks
+
+.PHONY: all model cases bench synth units early equivalence signoff ci clean FORCE
+all: synth
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stamp holds the hash of its inputs' content and is rewritten only when
+# that hash changes, so a stage follows content rather than dates.
+define stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) /dev/null | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,model,$(MODEL_SRC)))
+$(eval $(call stamp,bench,$(RTL_LIST) $(RTL) $(RTL_MODELS) $(BENCH_LIST) $(BENCH) $(KIT_MODELS) $(CASES) design.json))
+$(eval $(call stamp,synth,$(RTL_LIST) $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk))
+
+# ============================================================================
+# Reference model and test cases
+# ============================================================================
+model: $(BUILD)/model/rc_model
+
+$(BUILD)/model/rc_model: $(STAMPS)/model.sha
+	rm -f $@
+	$(MAKE) -f model/Makefile BUILD=$(abspath $(BUILD)/model) all
+
+# The cases are committed, so this target rewrites files of the checkout
+cases: $(BUILD)/model/rc_model
+	$(MAKE) -f model/Makefile BUILD=$(abspath $(BUILD)/model) cases
+
+# ============================================================================
+# Testbench on the RTL, as sign-off runs it
+# ============================================================================
+BENCH_DIR := $(BUILD)/bench
+design     = $(shell python3 -c 'import json; print(json.load(open("design.json"))$(1))')
+
+# Kit cells instantiated in the RTL take the testbench's own models here.
+# The simulator's closing report lines begin with "- " and are skipped when
+# the last line is read.
+bench: $(BENCH_DIR)/results.txt
+
+$(BENCH_DIR)/results.txt: $(STAMPS)/bench.sha
+	rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+	    --timescale $(call design,["bench"]["timescale"]) --top-module $(call design,["bench"]["top"]) \
+	    -Mdir $(BENCH_DIR)/obj -o bench $(RTL) $(RTL_MODELS) $(KIT_MODELS) $(BENCH) > $(BENCH_DIR)/build.log 2>&1
+	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	    $(BENCH_DIR)/obj/bench $$plusargs +period_ns=$(call design,["clocks"][0]["period_ns"]) \
+	        > "$(BENCH_DIR)/$$name.log" 2>&1 || true; \
+	    if grep -v '^- ' "$(BENCH_DIR)/$$name.log" | tail -n 1 | grep -q '^BENCH PASS' && \
+	       ! grep -q 'BENCH FAIL\|%Error\|%Fatal' "$(BENCH_DIR)/$$name.log"; then \
+	        echo "pass $$name"; else echo "FAIL $$name"; fi; \
+	done | tee $@.new
+	! grep -q '^FAIL' $@.new
+	mv $@.new $@
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	$(call synthesize,$(RTL_LIST),constraints/func.sdc,$@,$(SYNTH_REPORTS))
+
+$(SYNTH_SDC): $(SYNTH_NETLIST)
+	cp constraints/func.sdc $@
+
+# Cell counts by unit, from a second run that keeps the units apart
+units: $(OUT)/units/cells_by_unit.txt
+
+$(OUT)/units/cells_by_unit.txt: $(STAMPS)/synth.sha
+	$(call count_units,$(RTL_LIST),constraints/func.sdc,$(OUT)/units/unused.v,$(OUT)/units)
+
+# ============================================================================
+# Checks on the layout
+# ============================================================================
+# Constraints and taps on the placed design, in every mode and corner
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF)
+
+# Equivalence of the last routed netlist with the RTL
+equivalence: $(OUT)/equivalence/passed
+
+$(OUT)/equivalence/passed: $(ROUTED_NETLIST) $(SYNTH_NETLIST)
+	$(call check_equivalence,$(realpath $(BUILD))/$(TOP)/equivalence,$(ROUTED_NETLIST),$(RTL),$(SYNTH_REPORTS)/stages)
+	touch $@
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Every level from a clean build to GDS, then the sign-off command and the
+# project's own scripts. It runs outside CI.
+signoff:
+	rm -rf $(OUT) $(STAMPS)
+	$(MAKE) synth $(FINAL_DEF) $(FINAL_GDS)
+	status=0; \
+	signoff run $(CONFIG) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Each step runs even after an earlier one failed. A step whose input an
+# earlier step did not leave fails at once, so that nothing is built twice.
+CI_STEPS := signoff-function synth flow layout-gate early check-floorplan equivalence
+present   = test -f $(1) || { echo "$(1) is missing"; exit 1; }
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory ci-$$step; then \
+	        passed=$$((passed + 1)); echo "==== $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "==== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+
+ci-signoff-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants
+
+ci-synth:
+	$(MAKE) synth
+
+# Through detailed routing, to the netlist that equivalence reads
+ci-flow:
+	$(call present,$(SYNTH_NETLIST))
+	$(MAKE) $(ROUTED_NETLIST)
+
+# Router violations, unrouted nets, open supplies, unconstrained endpoints
+# and slack that signoff/pending does not list
+ci-layout-gate:
+	$(call present,$(ROUTED_NETLIST))
+	$(MAKE) layout-gate
+
+ci-early:
+	$(call present,$(PLACED_DEF))
+	$(MAKE) early
+
+ci-check-floorplan:
+	$(call present,$(PLACED_DEF))
+	$(MAKE) check-floorplan
+
+ci-equivalence:
+	$(call present,$(ROUTED_NETLIST))
+	$(MAKE) equivalence
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:

@@ -1,0 +1,106 @@
+# ============================================================================
+# func.sdc : functional mode constraints of malaita_rc
+# ============================================================================
+# Times in ps and loads in fF, the units of the ASAP7 libraries.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk  -period 900  [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold  8  [get_clocks {clk hclk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+# Shift and test mode are off in functional operation: the reset synchronizer
+# is not bypassed and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# Both SRAM macros have a typical view only, so they carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# ----------------------------------------------------------------------------
+# Core clock ports
+# ----------------------------------------------------------------------------
+# Budgets count from the mean clock arrival at the registers, because the NoC
+# port and the final-pass encoder hang on the same balanced tree.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# NoC read port, north edge
+set axi_inputs  [get_ports -filter "direction == input"  m_axi_*]
+set axi_outputs [get_ports -filter "direction == output" m_axi_*]
+set_input_delay  {*}$core -max 405 $axi_inputs
+set_input_delay  {*}$core -min 0   $axi_inputs
+set_output_delay {*}$core -max 405 $axi_outputs
+set_output_delay {*}$core -min 0   $axi_outputs
+
+# Final-pass streams, east edge
+set stream_inputs  [get_ports -filter "direction == input"  fp_*]
+set stream_outputs [get_ports -filter "direction == output" fp_*]
+set_input_delay  {*}$core -max 315 $stream_inputs
+set_input_delay  {*}$core -min 0   $stream_inputs
+set_output_delay {*}$core -max 315 $stream_outputs
+set_output_delay {*}$core -min 0   $stream_outputs
+
+# Scan ports, west edge. They are static here and get half a period, which
+# also lets the chain that ends on a fabric flop meet the crossing bound.
+set_input_delay  {*}$core -max 450 [get_ports scan_in*]
+set_input_delay  {*}$core -min 0   [get_ports scan_in*]
+set_output_delay {*}$core -max 450 [get_ports scan_out*]
+set_output_delay {*}$core -min 0   [get_ports scan_out*]
+
+# ----------------------------------------------------------------------------
+# Fabric clock ports
+# ----------------------------------------------------------------------------
+set fabric [at_mean_arrival hclk]
+
+# AHB-Lite slave, fabric reset and interrupt, west edge
+set ahb_inputs  [get_ports -filter "direction == input"  {ahb_* hresetn}]
+set ahb_outputs [get_ports -filter "direction == output" {ahb_* irq}]
+set_input_delay  {*}$fabric -max 1250 $ahb_inputs
+set_input_delay  {*}$fabric -min 0    $ahb_inputs
+set_output_delay {*}$fabric -max 1250 $ahb_outputs
+set_output_delay {*}$fabric -min 0    $ahb_outputs
+
+# ----------------------------------------------------------------------------
+# Crossings and asynchronous reset
+# ----------------------------------------------------------------------------
+# Every path between clk and hclk ends in a synchronizer's first stage, in a
+# register that a synchronized handshake enables, or in the scan output of
+# the chain that ends on a fabric flop. Such a path is held to one core
+# period so that qualified data settle before their enable arrives, and its
+# hold check is dropped because the two clocks have no phase relation.
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# rst_n is asserted at any time and reaches only the asynchronous clears of
+# the reset synchronizer. Its wires are held to one core period, and hold
+# does not apply to an input with no clock.
+set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
