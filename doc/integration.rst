@@ -108,8 +108,9 @@ and ``scan_out[15:0]``. In shift mode both clocks run at 5 ns, and
 synchronizer released, and ``scan_en`` opens every clock gate. The chains
 invert, because the scan flops have only an inverted output, and a chain
 that changes clock domain passes one lockup latch. The chain order is that
-of the hand-off netlist. In functional operation ``scan_en`` and
-``test_mode`` must be tied to 0.
+of the hand-off netlist. The RTL leaves ``scan_in`` unread and ties
+``scan_out`` to 0, because the chains are stitched after placement. In
+functional operation ``scan_en`` and ``test_mode`` must be tied to 0.
 
 7  Software sequence
 ====================

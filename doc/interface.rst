@@ -10,12 +10,9 @@ Malaita-RC interface
 ========
 
 The ports of ``malaita_rc`` are listed in table 1. The reset column gives the
-value that an output holds while the logic behind it is in reset. Data
-outputs that are not reset carry meaning only with their valid. Inputs reach
-their first flop through at most a short decode, except ``m_axi_arready``,
-which the AXI reader uses in the cycle it arrives so that ARVALID falls right
-after the handshake. Outputs are driven from flops, except that ARVALID,
-RREADY and both stream valids are gated with the core reset.
+value that an output holds while the logic behind it is in reset. The hclk
+outputs take it at the first hclk edge at which hresetn is low. Data outputs
+that are not reset carry meaning only with their valid.
 
 .. table:: Table 1. Ports
 
@@ -66,6 +63,24 @@ RREADY and both stream valids are gated with the core reset.
    scan_out        out  16                        chain outputs, 0 until the chains are stitched
    ==============  ===  =====  ======  =========  ==============================================
 
+Inputs are registered at the block boundary and outputs are driven from
+flops, with the exceptions below.
+
+* ``m_axi_arready`` goes straight to the AXI reader's address flops. A
+  registered ARREADY would reach the reader a cycle late, and the reader
+  would issue every address twice.
+* The AHB inputs pass through the address-phase decode before their first
+  flop.
+* ``fp_ofs_ready`` and ``fp_lch_ready`` steer the multiplexers in front of
+  the flops of their output skid buffers and reach nothing else.
+* ARVALID, RREADY and both stream valids are gated with the core reset, so
+  they fall as soon as rst_n falls.
+* ``test_mode`` and ``scan_en`` are static in functional operation and go
+  straight to the reset synchronizer's output and the clock gates.
+
+``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` are never read. ``scan_in`` is not
+read until the chains are stitched.
+
 2  AXI read master
 ==================
 
@@ -104,9 +119,10 @@ reaches a later run.
 Both streams transfer a word at a rising clk edge at which valid and ready
 are both 1. Once valid is 1, the word stays stable and valid stays 1 until
 the transfer, except that a core reset drops valid at once. Valid never
-depends on ready in the same cycle. Ready is registered inside the block,
-and the sink may hold it low for any number of cycles. Both valids are 0
-while rst_n is low, and the final-pass encoder is reset by the same rst_n.
+depends on ready in the same cycle. Ready reaches only the output skid
+buffer (section 1), and the sink may hold it low for any number of cycles.
+Both valids are 0 while rst_n is low, and the final-pass encoder is reset by
+the same rst_n.
 
 3.2  Offset word
 ----------------
@@ -121,9 +137,11 @@ of -8 for position 10 of frame 3.
    Bits     Field        Format
    =======  ===========  ===================================================
    6:0      offset       two's complement, quarter-QP steps, 0 to -48
+   7        zero
    18:8     position     p = y x W + x
+   23:19    zero
    29:24    frame        frame index in the window
-   others   zero
+   63:30    zero
    =======  ===========  ===================================================
 
 3.3  Launch descriptor
@@ -148,7 +166,8 @@ same mini-GOP with a zero map.
    23:21    length           frames in the launched mini-GOP minus 1, which is A(1) - 1,
                              or 0 when frame 0 is launched uncoded
    31:24    sequence         STARTs taken by the core since its reset, modulo 256, the
-                             first run being 0
+                             first run being 0, STARTs with an invalid configuration
+                             included
    63:32    zero
    =======  ===============  ===============================================================
 
@@ -167,7 +186,7 @@ descriptors without waiting for offset words, or the run stops.
 The registers are 32 bits wide at word addresses in a 4 KB region, as listed
 in table 4. Reset values apply after hresetn. Bits outside the listed fields
 read 0 and ignore writes, read-only registers ignore writes, and addresses
-from 0x04C to 0xFFC read 0 and ignore writes. HADDR[1:0] are ignored.
+from 0x04C to 0xFFC read 0 and ignore writes.
 
 .. table:: Table 4. Register map
 
@@ -196,18 +215,23 @@ from 0x04C to 0xFFC read 0 and ignore writes. HADDR[1:0] are ignored.
    0x03C  DBG_ADDR      R/W     0x0000_0000   [10:0] position, [16] half. A write starts a readback.
    0x040  DBG_DATA      R       0x0000_0000   value of the last readback
    0x044  ID            R       0x4D52_0001   constant
-   0x048  LANES         R       L             the LANES parameter
+   0x048  LANES         R       0x0000_0002   the LANES parameter, L
    =====  ============  ======  ============  ==========================================================
 
-STATUS shows the live state. After hresetn, PENDING, DBG_VALID and ABORTED
-are 0, CORE_RESET follows the core, and BUSY is 1 only while a run started
-before the reset is still in the core. With the core idle and ready, STATUS
-reads 0.
+STATUS shows the live state. With the core idle and ready, STATUS reads 0.
+After hresetn, PENDING, DBG_VALID and ABORTED are 0, CORE_RESET follows the
+core, and BUSY is 1 only while a run started before the reset is still in
+the core. After an hresetn in mid-run, the first STATUS read therefore
+returns 0x1, and the run completes without DONE. After rst_n is released,
+the core reports ready about three clk cycles after its reset synchronizer
+has released, and CORE_RESET falls two hclk edges later, about ten clk
+cycles after the release in all.
 
 RUN_CYCLES counts core cycles from the cycle in which the core takes the
 START to the end of the run. RUN_CYCLES, STALL_CYCLES and the run's error
 flag are copied into the fabric before DONE is set and stay until the next
-run completes.
+run completes. RUN_CYCLES, STALL_CYCLES and DBG_DATA read 0 after power-on
+and after hresetn, and keep their values through a core reset alone.
 
 Word accesses take no wait states. An access with HSIZE other than 3'b010
 gets the two-cycle ERROR response and changes nothing. A read returns the
@@ -227,40 +251,53 @@ The IRQ_STATUS bits are set by the events below and cleared by writing 1.
   invalid configuration.
 * ABORTED is set when a core reset ends a run in flight.
 
+An aborted run sets ABORTED alone, so IRQ_STATUS reads exactly 0x4 when it
+was cleared before the run. RUN_CYCLES keeps the value of the last completed
+run. STATUS.ABORTED is 1 from the abort until the next run completes, when
+it returns to 0.
+
 6  Run control
 ==============
 
 6.1  Starting a run
 -------------------
 
-Software writes the configuration registers and then writes 1 to
-CTRL.START. A START is taken only when STATUS.BUSY and STATUS.PENDING are
-both 0, and is otherwise ignored. A taken START copies the configuration
-registers into a shadow set at the same edge, and the run uses the shadow,
-so writes after START apply to the next run. A taken START shows PENDING for
-at least one hclk cycle, and for as long as STATUS.CORE_RESET is 1, and is
-delivered when the core is ready. Once delivered, BUSY is 1 until the run
-ends or is aborted.
+Software writes the configuration registers and then writes 1 to CTRL.START.
+A START is taken only when STATUS.BUSY and STATUS.PENDING are both 0, and is
+otherwise ignored. After hresetn, a START is also ignored until the
+acknowledge of a run started before the reset has fallen, which BUSY shows.
+A taken START copies the configuration registers into a shadow set at the
+same edge, and the run uses the shadow, so writes after START apply to the
+next run. A taken START shows PENDING for at least one hclk cycle, and for
+as long as STATUS.CORE_RESET is 1, and is delivered when the core is ready.
+Once delivered, BUSY is 1 until the run ends or is aborted.
 
 A run ends when its last word has been accepted and the pipeline has
 drained. The fabric then copies the run results and sets DONE, and ERROR if
-it applies, in the same cycle in which BUSY falls. STATUS.ABORTED is cleared
-when a later run completes.
+it applies, in the same cycle in which BUSY falls.
 
 A configuration is invalid when W < 2, H < 1, W x H > 2,048 or N is outside
 2 to 64. A run with an invalid configuration ends at once without AXI
-traffic or stream words, and DONE and ERROR are set.
+traffic or stream words, and DONE and ERROR are set. It still counts in the
+sequence number of the descriptors (section 3.3).
 
 6.2  Debug readback
 -------------------
 
-A write to DBG_ADDR while BUSY and PENDING are 0 and no readback is
-outstanding starts a readback of one accumulator and clears DBG_VALID. The
-core reads the bank word of that position and half, DBG_DATA takes the
-value, and DBG_VALID is set. Software polls STATUS.DBG_VALID. After a run,
-the accumulators hold the values of the Malaita-RC specification, section
-4, and positions from B to 2,047 read 0. DBG_ADDR reads back the address of
-the last readback taken.
+A write to DBG_ADDR starts a readback of one accumulator and clears
+DBG_VALID. The write is ignored while BUSY or PENDING is 1 or while an
+earlier readback is still in flight. The core reads the bank word of that
+position and half, DBG_DATA takes the value, and DBG_VALID is set. Software
+polls STATUS.DBG_VALID. A request that reaches the core during a run is held
+and served once the core is idle. DBG_ADDR reads back the address of the
+last readback taken.
+
+After a run, the accumulators hold the values of the Malaita-RC
+specification, section 4, and positions from B to 2,047 read 0. The core
+maps a position to its bank with the K and M of the run it last started. A
+core reset sets the core's configuration to 0, so a readback after a core
+reset and before the next run uses K = M = 0 and can return another
+position's accumulator.
 
 7  Concurrent requests and their outcomes
 =========================================
@@ -280,7 +317,8 @@ or resource, and says where the order is free.
    START and hresetn in the same or adjacent   The configuration is never torn. Either the core takes the
    hclk cycles                                 whole shadow of that START and runs it to its end, with no DONE
                                                reported because the fabric was reset, or no run starts. A
-                                               START in the first cycle after hresetn ends is taken as usual.
+                                               START in the first cycle after hresetn ends is taken as usual
+                                               when no run outlived the reset.
    configuration writes after START            Applied to the live registers, read back at once, and used by
                                                the next run.
    DBG_ADDR written while BUSY or PENDING, or  Ignored. DBG_VALID and DBG_DATA keep their values.
@@ -293,8 +331,7 @@ or resource, and says where the order is free.
    same IRQ_STATUS bit in one cycle
    take and add on one accumulator word        Within a pass they reach different halves, and the order is
                                                free. No pass takes and adds on one half.
-   two lanes on one bank in one cycle          Served one at a time in round-robin order, or as one merged add
-                                               for the shared corners of adjacent lanes. Every result is the
+   two lanes on one bank in one cycle          Served one at a time in round-robin order. Every result is the
                                                same in any order.
    stream back-pressure at any time            No word is lost or repeated. The run waits, and RUN_CYCLES
                                                counts the wait.
@@ -304,12 +341,15 @@ or resource, and says where the order is free.
                                                not, and RUN_CYCLES keeps its value. The sequence number
                                                restarts at 0.
    core reset alone, during a readback         The readback completes once the core is ready. A core reset
-                                               does not clear the banks.
+                                               does not clear the banks, and the readback uses K = M = 0
+                                               (section 6.2).
    fabric reset alone, mid-run                 The core completes the run and sends every word. Its DONE is
                                                not reported and RUN_CYCLES is not updated. BUSY reads 1 and
-                                               START is ignored until the run has ended. A pending START is
-                                               dropped.
+                                               START is ignored until the run's acknowledge has fallen. A
+                                               pending START is dropped.
    fabric reset alone, during a readback       The readback is abandoned, and DBG_VALID and DBG_DATA read 0.
+   AHB transfer presented during hresetn       Not taken. HREADYOUT is 1 from the first hclk edge of the
+                                               reset (section 1).
    both resets together                        Both domains return to idle with their reset values. No DONE or
                                                ABORTED is reported. CORE_RESET reads 1 until the core is ready,
                                                and a START written meanwhile is held PENDING. The order in

@@ -21,11 +21,12 @@ window's first mini-GOP. The launch sends the anchor's per-block quantizer
 offsets and one descriptor per frame to the final-pass encoder on two 64-bit
 streams.
 
-The number of propagation lanes is the top-level parameter ``LANES`` (L). It
-is planned at 4 and allowed from 2 to 4. The chosen value is the parameter's
-default, because the block is built without overrides, and software reads it
-from the LANES register. A lane handles one single-list block per cycle, and a
-bi-predicted block takes two lane cycles.
+The number of propagation lanes is the top-level parameter ``LANES`` (L),
+which is allowed from 2 to 4 and is 2 in this design (section 8.1). The
+value is the parameter's default, because the block is built without
+overrides, and software reads it from the LANES register. A lane handles one
+single-list block per cycle, and a bi-predicted block takes two lane cycles.
+At two lanes the block has about 72,000 synthesized standard cells.
 
 The ports, registers and output words are specified in the Malaita-RC
 interface.
@@ -146,8 +147,8 @@ an anchor pass takes from the next half and adds only into the previous half.
 The take leaves the next half at zero, ready to collect for A(j-2) when the
 walk reaches mini-GOP j - 1. Each pass starts only after the previous one has
 drained, which means that the lanes, the crossbar, the banks and the offset
-path have been idle for two consecutive cycles after the pass's last record
-was dispatched. A take therefore sees all adds of the earlier passes.
+path have been seen idle in three consecutive cycles after the pass's last
+record was dispatched. A take therefore sees all adds of the earlier passes.
 
 4.2  Record use by frame type
 -----------------------------
@@ -241,14 +242,13 @@ amount of 191,613 splits into 95,806 and 95,807.
 Each add carries a non-negative value. A sequence of saturating adds on one
 accumulator therefore gives min(2^32 - 1, sum of the values) in any order,
 because the partial sums never decrease and are exact until one reaches the
-ceiling, where the accumulator then stays. The same holds when the crossbar
-first adds two values with saturation and sends the sum as one add. Since a
-pass never takes from a half that it adds into and each pass starts after the
-previous one has drained, the value of each take and of each accumulator at
-the end of a run depends only on the records. The order of lanes, arbitration,
-stalls and merges does not change any result. The testbench relies on this and
-compares offsets, descriptors and accumulators bit-exactly with the reference
-model whatever the timing.
+ceiling, where the accumulator then stays. Since a pass never takes from a
+half that it adds into and each pass starts after the previous one has
+drained, the value of each take and of each accumulator at the end of a run
+depends only on the records. The order of lanes, arbitration and stalls does
+not change any result. The testbench relies on this and compares offsets,
+descriptors and accumulators bit-exactly with the reference model whatever
+the timing.
 
 5  Accumulator banks
 ====================
@@ -300,21 +300,28 @@ other half untouched. The four operations are listed in table 4.
 5.3  Read-add-write loop
 ------------------------
 
-A bank has four stages around its two-port 128x64 macro. The input stage
-registers the operation and starts the macro read. The read stage waits for
-the registered macro output and compares the operation's word and half with
-the newer writes still in flight. The add stage selects the old value from the
-macro or from one of the three newer writes (the write stage and the two
-behind it), adds with saturation or gives zero for a take, and loads the write
-stage, which drives the macro write port in the next cycle. The macro returns
-the old word when one address is read and written at one edge, and the bypass
+A bank has four stages around its two-port 128x64 macro, which are input,
+read, add and write. The input stage registers the operation and starts the
+macro read. The read stage receives the registered macro output and compares
+the operation's word and half with the three writes that will be ahead of it
+when it adds. These are the write stage and two bypass history registers
+behind it. The compare result is registered at the end of the read stage as
+a one-hot select. The add stage uses the select to take the old value from
+the macro or from one of the three writes, adds with saturation or gives zero
+for a take, and loads the write stage, which drives the macro write port in
+the next cycle. A read leaves the write stage empty. The macro returns the
+old word when one address is read and written at one edge, and the bypass
 covers the writes that the read cannot see.
 
-The loop from the write stage through the select and the saturating add back
-to the write stage is one cycle. It has no multicycle or false path. The
-bypass select is registered one cycle early to keep the address compare out of
-the loop. A bank accepts one operation per cycle, and returns the old value of
-a take or read 4 cycles after the operation enters it.
+The loop runs from the write data through the 4:1 select and the 32-bit
+saturating add back to the write data in one cycle, with no multicycle or
+false path. Because the select is registered a cycle early, the address
+compare stays out of the loop. A bank accepts one operation per cycle and
+returns the old value of a take or read 4 cycles after the operation is
+presented at its port (``BANK_RET_LATENCY``). An add loads the write stage
+at the same edge and is written into the macro at the next. Each bank has
+two clock gates, one for the input and read stages and one for the add and
+write stages with the history registers.
 
 6  Offsets
 ==========
@@ -349,12 +356,14 @@ quantizer. For example, intra 1,000, a take of 256,000 and S = 0x20 give d =
 
 With OPTIONS.UNCODED_ANCHOR at 0, the anchor pass of A(1) is the launched
 pass. The sequencer sends the anchor's descriptor first and starts the pass
-only after the descriptor has been accepted. The pass streams one offset word
-for each block as soon as its take has returned. The offset map thus leaves
-during the anchor's pass and is not stored. After the pass has drained, one
-descriptor follows for each B frame from 1 to A(1) - 1 in ascending order,
-with ZERO_MAP set and an offset word count of 0. The encoder uses zero offsets
-for those frames. The descriptors therefore appear in coding order.
+only after the descriptor has been accepted at the port and the offset unit
+is idle again, which costs about four cycles per run. The pass streams one
+offset word for each block as soon as its take has returned. The offset map
+thus leaves during the anchor's pass and is not stored. After the pass has
+drained, one descriptor follows for each B frame from 1 to A(1) - 1 in
+ascending order, with ZERO_MAP set and an offset word count of 0. The
+encoder uses zero offsets for those frames. The descriptors therefore appear
+in coding order.
 
 Frame 0 is normally the last anchor of the previous window and has already
 been coded. In the first window of a channel it has not, and
@@ -373,30 +382,42 @@ the pipeline has drained.
 ----------
 
 The block consists of the units in table 5. Each unit is one module, and the
-SRAM macros, clock gates and synchronizers sit behind wrappers. The cell
-counts are planned figures at L = 4, counted as synthesized standard
-cells.
+SRAM macros, clock gates and synchronizers sit behind wrappers. The table
+gives each unit's planned cell count at L = 4 and its synthesized count at
+L = 2, both as synthesized standard cells without the macros.
 
-.. table:: Table 5. Units and planned cells
+.. table:: Table 5. Units and cell counts
 
-   ======================  ================  ==========================================  =============
-   Unit                    Module            Function                                    Planned cells
-   ======================  ================  ==========================================  =============
-   AXI reader              axi_reader        summary and record bursts, error checks             2,500
-   record buffer           record_buffer     RB0 and RB1 ping-pong, dispatch to lanes            2,000
-   summary store           summary_store     SB, one word per window frame                         500
-   sequencer               sequencer         decision, pass order, drains, run control           4,000
-   propagation lane, L     propagation_lane  record FIFO, take slots, amount, weights      11,000 each
-   update crossbar         update_crossbar   arbitration, merge, take returns                   20,000
-   accumulator bank, 16    accumulator_bank  read-add-write loop around one macro             900 each
-   offset unit             offset_unit       log2 paths, both output streams                     3,500
-   register port           ahb_regs          AHB-Lite slave, registers, crossings                3,000
-   ======================  ================  ==========================================  =============
+   ====================  ================  =========================================  ==============  ==================
+   Unit                  Module            Function                                   Planned, L = 4  Synthesized, L = 2
+   ====================  ================  =========================================  ==============  ==================
+   AXI reader            axi_reader        summary and record bursts, error checks             2,500               1,516
+   record buffer         record_buffer     RB0 and RB1 ping-pong, dispatch to lanes            2,000               1,609
+   summary store         summary_store     SB, one word per window frame                         500                 204
+   sequencer             sequencer         decision, pass order, drains, run control           4,000               3,472
+   propagation lane, L   propagation_lane  record FIFO, take slots, amount, weights      11,000 each   18,237 and 18,454
+   update crossbar       update_crossbar   arbitration, take returns                          20,000               6,838
+   accumulator bank, 16  accumulator_bank  read-add-write loop around one macro             900 each      about 935 each
+   offset unit           offset_unit       log2 paths, both output streams                     3,500               3,438
+   register port         ahb_regs          AHB-Lite slave, registers, crossings                3,000               2,241
+   top level             malaita_rc        port registers, reset synchronizer                    n/a                 659
+   total                                                                                      93,900              71,653
+   ====================  ================  =========================================  ==============  ==================
 
-The total at L = 4 is about 94,000 cells, and the flow adds about 10,000 hold
-buffers on the macro inputs. The crossbar and the offset unit shrink with the
-lanes, and about 60,000 cells are expected at L = 2. The count is taken
-again at the first synthesis, and L is then chosen within 2 to 4.
+The block was estimated at about 83,000 cells, and L was to be set within
+2 to 4 to come nearest that figure. The trial synthesis gave 118,177 cells
+at L = 4, 96,260 at L = 3 and 71,653 at L = 2, so L is 2 and the planned
+size is corrected to about 72,000 synthesized cells. The flow is expected
+to add about 10,000 hold buffers on the macro inputs. The counts of every
+unit at each L are given in the run record "Trial synthesis and LANES",
+section 2.
+
+The lanes account for the difference from the plan. A lane has about 18,400
+cells, of which about 3,700 are registers in its record FIFO, its eight-slot
+take table, its amount and weight pipeline and its bundle FIFO, against the
+plan's 11,000 cells for the whole lane. The crossbar is far below its plan
+(6,838 cells at two lanes) because requests wait in the lanes and it has no
+queues per bank.
 
 8.2  Data flow and latency
 --------------------------
@@ -410,24 +431,25 @@ The crossbar arbitrates the lanes' takes and adds onto the 16 banks. In the
 launched pass the lanes also hand each block's take to the offset unit,
 which computes the offsets and drives both output streams.
 
-Without bank conflicts, a record reaches its accumulator writes within 22
-cycles of its record buffer read. The budget is given in table 6.
+A record must reach its accumulator writes within 22 cycles of its record
+buffer read when there are no bank conflicts. The latencies of the parts
+are given in table 6.
 
-.. table:: Table 6. Latency from record buffer read to accumulator write
+.. table:: Table 6. Latency of the parts
 
-   =============================================  ======
-   Step                                           Cycles
-   =============================================  ======
-   record buffer read and lane FIFO                    2
-   unpack and targets                                  1
-   take through the crossbar and back                  6
-   amount                                              4
-   weight split                                        2
-   crossbar                                            3
-   bank loop, write at its end                         3
-   spare                                               1
-   total                                              22
-   =============================================  ======
+   ================================================================  ======
+   Part                                                              Cycles
+   ================================================================  ======
+   B record, from entering its lane to its adds at the crossbar           8
+   P record, from entering its lane to its adds at the crossbar          12
+   take, from the crossbar grant to the old value back at the lane        5
+   ================================================================  ======
+
+The take's round trip is part of the P record's 12 cycles. It is one cycle
+from the grant to the bank port and ``BANK_RET_LATENCY`` (4 cycles) in the
+bank. The total from the record buffer read to the accumulator write is
+measured by the project's latency testbench, and the README gives the
+figure.
 
 8.3  Lanes and flow control
 ---------------------------
@@ -446,13 +468,14 @@ the slot table is not clock-gated, which keeps returns from being lost while
 the lane stalls. Records leave the slot table in order, each once its slot is
 filled. Records of a B pass do not wait.
 
-Each job produces one bundle of up to four corner adds, which waits in the
-lane's bundle FIFO of four entries. The head bundle is presented to the
-crossbar and leaves when all its corners have been granted. A lane stops
-taking new records when its bundle FIFO holds two bundles, its offset FIFO
-is almost full or its slot table is full, all judged from registered counts.
-There are no queues per bank. A request waits at its lane until it is
-granted, so nothing is dropped whatever the arrival pattern.
+Each job produces one bundle of up to four corner adds. The bundle FIFO holds
+the head bundle, which is presented to the crossbar, and three more behind
+it. The head leaves when all its corners have been granted. A lane holds its
+pipeline while three bundles wait behind the head or its offset FIFO is
+almost full, and it takes no new record in a P or I pass while all eight
+slots are in use. All three conditions come from registers. There are no
+queues per bank. A request waits at its lane until it is granted, so nothing
+is dropped whatever the arrival pattern.
 
 8.4  Crossbar
 -------------
@@ -467,11 +490,11 @@ each take's old value to its lane and slot through a fixed delay line. A
 debug read is issued to its bank in a cycle with no lane request for that
 bank.
 
-The crossbar merges the adds that two adjacent lanes share. With the same
-whole-block motion, corner 1 of lane l and corner 0 of lane l + 1 land on the
-same word, and so do corner 3 and corner 2. When such a pair has the same
-bank, word and half in one cycle, it is sent as one add of the saturated sum,
-and both corners are granted.
+The crossbar does not merge equal requests. A merge of adds from two lanes
+on one bank, word and half was built and removed again. It merged under 1%
+of the updates, and up to about 9% with the lanes in step, and gave no gain
+in throughput, the change lying between -4% and +2%. It also became the
+crossbar's longest path, at 855 ps against 754 ps without it.
 
 8.5  Reference workload
 -----------------------
@@ -501,29 +524,33 @@ summaries are produced by the reference model's case generator.
    launch                  frame 4 (P) with 2,040 offset words, then B frames 1 to 3
    ======================  ==============================================================
 
-8.6  Cycle estimate
--------------------
+8.6  Cycle estimate and measurement
+-----------------------------------
 
 The reference model includes a cycle model at bank level that follows the
-figures of this section. Its estimates of the rerun cycles on the reference
-workload are listed in table 8 against the target of 320,000 / L cycles. The
-figures are model estimates. The RTL's count is measured by the workload run
-of section 9.
+figures of this section. Table 8 lists its estimates of the rerun cycles on
+the reference workload, and the count measured on the RTL by the workload
+run of section 9.2, against the target of 320,000 / L cycles.
 
-.. table:: Table 8. Rerun cycles estimated by the model
+.. table:: Table 8. Rerun cycles
 
-   =====  ========  =============  ===================  ========================
-   Lanes  Target    No merge       Merge of equal adds  Merge of adjacent lanes
-   =====  ========  =============  ===================  ========================
-   4      80,000    71,275         68,875               70,256
-   3      106,666   82,061         78,855               not estimated
-   2      160,000   101,767        96,845               not estimated
-   =====  ========  =============  ===================  ========================
+   =====  ========  ============  ================  ====================  ============
+   Lanes  Target    Model, no     Model, merge of   Model, merge of       RTL,
+                    merge         equal adds        adjacent lanes        measured
+   =====  ========  ============  ================  ====================  ============
+   4      80,000    71,275        68,875            70,256                71,639
+   3      106,666   82,061        78,855            not estimated         not measured
+   2      160,000   101,767       96,845            not estimated         99,859
+   =====  ========  ============  ================  ====================  ============
 
-The merge of any equal adds is the most that merging can give. The crossbar
-implements the merge of adjacent lanes of section 8.4. With the
-first beat 128 cycles after the address, the model gives 79,137 cycles at
-L = 4 with the merge of equal adds.
+The count at two lanes was measured on the RTL of commit 600c35e, and the
+same run read 99,903 from RUN_CYCLES and 32,544 from STALL_CYCLES. The count
+at four lanes comes from an earlier build. The model's figures are
+estimates. Since the crossbar does not merge (section 8.4), the RTL compares
+with the no-merge column, and the merge columns only say what the model
+expects of merging. Of these, the merge of any equal adds is the most that
+merging can give. With the first beat 128 cycles after the address, the
+model gives 79,137 cycles at L = 4 with the merge of equal adds.
 
 9  Verification
 ===============
@@ -532,13 +559,13 @@ L = 4 with the merge of equal adds.
 ------------------------------
 
 The reference model is written in C and computes all outputs of a run
-bit-exactly by sections 3 to 7. Its case generator writes the test inputs and
-expected outputs into tests/cases/NAME/, with the files of table 9. The
+bit-exactly by sections 3 to 7. Its case generator writes the test inputs
+and expected outputs into tests/cases/NAME/, with the files of table 9. The
 command ``make cases`` regenerates them from fixed seeds. The files are
-committed, and the first line of each names the command. All cases use SUMMARY_BASE 0,
-RECORD_BASE 0x1000 and FRAME_STRIDE 0x4000. The generator builds each case's
-summaries from its intended mini-GOPs and stops with an error if the decision
-of section 3 gives other types.
+committed, and the first line of each names the command. All cases use
+SUMMARY_BASE 0, RECORD_BASE 0x1000 and FRAME_STRIDE 0x4000. The generator
+builds each case's summaries from its intended mini-GOPs and stops with an
+error if the decision of section 3 gives other types.
 
 .. table:: Table 9. Case files
 
@@ -621,8 +648,14 @@ The workload run prints three lines for the throughput goal::
    FIGURE lanes L
    FIGURE stall_cycles N
 
-They carry RUN_CYCLES, the LANES register and STALL_CYCLES, read after the
-run. The goal is rerun_cycles x lanes <= 320,000.
+The rerun cycles are measured at the ports. They are the core clock cycles
+from the first cycle in which ARVALID is 1 after START to the cycle in which
+the run's last output word, offset or descriptor, is accepted. The bench
+cross-checks the count with RUN_CYCLES, which also covers the geometry check
+before the first read and the drain after the last word, and fails the run
+if RUN_CYCLES is below the count or more than 256 + 2H cycles above it. The
+lanes and stall cycles are the LANES and STALL_CYCLES registers, read after
+the run. The goal is rerun_cycles x lanes <= 320,000.
 
 9.3  Project checks
 -------------------
@@ -646,6 +679,12 @@ project cover the rest:
   closing in one cycle without an exception.
 
 The current results are in the README.
+
+9.4  Changes to the RTL
+-----------------------
+
+The RTL is frozen from this release on. A later change to the RTL needs a
+reason from a report, a review or a failing test.
 
 10  Clocks, resets and scan
 ===========================
@@ -678,19 +717,21 @@ each macro has its own leaf driver in its channel. That driver is fed from
 the level that feeds the channel's register leaves, and the macros join the
 tree after it is built. The tree uses M5 to M7.
 
-Pipeline stages are gated with ICG cells through the clock gate wrapper, one
-gate for each lane stage and each bank stage group. The gate's test enable is
-``scan_en``, which opens all gates while the chains shift.
+Pipeline stages are gated with ICG cells through the clock gate wrapper. A
+lane has one gate for each stage, except its slot table, which is never
+gated (section 8.3), and a bank has two gates (section 5.3). The gate's test
+enable is ``scan_en``, which opens all gates while the chains shift.
 
 10.3  Crossings
 ---------------
 
-Each signal that crosses between the clocks is a synchronizer or is qualified
-by one, as listed in table 12. The synchronizers are two flops. Those on the
-core side are reset by the core reset, and the start request synchronizer
-resets to 1, so a request seen at release counts as stale until it has been
-low once. Those on the fabric side have no reset and keep sampling during
-hresetn, and the first cycle after it already shows the core's state.
+Each signal that crosses between the clocks is a synchronizer or is
+qualified by one, as listed in table 12. The synchronizers are two flops.
+Those on the core side are reset by the core reset. The start request and
+fabric in reset synchronizers reset to 1, so a request seen at release
+counts as stale until it has been low once. Those on the fabric side have no
+reset and keep sampling during hresetn, and the first cycle after it already
+shows the core's state.
 
 .. table:: Table 12. Clock-domain crossings
 
@@ -720,11 +761,13 @@ both stream valids are gated with that output, so they fall as soon as rst_n
 falls. The NoC port's AXI interface and the final-pass encoder's stream inputs
 share rst_n, so no beat or stream word of an interrupted run survives a core
 reset. The contents of the banks are not cleared by a reset, because each run
-clears them at its start.
+clears them at its start. The core's copy of the configuration resets to 0.
 
 ``hresetn`` is the fabric reset and is synchronous to hclk. It resets the
-fabric registers directly, so the first access after its release is taken,
-and HREADYOUT is 1 during it. It does not reset the shadow configuration.
+fabric registers directly at the first hclk edge at which it is low, so
+HREADYOUT is 1 from that edge on, transfers presented during the reset are
+not taken, and the first access after its release is taken. It does not
+reset the shadow configuration.
 
 Table 13 gives the outcome of each reset alone and of both together. The
 outcomes as seen at the ports and registers are restated in the Malaita-RC
@@ -744,8 +787,9 @@ interface, section 7.
    hresetn alone, core idle     unaffected                                  registers take their reset values, the
                                                                             shadow keeps its contents
    hresetn alone, run in        runs to its end, with every output word     a pending START is dropped, BUSY reads 1
-   flight                       sent                                        and START is ignored until the run ends,
-                                                                            and the run's DONE is not reported
+   flight                       sent                                        and START is ignored until the run's
+                                                                            acknowledge has fallen, and the run's
+                                                                            DONE is not reported
    both together                returns to idle, sequence number to 0       registers take their reset values, no
                                                                             DONE or ABORTED is reported, and
                                                                             CORE_RESET is 1 until the core is ready
@@ -795,7 +839,8 @@ chain ends on the first stage of a synchronizer. Until stitching, the RTL ties
 The outline is a rectangle with an aspect ratio of 1.6:1, long edge north,
 at 62% starting utilization of cells and macros over the core. Its first
 size follows from the estimates in table 14, and it is set again from the
-area of the first synthesis.
+area of the first synthesis. The trial synthesis at two lanes gave
+19,302 um2 of standard cells, against the 11,738 um2 of the estimate.
 
 .. table:: Table 14. Area estimate
 
@@ -900,13 +945,11 @@ in all. The macro figures are estimates.
 12.1  Ports
 -----------
 
-Port inputs reach their first flop through at most a short decode, and
-outputs come from flops. ARREADY is the exception, because the AXI reader
-uses it in the cycle it arrives so that ARVALID falls right after the
-handshake. Output valids are gated with the core reset (section 10.4). The
-delay budgeted outside the block, and what remains inside after the setup
-uncertainty, are given in table 18. Budgets count from the mean clock arrival at the
-registers.
+Port inputs are registered at the boundary and outputs come from flops,
+with the exceptions listed in the Malaita-RC interface, section 1. The delay
+budgeted outside the block, and what remains inside after the setup
+uncertainty, are given in table 18. Budgets count from the mean clock
+arrival at the registers.
 
 .. table:: Table 18. Port budgets
 

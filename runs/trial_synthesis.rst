@@ -37,7 +37,7 @@ The cell count of each unit is given in table 1, against the plan.
    ahb_regs                     2,193     2,266     2,241       3,000
    summary_store                  204       204       204         500
    top-level glue                 685       662       659         n/a
-   **Total**                  118,177    96,260    71,653      92,000
+   **Total**                  118,177    96,260    71,653      93,900
    ======================== ========= ========= ========= ===========
 
 3  Decision
