@@ -33,13 +33,14 @@ PLACED_DEF     ?= $(OUT)/placed.def
 ROUTED_NETLIST ?= $(OUT)/final.v
 FINAL_DEF      ?= $(OUT)/final.def
 FINAL_GDS      ?= $(OUT)/final.gds
-OWN_CHECKS     ?= layout-checks
+OWN_CHECKS     ?= layout-checks scan-flush reset-xcheck latency
 
 .PHONY: all model cases bench synth units early equivalence signoff ci clean FORCE
 all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 # ============================================================================
 # Content stamps
@@ -147,7 +148,7 @@ signoff:
 # ============================================================================
 # Each step runs even after an earlier one failed. A step whose input an
 # earlier step did not leave fails at once, so that nothing is built twice.
-CI_STEPS := signoff-function synth flow layout-gate early check-floorplan equivalence
+CI_STEPS := signoff-function latency synth flow layout-gate early check-floorplan equivalence
 present   = test -f $(1) || { echo "$(1) is missing"; exit 1; }
 
 ci:
@@ -167,6 +168,9 @@ ci:
 
 ci-signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
+
+ci-latency:
+	$(MAKE) latency
 
 ci-synth:
 	$(MAKE) synth
