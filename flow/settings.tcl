@@ -1,0 +1,151 @@
+# ============================================================================
+# settings.tcl : layout settings of malaita_rc, by stage
+# ============================================================================
+# The files, the corners and the tool's extra options may be replaced from
+# the environment under the same name in capitals (BUILD_DIR, NETLIST, ...),
+# so that make and scratch runs can point a stage elsewhere.
+
+set overridable {BUILD_DIR NETLIST SDC_FILE FLOW_HOME CORNER_LIBS CTS_ARGS REPAIR_ARGS}
+
+proc setting {name value} {
+    set key [string toupper $name]
+    if {$key in $::overridable && [info exists ::env($key)] && $::env($key) ne ""} {
+        set value $::env($key)
+    }
+    set ::$name $value
+}
+
+# ----------------------------------------------------------------------------
+# Design and files
+# ----------------------------------------------------------------------------
+setting design          malaita_rc
+setting build_dir       build/malaita_rc
+setting netlist         $::build_dir/synth.v
+setting sdc_file        constraints/func.sdc
+setting flow_home       /opt/orfs/flow
+setting platform_dir    $::flow_home/platforms/asap7
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+# Flops, latches and clock gates are LVT, logic mixes LVT, RVT and SLVT.
+# Both macros have one typical view, which serves both corners.
+setting thresholds      {LVT RVT SLVT}
+setting corner_libs     {slow SS fast FF}
+setting macro_masters   {fakeram7_64x256 fakeregfile_128x64}
+
+# The platform bars its fractional-drive cells to ease congestion, but the
+# HB delay cells are the smallest hold buffers and stay usable.
+setting dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+setting free_cells      {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The hold buffer allowance is the plan's 600 um2, about five HB1xp67 cells
+# (0.058 um2) on each macro input net, counted into the starting utilization.
+setting utilization     0.62
+setting aspect_ratio    1.6
+setting core_margin     2.16
+setting hold_allowance  600
+setting site            asap7sc7p5t
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Instance paths of the three 64x256 macros follow the RTL's wrappers. The
+# bank macros are found by master and ordered by their bank index.
+setting record_master   fakeram7_64x256
+setting bank_master     fakeregfile_128x64
+setting record_pattern  {u_records.*}
+setting summary_pattern {u_summaries.*}
+
+setting record_channel  30.0
+setting summary_gap     14.0
+setting pair_channel    20.0
+setting edge_gap        14.0
+setting macro_halo      2.0
+setting tap_cell        TAPCELL_ASAP7_75t_L
+setting tap_distance    25
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+setting pin_layer_north M5
+setting pin_layer_side  M4
+setting north_pins      {m_axi_*}
+setting east_pins       {fp_*}
+setting west_pins       {clk hclk rst_n hresetn ahb_* irq test_mode scan_en scan_in* scan_out*}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Widths, spacings and pitches in um. Straps come in VDD and VSS pairs. With
+# M5 at 5.4 um and M7 to M9 at 21.6 um the flow's own analysis read 9.7% of
+# drop at 320 mW (slow corner, the timer's default activity), and 2.5% with
+# these pitches. M8 and M9 carry no signals, so they are the dense ones.
+setting rail_width      0.018
+setting m5_strap        {0.120 0.072 2.70}
+setting m6_strap        {0.288 0.096 5.40}
+setting m7_strap        {0.544 0.544 10.80}
+setting m8_strap        {1.600 1.100 5.40}
+setting m9_strap        {1.600 1.100 5.40}
+setting m6_m7_cut_pitch 0.078
+setting m8_m9_cut_pitch 0.114
+
+# The platform gives M8 and M9 no resistance, and the drop analysis stops
+# without it. These are the figures of the platform's extraction rules.
+setting m8_resistance   8.4e-3
+setting m9_resistance   8.9e-3
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+setting scan_chains     16
+setting scan_enable     scan_en
+setting scan_in_port    scan_in
+setting scan_out_port   scan_out
+setting lockup_cell     DLLx1_ASAP7_75t_L
+setting port_buffer     BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+setting place_density   0.66
+setting signal_layers   M2-M7
+setting clock_layers    M5-M7
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Clock wires are estimated on M5, which has about a third of the platform's
+# default clock resistance.
+setting clock_wire_layer M5
+setting clock_root_cell  BUFx16f_ASAP7_75t_L
+setting clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+setting macro_drivers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+setting macro_reach      25.0
+setting insertion_limit  380
+setting skew_limit       60
+
+# Options that the tool in use adds to OpenROAD's tree builder and timing
+# repair, such as a bound on skew, come from the tools' make include.
+setting cts_args         {}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Times in ps. The hold margin covers the difference between this session's
+# estimate and sign-off's extraction one corner at a time.
+setting setup_margin     5
+setting hold_margin      10
+setting repair_args      {}
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+setting layer_adjust    {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+setting route_passes    64
+
+# Every threshold needs its own fill, so that implant layers stay whole.
+setting fill_cells      {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
