@@ -1,0 +1,30 @@
+.. ============================================================================
+.. index.rst : table of runs
+.. ============================================================================
+
+==================
+Malaita-RC runs
+==================
+
+Every run that decided something is listed in table 1, failed ones too,
+with its record where it has one. Setup slack is at SS, hold slack at FF,
+both in ps. Flow figures are the layout flow's own timing; sign-off
+figures come from the sign-off command on the final layout.
+
+.. table:: Table 1. Runs
+
+   === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
+   No  Run                       Commit   Stage reached  Setup WNS Setup TNS Hold WNS Overflow  DRC   Cell area  Record
+                                                                                      (gcells)        (um2)
+   === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
+   1   trial synthesis, L = 4    bb8596e  synthesis          -96 *        --       --        --    --     26,029 Trial synthesis and LANES
+   2   trial synthesis, L = 3    bb8596e  synthesis             --        --       --        --    --     22,756 Trial synthesis and LANES
+   3   trial synthesis, L = 2    bb8596e  synthesis             --        --       --        --    --     19,302 Trial synthesis and LANES
+   4   layout, L = 4 (flow)      600c35e  GDS                +14.6         0     +9.0       118     0     20,199 Layout of the two-lane netlist
+   5   sign-off timing, L = 4    600c35e  timing checks      +29.8         0     +7.7        --    --         -- Layout of the two-lane netlist
+   6   layout, L = 2 (flow)      58b7f4d  GDS                +16.7         0     +9.5        31     0     12,601 Layout of the two-lane netlist
+   7   sign-off timing, L = 2    58b7f4d  timing checks      +23.3         0     +9.2        --    --         -- Layout of the two-lane netlist
+   === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
+
+\* Synthesis's own estimate with ideal clocks, before any layout repair.
+Overflow counts the congested gcells left after global routing.
