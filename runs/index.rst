@@ -24,6 +24,7 @@ figures come from the sign-off command on the final layout.
    5   sign-off timing, L = 4    600c35e  timing checks      +29.8         0     +7.7        --    --         -- Layout of the two-lane netlist
    6   layout, L = 2 (flow)      58b7f4d  GDS                +16.7         0     +9.5        31     0     12,601 Layout of the two-lane netlist
    7   sign-off timing, L = 2    58b7f4d  timing checks      +23.3         0     +9.2        --    --         -- Layout of the two-lane netlist
+   8   whole sign-off, L = 2     58b7f4d  SIGNOFF PASS       +23.3         0     +9.2        --     0     12,457 First whole sign-off
    === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
 
 \* Synthesis's own estimate with ideal clocks, before any layout repair.

@@ -271,6 +271,8 @@ module tb_malaita_rc;
   int          case_height;
   int          case_blocks;
   int          case_frames;
+  logic [31:0] case_record_base;
+  logic [31:0] case_frame_stride;
   int          expect_ofs_count;
   int          expect_lch_count;
 
@@ -312,6 +314,8 @@ module tb_malaita_rc;
     case_width       = 60;
     case_height      = 34;
     case_frames      = 64;
+    case_record_base  = 32'h0;
+    case_frame_stride = 32'h0;
     for (int i = 0; i + 1 < MAX_CONFIG && config_words[i] != 32'hFFFF_FFFF; i += 2) begin
       if (config_words[i] == 32'(REG_GEOMETRY)) begin
         case_width  = int'(config_words[i + 1][10:0]);
@@ -319,6 +323,10 @@ module tb_malaita_rc;
       end
       if (config_words[i] == 32'(REG_FRAMES))
         case_frames = int'(config_words[i + 1][6:0]);
+      if (config_words[i] == 32'(REG_RECORD_BASE))
+        case_record_base = config_words[i + 1] & 32'hFFFF_FE00;
+      if (config_words[i] == 32'(REG_FRAME_STRIDE))
+        case_frame_stride = config_words[i + 1] & 32'hFFFF_FE00;
     end
     case_blocks = case_width * case_height;
     if (expect_ofs_count > MAX_OFS - 1 || expect_lch_count > MAX_LCH - 1)
@@ -332,8 +340,9 @@ module tb_malaita_rc;
   // ==========================================================================
   // A run is armed with the loaded case. Its first ARVALID marks the START as
   // taken by the core, and the sequence number is counted from there.
-  localparam int SB_CHECK   = 0;
-  localparam int SB_DISCARD = 1;
+  localparam int SB_CHECK       = 0;
+  localparam int SB_DISCARD     = 1;
+  localparam int SB_DESCRIPTORS = 2;
 
   longint      clk_cycle;
   int          seq_count;
@@ -424,9 +433,9 @@ module tb_malaita_rc;
       if (fp_lch_valid && fp_lch_ready) begin
         if (!sb_armed || !sb_started) begin
           check_error($sformatf("descriptor %h outside a run", fp_lch_data));
-        end else if (sb_mode == SB_CHECK && sb_lch_count >= expect_lch_count) begin
+        end else if (sb_mode != SB_DISCARD && sb_lch_count >= expect_lch_count) begin
           check_error($sformatf("extra descriptor %h after %0d", fp_lch_data, sb_lch_count));
-        end else if (sb_mode == SB_CHECK) begin
+        end else if (sb_mode != SB_DISCARD) begin
           logic [63:0] expected;
           expected        = lch_file[sb_lch_count + 1];
           expected[31:24] = 8'(sb_seq);
@@ -467,6 +476,9 @@ module tb_malaita_rc;
             else if (expect_ofs[key] != fp_ofs_data)
               check_error($sformatf("case %s position %0d: expected %h, seen %h",
                                     case_name, fp_ofs_data[18:8], expect_ofs[key], fp_ofs_data));
+          end else if (sb_mode == SB_DESCRIPTORS && seen_ofs.exists(key)) begin
+            check_error($sformatf("case %s: duplicate offset word %h (position %0d)",
+                                  case_name, fp_ofs_data, fp_ofs_data[18:8]));
           end
           seen_ofs[key] = 1'b1;
           sb_ofs_count++;
@@ -474,7 +486,7 @@ module tb_malaita_rc;
       end
 
       // run end: the last expected word is accepted
-      if (sb_armed && sb_started && !sb_done && sb_mode == SB_CHECK
+      if (sb_armed && sb_started && !sb_done && sb_mode != SB_DISCARD
           && sb_ofs_count >= expect_ofs_count && sb_lch_count >= expect_lch_count) begin
         sb_done      = 1'b1;
         sb_end_cycle = clk_cycle;
@@ -966,6 +978,36 @@ module tb_malaita_rc;
     seq_count++;
   endtask
 
+  // Counters of the small case with both streams always ready and the AXI
+  // slave at its fixed latency. Each count is the design's own for this
+  // stimulus, so a change in it shows a changed pipeline.
+  localparam logic [31:0] SMALL_RUN_CYCLES          = 32'd1144;
+  localparam logic [31:0] SMALL_STALL_CYCLES        = 32'd30;
+  localparam logic [31:0] NO_REFERENCE_RUN_CYCLES   = 32'd1062;
+  localparam logic [31:0] NO_REFERENCE_STALL_CYCLES = 32'd3;
+
+  task automatic expect_counters(input logic [31:0] run_cycles, input logic [31:0] stall_cycles,
+                                 input string what);
+    logic [31:0] run_seen;
+    logic [31:0] stall_seen;
+    reg_read(REG_RUN_CYCLES, run_seen);
+    reg_read(REG_STALL_CYCLES, stall_seen);
+    if (run_seen !== run_cycles || stall_seen !== stall_cycles)
+      check_error($sformatf("%s: RUN_CYCLES %0d and STALL_CYCLES %0d, expected %0d and %0d",
+                            what, run_seen, stall_seen, run_cycles, stall_cycles));
+  endtask
+
+  // every record set to no reference
+  task automatic clear_references();
+    int word;
+    for (int frame = 0; frame < case_frames; frame++) begin
+      for (int position = 0; position < case_blocks; position++) begin
+        word = int'((case_record_base + 32'(frame) * case_frame_stride) >> 5) + position / 4;
+        u_axi.memory[word][64 * (position % 4) + 32 +: 2] = 2'b11;
+      end
+    end
+  endtask
+
   task automatic test_small();
     logic [31:0] status;
     logic [31:0] data;
@@ -980,6 +1022,7 @@ module tb_malaita_rc;
           reg_expect(writable[r].addr, config_words[i + 1] & writable[r].mask, "programmed value");
 
     run_case("small run 1");
+    expect_counters(SMALL_RUN_CYCLES, SMALL_STALL_CYCLES, "small run 1");
     check_accumulators(1, 0, "small run 1");
 
     // second run: sequence number 1, status while running
@@ -1079,6 +1122,28 @@ module tb_malaita_rc;
     reg_read(REG_RUN_CYCLES, data);
     $display("NOTE small: RUN_CYCLES %0d, measured at the ports %0d", data,
              sb_end_cycle - sb_start_cycle + 1);
+    expect_counters(SMALL_RUN_CYCLES, SMALL_STALL_CYCLES, "small after errors");
+
+    // no references: the lanes get no jobs, so every accumulator stays zero,
+    // and the frame types and descriptors are those of the case
+    clear_references();
+    sb_arm(SB_DESCRIPTORS);
+    clear_irq();
+    start_run();
+    finish_run("small without references", 1'b0);
+    if (sb_ofs_count != expect_ofs_count)
+      check_error($sformatf("small without references: %0d offset words, expected %0d",
+                            sb_ofs_count, expect_ofs_count));
+    expect_counters(NO_REFERENCE_RUN_CYCLES, NO_REFERENCE_STALL_CYCLES, "small without references");
+    for (int half = 0; half < 2; half++) begin
+      for (int position = half; position < case_blocks; position += 3) begin
+        read_accumulator(half, position, data);
+        if (data !== 32'h0)
+          check_error($sformatf("small without references: accumulator half %0d position %0d reads %h",
+                                half, position, data));
+      end
+    end
+    load_case("small");
   endtask
 
   // --------------------------------------------------------------------------
