@@ -91,7 +91,8 @@ The outline is a rectangle of 1.6:1 with its long edge north. The AXI pins
 lie on the north edge, the stream pins on the east edge, and the AHB, clock,
 reset, interrupt and scan pins on the west edge. The south edge has no pins.
 The block routes signals and clocks on M1 to M7 and carries its power mesh
-on M8 and M9, where the chip grid connects.
+on M8 and M9. Its supply pins are the M9 straps, where the chip grid
+connects.
 
 The block keeps its static IR drop within 3% on each rail. That analysis
 assumes 2.5 mW for each 128x64 macro and 4 mW for each 64x256 macro, which
@@ -138,6 +139,36 @@ progress, because a run uses the copy taken at its START.
 8  Sign-off status
 ==================
 
-The block is not yet signed off. The README holds the current table of
-targets against measured results, and every open item stands with its
-figure in the sign-off pending list (signoff/pending).
+The sign-off command passes every check on the layout recorded in the run
+table (runs/), with the figures of its run record. The README holds the
+table of targets against measured results.
+
+9  Known limitations
+====================
+
+The points below were found by the project's own runs and by reading the
+design. None of them breaks a limit of the specification.
+
+- Timing through the SRAM macros, their power and so the static IR drop
+  rest on typical-only views and on the specification's assumed macro
+  power, and are estimates. The IR analysis feeds each rail over the block's
+  M9 supply pins.
+- The Liberty models hold the functional and the scan arcs together,
+  because ``scan_en`` and ``test_mode`` are left free when they are written.
+  The tool drops exceptions written with ``-to`` or ``-through``, so the
+  models can be tighter than the block. The SDC copies source the sign-off
+  command's helper for ``at_mean_arrival``.
+- ``m_axi_arready`` is not registered at the boundary (see the Malaita-RC
+  interface, section 1).
+- The scan flush and the reset X-check simulate the routed netlist without
+  delays. They prove the chain structure and the reset values, not the shift
+  timing, which static timing covers.
+- The testbench checks every accumulator of the small cases but samples 314
+  of 4,080 positions in the reference workload and 1,024 of 4,096 at a width
+  of 256 blocks. The reset runs use the small case, and an asynchronous
+  reset asserted exactly on a clock edge is not simulated.
+- One mutant of the sequencer survives: a state compare that only selects
+  when six scoring registers are reset. Both versions reach scoring with the
+  same values, so no port or register differs.
+- The bank pair channels are 21.5 um against a floor of 20 um. A netlist
+  about 5% smaller would need the floorplan set again.

@@ -616,7 +616,9 @@ covers.
                                       numbers 0 and 1), the ERROR response to a non-word access,
                                       addresses outside the map, an invalid configuration, and
                                       injected AXI errors (SLVERR, nonzero RID, missing and
-                                      early RLAST)
+                                      early RLAST), the exact run and stall cycle counts of the
+                                      fixed stimulus, and a run in which no record has a
+                                      reference
    stalls               small         random ready and 100-cycle ready-low periods on both
                                       streams during the launched pass, the encoder-like offset
                                       sink, and gaps in ARREADY and RVALID (DR-02, SR-02)

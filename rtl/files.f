@@ -1,3 +1,6 @@
+// ============================================================================
+// files.f : RTL files in compile order
+// ============================================================================
 rtl/rc_pkg.sv
 rtl/rc_tables_pkg.sv
 rtl/sync_cell.sv

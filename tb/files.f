@@ -1,3 +1,6 @@
+// ============================================================================
+// files.f : testbench files
+// ============================================================================
 tb/axi_slave.sv
 tb/ahb_master.sv
 tb/stream_sink.sv
