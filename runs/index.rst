@@ -9,7 +9,9 @@ Malaita-RC runs
 Every run that decided something is listed in table 1, failed ones too,
 with its record where it has one. Setup slack is at SS, hold slack at FF,
 both in ps. Flow figures are the layout flow's own timing; sign-off
-figures come from the sign-off command on the final layout.
+figures come from the sign-off command on the final layout. The RTL is
+frozen as of commit 600c35e: every later run uses that RTL, and a later
+RTL change needs a reason from a report, a review or a failing test.
 
 .. table:: Table 1. Runs
 
@@ -25,6 +27,7 @@ figures come from the sign-off command on the final layout.
    6   layout, L = 2 (flow)      58b7f4d  GDS                +16.7         0     +9.5        31     0     12,601 Layout of the two-lane netlist
    7   sign-off timing, L = 2    58b7f4d  timing checks      +23.3         0     +9.2        --    --         -- Layout of the two-lane netlist
    8   whole sign-off, L = 2     58b7f4d  SIGNOFF PASS       +23.3         0     +9.2        --     0     12,457 First whole sign-off
+   9   make signoff, clean clone 09c7c97  SIGNOFF PASS       +23.3         0     +9.2        --     0     12,457 Sign-off from a clean checkout
    === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
 
 \* Synthesis's own estimate with ideal clocks, before any layout repair.

@@ -109,7 +109,7 @@ and so IR drop) are estimates.
    Clock skew at port registers              34.0 ps
    Clock slew at register pins, TT           27.3 ps
    Power, workload, TT                       193.1 mW (macros 159.3 mW)
-   Static IR drop, worst rail                1.24% (8.7 mV)
+   Static IR drop, VDD / VSS                 1.24% (8.7 mV) / 1.07% (7.5 mV)
    Die / core area                           34,138 / 32,516 um2
    Placed cells, utilization                 81,184, 66.9%
    Wire length, vias                         538,719 um, 825,156

@@ -12,16 +12,16 @@ placed cells and 19 SRAM macros.
 
 ![Layout of malaita_rc](doc/layout.png)
 
-The sign-off command gave **SIGNOFF PASS** on the layout of commit 58b7f4d
-(run record "First whole sign-off" in `runs/`). That run used the development
-build folder; the same run from a clean checkout (`make signoff`) is the
-release step and is recorded in `runs/` when it has run.
+The block is **signed off**: `make signoff` on a clean checkout of commit
+09c7c97 rebuilt it to GDS and gave SIGNOFF PASS, and every one of the
+project's own checks passed (run record "Sign-off from a clean checkout" in
+`runs/`). Later commits changed only documents, run records and comment lines.
 
 ## Targets and results
 
-Figures come from commit 58b7f4d unless a row says otherwise. "Sign-off" rows
-are from the first whole sign-off run; the others name the project's own check
-or the testbench run that measured them.
+Figures come from the sign-off of commit 09c7c97, whose layout is identical to
+that of commit 58b7f4d. "Sign-off" rows are from the sign-off command; the
+others name the project's own check or the testbench run that measured them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -33,26 +33,26 @@ or the testbench run that measured them.
 | Outline and starting utilization | 1.6:1, 62% | 233.7 x 146.1 um (1.600:1), 61.9% | `make check-floorplan` |
 | Scan | 16 balanced chains | 16 chains of 1,026 or 1,027 flops, 1 lockup latch | `make scan-flush` |
 | Router violations | 0 | 0 | flow |
-| Synthesized cells | about 83,000 (estimate) | 70,590 (86,129 placed with scan, tree and buffers) | synthesis |
-| Static IR drop per rail | at most 3% | 1.24% worst rail (estimate: macro power assumed) | sign-off |
-| Port budgets, clock slew, DRC, LVS, antennas | specification's limits | all pass (0 DRC violations beyond stock-block rules) | sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% / 98.1%; 29 of 30 and 18 of 20 | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | sign-off |
+| Synthesized cells | about 83,000 (estimate; LANES set to come nearest) | 70,571 (86,129 placed with scan, tree, taps and buffers) | sign-off |
+| Static IR drop per rail | at most 3% | VDD 1.24%, VSS 1.07% (estimates: macro power assumed) | sign-off |
+| Port budgets, clock slew, DRC, LVS | specification's limits | all pass (0 DRC violations beyond stock-block rules; the kit has no antenna rules) | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% / 98.1%; 30 of 30 and 19 of 20 | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | sign-off |
 
 ## Status
 
-Closed: the specification, the reference model, the RTL at full size, the
-testbench (ten runs, bit-exact against the model, 99.0% line and 98.1% branch
-coverage, 29 of 30 and 18 of 20 mutants caught), constraints for the `func` and
-`shift` modes, synthesis, and the layout through GDS with the project's own
-checks. The RTL is frozen: later RTL changes need a reason from a report, a
-review or a failing test.
+Closed: every target of the table, with the specification, the reference
+model, the RTL at full size, the testbench (ten runs, bit-exact against the
+model), constraints for the `func` and `shift` modes, synthesis, the layout
+through GDS, the hand-off views and the project's own checks. The RTL is
+frozen: later RTL changes need a reason from a report, a review or a failing
+test.
 
-Open: the same run from a clean checkout (`make signoff`), and better tests for
-the three mutants that survived the first run (they are within the bars). No
-item is pending in `signoff/`. Figures through the SRAM macros rest on their
-typical-only timing views and are estimates, as are power and IR drop, which
-use the specification's assumed macro power.
+Open: nothing is pending in `signoff/`. The known limitations are listed in
+the Malaita-RC integration notes, section 9. In short, figures through the
+SRAM macros rest on their typical-only timing views and are estimates, as
+are power and IR drop, which use the specification's assumed macro power, and
+one mutant of the sequencer survives because it changes no port or register.
 
 ## Using the repository
 
