@@ -170,5 +170,7 @@ design. None of them breaks a limit of the specification.
 - One mutant of the sequencer survives: a state compare that only selects
   when six scoring registers are reset. Both versions reach scoring with the
   same values, so no port or register differs.
+- The equivalence reference built from the RTL holds one unknown constant,
+  which the proof takes as either value. The proof passes with it.
 - The bank pair channels are 21.5 um against a floor of 20 um. A netlist
   about 5% smaller would need the floorplan set again.
