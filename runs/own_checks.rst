@@ -29,12 +29,10 @@ passed on the layout of the clean-checkout sign-off.
    reset X-check         the irq flop fed from its own output, reset removed  irq unknown in 755 samples, exit 2
    latency               the limit set to 16 cycles                           "P pass latency 19 exceeds 16 cycles", exit 1
    hand-off views        one SDC copy emptied                                 the view check failed, make stopped
+   clock report          the database before the clock tree (scan stitch)     "FAIL at slow, 1 clocks over 380 ps of insertion
+                                                                              or 60 ps of skew" (3,119.7 ps of skew), exit 1
+   threshold mix         every non-fixed cell swapped to its SLVT variant     "FAIL, SLVT 100.0% of 81184 cells is over 32%",
+                                                                              exit 1
+   bank loop             the constraints with clk at 400 ps                   "FAIL at slow, 16 banks whose loop misses one
+                                                                              cycle or carries an exception", exit 1
    ===================== ==================================================== ===================================================
-
-2  Not shown to fail
-====================
-
-The clock report, the threshold-mix check and the bank-loop report were
-not run on a broken input. They compare measured figures with fixed limits
-(380 ps and 60 ps, 32%, zero slack) and fail through the same exit path as
-the floorplan check.
