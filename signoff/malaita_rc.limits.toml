@@ -75,3 +75,8 @@ macro_mw.fakeram7_64x256    = 4.0
 figure = "rerun_cycles_times_lanes"
 value  = "bench_rerun_cycles * bench_lanes"
 max    = 320000
+
+# Outline, frozen with the RTL: 233.712 x 146.070 um (1.6:1) at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 34140
