@@ -43,6 +43,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+set_max_transition 160 [current_design]
+set_max_transition -clock_path 75 [all_clocks]
+set_max_fanout 32 [current_design]
+
+# ----------------------------------------------------------------------------
 # Core clock ports
 # ----------------------------------------------------------------------------
 # Budgets count from the mean clock arrival at the registers, because the NoC
@@ -66,12 +73,17 @@ set_input_delay  {*}$core -min 0   $stream_inputs
 set_output_delay {*}$core -max 315 $stream_outputs
 set_output_delay {*}$core -min 0   $stream_outputs
 
-# Scan ports, west edge. They are static here and get half a period, which
-# also lets the chain that ends on a fabric flop meet the crossing bound.
+# Scan ports, west edge, static here. Chains 0 to 14 end on core flops, and
+# chain 15 on the fabric's flops, below.
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_out [get_ports $core_scan_out]
 set_input_delay  {*}$core -max 450 [get_ports scan_in*]
 set_input_delay  {*}$core -min 0   [get_ports scan_in*]
-set_output_delay {*}$core -max 450 [get_ports scan_out*]
-set_output_delay {*}$core -min 0   [get_ports scan_out*]
+set_output_delay {*}$core -max 450 $core_scan_out
+set_output_delay {*}$core -min 0   $core_scan_out
 
 # ----------------------------------------------------------------------------
 # Fabric clock ports
@@ -86,14 +98,18 @@ set_input_delay  {*}$fabric -min 0    $ahb_inputs
 set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0    $ahb_outputs
 
+# Scan output of the chain that ends on the fabric's flops
+set_output_delay {*}$fabric -max 450 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric -min 0   [get_ports {scan_out[15]}]
+
 # ----------------------------------------------------------------------------
 # Crossings and asynchronous reset
 # ----------------------------------------------------------------------------
 # Every path between clk and hclk ends in a synchronizer's first stage, in a
-# register that a synchronized handshake enables, or in the scan output of
-# the chain that ends on a fabric flop. Such a path is held to one core
-# period so that qualified data settle before their enable arrives, and its
-# hold check is dropped because the two clocks have no phase relation.
+# register that a synchronized handshake enables, or in the scan input behind
+# the lockup latch of chain 15. Such a path is held to one core period so
+# that qualified data settle before their enable arrives, and its hold check
+# is dropped because the two clocks have no phase relation.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
 set_max_delay 900 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]

@@ -6,7 +6,8 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-# The tester drives both clock ports at the shift rate.
+# The tester drives both clock ports from one source at the shift rate, so
+# the two clocks are in phase and every path between them is timed.
 create_clock -name clk  -period 5000 [get_ports clk]
 create_clock -name hclk -period 5000 [get_ports hclk]
 
@@ -43,18 +44,29 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+set_max_transition 160 [current_design]
+set_max_transition -clock_path 75 [all_clocks]
+set_max_fanout 32 [current_design]
+
+# ----------------------------------------------------------------------------
 # Core clock ports
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Scan chains, west edge. The tester gets the same 450 ps as in functional
-# mode, because the chain that ends on a fabric flop leaves through the
-# crossing bound of 900 ps.
+# Scan chains, west edge. Chains 0 to 14 end on core flops. Chain 15 passes
+# to the fabric's flops and leaves on hclk, below.
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_out [get_ports $core_scan_out]
 set_input_delay  {*}$core -max 450 [get_ports scan_in*]
 set_input_delay  {*}$core -min 0   [get_ports scan_in*]
-set_output_delay {*}$core -max 450 [get_ports scan_out*]
-set_output_delay {*}$core -min 0   [get_ports scan_out*]
+set_output_delay {*}$core -max 450 $core_scan_out
+set_output_delay {*}$core -min 0   $core_scan_out
 
 # NoC read port and final-pass streams keep their functional budgets
 set axi_inputs  [get_ports -filter "direction == input"  m_axi_*]
@@ -83,17 +95,15 @@ set_input_delay  {*}$fabric -min 0    $ahb_inputs
 set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0    $ahb_outputs
 
-# ----------------------------------------------------------------------------
-# Crossings and asynchronous reset
-# ----------------------------------------------------------------------------
-# Functional crossings keep their bound in shift, with no hold check, as the
-# two test clocks have no guaranteed phase. A chain changes clock domain only
-# through a lockup latch, which gives that hop half a period of hold margin.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Scan output of the chain that ends on the fabric's flops
+set_output_delay {*}$fabric -max 450 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric -min 0   [get_ports {scan_out[15]}]
 
+# ----------------------------------------------------------------------------
+# Asynchronous reset
+# ----------------------------------------------------------------------------
+# clk and hclk carry no crossing bound here. The lockup latch of chain 15
+# and the functional paths between the domains get setup and hold checks.
 # rst_n still reaches the asynchronous clears of the reset synchronizer,
 # whose output test mode overrides. Its wires are held to one core period.
 set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n]

@@ -169,13 +169,6 @@ scheme = "qualified"
 from   = ["u_sequencer.run_cycles*", "u_sequencer.stall_cycles*", "u_sequencer.run_error", "u_sequencer.dbg_data*"]
 reason = "run results and debug data stay stable until the fabric, enabled by the synchronized acknowledge, has taken them"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_regs.*"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "the chain that ends on the fabric's flops reaches its scan output, which carries no data in functional mode and is timed within the crossing bound"
-
 # ----------------------------------------------------------------------------
 # Static IR drop
 # ----------------------------------------------------------------------------
