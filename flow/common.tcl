@@ -24,20 +24,25 @@ proc read_libraries {} {
     # loads in fF as the constraints expect.
     set lib_dir $::platform_dir/lib/NLDM
     define_corners {*}[dict keys $::corner_libs]
+    set ::corner_files {}
     dict for {corner process} $::corner_libs {
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_LVT_${process}_nldm_220123.lib
+        set files [list $lib_dir/asap7sc7p5t_SEQ_LVT_${process}_nldm_220123.lib]
         foreach vt $::thresholds {
             if {$vt ne "LVT"} {
-                read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+                lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
             }
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+            lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+            lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+            lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+            lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
         }
         foreach master $::macro_masters {
-            read_liberty -corner $corner $lib_dir/$master.lib
+            lappend files $lib_dir/$master.lib
         }
+        foreach file $files {
+            read_liberty -corner $corner $file
+        }
+        dict set ::corner_files $corner $files
     }
 }
 
@@ -50,12 +55,36 @@ proc apply_dont_use {} {
 # ----------------------------------------------------------------------------
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
-# The functional constraints hold scan_en and test_mode at 0. The flow frees
-# them again so that shift paths into the scan inputs get hold repair too,
-# and the test-mode bypass of the reset synchronizer stays timed.
+# Both modes are timed together. The functional mode takes the corners' own
+# scenes, and shift gets a scene at each corner with the same libraries.
+# The flow frees scan_en and test_mode in both, so that the scan enable gets
+# its buffer tree and every path of either setting is repaired.
 proc read_constraints {} {
-    read_sdc $::sdc_file
-    unset_case_analysis [get_ports [list $::scan_enable test_mode]]
+    read_sdc -mode func $::sdc_file
+    read_sdc -mode shift $::shift_sdc_file
+    set scenes [lmap scene [sta::scenes] { $scene name }]
+    dict for {corner files} $::corner_files {
+        if {"shift_$corner" ni $scenes} {
+            define_scene shift_$corner -mode shift -liberty $files
+        }
+    }
+    foreach mode {shift func} {
+        set_mode $mode
+        unset_case_analysis [get_ports [list $::scan_enable test_mode]]
+    }
+}
+
+# Scene names of one corner in every mode
+proc corner_scenes {corner} {
+    list $corner shift_$corner
+}
+
+proc corner_worst_slack {kind corner} {
+    tcl::mathfunc::min {*}[lmap scene [corner_scenes $corner] { sta::worst_slack $kind -scene $scene }]
+}
+
+proc corner_total_negative_slack {kind corner} {
+    tcl::mathop::+ {*}[lmap scene [corner_scenes $corner] { sta::total_negative_slack $kind -scene $scene }]
 }
 
 proc set_parasitic_estimates {} {
@@ -66,7 +95,7 @@ proc set_parasitic_estimates {} {
 }
 
 # Routed databases are extracted, earlier ones estimated from the placement.
-# The platform has one set of extraction rules, so every corner reads the
+# The platform has one set of extraction rules, so every scene reads the
 # same SPEF.
 proc stage_parasitics {spef} {
     set routed 0
@@ -82,9 +111,7 @@ proc stage_parasitics {spef} {
     }
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $spef
-    foreach corner [dict keys $::corner_libs] {
-        read_spef -corner $corner $spef
-    }
+    read_spef $spef
 }
 
 # ----------------------------------------------------------------------------
@@ -117,7 +144,7 @@ proc save_stage {stage} {
 # Stage figures
 # ----------------------------------------------------------------------------
 # One line a stage in reports/stages.txt, and the stage's own report. Slack
-# is setup at the slow corner and hold at the fast one, in ps.
+# is setup at the slow corner and hold at both, in ps, over both modes.
 proc report_stage {stage args} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -140,9 +167,10 @@ proc report_stage {stage args} {
         cells       $cells \
         cell_area   [format %.0f $cell_area] \
         utilization [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
-        wns_slow    [format %.1f [sta::worst_slack -max -corner slow]] \
-        tns_slow    [format %.0f [sta::total_negative_slack -max -corner slow]] \
-        hold_fast   [format %.1f [sta::worst_slack -min -corner fast]]]
+        wns_slow    [format %.1f [corner_worst_slack -max slow]] \
+        tns_slow    [format %.0f [corner_total_negative_slack -max slow]] \
+        hold_fast   [format %.1f [corner_worst_slack -min fast]] \
+        hold_slow   [format %.1f [corner_worst_slack -min slow]]]
     foreach {name value} $args {
         dict set figures $name $value
     }
@@ -157,8 +185,8 @@ proc report_stage {stage args} {
     puts $table $line
     close $table
 
-    report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    report_checks -path_delay max -scenes [corner_scenes slow] -group_path_count 5 -format full_clock_expanded \
         > $::build_dir/reports/$stage.setup.txt
-    report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+    report_checks -path_delay min -scenes [corner_scenes fast] -group_path_count 5 -format full_clock_expanded \
         > $::build_dir/reports/$stage.hold.txt
 }

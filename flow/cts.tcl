@@ -86,9 +86,20 @@ if {$top ne ""} {
 # feeds the leaf driver of the nearest register that shared the macro's clock
 # net, or from the level above that. Of those two feeds and the sizes
 # offered, the pair that brings the macro closest to the mean arrival of the
-# registers around it, its own bank's among them, at the slow corner stays.
+# registers around it, its own bank's among them, at the slow corner stays,
+# provided that the slew on both nets stays within the target.
 proc slow_arrival {iterm} {
     get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+}
+
+proc worst_slew {nets} {
+    set worst 0.0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+        }
+    }
+    return $worst
 }
 
 proc driver_input {net} {
@@ -155,8 +166,9 @@ dict for {name pins} $macro_clocks {
     }
     global_connect
 
+    # A pair over the slew target only stands if no pair meets it
     set choice {}
-    set choice_gap 1e18
+    set choice_cost {1 1e18}
     foreach feed $feeds {
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $feed
@@ -164,18 +176,21 @@ dict for {name pins} $macro_clocks {
             $buffer swapMaster [$db findMaster $master]
             estimate_parasitics -placement
             set gap [expr {[slow_arrival [$macro findITerm $first_pin]] - $target}]
-            if {abs($gap) < abs($choice_gap)} {
-                set choice [list $feed $master]
-                set choice_gap $gap
+            set slew [worst_slew [list $feed $macro_net]]
+            set cost [list [expr {$slew > $clock_slew_target ? $slew : 0}] [expr {abs($gap)}]]
+            if {[lindex $cost 0] < [lindex $choice_cost 0] ||
+                ([lindex $cost 0] == [lindex $choice_cost 0] && [lindex $cost 1] < [lindex $choice_cost 1])} {
+                set choice [list $feed $master $gap $slew]
+                set choice_cost $cost
             }
         }
     }
-    lassign $choice feed master
+    lassign $choice feed master gap slew
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed
     $buffer swapMaster [$db findMaster $master]
-    puts [format "cts: %-45s %-20s on %-22s %+6.1f ps from %3d registers around it" \
-        $name $master [$feed getName] $choice_gap [llength $around]]
+    puts [format "cts: %-45s %-20s on %-22s %+6.1f ps from %3d registers around it, slew %5.1f ps" \
+        $name $master [$feed getName] $gap [llength $around] $slew]
 }
 estimate_parasitics -placement
 detailed_placement

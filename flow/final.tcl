@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 10_route
+load_stage 10_1_eco
 
 # ----------------------------------------------------------------------------
 # Checks

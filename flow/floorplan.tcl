@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : die, rows and tracks from the synthesized area
+# floorplan.tcl : frozen die, rows and tracks
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -31,20 +31,13 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core holds the cells, the hold buffer allowance and the macros at the
-# starting utilization. The die is aspect_ratio times as wide as high with the
-# long edge north, so (r*h - 2m)(h - 2m) = core area gives its height h.
-set core_target [expr {($cell_area + $hold_allowance + $macro_area) / $utilization}]
-set r $aspect_ratio
-set m $core_margin
-set b [expr {-2.0 * $m * ($r + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $r * $c)) / (2.0 * $r)}]
-set die_width [expr {$r * $die_height}]
+# The die is frozen, so a netlist that grows or shrinks moves the starting
+# utilization, never the outline. A core of part rows or part width steps
+# would shift every macro and pin, so it stops the run.
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 
-# Core height in whole rows. The width then restores the core area in whole
-# multiples of 0.432 um, common to the site and M5 pitches, so that the
-# utilization holds and the ratio moves by a fraction of a percent.
 set site_master NULL
 foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite $site] ne "NULL"} {
@@ -52,18 +45,25 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set width_step 0.432
-set core_height [expr {round(($die_height - 2 * $m) / $row_height) * $row_height}]
-set core_width [expr {round($core_target / $core_height / $width_step) * $width_step}]
-set die_width [expr {$core_width + 2 * $m}]
-set die_height [expr {$core_height + 2 * $m}]
+set rows [expr {round($core_height / $row_height)}]
+set steps [expr {round($core_width / $width_step)}]
+if {abs($rows * $row_height - $core_height) > 0.5 / $dbu || abs($steps * $width_step - $core_width) > 0.5 / $dbu} {
+    error [format "floorplan: core %.3f x %.3f um is not whole rows of %.3f um and steps of %.3f um" \
+        $core_width $core_height $row_height $width_step]
+}
 
+lassign $utilization_band low high
+set start [expr {($cell_area + $hold_allowance + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, hold allowance %.0f um2" \
     $cell_area $macro_area $hold_allowance]
-puts [format "floorplan: die %.3f x %.3f um (%.3f:1), core %.3f x %.3f um, start utilization %.1f%%" \
-    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height \
-    [expr {100.0 * ($cell_area + $hold_allowance + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: die %.3f x %.3f um (%.3f:1), core %.3f x %.3f um (%d rows), start utilization %.1f%%" \
+    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $rows [expr {100.0 * $start}]]
+if {$start < $low || $start > $high} {
+    puts [format "floorplan: WARNING start utilization %.1f%% is outside %.0f%% to %.0f%%" \
+        [expr {100.0 * $start}] [expr {100.0 * $low}] [expr {100.0 * $high}]]
+}
 
+set m $core_margin
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]] \

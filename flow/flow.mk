@@ -9,15 +9,17 @@
 LAYOUT_DIR   ?= build/malaita_rc
 LAYOUT_LOGS  := $(LAYOUT_DIR)/logs
 LAYOUT_SDC   ?= constraints/func.sdc
+SHIFT_SDC    ?= constraints/shift.sdc
 LAYOUT_INPUT ?= $(LAYOUT_DIR)/synth.v
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KLAYOUT      ?= klayout
 OPENROAD     ?= openroad
 
 # The stage scripts read these from their environment (flow/settings.tcl)
-LAYOUT_ENV := BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_INPUT) SDC_FILE=$(LAYOUT_SDC) FLOW_HOME=$(FLOW_HOME)
+LAYOUT_ENV := BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_INPUT) SDC_FILE=$(LAYOUT_SDC) \
+              SHIFT_SDC_FILE=$(SHIFT_SDC) FLOW_HOME=$(FLOW_HOME)
 
-LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(LAYOUT_SDC)
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(LAYOUT_SDC) $(SHIFT_SDC)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -27,7 +29,7 @@ define layout_stage
 @mkdir -p $(LAYOUT_LOGS)
 $(LAYOUT_ENV) $(PNR) $(1) > $(LAYOUT_LOGS)/$(notdir $(basename $(2))).log 2>&1 || \
     { tail -20 $(LAYOUT_LOGS)/$(notdir $(basename $(2))).log; exit 1; }
-@grep -h '^[0-9]*_[a-z_]*  ' $(LAYOUT_LOGS)/$(notdir $(basename $(2))).log || true
+@grep -h '^[0-9][0-9_]*[a-z_]*  \|^eco: ' $(LAYOUT_LOGS)/$(notdir $(basename $(2))).log || true
 endef
 
 $(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_INPUT) $(LAYOUT_COMMON)
@@ -45,7 +47,7 @@ $(LAYOUT_DIR)/4_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/3_pins.odb $(LAYOUT_COMMON)
 $(LAYOUT_DIR)/5_scan_swap.odb: flow/scan_swap.tcl $(LAYOUT_DIR)/4_pdn.odb $(LAYOUT_COMMON)
 	$(call layout_stage,$<,$@)
 
-$(LAYOUT_DIR)/6_place.odb: flow/place.tcl flow/pins.tcl $(LAYOUT_DIR)/5_scan_swap.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/6_place.odb: flow/place.tcl $(LAYOUT_DIR)/5_scan_swap.odb $(LAYOUT_COMMON)
 	$(call layout_stage,$<,$@)
 
 $(LAYOUT_DIR)/7_scan_stitch.odb $(LAYOUT_DIR)/placed.def &: flow/scan_stitch.tcl $(LAYOUT_DIR)/6_place.odb $(LAYOUT_COMMON)
@@ -54,10 +56,13 @@ $(LAYOUT_DIR)/7_scan_stitch.odb $(LAYOUT_DIR)/placed.def &: flow/scan_stitch.tcl
 $(LAYOUT_DIR)/8_cts.odb: flow/cts.tcl $(LAYOUT_DIR)/7_scan_stitch.odb $(LAYOUT_COMMON)
 	$(call layout_stage,$<,$@)
 
-$(LAYOUT_DIR)/10_route.odb: flow/route.tcl $(LAYOUT_DIR)/8_cts.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/10_route.odb $(LAYOUT_DIR)/route.spef &: flow/route.tcl $(LAYOUT_DIR)/8_cts.odb $(LAYOUT_COMMON)
+	$(call layout_stage,$<,$(LAYOUT_DIR)/10_route.odb)
+
+$(LAYOUT_DIR)/10_1_eco.odb: flow/eco.tcl $(LAYOUT_DIR)/10_route.odb $(LAYOUT_DIR)/route.spef $(LAYOUT_COMMON)
 	$(call layout_stage,$<,$@)
 
-$(LAYOUT_DIR)/11_final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: flow/final.tcl $(LAYOUT_DIR)/10_route.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/11_final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: flow/final.tcl $(LAYOUT_DIR)/10_1_eco.odb $(LAYOUT_COMMON)
 	$(call layout_stage,$<,$(LAYOUT_DIR)/11_final.odb)
 
 # ----------------------------------------------------------------------------
@@ -78,8 +83,8 @@ $(LAYOUT_DIR)/layout.png: scripts/layout_picture.tcl $(LAYOUT_DIR)/final.def
 # $(1) script, $(2) stage, $(3) report name, $(4) corner libraries
 define layout_check
 @mkdir -p $(LAYOUT_DIR)/reports
-$(LAYOUT_ENV) STAGE=$(2) CORNER_LIBS="$(4)" $(PNR) $(1) > $(LAYOUT_DIR)/reports/$(3).txt 2>&1; \
-    status=$$?; grep -h '^[a-z_]*: \(PASS\|FAIL\)' $(LAYOUT_DIR)/reports/$(3).txt; exit $$status
+$(LAYOUT_ENV) STAGE=$(2) CORNER_LIBS="$(4)" $(PNR) $(1) > $(LAYOUT_DIR)/reports/$(3).txt 2>&1 \
+    && status=0 || status=$$?; grep -h '^[a-z_]*: \(PASS\|FAIL\)' $(LAYOUT_DIR)/reports/$(3).txt; exit $$status
 endef
 
 check-floorplan: $(LAYOUT_DIR)/7_scan_stitch.odb
@@ -165,6 +170,6 @@ handoff: $(HANDOFF_VIEWS)
 place: $(LAYOUT_DIR)/placed.def
 route: $(LAYOUT_DIR)/10_route.odb
 layout: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/layout.png
-layout-checks: check-floorplan clock-report vt-share bank-loop
+layout-checks: check-floorplan clock-report clock-slew vt-share bank-loop
 
 .PHONY: place route layout layout-checks layout-gate check-floorplan clock-report vt-share bank-loop

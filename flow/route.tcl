@@ -69,4 +69,5 @@ detailed_route \
 check_antennas
 
 save_stage 10_route
+stage_parasitics $build_dir/route.spef
 report_stage 10_route router_violations [count_markers $drc_report {^\s*violation type}]

@@ -5,7 +5,7 @@
 # the environment under the same name in capitals (BUILD_DIR, NETLIST, ...),
 # so that make and scratch runs can point a stage elsewhere.
 
-set overridable {BUILD_DIR NETLIST SDC_FILE FLOW_HOME CORNER_LIBS CTS_ARGS REPAIR_ARGS}
+set overridable {BUILD_DIR NETLIST SDC_FILE SHIFT_SDC_FILE FLOW_HOME CORNER_LIBS CTS_ARGS REPAIR_ARGS}
 
 proc setting {name value} {
     set key [string toupper $name]
@@ -22,6 +22,7 @@ setting design          malaita_rc
 setting build_dir       build/malaita_rc
 setting netlist         $::build_dir/synth.v
 setting sdc_file        constraints/func.sdc
+setting shift_sdc_file  constraints/shift.sdc
 setting flow_home       /opt/orfs/flow
 setting platform_dir    $::flow_home/platforms/asap7
 
@@ -42,13 +43,18 @@ setting free_cells      {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_7
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The hold buffer allowance is the plan's 600 um2, about five HB1xp67 cells
-# (0.058 um2) on each macro input net, counted into the starting utilization.
-setting utilization     0.62
-setting aspect_ratio    1.6
-setting core_margin     2.16
-setting hold_allowance  600
-setting site            asap7sc7p5t
+# The die is frozen. It was sized once for 62% starting utilization at 1.6:1,
+# and its core holds whole rows and whole steps of 0.432 um, common to the
+# site and M5 pitches. The starting utilization counts the synthesized cells,
+# the hold buffer allowance and the macros over the core, and a netlist that
+# takes it out of the band fails the floorplan check. The allowance is about
+# five HB1xp67 cells (0.058 um2) on each macro input net.
+setting die_size         {233.712 146.070}
+setting core_margin      2.16
+setting width_step       0.432
+setting site             asap7sc7p5t
+setting hold_allowance   600
+setting utilization_band {0.60 0.64}
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -71,11 +77,44 @@ setting tap_distance    25
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-setting pin_layer_north M5
-setting pin_layer_side  M4
-setting north_pins      {m_axi_*}
-setting east_pins       {fp_*}
-setting west_pins       {clk hclk rst_n hresetn ahb_* irq test_mode scan_en scan_in* scan_out*}
+# Pins run west to east on the north edge and top to bottom on the sides.
+# The anchor pin of an edge (its middle or last pin) goes on the track
+# nearest the middle of the edge and the others follow at the pitch, so clk
+# enters at mid-height and its trunk runs straight east to the tree. The
+# side pins all lie above the bank stacks, whose M4 obstructions would block
+# a pin beside them. Pitches are whole multiples of the 0.048 um track pitch
+# of M4 and M5.
+#   edge   layer  pitch  anchor
+setting pin_edges {
+    north  M5     0.288  middle
+    east   M4     0.528  last
+    west   M4     0.528  last
+}
+
+# Groups in edge order. A group holds the ports that match its pattern in
+# its direction, by bus name and then from bit 0 up.
+#   edge   group        pattern     direction
+setting pin_groups {
+    north  axi_ar       m_axi_ar*   output
+    north  axi_arready  m_axi_ar*   input
+    north  axi_r        m_axi_r*    input
+    north  axi_rready   m_axi_r*    output
+    east   lch          fp_lch_*    output
+    east   lch_ready    fp_lch_*    input
+    east   ofs          fp_ofs_*    output
+    east   ofs_ready    fp_ofs_*    input
+    west   ahb_in       ahb_*       input
+    west   ahb_out      ahb_*       output
+    west   irq          irq         output
+    west   hresetn      hresetn     input
+    west   hclk         hclk        input
+    west   scan_en      scan_en     input
+    west   scan_in      scan_in*    input
+    west   scan_out     scan_out*   output
+    west   test_mode    test_mode   input
+    west   rst_n        rst_n       input
+    west   clk          clk         input
+}
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -128,6 +167,10 @@ setting macro_reach      25.0
 setting insertion_limit  380
 setting skew_limit       60
 
+# The macro leaf drivers aim 10% inside the constraints' 75 ps clock-path
+# limit, which leaves room for the routed wires.
+setting clock_slew_target 68
+
 # Options that the tool in use adds to OpenROAD's tree builder and timing
 # repair, such as a bound on skew, come from the tools' make include.
 setting cts_args         {}
@@ -140,6 +183,11 @@ setting cts_args         {}
 setting setup_margin     5
 setting hold_margin      10
 setting repair_args      {}
+
+# On extracted wires the flow's timing reads within a few ps of sign-off's,
+# so the routed repair aims only at a small hold reserve.
+setting eco_setup_margin 0
+setting eco_hold_margin  3
 
 # ----------------------------------------------------------------------------
 # Routing and finishing
