@@ -12,7 +12,8 @@ Run record: the project's own checks
 Each check that the project writes was run once on a deliberately broken
 copy of its input, kept outside the repository, and seen to fail. Table 1
 lists the broken input and what the check reported. Every check then
-passed on the layout of the clean-checkout sign-off.
+passed on the layout of the clean-checkout sign-off, except the clock-slew
+check, which is covered in section 2.
 
 .. table:: Table 1. Own checks on broken inputs
 
@@ -35,4 +36,70 @@ passed on the layout of the clean-checkout sign-off.
                                                                               exit 1
    bank loop             the constraints with clk at 400 ps                   "FAIL at slow, 16 banks whose loop misses one
                                                                               cycle or carries an exception", exit 1
+   floorplan check       floorplan, macros and pins run with a die of         "FAIL outline", die 236.304 x 146.880 um against
+                         236.304 x 146.880 um                                 the frozen 233.712 x 146.070 um, exit 1
+   floorplan check       the recorded synthesized cell area raised by a       "FAIL utilization", start 69.9% outside 60% to
+                         quarter (10,379 to 12,974 um2)                       64%, exit 1
+   floorplan check       m_axi_rdata[100] moved one M5 track (0.048 um) east  "FAIL pin_order", 0.336 um after m_axi_rdata[99]
+                                                                              and 0.240 um before m_axi_rdata[101], exit 1
+   floorplan check       hclk and hresetn swapped                             "FAIL pin_order", hclk where hresetn is planned,
+                                                                              exit 1
+   floorplan check       the shape of scan_en moved from M4 to M5 in place    "FAIL pin_edges", scan_en on west M5, exit 1
+   clock slew            the previous release layout at the slow corner       "FAIL func slow clk worst 111.8 ps at
+                                                                              clock_leaf_2/Y (limit 75, 17793 pins, 20 over)",
+                                                                              the same in shift, exit 1
+   clock slew            the SPEF removed                                     "FAIL, extracted parasitics ... missing or
+                                                                              empty", exit 1
+   clock slew            the SPEF cut after 40,000 of its 85,297 nets         "FAIL, 842 clock-tree drivers without
+                                                                              extracted parasitics", exit 1
+   clock slew            the SPEF cut inside a net                            "FAIL, ... unreadable: STA-1670", exit 1
+   clock slew            the clock-path limit taken out of the functional     "FAIL func fast clk, no clock-path limit in the
+                         constraints                                          mode's constraints", also hclk, exit 1
    ===================== ==================================================== ===================================================
+
+2  Clock-tree slew
+==================
+
+The clock-slew check reads the final layout's extracted SPEF into every
+scene and takes the worst rising or falling slew at each pin that carries
+a clock: the clock ports, the inputs and outputs of the tree's buffers, the
+clock gates' CLK and GCLK pins, the lockup latch, the register clock pins and
+the macros' clk, rclk and wclk pins. Each mode is held to the clock-path limit
+that its own constraints give, 75 ps, and a clock without such a limit
+fails. It runs once a corner:
+
+.. code-block:: sh
+
+   make clock-slew
+
+The check was run on the database and SPEF of the previous release, as the
+layout target runs it, with CORNER_LIBS set to one corner. Table 2 lists the
+status lines that it printed.
+
+.. table:: Table 2. Clock-tree slew of the previous release layout
+
+   ====== ===== ===== ========== ====================== ====== =======
+   Corner Mode  Clock Worst (ps) Pin                    Pins   Result
+   ====== ===== ===== ========== ====================== ====== =======
+   slow   func  clk        111.8 clock_leaf_2/Y         17,793 FAIL
+   slow   func  hclk        50.4 clkbuf_leaf_0_hclk/A      486 PASS
+   slow   shift clk        111.8 clock_leaf_2/Y         17,793 FAIL
+   slow   shift hclk        50.4 clkbuf_leaf_0_hclk/A      486 PASS
+   fast   func  clk         54.6 clock_leaf_2/Y         17,793 PASS
+   fast   func  hclk        38.9 clkbuf_leaf_0_hclk/A      486 PASS
+   fast   shift clk         54.6 clock_leaf_2/Y         17,793 PASS
+   fast   shift hclk        38.9 clkbuf_leaf_0_hclk/A      486 PASS
+   ====== ===== ===== ========== ====================== ====== =======
+
+At the slow corner 20 pins of clk are over the limit in both modes. They
+are the outputs of the ten leaf buffers that each drive one macro (85.8 to
+111.8 ps) and the rclk and wclk pins of banks 6, 7, 9, 10 and 15 (83.3 to
+84.7 ps). The timer's own max-slew report lists the same 20 pins. Five of
+those leaves, at banks 5, 8, 12 and 13 and at one record macro, are over at
+their outputs while their macro pins are within the limit. The fast corner
+passes. The check has not yet passed at the slow corner on any layout. That
+pass is expected from the layout whose tree is built to meet 75 ps.
+
+The check also fails without a status line of its own when the tool stops on
+an error, and the make target then ends with the tool's exit status.
+

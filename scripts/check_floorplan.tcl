@@ -1,10 +1,10 @@
 # ============================================================================
-# check_floorplan.tcl : floorplan and scan targets on a placed design
+# check_floorplan.tcl : outline, macros, pin map and scan chains
 # ============================================================================
-# Run from the project's root with the layout tool on a stage database from
-# the scan stitch on:
+# Run from the project's root with the layout tool on a stage database:
 #   STAGE=7_scan_stitch <tool> scripts/check_floorplan.tcl
-# Prints one line a rule and exits 1 if any rule fails.
+# Prints one line a rule and exits 1 if any rule fails. The scan chains are
+# only traced from the scan stitch on, and an earlier stage says so.
 
 source flow/common.tcl
 
@@ -36,12 +36,18 @@ lassign $core_box x0 y0 x1 y1
 # ----------------------------------------------------------------------------
 # Outline and utilization
 # ----------------------------------------------------------------------------
+lassign $die_size frozen_width frozen_height
+set margin [expr {round($core_margin * $dbu)}]
+set outline_ok [expr {[$die xMin] == 0 && [$die yMin] == 0
+    && [$die xMax] == round($frozen_width * $dbu) && [$die yMax] == round($frozen_height * $dbu)
+    && [$core xMin] == $margin && [$core yMin] == $margin
+    && [$core xMax] == [$die xMax] - $margin && [$core yMax] == [$die yMax] - $margin}]
+rule outline $outline_ok [format "die %.3f x %.3f um (%.3f:1), core %.3f x %.3f um, frozen at %.3f x %.3f um with %.2f um margins" \
+    $die_width $die_height [expr {$die_width / $die_height}] [expr {$x1 - $x0}] [expr {$y1 - $y0}] \
+    $frozen_width $frozen_height $core_margin]
+
 # The starting utilization counts the synthesized cells, as the floorplan
 # recorded them from the netlist, the hold buffer allowance and the macros.
-set ratio [expr {$die_width / $die_height}]
-rule outline [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
-    [format "die %.3f x %.3f um, %.3f:1 against %.2f:1, long edge north" $die_width $die_height $ratio $aspect_ratio]
-
 set macro_area 0.0
 set cell_area 0.0
 set macros {}
@@ -56,14 +62,16 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+lassign $utilization_band low high
 set recorded [odb::dbDoubleProperty_find $block synthesized_cell_area]
 if {$recorded eq "NULL"} {
     rule utilization 0 "the floorplan recorded no synthesized cell area"
 } else {
-    set start [expr {100.0 * ([$recorded getValue] + $hold_allowance + $macro_area) / $core_area}]
-    rule utilization [expr {abs($start - 100.0 * $utilization) <= 0.5}] \
-        [format "start %.1f%% against %.0f%%, now %.1f%% with scan, taps and buffers" \
-            $start [expr {100.0 * $utilization}] [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    set start [expr {([$recorded getValue] + $hold_allowance + $macro_area) / $core_area}]
+    rule utilization [expr {$start >= $low && $start <= $high}] \
+        [format "start %.1f%% (cells %.0f, hold allowance %.0f, macros %.0f um2) within %.0f%% to %.0f%%, now %.1f%% with scan, taps and buffers" \
+            [expr {100.0 * $start}] [$recorded getValue] $hold_allowance $macro_area \
+            [expr {100.0 * $low}] [expr {100.0 * $high}] [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -137,10 +145,30 @@ foreach inst [$block getInsts] {
 rule keep_outs [expr {$intruders == 0}] "$intruders cells within ${macro_halo} um of a macro"
 
 # ----------------------------------------------------------------------------
-# Pins and layers
+# Pin map
 # ----------------------------------------------------------------------------
-proc edge_of {bterm} {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
+# The planned order of each edge is built from the groups as the pin plan
+# builds it. The placed order is read back from the pin shapes, north pins
+# west to east and side pins top to bottom.
+proc group_ports {pattern direction} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND} || ![string match $pattern $name]
+            || [string tolower [$bterm getIoType]] ne $direction} {
+            continue
+        }
+        if {![regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+            set bus $name
+            set bit -1
+        }
+        lappend found [list $bus $bit $name]
+    }
+    set found [lsort -dictionary -index 0 [lsort -integer -index 1 $found]]
+    return [lmap entry $found { lindex $entry 2 }]
+}
+
+proc edge_of {box} {
     set die [[ord::get_db_block] getDieArea]
     if {[$box yMax] >= [$die yMax]} { return north }
     if {[$box yMin] <= [$die yMin]} { return south }
@@ -149,28 +177,103 @@ proc edge_of {bterm} {
     return inside
 }
 
+set planned {}
+set plan_edge {}
+foreach {edge group pattern direction} $pin_groups {
+    foreach name [group_ports $pattern $direction] {
+        dict lappend planned $edge $name
+        dict lappend plan_edge $name $edge
+    }
+}
+set plan_layer {}
+foreach {edge layer pitch anchor} $pin_edges {
+    dict set plan_layer $edge $layer
+}
+
 set tech [ord::get_db_tech]
 set top_signal [[$tech findLayer [lindex [split $signal_layers -] 1]] getRoutingLevel]
 set misplaced {}
 set high {}
-set counted 0
-foreach {side patterns} [list north $north_pins east $east_pins west $west_pins] {
-    foreach port [get_ports $patterns] {
-        set bterm [$block findBTerm [get_full_name $port]]
-        incr counted
-        if {[edge_of $bterm] ne $side} {
-            lappend misplaced "[$bterm getName] [edge_of $bterm]"
-        }
-        foreach box [[lindex [$bterm getBPins] 0] getBoxes] {
-            if {[[$box getTechLayer] getRoutingLevel] > $top_signal} {
-                lappend high [$bterm getName]
-            }
+set placed {}
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr signal_ports
+    set name [$bterm getName]
+    set bpins [$bterm getBPins]
+    set boxes [expr {[llength $bpins] == 1 ? [[lindex $bpins 0] getBoxes] : {}}]
+    if {[llength $boxes] != 1} {
+        lappend misplaced "$name has [llength $bpins] pins of [llength $boxes] shapes"
+        continue
+    }
+    set box [lindex $boxes 0]
+    set layer [[$box getTechLayer] getName]
+    set edge [edge_of $box]
+    if {[[$box getTechLayer] getRoutingLevel] > $top_signal} {
+        lappend high $name
+    }
+    if {![dict exists $plan_edge $name] || [llength [dict get $plan_edge $name]] != 1} {
+        lappend misplaced "$name planned [expr {[dict exists $plan_edge $name] ? [llength [dict get $plan_edge $name]] : 0}] times"
+        continue
+    }
+    set want [dict get $plan_edge $name]
+    if {$edge ne $want || $layer ne [dict get $plan_layer $want]} {
+        lappend misplaced "$name on $edge $layer"
+    }
+    if {[[lindex $bpins 0] getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend misplaced "$name [[lindex $bpins 0] getPlacementStatus]"
+    }
+    set along [expr {$edge eq "north" || $edge eq "south" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    dict lappend placed $edge [list $name $along]
+}
+set planned_count [llength [concat {*}[dict values $planned]]]
+rule pin_edges [expr {![llength $misplaced] && $planned_count == $signal_ports}] \
+    "$signal_ports ports, $planned_count planned, each fixed on its planned edge and layer [lrange $misplaced 0 9]"
+
+# Order, pitch and anchor: consecutive pins exactly one pitch apart, and the
+# anchor pin within half a track of the middle of its edge
+set disorder {}
+set summary {}
+foreach {edge layer pitch anchor} $pin_edges {
+    set pins [expr {[dict exists $placed $edge] ? [dict get $placed $edge] : {}}]
+    if {$edge eq "north"} {
+        set pins [lsort -integer -increasing -index 1 $pins]
+        set middle [expr {[$die xMax] / 2.0}]
+    } else {
+        set pins [lsort -integer -decreasing -index 1 $pins]
+        set middle [expr {[$die yMax] / 2.0}]
+    }
+    set names [lmap pin $pins { lindex $pin 0 }]
+    set want [dict get $planned $edge]
+    if {$names ne $want} {
+        for {set index 0} {$index < [llength $want] && [lindex $names $index] eq [lindex $want $index]} {incr index} {}
+        lappend disorder "$edge: [lindex $names $index] where [lindex $want $index] is planned"
+        continue
+    }
+    set step [expr {round($pitch * $dbu)}]
+    for {set index 1} {$index < [llength $pins]} {incr index} {
+        set gap [expr {abs([lindex $pins $index 1] - [lindex $pins $index-1 1])}]
+        if {$gap != $step} {
+            lappend disorder [format "%s: %s %.3f um after %s" $edge [lindex $names $index] [microns $gap] [lindex $names $index-1]]
         }
     }
+    set count [llength $pins]
+    switch $anchor {
+        first  { set index 0 }
+        middle { set index [expr {($count - 1) / 2}] }
+        last   { set index [expr {$count - 1}] }
+        default { set index -1 }
+    }
+    set track [[$tech findLayer $layer] getPitch]
+    if {$index < 0 || abs([lindex $pins $index 1] - $middle) > $track / 2.0} {
+        lappend disorder [format "%s: anchor %s at %.3f um, middle %.3f um" $edge $anchor \
+            [microns [lindex $pins [expr {max($index, 0)}] 1]] [microns $middle]]
+    }
+    lappend summary [format "%s %d at %.3f um on %s" $edge $count $pitch $layer]
 }
-set signal_ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] { $bterm getSigType }] {POWER|GROUND}]]
-rule pin_sides [expr {![llength $misplaced] && $counted == $signal_ports}] \
-    "$counted of $signal_ports ports on their interface's edge [lrange $misplaced 0 9]"
+rule pin_order [expr {![llength $disorder]}] "[join $summary {, }] in the planned order [lrange $disorder 0 4]"
 
 set layers_ok [expr {![llength $high]}]
 foreach range [list $signal_layers $clock_layers] {
@@ -277,8 +380,13 @@ if {$on_chains != $scan_flops} {
     lappend faults "$on_chains of $scan_flops scan flops on the chains"
 }
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
-rule scan_chains [expr {[llength $lengths] == $scan_chains && $spread <= 1 && ![llength $faults]}] \
-    "[llength $lengths] chains of [lsort -integer -unique $lengths] flops, $lockups lockup latches [join [lrange $faults 0 4] {; }]"
+set chain_text "[llength $lengths] chains of [lsort -integer -unique $lengths] flops, $lockups lockup latches [join [lrange $faults 0 4] {; }]"
+set stitched [expr {![regexp {^(\d+)_} $stage -> number] || $number >= 7}]
+if {$stitched} {
+    rule scan_chains [expr {[llength $lengths] == $scan_chains && $spread <= 1 && ![llength $faults]}] $chain_text
+} else {
+    puts [format "%-4s %-22s %s" -- scan_chains "not checked on $stage, before the scan stitch"]
+}
 
 # Every clock gate opens on the scan enable during shift
 set unforced 0
@@ -304,4 +412,4 @@ if {$failures} {
     puts "check_floorplan: FAIL, $failures rules broken on $stage"
     exit 1
 }
-puts "check_floorplan: PASS on $stage"
+puts "check_floorplan: PASS on $stage[expr {$stitched ? "" : ", scan chains not checked"}]"

@@ -1,9 +1,10 @@
 # ============================================================================
-# checks.mk : scan flush, reset X-check and latency targets
+# checks.mk : scan flush, reset X-check, latency and clock slew targets
 # ============================================================================
-# Included by the top Makefile after tools/tools.mk. Each target copies the
-# netlist that it tests into its own folder first, because the layout may
-# replace it during the run. A check that cannot run fails.
+# Included by the top Makefile after tools/tools.mk and flow/flow.mk. Each
+# simulation target copies the netlist that it tests into its own folder
+# first, because the layout may replace it during the run. A check that
+# cannot run fails.
 
 include tools/checks.mk
 
@@ -16,7 +17,7 @@ XCHECK_NETLIST ?= $(ROUTED_NETLIST)
 
 checks_input = test -s $(1) || { echo "$(1) is missing or empty"; exit 1; }
 
-.PHONY: scan-flush reset-xcheck latency
+.PHONY: scan-flush reset-xcheck latency clock-slew
 
 # ----------------------------------------------------------------------------
 # Kit cell models
@@ -79,3 +80,10 @@ latency:
 	rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
 	python3 tests/latency/run_latency.py --log $(LATENCY_DIR)/latency.log --seconds $(CHECK_SECONDS) -- \
 	    $(call simulate_rtl,$(LATENCY_SOURCES),latency_tb)
+
+# ----------------------------------------------------------------------------
+# Clock-tree slew
+# ----------------------------------------------------------------------------
+clock-slew: $(LAYOUT_DIR)/11_final.odb
+	$(call layout_check,scripts/clock_slew.tcl,11_final,clock_slew_slow,slow SS)
+	$(call layout_check,scripts/clock_slew.tcl,11_final,clock_slew_fast,fast FF)
