@@ -673,9 +673,11 @@ project cover the rest:
   reset,
 * the core clock's insertion delay and skew at each corner, with the macro
   clock pins included (section 10.2),
-* the share of SLVT cells (section 12.4),
+* the slew at every pin of the clock trees at SS and FF in both modes,
+  against the constraints' clock-path limit (section 10.2),
+* the share of SLVT cells (section 12.5),
 * a floorplan check of the placed design and the flow settings against
-  sections 10.6 and 11 (utilization, keep-outs, pin sides, macro
+  sections 10.6 and 11 (outline, utilization, keep-outs, pin map, macro
   orientation, chains and routing layers),
 * a report of the worst path through each bank's loop, which shows the loop
   closing in one cycle without an exception.
@@ -695,7 +697,9 @@ reason from a report, a review or a failing test.
 ------------
 
 The block has two clocks, listed in table 11. They are asynchronous to each
-other.
+other in functional mode. In shift mode the tester drives both clock ports
+from one source, so the two clocks are in phase and every path between them
+is timed.
 
 .. table:: Table 11. Clocks
 
@@ -718,6 +722,16 @@ presents 50 fF of clock load (rclk and wclk) and a 64x256 macro 25 fF, so
 each macro has its own leaf driver in its channel. That driver is fed from
 the level that feeds the channel's register leaves, and the macros join the
 tree after it is built. The tree uses M5 to M7.
+
+Clock slew is held to 75 ps at every pin of the trees at SS, in both modes.
+Sign-off holds a register's clock pin to 60 ps at TT. The tree's buffers
+(BUFx4 to BUFx16f) have output slews 1.4 to 1.5 times as long at SS as at TT
+for the loads of its nets, so 75 ps at SS keeps a pin near 52 ps at TT. The
+remaining 8 ps cover the slew that the wires add, which is the same at both
+corners. The macro leaf drivers are sized to 68 ps, 10% inside the limit, so
+that routing does not carry them over it. The project's clock slew check
+reads every clock pin at SS and FF in both modes on the final layout
+(section 9.3).
 
 Pipeline stages are gated with ICG cells through the clock gate wrapper. A
 lane has one gate for each stage, except its slot table, which is never
@@ -827,7 +841,12 @@ scan flops after the floorplan, and the chains are stitched by location after
 global placement. The chains invert, because ASAP7 SDFH flops have only an
 inverted output. A chain that changes clock domain does so once, through a
 DLLx1 lockup latch. In shift mode both clocks run at 5 ns from the tester, and
-``scan_en`` and ``test_mode`` are 1. ``test_mode`` holds the reset
+``scan_en`` and ``test_mode`` are 1. Only chain 15 changes domain. It runs
+through core flops, the lockup latch, which is transparent while clk is low,
+and then the fabric's flops, and ``scan_out[15]`` is launched by hclk. Because
+the two test clocks are in phase, the hop from the last core flop through the
+latch to the first fabric flop has ordinary setup and hold checks, with half
+a period of hold margin from the latch. ``test_mode`` holds the reset
 synchronizer's output released, so the chains shift through all flops. No
 chain ends on the first stage of a synchronizer. Until stitching, the RTL ties
 ``scan_out`` to 0 and leaves ``scan_in`` unread.
@@ -838,25 +857,43 @@ chain ends on the first stage of a synchronizer. Until stitching, the RTL ties
 11.1  Sizes
 -----------
 
-The outline is a rectangle with an aspect ratio of 1.6:1, long edge north,
-at 62% starting utilization of cells and macros over the core. Its first
-size follows from the estimates in table 14, and it is set again from the
-area of the first synthesis. The trial synthesis at two lanes gave
-19,302 um2 of standard cells, against the 11,738 um2 of the estimate.
+The outline is a rectangle of 233.712 x 146.070 um (34,138 um2), 1.6:1 with
+the long edge north. It was derived once, at a starting utilization of 62%,
+from the two-lane netlist of 70,571 cells, and is frozen. A later netlist
+changes the utilization but never the outline or the pins. The starting
+utilization is the area of the synthesized standard cells, the hold buffer
+allowance and the macros over the core area. The core lies 2.16 um inside
+the die on every side, holds whole rows of 0.270 um and is a whole multiple
+of 0.432 um wide, the step common to the site (0.054 um) and the M5 pitch
+(0.048 um).
 
-.. table:: Table 14. Area estimate
+The derivation is given in table 14. The die height is the one at which a
+1.6:1 die with these margins holds the core (146.00 um), rounded to whole
+rows, and the core width then restores the core area in whole steps.
 
-   =========================================================  ===============
-   Item                                                       Area
-   =========================================================  ===============
-   3 macros of 64x256, 3 x 33.25 x 46.8 um                     4,668 um2
-   16 macros of 128x64, 16 x 8.36 x 33.6 um                    4,494 um2
-   standard cells, 93,900 at an average of 0.125 um2          11,738 um2
-   hold buffers on the macro inputs                              600 um2
-   total                                                      21,500 um2
-   core at 62% utilization                                    34,678 um2
-   outline at 1.6:1                                           236 x 147 um
-   =========================================================  ===============
+.. table:: Table 14. Outline derivation
+
+   =========================================================  ====================
+   Item                                                       Value
+   =========================================================  ====================
+   standard cells of the two-lane netlist                               10,379 um2
+   hold buffers on the macro inputs                                        600 um2
+   3 macros of 64x256, 3 x 33.25 x 46.8 um                               4,668 um2
+   16 macros of 128x64, 16 x 8.36 x 33.6 um                              4,494 um2
+   total                                                                20,142 um2
+   core at 62% utilization                                              32,487 um2
+   core height, 525 rows                                               141.750 um
+   core width, 531 steps                                               229.392 um
+   core as built                                                        32,516 um2
+   die, with the margins                                      233.712 x 146.070 um
+   starting utilization                                                      61.9%
+   =========================================================  ====================
+
+The starting utilization must lie between 60% and 64%, which on this core
+admits 9,747 to 11,048 um2 of synthesized standard cells. The area that
+synthesis reports includes the macros at their Liberty area (8,955 um2). The
+trial synthesis at two lanes, reported as 19,302 um2, thus had 10,347 um2 of
+standard cells and would start at 61.8%.
 
 Each pair of banks shares a channel. The channel holds both banks' loops
 (about 1,800 cells, 225 um2), the hold buffers on their 288 input pins
@@ -890,9 +927,9 @@ table 15.
                                  and one above each end pair
    ============================  ================================================================
 
-The six pairs along the south edge take 6 x (2 x 8.36 + 20) = 220 um of the
-236 um edge, which leaves about 15 um for the gaps between the pairs' backs.
-Each bank lies within about 120 um of the crossbar.
+The six pairs along the south edge share the 229.392 um core width at a
+pitch of 38.232 um, so each channel is 21.512 um wide and neighbouring pairs
+stand back to back. Each bank lies within about 120 um of the crossbar.
 
 11.3  Macro placement
 ---------------------
@@ -906,19 +943,59 @@ within about 20 um of the macro's pins.
 11.4  Pins
 ----------
 
-The pins are placed on three edges, as listed in table 16. The south edge
-has none.
+The pins are placed once, before placement, from a fixed pin map that does
+not depend on the netlist or the placement. They lie on three edges, and
+the south edge has none. Each edge has one layer and one pitch, and its
+groups follow each other with no gap. North pins run from west to east and
+side pins from top to bottom. Within a group, buses follow in alphabetical
+order and bits from 0 up, so m_axi_araddr[0] is the westernmost north pin.
+Every pin is a minimum shape of its layer, 0.024 um wide and 0.084 um deep
+at the die edge, centred on a routing track.
 
-.. table:: Table 16. Pin sides
+The anchor pin of each edge is on the track nearest the middle of that
+edge. On the north edge it is the middle pin, m_axi_rdata[103], at
+x = 116.844 um. On each side it is the lowest pin, at y = 73.020 um, so
+that clk enters at mid-height and its trunk runs straight east to the middle
+of the tree. The north pins lie over RB0, RB1 and their channel
+(x = 68.606 to 165.106 um). The side pins lie above the bank stacks in the
+lower corners, which end at y = 69.36 um, or 71.36 um with their halo,
+because the banks' M4 obstructions would block a pin beside them.
 
-   =======  ===========================================================  =====
-   Edge     Ports                                                        Pins
-   =======  ===========================================================  =====
-   north    m_axi_ar* and m_axi_r*                                        323
-   east     fp_ofs_* and fp_lch_*                                         132
-   west     clk, rst_n, hclk, hresetn, ahb_*, irq, test_mode, scan_en,   125
-            scan_in, scan_out
-   =======  ===========================================================  =====
+The pin map is listed in table 16, by edge and group. The pitches are six
+tracks of M5 and eleven tracks of M4. The read data lies over both record buffers and the channel
+between them. The AHB-Lite pins are at the top of the west edge, next to the
+register port, with hresetn and hclk below them. The scan pins follow, and
+test_mode, rst_n and clk close the west edge at mid-height.
+
+.. table:: Table 16. Pin map
+
+   =====  =====  ========  ===========  ========================================================  ====  ==================
+   Edge   Layer  Pitch     Group        Ports in order                                            Pins  Span (um)
+   =====  =====  ========  ===========  ========================================================  ====  ==================
+   north  M5     0.288 um  axi_ar       m_axi_araddr (32), m_axi_arburst (2), m_axi_arcache (4),    57  x 70.476 to 86.604
+                                        m_axi_arid (4), m_axi_arlen (8), m_axi_arprot (3),
+                                        m_axi_arsize (3), m_axi_arvalid
+   north  M5     0.288 um  axi_arready  m_axi_arready                                                1  x 86.892
+   north  M5     0.288 um  axi_r        m_axi_rdata (256), m_axi_rid (4), m_axi_rlast,             264  x 87.180 to 162.924
+                                        m_axi_rresp (2), m_axi_rvalid
+   north  M5     0.288 um  axi_rready   m_axi_rready                                                 1  x 163.212
+   east   M4     0.528 um  lch          fp_lch_data (64), fp_lch_valid                              65  y 142.188 to 108.396
+   east   M4     0.528 um  lch_ready    fp_lch_ready                                                 1  y 107.868
+   east   M4     0.528 um  ofs          fp_ofs_data (64), fp_ofs_valid                              65  y 107.340 to 73.548
+   east   M4     0.528 um  ofs_ready    fp_ofs_ready                                                 1  y 73.020
+   west   M4     0.528 um  ahb_in       ahb_haddr (12), ahb_hready, ahb_hsel, ahb_hsize (3),        52  y 138.492 to 111.564
+                                        ahb_htrans (2), ahb_hwdata (32), ahb_hwrite
+   west   M4     0.528 um  ahb_out      ahb_hrdata (32), ahb_hreadyout, ahb_hresp                   34  y 111.036 to 93.612
+   west   M4     0.528 um  irq          irq                                                          1  y 93.084
+   west   M4     0.528 um  hresetn      hresetn                                                      1  y 92.556
+   west   M4     0.528 um  hclk         hclk                                                         1  y 92.028
+   west   M4     0.528 um  scan_en      scan_en                                                      1  y 91.500
+   west   M4     0.528 um  scan_in      scan_in (16)                                                16  y 90.972 to 83.052
+   west   M4     0.528 um  scan_out     scan_out (16)                                               16  y 82.524 to 74.604
+   west   M4     0.528 um  test_mode    test_mode                                                    1  y 74.076
+   west   M4     0.528 um  rst_n        rst_n                                                        1  y 73.548
+   west   M4     0.528 um  clk          clk                                                          1  y 73.020
+   =====  =====  ========  ===========  ========================================================  ====  ==================
 
 11.5  Power grid and IR drop
 ----------------------------
@@ -962,10 +1039,12 @@ arrival at the registers.
    fp_*                   clk      900 ps       315 ps       558 ps
    ahb_*, hresetn, irq    hclk     2,500 ps     1,250 ps     1,175 ps
    scan_in, scan_out      clk      900 ps       450 ps       423 ps
+   scan_out[15]           hclk     2,500 ps     450 ps       1,975 ps
    =====================  =======  ===========  ===========  ===========
 
-In shift mode the scan ports get 2,500 ps outside of the 5 ns period, and the
-other ports keep their functional budgets.
+In shift mode every port keeps its functional budget against a 5 ns period.
+``scan_out[15]`` is launched by a fabric flop, so its budget counts from the
+fabric clock in both modes.
 
 12.2  Uncertainty and derates
 -----------------------------
@@ -981,14 +1060,39 @@ section 11.5, are estimates.
 ----------------
 
 No path inside one clock domain has a multicycle or false path, the bank
-loop included. A path between the clocks ends at a synchronizer's first
-stage or at a register that a synchronized handshake enables. It is held to
+loop included. In functional mode a path between the clocks ends at a
+synchronizer's first stage, at a register that a synchronized handshake
+enables, or at the scan input behind chain 15's lockup latch. It is held to
 one core period (900 ps) so that qualified data settle before their enable
 arrives, and its hold check is dropped because the clocks have no phase
-relation. rst_n reaches only the asynchronous clears of the reset
-synchronizer, and its wires are held to 900 ps.
+relation. In shift mode the clocks are in phase, and paths between them keep
+both checks. rst_n reaches only the asynchronous clears of the reset
+synchronizer, and its wires are held to 900 ps in both modes.
 
-12.4  Threshold mix
+12.4  Design rules
+------------------
+
+Both modes' constraints set the limits of table 19, and the layout flow
+repairs to them. The clock limit is derived in section 10.2.
+
+.. table:: Table 19. Design rules
+
+   ===========================  ========  ==========================================
+   Limit                        Value     Reason
+   ===========================  ========  ==========================================
+   Transition, data paths       160 ps    last measured table point below the
+                                          library's 320 ps limit
+   Transition, clock paths      75 ps     sign-off's 60 ps at TT, scaled to SS
+   Fanout                       32        the tree's largest leaf cluster
+   ===========================  ========  ==========================================
+
+The ASAP7 SS tables are measured at input slews of 80, 160 and 320 ps, so a
+slew within 160 ps is read between measured points. It lengthens an SDFH
+flop's setup by about 10 ps over a 40 ps slew. Thirty-two inputs of about
+0.6 fF with some 15 um of M2 and M3 wire load a net with about 30 fF, which a
+BUFx4 drives at SS in about 95 ps.
+
+12.5  Threshold mix
 -------------------
 
 LVT is the main threshold. SLVT is used only where slack needs it and for at

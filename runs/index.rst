@@ -19,9 +19,9 @@ RTL change needs a reason from a report, a review or a failing test.
    No  Run                       Commit   Stage reached  Setup WNS Setup TNS Hold WNS Overflow  DRC   Cell area  Record
                                                                                       (gcells)        (um2)
    === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
-   1   trial synthesis, L = 4    bb8596e  synthesis          -96 *        --       --        --    --     26,029 Trial synthesis and LANES
-   2   trial synthesis, L = 3    bb8596e  synthesis             --        --       --        --    --     22,756 Trial synthesis and LANES
-   3   trial synthesis, L = 2    bb8596e  synthesis             --        --       --        --    --     19,302 Trial synthesis and LANES
+   1   trial synthesis, L = 4    bb8596e  synthesis          -96 *        --       --        --    --   17,074 † Trial synthesis and LANES
+   2   trial synthesis, L = 3    bb8596e  synthesis             --        --       --        --    --   13,801 † Trial synthesis and LANES
+   3   trial synthesis, L = 2    bb8596e  synthesis             --        --       --        --    --   10,347 † Trial synthesis and LANES
    4   layout, L = 4 (flow)      600c35e  GDS                +14.6         0     +9.0       118     0     20,199 Layout of the two-lane netlist
    5   sign-off timing, L = 4    600c35e  timing checks      +29.8         0     +7.7        --    --         -- Layout of the two-lane netlist
    6   layout, L = 2 (flow)      58b7f4d  GDS                +16.7         0     +9.5        31     0     12,601 Layout of the two-lane netlist
@@ -31,4 +31,6 @@ RTL change needs a reason from a report, a review or a failing test.
    === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
 
 \* Synthesis's own estimate with ideal clocks, before any layout repair.
+† Standard cells only. Synthesis's own area figure also counts the macros
+(8,955 um2), and earlier versions of this table gave that figure.
 Overflow counts the congested gcells left after global routing.

@@ -14,8 +14,10 @@ The whole RTL was synthesized at the slow corner (SS, 0.63 V, 100 C) with
 kept apart so that each could be counted. Registers were kept by name, as
 for every later synthesis. The counts are synthesized standard cells and
 exclude the 19 macros. The run used the RTL of commit bb8596e, the first that holds the complete
-design, with only the default of ``LANES`` changed. Cell area was 26,029,
-22,756 and 19,302 um2 at four, three and two lanes.
+design, with only the default of ``LANES`` changed. Synthesis reported an
+area of 26,029, 22,756 and 19,302 um2 at four, three and two lanes. That
+figure includes the 19 macros at their Liberty area (8,955 um2), so the
+standard cells took 17,074, 13,801 and 10,347 um2.
 
 2  Cells by unit
 ================
