@@ -40,7 +40,9 @@ all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 include scripts/checks.mk
+-include scripts/records.mk
 
 # ============================================================================
 # Content stamps
@@ -167,7 +169,7 @@ ci:
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 ci-signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 
 ci-latency:
 	$(MAKE) latency
