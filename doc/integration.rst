@@ -66,52 +66,210 @@ offset words, and it receives the offset words of a frame in any order.
 4  Hand-off views
 =================
 
-``make handoff`` writes the views of table 2 under build/.
+``make handoff`` builds the views of table 2 from the final database of the
+layout and writes them under build/. None of them is kept under version
+control. The figures of this section come from the layout of run 9 in table
+1 of the Malaita-RC runs, the previous release, and will be taken again from
+the final run.
 
 .. table:: Table 2. Hand-off views
 
-   ===============  ============================================================
-   View             Contents
-   ===============  ============================================================
-   GDS              final layout with the standard cells and macros merged
-   LEF              abstract with the outline, pins and routing blockages
-   Liberty          timing model of the block at SS and at FF
-   netlist          final Verilog netlist with the scan chains stitched
-   SPEF             extracted parasitics of the final layout
-   SDC              constraints of the functional and scan shift modes
-   ===============  ============================================================
+   ====================  ============  ===========  ============================================
+   File                  View          Corner       Contents
+   ====================  ============  ===========  ============================================
+   malaita_rc.gds        layout                     copy of the final GDS, with the standard
+                                                    cells and macros merged
+   malaita_rc.lef        abstract                   outline, pins and routing blockages
+   malaita_rc.v          netlist                    copy of the final netlist, with the scan
+                                                    chains stitched
+   malaita_rc.spef       parasitics                 copy of the final extraction
+   malaita_rc_ss.lib     timing model  SS           functional mode
+   malaita_rc_ff.lib     timing model  FF           functional mode
+   malaita_rc_func.sdc   constraints   SS and FF    functional mode, references resolved
+   malaita_rc_shift.sdc  constraints   SS and FF    scan shift mode, references resolved
+   ====================  ============  ===========  ============================================
 
-Both macro types have a typical timing view only. Timing through them
-carries a 10% derate, and the Liberty figures that rest on it are estimates.
+4.1  Timing models
+------------------
+
+Each model is written in a session of its own, with the final database, the
+final SPEF and the libraries of its corner only. With a second corner
+loaded, the fast model would take the slow corner's clock-to-output times.
+The session reads the functional constraints with the clock tree built and
+without their ``set_driving_cell`` lines, because the model writer counts an
+input's driver into every arc, the clock ports' included. Both models hold
+the arcs of table 3.
+
+.. table:: Table 3. Timing model arcs
+
+   ==============================  ======  ===========================================
+   Arc                             Groups  Pins
+   ==============================  ======  ===========================================
+   setup                           334     every input that a flop reads, rst_n
+                                           included, against its clock
+   hold                            333     the same inputs without rst_n
+   clock to output, late and       284     the 142 outputs that a flop drives
+   early
+   clock tree path, min and max    4       clk and hclk
+   minimum period and pulse width  4       clk and hclk
+   ==============================  ======  ===========================================
+
+The 97 constant outputs have no arcs. They are the zero fields of both stream
+words, the upper four bits of ``m_axi_arlen``, the five low bits of
+``m_axi_araddr`` and the fixed AXI attributes (``m_axi_arid``,
+``m_axi_arsize``, ``m_axi_arburst``, ``m_axi_arcache`` and
+``m_axi_arprot``). ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` are never read and
+have no arcs either.
+
+The models have the limits below, which each model's header repeats.
+
+- ``scan_en`` and ``test_mode`` are held at 0, so they have no arcs.
+  Shift-mode models, written for comparison, add no arc. They lack the arcs
+  of ``m_axi_rready``, which test mode holds constant, and their other arcs
+  lie within 1.4 ps of the functional ones, except the earliest
+  clock-to-output of ``m_axi_arvalid``, which comes up to 33 ps later. The
+  functional models therefore serve shift timing at the chip, with the
+  periods of the shift constraints, and no shift model is handed off.
+- Setup and hold arcs include the block's derates. Clock-to-output and clock
+  tree arcs have none, so the chip's own cell derate applies to them.
+- The crossings between clk and hclk lie inside the block, and their 900 ps
+  bounds and dropped hold checks reach no port. The 900 ps bound on the
+  wires of ``rst_n`` is not held either. Its only arc is the recovery check
+  of the reset synchronizer against clk, written as a setup arc.
+- The minimum periods (clk 883 ps at SS and 504 ps at FF, hclk 1,027 ps and
+  532 ps) include the paths through the macros, which rest on the macros'
+  typical views. They are estimates. No port arc passes through a macro.
+
+4.2  Constraints
+----------------
+
+Each mode's constraints are handed off as a file that a chip team's tools
+read alone. The mode's constraints are read on the final database with the
+clock tree built, at both corners, so that every port budget resolves to a
+named register clock pin near the mean clock arrival. The file is then
+written from the loaded design. It no longer sources the sign-off command's
+helper, and it begins with a ruled banner that names the mode and with
+``set_units`` in ps and fF. Its driving cells name no library, so that a
+session with only one corner's libraries reads them too.
+
+``make handoff`` reads each file back into a session of its own with only the
+hand-off netlist, the libraries of both corners and the SPEF. It compares
+the worst setup and hold slack of each corner, the worst slack through every
+port and register data pin, and the warnings of ``check_setup`` with those of
+the session that wrote the file. A figure more than 1 ps apart, or a file that
+still refers to the helper, fails the target. On the release layout every
+figure of both modes agreed, and OpenSTA also read the functional file.
+
+The files keep the block's own port environment, a BUFx4 driver on every
+input and 5 fF on every output, which the chip replaces with its own. The
+reference pins are cells of the final netlist, so the files are written again
+whenever the layout changes.
+
+4.3  Abstract
+-------------
+
+The abstract's SIZE is the frozen outline of 233.712 x 146.070 um. It has one
+pin for each port, and each layer in use, M1 to M9 and the threshold
+implants, is blocked over the whole outline apart from the pins. The chip
+therefore routes around the block and joins its supplies at the M9 pins.
+``make handoff`` checks that SIZE equals the outline, that every port has a
+pin with shapes and that every signal pin lies on the outline's edge. The pin
+map, with each interface's edge and order, is given in the Malaita-RC
+specification, section 11.4.
+
+4.4  Clock entry and insertion delay
+------------------------------------
+
+Both clocks enter on the west edge on M4, clk at y = 72.59 um and hclk at
+y = 80.56 um. Table 4 gives the insertion delay from each clock pin to the
+registers, which the chip's tree must balance against. Earliest and latest
+are the models' clock tree arcs at an ideal input edge, without derates. The
+mean is the register arrival midway between early and late, from which the
+port budgets count.
+
+.. table:: Table 4. Insertion delay from the clock pins
+
+   =======  ======  ==========  ========  ========
+   Clock    Corner  Earliest    Mean      Latest
+   =======  ======  ==========  ========  ========
+   clk      SS      193 ps      215 ps    240 ps
+   clk      FF      119 ps      134 ps    151 ps
+   hclk     SS       78 ps       83 ps     87 ps
+   hclk     FF       49 ps       53 ps     56 ps
+   =======  ======  ==========  ========  ========
+
+An input transition of 80 ps at the clock pin adds about 18 ps to the clk
+figures at SS and 10 ps at FF. The 19 macros hang on the same clk tree, with
+a mean arrival of 218 ps at SS and 133 ps at FF. Their clock pin loads come
+from their typical views, so these two figures are estimates.
+
+4.5  Port budgets
+-----------------
+
+The budget of each interface is given in the Malaita-RC specification,
+section 12.1, and the hand-off constraints hold it against the reference
+pins of section 4.2. A budget counts from the mean clock arrival of table 4,
+so the interface registers of the NoC port and the final-pass encoder must
+be clocked that long after the block's clk pin.
+
+4.6  Supplies
+-------------
+
+The supply pins are VDD and VSS, vertical M9 straps 1.6 um wide at a pitch of
+5.4 um each (43 for VDD, 44 for VSS). The models give VDD as 0.63 V at SS and
+0.77 V at FF. The block's static IR drop stays within 3% on each rail, fed
+over these pins. That analysis assumes 2.5 mW for each two-port 128x64 macro
+and 4 mW for each 64x256 macro, 52 mW for the 19 macros, and these figures
+are estimates. The drop in the chip grid above the block adds to the block's
+own, so the chip budget must leave the block its 3%, or the block is
+analysed again to a smaller share.
+
+4.7  Resets and test controls at the chip
+-----------------------------------------
+
+The chip drives the resets and test controls as table 5 gives. The reset
+lengths and the sharing of ``rst_n`` are given in section 2.
+
+.. table:: Table 5. Resets and test controls at the chip
+
+   ==========  ========================================  ========================================
+   Port        At the chip                               Arcs in the models
+   ==========  ========================================  ========================================
+   rst_n       asserted asynchronously, released on a    recovery against clk, no removal check
+               clk edge
+   hresetn     synchronous to hclk                       setup and hold against hclk
+   test_mode   0 in functional operation, 1 throughout   none
+               a scan test
+   scan_en     0 in functional operation, 1 while the    none
+               chains shift
+   ==========  ========================================  ========================================
+
+``scan_en`` reaches every scan flop and clock gate through its own buffer
+tree. A model written with the test controls free gives it about 1.31 ns of
+setup against clk and 0.85 ns against hclk at SS, so the chip must settle it
+at least that long before the capture edge that follows a shift. The scan
+chains are described in section 6.
 
 5  Physical integration
 =======================
 
-The outline is a rectangle of 1.6:1 with its long edge north. The AXI pins
-lie on the north edge, the stream pins on the east edge, and the AHB, clock,
-reset, interrupt and scan pins on the west edge. The south edge has no pins.
-The block routes signals and clocks on M1 to M7 and carries its power mesh
-on M8 and M9. Its supply pins are the M9 straps, where the chip grid
-connects.
-
-The block keeps its static IR drop within 3% on each rail. That analysis
-assumes 2.5 mW for each 128x64 macro and 4 mW for each 64x256 macro, which
-are estimates. The drop in the chip grid above the block adds to the block's
-own, so the chip budget must leave the block its 3%, or the block is
-analysed again to a smaller share.
+The outline is a rectangle of 1.6:1 with its long edge north. The block
+routes signals and clocks on M1 to M7 and carries its power mesh on M8 and
+M9. The outline's size and the pins are given with the abstract in section
+4.3, and the supply pins in section 4.6.
 
 6  Test
 =======
 
 Full scan uses 16 chains, balanced to within one flop, on ``scan_in[15:0]``
-and ``scan_out[15:0]``. In shift mode both clocks run at 5 ns, and
-``scan_en`` and ``test_mode`` are 1. ``test_mode`` holds the core reset
-synchronizer released, and ``scan_en`` opens every clock gate. The chains
-invert, because the scan flops have only an inverted output, and a chain
-that changes clock domain passes one lockup latch. The chain order is that
-of the hand-off netlist. The RTL leaves ``scan_in`` unread and ties
-``scan_out`` to 0, because the chains are stitched after placement. In
-functional operation ``scan_en`` and ``test_mode`` must be tied to 0.
+and ``scan_out[15:0]``. In shift mode both clocks run at 5 ns from one
+source, and ``scan_en`` and ``test_mode`` are 1. ``test_mode`` holds the core
+reset synchronizer released, and ``scan_en`` opens every clock gate. The
+chains invert, because the scan flops have only an inverted output. Chain 15
+passes from core flops through one lockup latch to the fabric's flops, so
+``scan_out[15]`` is launched by hclk. The chain order is that of the hand-off
+netlist. The RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0,
+because the chains are stitched after placement.
 
 7  Software sequence
 ====================
@@ -153,11 +311,12 @@ design. None of them breaks a limit of the specification.
   rest on typical-only views and on the specification's assumed macro
   power, and are estimates. The IR analysis feeds each rail over the block's
   M9 supply pins.
-- The Liberty models hold the functional and the scan arcs together,
-  because ``scan_en`` and ``test_mode`` are left free when they are written.
-  The tool drops exceptions written with ``-to`` or ``-through``, so the
-  models can be tighter than the block. The SDC copies source the sign-off
-  command's helper for ``at_mean_arrival``.
+- The Liberty models are functional, with ``scan_en`` and ``test_mode`` at
+  0, and hold none of the block's exceptions (section 4.1). The hand-off
+  constraints fix each port budget to one register clock pin of the final
+  netlist. Read in OpenSTA rather than the layout tool's timer, the same
+  files gave hold slack at FF about 3 ps smaller on the previous release
+  layout (6.6 against 9.5 ps).
 - ``m_axi_arready`` is not registered at the boundary (see the Malaita-RC
   interface, section 1).
 - The scan flush and the reset X-check simulate the routed netlist without

@@ -62,7 +62,7 @@ $(LAYOUT_DIR)/10_route.odb $(LAYOUT_DIR)/route.spef &: flow/route.tcl $(LAYOUT_D
 $(LAYOUT_DIR)/10_1_eco.odb: flow/eco.tcl $(LAYOUT_DIR)/10_route.odb $(LAYOUT_DIR)/route.spef $(LAYOUT_COMMON)
 	$(call layout_stage,$<,$@)
 
-$(LAYOUT_DIR)/11_final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: flow/final.tcl $(LAYOUT_DIR)/10_1_eco.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/11_final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef &: flow/final.tcl $(LAYOUT_DIR)/10_1_eco.odb $(LAYOUT_COMMON)
 	$(call layout_stage,$<,$(LAYOUT_DIR)/11_final.odb)
 
 # ----------------------------------------------------------------------------
@@ -105,64 +105,6 @@ bank-loop: $(LAYOUT_DIR)/11_final.odb
 # and slack misses that signoff/pending does not list
 layout-gate: $(LAYOUT_DIR)/11_final.odb
 	$(call layout_check,flow/gate.tcl,11_final,gate,slow SS fast FF)
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-HANDOFF_DIR   := $(LAYOUT_DIR)/handoff
-HANDOFF_NAME  := malaita_rc
-HANDOFF_SDC   := $(LAYOUT_DIR)/timing_model.sdc
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(HANDOFF_NAME), \
-                   .gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
-
-HANDOFF_CORNER_ss := slow SS
-HANDOFF_CORNER_ff := fast FF
-
-# $(1) view, $(2) corner and process, $(3) log name
-define handoff_session
-@mkdir -p $(HANDOFF_DIR) $(LAYOUT_LOGS)
-@rm -f $@
-BUILD_DIR=$(LAYOUT_DIR) SDC_FILE=$(HANDOFF_SDC) FLOW_HOME=$(FLOW_HOME) CORNER_LIBS="$(2)" \
-    HANDOFF_VIEW=$(1) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) flow/handoff.tcl > $(LAYOUT_LOGS)/$(3).log 2>&1 || \
-    { tail -20 $(LAYOUT_LOGS)/$(3).log; exit 1; }
-test -s $@
-endef
-
-# The timing models read a copy of the constraints without set_driving_cell,
-# because the tool counts the input driver into every arc of a model, the
-# clock port's included.
-$(HANDOFF_SDC): $(LAYOUT_SDC)
-	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
-	! grep -q set_driving_cell $@
-
-$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib: flow/handoff.tcl $(HANDOFF_SDC) $(LAYOUT_DIR)/11_final.odb flow/settings.tcl flow/common.tcl
-	$(call handoff_session,liberty,$(HANDOFF_CORNER_$*),handoff_$*)
-
-$(HANDOFF_DIR)/$(HANDOFF_NAME).lef: flow/handoff.tcl $(LAYOUT_DIR)/11_final.odb flow/settings.tcl flow/common.tcl
-	$(call handoff_session,lef,,handoff_lef)
-
-# final.spef comes from the same session as the final database
-$(HANDOFF_DIR)/$(HANDOFF_NAME).spef: $(LAYOUT_DIR)/11_final.odb
-	@mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/final.spef $@
-
-$(HANDOFF_DIR)/$(HANDOFF_NAME).gds: $(LAYOUT_DIR)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(HANDOFF_NAME).v: $(LAYOUT_DIR)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-handoff: $(HANDOFF_VIEWS)
-	@for view in $^; do test -s $$view || { echo "$$view is missing or empty"; exit 1; }; done
-	@ls -l $^
-
-.PHONY: handoff
 
 # ----------------------------------------------------------------------------
 # Entry points
