@@ -75,3 +75,30 @@ The second review's cases are listed in table 2. Every case held for the plan.
                    a launch.                                                    over frame 0, launched alone as an I frame.
    ====== ======== ============================================================ ============================================================ ===================================================
 
+The design was reviewed a third time after the first sign-off, by reading
+the constraints, the flow, the run records and the layout picture as a chip
+integrator would. The findings are listed in table 3. None of them needed a
+change to the RTL.
+
+.. table:: Table 3. Findings of the closure review
+
+   ====== ======== ============================================================ ============================================================ ===================================================
+   Id     Severity Failing case                                                 Fix                                                          Covered by
+   ====== ======== ============================================================ ============================================================ ===================================================
+   CR-01  serious  In shift mode the clk-to-hclk paths had a 900 ps bound and   The tester drives both clocks from one source, so shift      Sign-off timing of mode ``shift`` at SS and FF; the
+                   no hold check, so the lockup-latch hop of chain 15 and       times them in phase with no bound or dropped check.          hop's slack in the run record "Closure and
+                   ``scan_out[15]`` had no hold check in any mode.              ``scan_out[15]`` is budgeted against hclk in both modes.     release".
+   CR-02  serious  The outline followed each synthesis and the pins were        The die is frozen at 233.712 x 146.070 um and a pin plan     The floorplan check (outline, utilization band, pin
+                   placed again after placement, so the LEF changed with every  places every port once, before placement.                    map) and the die area goal of the sign-off command.
+                   netlist.
+   CR-03  medium   Neither Liberty nor the constraints limited fanout, and no   Both modes set 160 ps on data, 75 ps on clock paths and a    The sign-off command's electrical check and
+                   transition target was set, so the flow repaired to the       fanout of 32, derived in the specification. The flow         ``make clock-slew`` at SS and FF in both modes.
+                   library's 320 ps.                                            repairs to them and sizes the macro leaf drivers within
+                                                                                68 ps.
+   CR-04  medium   The deliverable lists ECO scripts, and none existed.         A routed ECO stage repairs design rules, setup and hold on   Every flow run, CI's included, passes through it
+                                                                                the extracted database and reroutes what it touched.         and logs what it changed.
+   CR-05  medium   CI ran no coverage after the RTL froze.                      Coverage joins CI's sign-off step.                           The CI run.
+   CR-06  minor    The run records held no path report and no picture of the    Path excerpts and a placement picture coloured by unit;      The run records "Path reports" and "Placement by
+                   floorplan by unit, and the README did not say that the       the README lists the merge among the differences.             unit", and the README.
+                   update merge is not built.
+   ====== ======== ============================================================ ============================================================ ===================================================
