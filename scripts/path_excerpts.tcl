@@ -22,26 +22,39 @@ read_spef $build_dir/final.spef
 # Paths to report
 # ----------------------------------------------------------------------------
 # Name, title, scenes, delay, format, side and ports. Port paths are taken
-# at SS in both modes, so the scan ports are seen in shift as well.
+# at SS in both modes, so the scan ports are seen in shift as well. The hop
+# of chain 15 through its lockup latch is timed in shift, where the two test
+# clocks are in phase.
 proc ports {direction patterns} {
     get_ports -quiet -filter "direction == $direction" $patterns
 }
 
+proc latch_pins {pin} {
+    get_pins -quiet scan_lockup_*/$pin
+}
+
 set setup_scenes {slow shift_slow}
+set hold_scenes {fast shift_fast}
 set items [list \
-    setup_func  "setup, functional mode, SS"   slow          max full_clock_expanded {} {} \
-    setup_shift "setup, shift mode, SS"        shift_slow    max full_clock_expanded {} {} \
-    hold_func   "hold, functional mode, FF"    fast          min full_clock_expanded {} {} \
-    hold_shift  "hold, shift mode, FF"         shift_fast    min full_clock_expanded {} {} \
-    axi_in      "AXI inputs (m_axi_*)"         $setup_scenes max full from [ports input m_axi_*] \
-    axi_out     "AXI outputs (m_axi_*)"        $setup_scenes max full to   [ports output m_axi_*] \
-    stream_in   "stream inputs (fp_*)"         $setup_scenes max full from [ports input fp_*] \
-    stream_out  "stream outputs (fp_*)"        $setup_scenes max full to   [ports output fp_*] \
-    ahb_in      "AHB inputs (ahb_*, hresetn)"  $setup_scenes max full from [ports input {ahb_* hresetn}] \
-    ahb_out     "AHB outputs (ahb_*, irq)"     $setup_scenes max full to   [ports output {ahb_* irq}] \
-    scan_in     "scan inputs (scan_in)"        $setup_scenes max full from [ports input scan_in*] \
-    scan_out    "scan outputs (scan_out)"      $setup_scenes max full to   [ports output scan_out*] \
-    reset_in    "core reset input (rst_n)"     $setup_scenes max full from [ports input rst_n]]
+    setup_func     "setup, functional mode, SS"   slow          max full_clock_expanded {}      {} \
+    setup_shift    "setup, shift mode, SS"        shift_slow    max full_clock_expanded {}      {} \
+    hold_func      "hold, functional mode, FF"    fast          min full_clock_expanded {}      {} \
+    hold_shift     "hold, shift mode, FF"         shift_fast    min full_clock_expanded {}      {} \
+    axi_in         "AXI inputs (m_axi_*)"         $setup_scenes max full                from    [ports input m_axi_*] \
+    axi_out        "AXI outputs (m_axi_*)"        $setup_scenes max full                to      [ports output m_axi_*] \
+    stream_in      "stream inputs (fp_*)"         $setup_scenes max full                from    [ports input fp_*] \
+    stream_out     "stream outputs (fp_*)"        $setup_scenes max full                to      [ports output fp_*] \
+    ahb_in         "AHB inputs (ahb_*, hresetn)"  $setup_scenes max full                from    [ports input {ahb_* hresetn}] \
+    ahb_out        "AHB outputs (ahb_*, irq)"     $setup_scenes max full                to      [ports output {ahb_* irq}] \
+    scan_in        "scan inputs (scan_in)"        $setup_scenes max full                from    [ports input scan_in*] \
+    scan_out       "scan outputs (scan_out)"      $setup_scenes max full                to      [ports output scan_out*] \
+    reset_in       "core reset input (rst_n)"     $setup_scenes max full                from    [ports input rst_n] \
+    hop_in_setup   "chain 15 to latch, setup"     shift_slow    max full_clock_expanded into    [latch_pins D] \
+    hop_in_hold    "chain 15 to latch, hold"      shift_fast    min full_clock_expanded into    [latch_pins D] \
+    hop_out_setup  "chain 15 from latch, setup"   shift_slow    max full_clock_expanded through [latch_pins Q] \
+    hop_out_hold   "chain 15 from latch, hold"    shift_fast    min full_clock_expanded through [latch_pins Q] \
+    scan_15_setup  "scan_out[15], setup"          $setup_scenes max full                to      [get_ports -quiet {scan_out[15]}] \
+    scan_15_hold   "scan_out[15], hold"           $hold_scenes  min full                to      [get_ports -quiet {scan_out[15]}]]
 
 # ----------------------------------------------------------------------------
 # Excerpts
@@ -103,7 +116,7 @@ foreach {name title scenes delay format side port_list} $items {
             if {![llength $port_list]} {
                 break
             }
-            lappend options -$side $port_list
+            lappend options -[string map {into to} $side] $port_list
         }
         foreach path [find_timing_paths {*}$options] {
             if {$worst eq "" || [$path slack] < [$worst slack]} {
