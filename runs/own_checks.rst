@@ -12,8 +12,9 @@ Run record: the project's own checks
 Each check that the project writes was run once on a deliberately broken
 copy of its input, kept outside the repository, and seen to fail. Table 1
 lists the broken input and what the check reported. Every check then
-passed on the layout of the clean-checkout sign-off, except the clock-slew
-check, which is covered in section 2.
+passed on the layout of the release run of commit 9e60109 (run record
+"Closure and release 1.0"). That includes the clock-slew check, which had
+failed at the slow corner on the previous release layout (section 2).
 
 .. table:: Table 1. Own checks on broken inputs
 
@@ -36,6 +37,13 @@ check, which is covered in section 2.
                                                                               exit 1
    bank loop             the constraints with clk at 400 ps                   "FAIL at slow, 16 banks whose loop misses one
                                                                               cycle or carries an exception", exit 1
+   bank loop             a two-cycle setup multicycle into bank 7's           "FAIL at slow, 2 banks whose loop misses one
+                         ``write_data[3]`` and a false path from bank 2's     cycle or carries an exception", exit 1
+                         ``recent_data[5]`` into its ``write_data``
+   bank loop             a false path through one cell of bank 15's adder,    counted as touching every bank, the check
+                         ``-through`` only                                    failed for 16 banks
+   workload excerpts     ``FIGURE rerun_cycles`` changed to 170,000 in a      "170000 x 2 rerun cycles miss the target of
+                         copy of the workload log                             320000", exit 1
    floorplan check       floorplan, macros and pins run with a die of         "FAIL outline", die 236.304 x 146.880 um against
                          236.304 x 146.880 um                                 the frozen 233.712 x 146.070 um, exit 1
    floorplan check       the recorded synthesized cell area raised by a       "FAIL utilization", start 69.9% outside 60% to
@@ -55,6 +63,11 @@ check, which is covered in section 2.
    clock slew            the SPEF cut inside a net                            "FAIL, ... unreadable: STA-1670", exit 1
    clock slew            the clock-path limit taken out of the functional     "FAIL func fast clk, no clock-path limit in the
                          constraints                                          mode's constraints", also hclk, exit 1
+   path excerpts         the rst_n item pointed at a port that does not       "no constrained path for core reset input
+                         exist                                                (rst_n)", "FAIL, 1 paths missing or not
+                                                                              reproduced", exit 1
+   unit picture          the register port's prefix changed to one that       "FAIL, 1 units match no instance", exit 1
+                         matches no instance
    ===================== ==================================================== ===================================================
 
 2  Clock-tree slew
@@ -72,11 +85,36 @@ fails. It runs once a corner:
 
    make clock-slew
 
-The check was run on the database and SPEF of the previous release, as the
-layout target runs it, with CORNER_LIBS set to one corner. Table 2 lists the
-status lines that it printed.
+On the release run the check passed at both corners in both modes, with
+the status lines of table 2.
 
-.. table:: Table 2. Clock-tree slew of the previous release layout
+.. table:: Table 2. Clock-tree slew of the release run's layout
+
+   ====== ===== ===== ========== ====================== ====== =======
+   Corner Mode  Clock Worst (ps) Pin                    Pins   Result
+   ====== ===== ===== ========== ====================== ====== =======
+   slow   func  clk         65.7 clock_leaf_19/A        17,569 PASS
+   slow   func  hclk        50.9 clkbuf_leaf_19_hclk/A     494 PASS
+   slow   shift clk         65.7 clock_leaf_19/A        17,569 PASS
+   slow   shift hclk        50.9 clkbuf_leaf_19_hclk/A     494 PASS
+   fast   func  clk         46.9 clock_leaf_7/A         17,569 PASS
+   fast   func  hclk        35.7 clkbuf_leaf_19_hclk/A     494 PASS
+   fast   shift clk         46.9 clock_leaf_7/A         17,569 PASS
+   fast   shift hclk        35.7 clkbuf_leaf_19_hclk/A     494 PASS
+   ====== ===== ===== ========== ====================== ====== =======
+
+.. code-block:: text
+
+   clock_slew: PASS at slow, every clock-tree slew within its mode's clock-path limit
+   clock_slew: PASS at fast, every clock-tree slew within its mode's clock-path limit
+
+The check had failed at the slow corner on the previous release layout
+(commit 09c7c97). It was run on that layout's database and SPEF, as the
+layout target runs it, with CORNER_LIBS set to one corner, and table 3
+lists the status lines that it printed. That run is the failing input of
+table 1.
+
+.. table:: Table 3. Clock-tree slew of the previous release layout
 
    ====== ===== ===== ========== ====================== ====== =======
    Corner Mode  Clock Worst (ps) Pin                    Pins   Result
@@ -91,14 +129,14 @@ status lines that it printed.
    fast   shift hclk        38.9 clkbuf_leaf_0_hclk/A      486 PASS
    ====== ===== ===== ========== ====================== ====== =======
 
-At the slow corner 20 pins of clk are over the limit in both modes. They
-are the outputs of the ten leaf buffers that each drive one macro (85.8 to
+At the slow corner 20 pins of clk were over the limit in both modes. They
+were the outputs of the ten leaf buffers that each drive one macro (85.8 to
 111.8 ps) and the rclk and wclk pins of banks 6, 7, 9, 10 and 15 (83.3 to
 84.7 ps). The timer's own max-slew report lists the same 20 pins. Five of
-those leaves, at banks 5, 8, 12 and 13 and at one record macro, are over at
-their outputs while their macro pins are within the limit. The fast corner
-passes. The check has not yet passed at the slow corner on any layout. That
-pass is expected from the layout whose tree is built to meet 75 ps.
+those leaves, at banks 5, 8, 12 and 13 and at one record macro, were over
+at their outputs while their macro pins were within the limit. The fast
+corner passed. On the release run's layout no clock pin is over the limit
+at either corner (table 2).
 
 The check also fails without a status line of its own when the tool stops on
 an error, and the make target then ends with the tool's exit status.
