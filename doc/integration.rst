@@ -68,9 +68,10 @@ offset words, and it receives the offset words of a frame in any order.
 
 ``make handoff`` builds the views of table 2 from the final database of the
 layout and writes them under build/. None of them is kept under version
-control. The figures of this section come from the layout of run 9 in table
-1 of the Malaita-RC runs, the previous release, and will be taken again from
-the final run.
+control. The figures of this section come from the release run of commit
+9e60109, recorded in the Malaita-RC runs as "Closure and release 1.0".
+Where a paragraph names the previous release layout (commit 09c7c97) instead,
+its figure was not taken again.
 
 .. table:: Table 2. Hand-off views
 
@@ -124,21 +125,23 @@ have no arcs either.
 The models have the limits below, which each model's header repeats.
 
 - ``scan_en`` and ``test_mode`` are held at 0, so they have no arcs.
-  Shift-mode models, written for comparison, add no arc. They lack the arcs
-  of ``m_axi_rready``, which test mode holds constant, and their other arcs
-  lie within 1.4 ps of the functional ones, except the earliest
-  clock-to-output of ``m_axi_arvalid``, which comes up to 33 ps later. The
-  functional models therefore serve shift timing at the chip, with the
-  periods of the shift constraints, and no shift model is handed off.
+  Shift-mode models, written for comparison on the previous release layout,
+  added no arc. They lacked the arcs of ``m_axi_rready``, which test mode
+  holds constant, and their other arcs lay within 1.4 ps of the functional
+  ones, except the earliest clock-to-output of ``m_axi_arvalid``, which came
+  up to 33 ps later. The functional models therefore serve shift timing at
+  the chip, with the periods of the shift constraints, and no shift model is
+  handed off. The comparison was not repeated on the release run's layout.
 - Setup and hold arcs include the block's derates. Clock-to-output and clock
   tree arcs have none, so the chip's own cell derate applies to them.
 - The crossings between clk and hclk lie inside the block, and their 900 ps
   bounds and dropped hold checks reach no port. The 900 ps bound on the
   wires of ``rst_n`` is not held either. Its only arc is the recovery check
   of the reset synchronizer against clk, written as a setup arc.
-- The minimum periods (clk 883 ps at SS and 504 ps at FF, hclk 1,027 ps and
-  532 ps) include the paths through the macros, which rest on the macros'
-  typical views. They are estimates. No port arc passes through a macro.
+- The minimum periods (clk 884.4 ps at SS and 503.9 ps at FF, hclk 888.4 ps
+  and 463.3 ps) include the paths through the macros, which rest on the
+  macros' typical views. They are estimates. No port arc passes through a
+  macro.
 
 4.2  Constraints
 ----------------
@@ -157,8 +160,11 @@ hand-off netlist, the libraries of both corners and the SPEF. It compares
 the worst setup and hold slack of each corner, the worst slack through every
 port and register data pin, and the warnings of ``check_setup`` with those of
 the session that wrote the file. A figure more than 1 ps apart, or a file that
-still refers to the helper, fails the target. On the release layout every
-figure of both modes agreed, and OpenSTA also read the functional file.
+still refers to the helper, fails the target. On the release run's layout
+each mode's file gave back all 52,956 figures within 1 ps, the functional
+worst setup slack of 15.580 ps at SS and worst hold slack of 10.207 ps at
+FF among them. OpenSTA read the functional file of the previous release
+layout, and that reading was not repeated.
 
 The files keep the block's own port environment, a BUFx4 driver on every
 input and 5 fF on every output, which the chip replaces with its own. The
@@ -180,8 +186,8 @@ specification, section 11.4.
 4.4  Clock entry and insertion delay
 ------------------------------------
 
-Both clocks enter on the west edge on M4, clk at y = 72.59 um and hclk at
-y = 80.56 um. Table 4 gives the insertion delay from each clock pin to the
+Both clocks enter on the west edge on M4, clk at y = 73.02 um and hclk at
+y = 92.03 um. Table 4 gives the insertion delay from each clock pin to the
 registers, which the chip's tree must balance against. Earliest and latest
 are the models' clock tree arcs at an ideal input edge, without derates. The
 mean is the register arrival midway between early and late, from which the
@@ -189,19 +195,19 @@ port budgets count.
 
 .. table:: Table 4. Insertion delay from the clock pins
 
-   =======  ======  ==========  ========  ========
-   Clock    Corner  Earliest    Mean      Latest
-   =======  ======  ==========  ========  ========
-   clk      SS      193 ps      215 ps    240 ps
-   clk      FF      119 ps      134 ps    151 ps
-   hclk     SS       78 ps       83 ps     87 ps
-   hclk     FF       49 ps       53 ps     56 ps
-   =======  ======  ==========  ========  ========
+   =======  ======  ==========  ==========  ==========
+   Clock    Corner  Earliest    Mean        Latest
+   =======  ======  ==========  ==========  ==========
+   clk      SS      202.2 ps    220.7 ps    244.9 ps
+   clk      FF      124.1 ps    137.4 ps    152.4 ps
+   hclk     SS       76.6 ps     81.5 ps     86.3 ps
+   hclk     FF       47.1 ps     50.9 ps     55.2 ps
+   =======  ======  ==========  ==========  ==========
 
 An input transition of 80 ps at the clock pin adds about 18 ps to the clk
 figures at SS and 10 ps at FF. The 19 macros hang on the same clk tree, with
-a mean arrival of 218 ps at SS and 133 ps at FF. Their clock pin loads come
-from their typical views, so these two figures are estimates.
+a mean arrival of 227.1 ps at SS and 139.9 ps at FF. Their clock pin loads
+come from their typical views, so these two figures are estimates.
 
 4.5  Port budgets
 -----------------
@@ -216,7 +222,7 @@ be clocked that long after the block's clk pin.
 -------------
 
 The supply pins are VDD and VSS, vertical M9 straps 1.6 um wide at a pitch of
-5.4 um each (43 for VDD, 44 for VSS). The models give VDD as 0.63 V at SS and
+5.4 um each (42 for VDD, 43 for VSS). The models give VDD as 0.63 V at SS and
 0.77 V at FF. The block's static IR drop stays within 3% on each rail, fed
 over these pins. That analysis assumes 2.5 mW for each two-port 128x64 macro
 and 4 mW for each 64x256 macro, 52 mW for the 19 macros, and these figures
@@ -245,9 +251,11 @@ lengths and the sharing of ``rst_n`` are given in section 2.
    ==========  ========================================  ========================================
 
 ``scan_en`` reaches every scan flop and clock gate through its own buffer
-tree. A model written with the test controls free gives it about 1.31 ns of
-setup against clk and 0.85 ns against hclk at SS, so the chip must settle it
-at least that long before the capture edge that follows a shift. The scan
+tree, and the chip must settle it before the capture edge that follows a
+shift. On the previous release layout, a model written with the test
+controls free gave it about 1.31 ns of setup against clk and 0.85 ns against
+hclk at SS. That model was not written again from the release run's layout,
+so these two figures are only a guide for the block handed off. The scan
 chains are described in section 6.
 
 5  Physical integration

@@ -28,9 +28,15 @@ RTL change needs a reason from a report, a review or a failing test.
    7   sign-off timing, L = 2    58b7f4d  timing checks      +23.3         0     +9.2        --    --         -- Layout of the two-lane netlist
    8   whole sign-off, L = 2     58b7f4d  SIGNOFF PASS       +23.3         0     +9.2        --     0     12,457 First whole sign-off
    9   make signoff, clean clone 09c7c97  SIGNOFF PASS       +23.3         0     +9.2        --     0     12,457 Sign-off from a clean checkout
+   10  closure layout (flow)     b6a2933  GDS                +15.6         0    +10.2        36     0     13,079 Closure and release 1.0
+   11  whole sign-off, --record  b6a2933  SIGNOFF PASS       +25.2         0     +9.7        --     0     12,935 Closure and release 1.0
+   12  make signoff, release 1.0 9e60109  SIGNOFF PASS       +25.2         0     +9.7        --     0     12,935 Closure and release 1.0
    === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
 
 \* Synthesis's own estimate with ideal clocks, before any layout repair.
 † Standard cells only. Synthesis's own area figure also counts the macros
 (8,955 um2), and earlier versions of this table gave that figure.
 Overflow counts the congested gcells left after global routing.
+Runs 10 and 11 used a copy of the working tree whose layout scripts and
+constraints are those of commit b6a2933. Run 11 wrote runs/signoff.csv, so
+its record check was not applicable.

@@ -7,62 +7,83 @@ lengths, propagates reference importance backward through the window in
 `LANES` propagation lanes and sixteen accumulator banks, and sends per-block
 quantizer offsets and launch descriptors to the final-pass encoder. Software
 controls it through an AHB-Lite register port. It is one flat ASAP7 block,
-`malaita_rc`, with a 1.11 GHz core clock, two lanes by default, about 86,000
+`malaita_rc`, with a 1.11 GHz core clock, two lanes by default, about 86,500
 placed cells and 19 SRAM macros.
 
 ![Layout of malaita_rc](doc/layout.png)
 
-The block is **signed off**: `make signoff` on a clean checkout of commit
-09c7c97 rebuilt it to GDS and gave SIGNOFF PASS, and every one of the
-project's own checks passed (run record "Sign-off from a clean checkout" in
-`runs/`). Later commits changed only documents, run records and comment lines.
+**Release 1.0** is commit 9e60109. `make signoff` on a clean checkout of
+that commit, with an empty build folder, rebuilt the block from RTL to GDS
+and gave **SIGNOFF PASS**, and every one of the project's own checks passed
+(run record "Closure and release 1.0" in `runs/`). `make handoff` then built
+the hand-off views from the same build. Later commits change only documents
+and run records.
 
 ## Targets and results
 
-Figures come from the sign-off of commit 09c7c97, whose layout is identical to
-that of commit 58b7f4d. "Sign-off" rows are from the sign-off command; the
-others name the project's own check or the testbench run that measured them.
+Every figure comes from the release run of commit 9e60109. "Sign-off" rows
+are from the sign-off command; the others name the project's own check or
+the testbench run that measured them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), both modes | 900 ps | setup slack +23.3 ps (SS), hold slack +9.2 ps (FF) | sign-off |
+| Core clock at SS (0.63 V, 100 C), functional mode | 900 ps | setup slack +25.2 ps (SS), hold slack +9.7 ps (FF) | sign-off |
+| Scan shift, 5 ns on both clocks in phase | 5 ns | setup slack +792.4 ps (SS), hold slack +9.7 ps (FF) | sign-off |
+| Chain 15's lockup-latch hop and `scan_out[15]` | setup and hold in shift | hop setup +2,155.4 ps (SS), hold +50.6 ps (FF); `scan_out[15]` +1,785.7 / +61.1 ps (flow timing) | `make records` |
+| Accumulate loop in one cycle, no exception | 900 ps | worst bank +24.0 ps at SS (flow timing), all 16 banks pass | `make bank-loop` |
 | Rerun cycles x lanes, reference workload | at most 320,000 | 99,859 x 2 = 199,718 | testbench run `workload` |
 | Record-buffer read to accumulator write | at most 22 cycles | 15 (B record), 19 (P record) | `make latency` |
-| Clock insertion / skew, SS, macros included | 380 ps / 60 ps | 261.5 ps / 36.7 ps | `make clock-report` |
-| SLVT share of cells | at most 32% | 5.9% | `make vt-share` |
-| Outline and starting utilization | 1.6:1, 62% | 233.7 x 146.1 um (1.600:1), 61.9% | `make check-floorplan` |
+| Clock insertion / skew, SS, macros included | 380 ps / 60 ps | 266.0 ps / 33.3 ps | `make clock-report` |
+| Clock-path slew, SS and FF, both modes | 75 ps | 65.7 ps at SS, 46.9 ps at FF | `make clock-slew` |
+| Data slew, fanout, capacitance, port budgets | specification's limits | all pass | sign-off |
+| SLVT share of cells | at most 32% | 6.1% | `make vt-share` |
+| Outline, frozen | 1.6:1, at most 34,140 um2 | 233.712 x 146.070 um (1.600:1), 34,138 um2 | sign-off, `make check-floorplan` |
+| Starting utilization | 62% (band 60% to 64%) | 61.8% | `make check-floorplan` |
+| Pin sides and pin map | AXI north, streams east, the rest west | 580 pins on their planned edge, layer, order and pitch | `make check-floorplan` |
 | Scan | 16 balanced chains | 16 chains of 1,026 or 1,027 flops, 1 lockup latch | `make scan-flush` |
-| Router violations | 0 | 0 | flow |
-| Synthesized cells | about 83,000 (estimate; LANES set to come nearest) | 70,571 (86,129 placed with scan, tree, taps and buffers) | sign-off |
+| Routing layers, router violations | M1 to M7 signals, 0 | M2 to M7, 0 | flow, sign-off |
 | Static IR drop per rail | at most 3% | VDD 1.24%, VSS 1.07% (estimates: macro power assumed) | sign-off |
-| Port budgets, clock slew, DRC, LVS | specification's limits | all pass (0 DRC violations beyond stock-block rules; the kit has no antenna rules) | sign-off |
+| DRC, LVS | stock-block rules | 0 violations beyond stock-block rules, LVS clean | sign-off |
+| Synthesized cells | about 83,000 (estimate; LANES set to come nearest) | 70,326 (86,515 placed with scan, tree, taps and buffers) | sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% / 98.1%; 30 of 30 and 19 of 20 | sign-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | sign-off |
 
 ## Status
 
-Closed: every target of the table, with the specification, the reference
-model, the RTL at full size, the testbench (ten runs, bit-exact against the
-model), constraints for the `func` and `shift` modes, synthesis, the layout
-through GDS, the hand-off views and the project's own checks. The RTL is
-frozen: later RTL changes need a reason from a report, a review or a failing
-test.
+Closed: every target of the table. The specification, the reference model,
+the RTL at full size, the testbench (ten runs, bit-exact against the model),
+constraints for the `func` and `shift` modes with design-rule limits,
+synthesis, the layout through a routed ECO stage to GDS, the hand-off views
+and the project's own checks are in place. The outline and pin map are
+frozen with the RTL.
 
-Open: nothing is pending in `signoff/`. The known limitations are listed in
-the Malaita-RC integration notes, section 9. In short, figures through the
-SRAM macros rest on their typical-only timing views and are estimates, as
-are power and IR drop, which use the specification's assumed macro power, and
-one mutant of the sequencer survives because it changes no port or register.
+Open, or different from the requirements:
+
+- The update merge ahead of the crossbar is not built. Measured on the
+  workload, it merged under 1% of updates, gained no throughput and lay on
+  the crossbar's longest path (Malaita-RC specification, section 8.4).
+- `LANES` is 2, not the planned 4. The requirements accept 2 to 4 after trial
+  synthesis, and 2 comes nearest the cell estimate (run record "Trial
+  synthesis and LANES").
+- Figures through the SRAM macros rest on their typical-only timing views and
+  are estimates, as are power and IR drop, which use the specification's
+  assumed macro power.
+- One mutant of the sequencer survives. It changes a state compare that only
+  selects when six scoring registers are reset, so no port or register
+  differs.
+- The other known limitations are listed in the Malaita-RC integration
+  notes, section 9. Nothing is pending in `signoff/`.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command. It runs `make ci`: the sign-off command's lock, design, bench and mutant checks, the latency testbench, synthesis, the layout at full size through detailed routing, the layout gate, the early sign-off on the placed DEF, the floorplan check and the equivalence proof of the routed netlist against the RTL. It ends with `N passed, N failed`. |
+| `.ci/run` | The test command. It runs `make ci`: the sign-off command's lock, design, bench, mutant and coverage checks, the latency testbench, synthesis, the layout at full size through detailed routing and the routed ECO stage, the layout gate, the early sign-off on the placed DEF, the floorplan check and the equivalence proof of the routed netlist against the RTL. It ends with `N passed, N failed`. |
 | `make bench` | The testbench runs on the RTL. |
 | `make synth`, `make layout` | Synthesis, then the layout stages to GDS under `build/malaita_rc/`. |
-| `make handoff` | The hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode. |
 | `make signoff` | Rebuilds from a clean checkout to GDS and runs the sign-off command and the project's own checks. |
+| `make handoff` | The hand-off views from the final database: GDS, abstract LEF, netlist, SPEF, Liberty at SS and FF, SDC by mode. |
+| `make records` | The excerpts behind the run records: bank loop, worst paths, workload, placement by unit. |
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools listed in
@@ -80,8 +101,8 @@ committed.
 | `tb/` | The self-checking testbench |
 | `tests/` | Test cases written by the model, the scan and latency testbenches |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | Layout stages, floorplan to GDS, and the hand-off views |
-| `scripts/` | The project's own checks and the table generator |
+| `flow/` | Layout stages, floorplan to GDS with the routed ECO, and the hand-off views |
+| `scripts/` | The project's own checks, the record excerpts and the table generator |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | The sign-off configuration, the specification's limits and the pending list |
-| `runs/` | The run table and the run records |
+| `runs/` | The run table, the run records and `signoff.csv` |
