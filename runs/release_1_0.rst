@@ -101,6 +101,9 @@ constraints.
    hold slack, shift, FF, under the new constraints *  -54.2 ps             +10.2 ps
    clk insertion / skew at SS, macros included         261.5 / 36.7 ps      266.0 / 33.3 ps
    worst clock-tree slew at SS                         111.8 ps             65.7 ps
+   flow setup slack at SS after placement *            -11.5 ps             -6.4 ps
+   flow setup slack at SS after routing *              +14.3 ps             +15.6 ps
+   flow hold slack at FF after routing *               +10.1 ps             +9.8 ps
    starting utilization                                61.9%                61.8%
    utilization after layout                            66.9%                68.4%
    placed cells (sign-off count)                       81,184               86,515
