@@ -216,7 +216,8 @@ typical-only views and the specification's assumed macro power, and are
 estimates. The hop figures of table 1 come from the flow's timer, not from
 the sign-off command, which reports only the worst path of each check. The
 sign-off command's rtl check rests 1,523 of 52,563 compare points on random
-runs rather than a proof. Continuous integration on a clean clone of commit
-c5d5ad2, which has the same layout scripts and constraints, passed all 8
-steps in 14 min 25 s. The other known limitations are listed in the
+runs rather than a proof. Continuous integration passed all 8 steps on clean
+clones of commit c5d5ad2, which has the same layout scripts and
+constraints, in 14 min 25 s, and of commit 340af39, which records this run,
+in 8 min 53 s. The other known limitations are listed in the
 Malaita-RC integration notes, section 9.
