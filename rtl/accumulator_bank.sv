@@ -8,6 +8,7 @@ module accumulator_bank #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
+  input  logic        test_mode,
   input  logic        op_valid,
   input  logic [1:0]  op_kind,
   input  logic [6:0]  op_word,
@@ -110,14 +111,15 @@ module accumulator_bank #(
   logic [63:0] ram_rdata;
 
   sram_2p_128x64 ram (
-    .clk   (clk),
-    .read  (in_valid && in_kind != OP_CLEAR),
-    .raddr (in_word),
-    .rdata (ram_rdata),
-    .write (write_valid),
-    .waddr (write_word),
-    .wdata ({write_data, write_data}),
-    .wmask ({{32{write_high}}, {32{write_low}}})
+    .clk         (clk),
+    .test_enable (test_mode),
+    .read        (in_valid && in_kind != OP_CLEAR),
+    .raddr       (in_word),
+    .rdata       (ram_rdata),
+    .write       (write_valid),
+    .waddr       (write_word),
+    .wdata       ({write_data, write_data}),
+    .wmask       ({{32{write_high}}, {32{write_low}}})
   );
 
   // ==========================================================================

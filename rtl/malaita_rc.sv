@@ -243,6 +243,7 @@ module malaita_rc #(
   record_buffer #(.LANES(LANES)) u_records (
     .clk              (clk),
     .rst_n            (rst_sync_n),
+    .test_mode        (test_mode),
     .cfg_width        (cfg_width),
     .cfg_height       (cfg_height),
     .cfg_blocks       (cfg_blocks),
@@ -268,6 +269,7 @@ module malaita_rc #(
   summary_store u_summaries (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .test_mode  (test_mode),
     .sb_wvalid  (sb_wvalid),
     .sb_waddr   (sb_waddr),
     .sb_wdata   (sb_wdata),
@@ -484,6 +486,7 @@ module malaita_rc #(
       .clk         (clk),
       .rst_n       (rst_sync_n),
       .test_enable (scan_en),
+      .test_mode   (test_mode),
       .op_valid    (op_valid[bank]),
       .op_kind     (op_kind[bank]),
       .op_word     (op_word[bank]),

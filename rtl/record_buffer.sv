@@ -7,6 +7,7 @@ module record_buffer #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
 
   input  logic [10:0]            cfg_width,
   input  logic [10:0]            cfg_height,
@@ -152,12 +153,13 @@ module record_buffer #(
     assign read_here  = read_issue && read_select == 1'(b);
 
     sram_sp_64x256 u_record_ram (
-      .clk   (clk),
-      .enable(write_here || read_here),
-      .write (write_here),
-      .addr  (write_here ? fill_addr : read_addr),
-      .wdata (rb_wdata),
-      .rdata (buffer_rdata[b])
+      .clk         (clk),
+      .test_enable (test_mode),
+      .enable      (write_here || read_here),
+      .write       (write_here),
+      .addr        (write_here ? fill_addr : read_addr),
+      .wdata       (rb_wdata),
+      .rdata       (buffer_rdata[b])
     );
 
     // A buffer is either filling or being read, never both.

@@ -5,6 +5,7 @@
 module summary_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         sb_wvalid,
   input  logic [5:0]   sb_waddr,
   input  logic [255:0] sb_wdata,
@@ -18,12 +19,13 @@ module summary_store (
 
   // Macro port, write first
   sram_sp_64x256 u_summary_ram (
-    .clk   (clk),
-    .enable(sb_wvalid || sb_rd_en),
-    .write (sb_wvalid),
-    .addr  (sb_wvalid ? sb_waddr : sb_rd_addr),
-    .wdata (sb_wdata),
-    .rdata (macro_rdata)
+    .clk         (clk),
+    .test_enable (test_mode),
+    .enable      (sb_wvalid || sb_rd_en),
+    .write       (sb_wvalid),
+    .addr        (sb_wvalid ? sb_waddr : sb_rd_addr),
+    .wdata       (sb_wdata),
+    .rdata       (macro_rdata)
   );
 
   // Read data register
