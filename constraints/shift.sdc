@@ -21,9 +21,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------
-# Shift selects the scan inputs of every flop. Test mode holds the reset
-# synchronizer released and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode holds the reset synchronizer released and opens the macros'
+# clock gates. scan_en stays free, so that its tree is timed to every scan
+# enable pin, and both the shift and the capture paths at the shift rate.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
@@ -67,6 +67,11 @@ set_input_delay  {*}$core -max 450 [get_ports scan_in*]
 set_input_delay  {*}$core -min 0   [get_ports scan_in*]
 set_output_delay {*}$core -max 450 $core_scan_out
 set_output_delay {*}$core -min 0   $core_scan_out
+
+# The tester moves scan_en at most 1,250 ps after the test clocks' edge and
+# never before it
+set_input_delay {*}$core -max 1250 [get_ports scan_en]
+set_input_delay {*}$core -min 0    [get_ports scan_en]
 
 # NoC read port and final-pass streams keep their functional budgets
 set axi_inputs  [get_ports -filter "direction == input"  m_axi_*]

@@ -41,6 +41,13 @@ input_ns  = [0.0, 0.45]
 name      = "scan_out*"
 output_ns = [0.0, 0.45]
 
+# In shift the tester moves the scan enable within a quarter of the period
+# after the test clocks' edge.
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.0, 1.25]
+
 # In shift the functional ports keep their functional budgets.
 [[timing.port]]
 name      = "m_axi_*"
