@@ -49,7 +49,18 @@ proc read_libraries {} {
 # Cells that repair and the tree builder may pick
 proc apply_dont_use {} {
     set_dont_use $::dont_use
-    unset_dont_use $::free_cells
+}
+
+# Hold is repaired by delay cells in front of each endpoint pin. The delay
+# cells are barred from every other repair, which would take them for weak
+# buffers.
+source [file join [file dirname [info script]] hold_repair.tcl]
+
+proc repair_hold {margin setup_margin args} {
+    unset_dont_use $::hold_cells
+    set left [repair_hold_at_endpoints $margin $setup_margin {*}$args]
+    set_dont_use $::hold_cells
+    return $left
 }
 
 # ----------------------------------------------------------------------------

@@ -16,13 +16,13 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
-# Macro clock pins off the tree
+# Macro clock gates
 # ----------------------------------------------------------------------------
-# A bank's two clock pins load 50 fF and a 64x256 macro's 25 fF. On a shared
-# leaf they would slow it by some 60 ps, so they leave the net before the
-# tree is built and get their own leaf drivers afterwards.
-set macro_clocks {}
-set neighbours {}
+# Every macro clock pin has a clock gate of its own, and a bank's pin loads
+# 25 fF. The gate is sized for that load and placed beside the pin. It leaves
+# the clock net before the tree is built, and is hung on the tree afterwards
+# where its macro gets the lead that it needs.
+set macro_gates {}
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
         continue
@@ -32,19 +32,22 @@ foreach macro [$block getInsts] {
         if {$net eq "NULL" || ![get_property [sta::db_to_sta_pin $iterm] is_clock]} {
             continue
         }
-        dict lappend macro_clocks [$macro getName] [list [[$iterm getMTerm] getName] [$net getName]]
-        if {![dict exists $neighbours [$net getName]]} {
-            set registers {}
-            foreach sink [$net getITerms] {
-                if {[[$sink getInst] findITerm CLK] eq $sink} {
-                    lappend registers [[$sink getInst] getName]
-                }
-            }
-            dict set neighbours [$net getName] $registers
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            error "macro clock pin [$macro getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
         }
-        $iterm disconnect
+        set gate [$driver getInst]
+        dict set macro_gates [$gate getName] [list [$macro getName] [[$iterm getMTerm] getName]]
+
+        set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
+        lassign [centre [$iterm getBBox]] x y
+        $gate swapMaster [$db findMaster $macro_gate_cell]
+        $gate setLocation [expr {$x + $side * round(($macro_halo + 1.0) * $dbu)}] $y
+        $gate setPlacementStatus PLACED
+        [$gate findITerm CLK] disconnect
     }
 }
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -80,26 +83,88 @@ if {$top ne ""} {
 }
 
 # ----------------------------------------------------------------------------
-# Macro leaf drivers
+# Fabric clock delay
 # ----------------------------------------------------------------------------
-# Each macro gets a buffer beside its clock pins. It is fed from the net that
-# feeds the leaf driver of the nearest register that shared the macro's clock
-# net, or from the level above that. Of those two feeds and the sizes
-# offered, the pair that brings the macro closest to the mean arrival of the
-# registers around it, its own bank's among them, at the slow corner stays,
-# provided that the slew on both nets stays within the target.
+# The fabric's tree is far shorter than the core's. In shift mode one tester
+# source drives both clocks, so each path from a fabric flop to a core flop
+# would need hold padding for the difference. Buffers at the fabric tree's
+# root bring its mean arrival to within half a buffer of the core's.
+proc mean_arrival {clock} {
+    set arrivals [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] { get_property $pin arrival_max_rise }]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+estimate_parasitics -placement
+set port [$block findBTerm hclk]
+lassign [centre [$port getBBox]] port_x port_y
+set delay_master [$db findMaster $fabric_delay_cell]
+set fabric_buffers {}
+set step 0.0
+while {[llength $fabric_buffers] < $fabric_delay_limit
+       && [mean_arrival hclk] + $step / 2 < [mean_arrival clk]} {
+    set before [mean_arrival hclk]
+    set port_net [$port getNet]
+    set buffer [odb::dbInst_create $block $delay_master "hclk_delay_[llength $fabric_buffers]"]
+    $buffer setLocation [expr {$port_x + round(($core_margin + 1.0) * $dbu)}] $port_y
+    $buffer setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block "hclk_delay_[llength $fabric_buffers]_net"]
+    $delayed setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $delayed
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $delayed
+    global_connect
+    estimate_parasitics -placement
+    lappend fabric_buffers $buffer
+    set step [expr {[mean_arrival hclk] - $before}]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach buffer $fabric_buffers {
+    set_dont_touch [get_cells -of_objects [sta::db_to_sta_pin [$buffer findITerm Y]]]
+}
+puts [format "cts: %d fabric clock buffers, mean arrival %.1f ps against %.1f ps on the core clock" \
+    [llength $fabric_buffers] [mean_arrival hclk] [mean_arrival clk]]
+
+# ----------------------------------------------------------------------------
+# Macro clock lead
+# ----------------------------------------------------------------------------
+# A macro input holds for 50 ps after the clock, where a flop holds for a few,
+# so every write and read port pin would need padding against registers
+# clocked with the macro. Each macro's gate therefore hangs on the leaf of a
+# nearby ungated register or a level above it, wherever that brings the
+# macro pin nearest the lead on the registers around it. No pin may come so
+# early that the skew over registers and macros passes the limit less a guard.
 proc slow_arrival {iterm} {
     get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
 }
 
-proc worst_slew {nets} {
-    set worst 0.0
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+proc worst_slew {net} {
+    tcl::mathfunc::max 0.0 {*}[lmap iterm [$net getITerms] { get_property [sta::db_to_sta_pin $iterm] slew_max }]
+}
+
+# Costs compare term by term, the first term first
+proc cheaper {cost other} {
+    foreach term $cost other_term $other {
+        if {$term != $other_term} {
+            return [expr {$term < $other_term}]
         }
     }
-    return $worst
+    return 0
+}
+
+# The clock port that a net reaches through buffers alone, if any
+proc clock_root {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    [lindex [$net getBTerms] 0] getName
 }
 
 proc driver_input {net} {
@@ -110,94 +175,122 @@ proc driver_input {net} {
     [[$driver getInst] findITerm A] getNet
 }
 
-set reach [expr {round($macro_reach * $dbu)}]
-set driven 0
-dict for {name pins} $macro_clocks {
-    set macro [$block findInst $name]
-    lassign [lindex $pins 0] first_pin old_net
-    lassign [centre [[$macro findITerm $first_pin] getBBox]] pin_x pin_y
-
-    # Registers around the pins, and the nearest one on the macro's old net
-    set around {}
-    foreach inst [$block getInsts] {
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
-            continue
-        }
-        lassign [centre [$inst getBBox]] x y
-        if {abs($x - $pin_x) + abs($y - $pin_y) < $reach} {
-            lappend around $clock_pin
-        }
+estimate_parasitics -placement
+set latest 0.0
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]
+        && [get_property [sta::db_to_sta_pin $clock_pin] is_clock]} {
+        set latest [expr {max($latest, [slow_arrival $clock_pin])}]
     }
-    set nearest ""
-    set nearest_distance 1e18
-    foreach register [dict get $neighbours $old_net] {
-        set inst [$block findInst $register]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
+}
+set earliest_allowed [expr {$latest - $skew_limit + $skew_guard}]
+
+set reach [expr {round($macro_reach * $dbu)}]
+dict for {name entry} $macro_gates {
+    lassign $entry macro_name macro_pin
+    set gate [$block findInst $name]
+    set pin [[$block findInst $macro_name] findITerm $macro_pin]
+    set clock_pin [$gate findITerm CLK]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    lassign [centre [$pin getBBox]] pin_x pin_y
+    set around {}
+    set nearby {}
+    foreach inst [$block getInsts] {
+        set register_clock [$inst findITerm CLK]
+        if {$register_clock eq "NULL" || [$register_clock getNet] eq "NULL"
+            || [string match ICG* [[$inst getMaster] getName]]} {
             continue
         }
         lassign [centre [$inst getBBox]] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $nearest_distance} {
-            set nearest $inst
-            set nearest_distance $distance
+        if {$distance < $reach} {
+            lappend around [slow_arrival $register_clock]
         }
+        lappend nearby [list $distance [$register_clock getNet]]
     }
-    if {![llength $around]} {
-        set around [list [$nearest findITerm CLK]]
-    }
-    set target [expr {[tcl::mathop::+ {*}[lmap pin $around { slow_arrival $pin }]] / [llength $around]}]
-    set feeds [list [driver_input [[$nearest findITerm CLK] getNet]]]
-    if {[driver_input [lindex $feeds 0]] ne ""} {
-        lappend feeds [driver_input [lindex $feeds 0]]
-    }
+    set mean [expr {[llength $around] ? [tcl::mathop::+ {*}$around] / [llength $around] : [mean_arrival clk]}]
+    set target [expr {max($mean - $macro_lead, $earliest_allowed)}]
 
-    # Buffer in the channel just off the macro's pin edge
-    set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
-    set x [expr {$pin_x + $side * round(($macro_halo + 1.0) * $dbu)}]
-    set buffer [odb::dbInst_create $block [$db findMaster [lindex $macro_drivers 0]] "clock_leaf_[incr driven]"]
-    $buffer setLocation $x $pin_y
-    $buffer setPlacementStatus PLACED
-    set macro_net [odb::dbNet_create $block "clock_leaf_${driven}_net"]
-    $macro_net setSigType CLOCK
-    [$buffer findITerm Y] connect $macro_net
-    foreach entry $pins {
-        [$macro findITerm [lindex $entry 0]] connect $macro_net
-    }
-    global_connect
-
-    # A pair over the slew target only stands if no pair meets it
-    set choice {}
-    set choice_cost {1 1e18}
-    foreach feed $feeds {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $feed
-        foreach master $macro_drivers {
-            $buffer swapMaster [$db findMaster $master]
-            estimate_parasitics -placement
-            set gap [expr {[slow_arrival [$macro findITerm $first_pin]] - $target}]
-            set slew [worst_slew [list $feed $macro_net]]
-            set cost [list [expr {$slew > $clock_slew_target ? $slew : 0}] [expr {abs($gap)}]]
-            if {[lindex $cost 0] < [lindex $choice_cost 0] ||
-                ([lindex $cost 0] == [lindex $choice_cost 0] && [lindex $cost 1] < [lindex $choice_cost 1])} {
-                set choice [list $feed $master $gap $slew]
-                set choice_cost $cost
+    # The leaves of the three nearest ungated core registers, each with up
+    # to two levels above it, nearest the target within the skew and slew
+    # limits
+    set starts {}
+    foreach entry [lsort -real -index 0 $nearby] {
+        set net [lindex $entry 1]
+        if {$net ni $starts && [clock_root $net] eq "clk"} {
+            lappend starts $net
+            if {[llength $starts] == 3} {
+                break
             }
         }
     }
-    lassign $choice feed master gap slew
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
-    $buffer swapMaster [$db findMaster $master]
-    puts [format "cts: %-45s %-20s on %-22s %+6.1f ps from %3d registers around it, slew %5.1f ps" \
-        $name $master [$feed getName] $gap [llength $around] $slew]
+    set feeds {}
+    foreach start $starts {
+        set feed $start
+        for {set level 0} {$level < 3 && $feed ne ""} {incr level} {
+            if {$feed ni $feeds} {
+                lappend feeds $feed
+            }
+            set feed [driver_input $feed]
+        }
+    }
+    set choice {}
+    foreach feed $feeds {
+        if {[$clock_pin getNet] ne "NULL"} {
+            $clock_pin disconnect
+        }
+        $clock_pin connect $feed
+        estimate_parasitics -placement
+        set arrival [slow_arrival $pin]
+        set slew [tcl::mathfunc::max [worst_slew $feed] [worst_slew $gated_net]]
+        set cost [list [expr {max(0.0, $slew - $macro_slew_limit)}] [expr {max(0.0, $earliest_allowed - $arrival)}] \
+                      [expr {abs($arrival - $target)}]]
+        if {$choice eq "" || [cheaper $cost [lindex $choice 1]]} {
+            set choice [list $feed $cost]
+        }
+    }
+    $clock_pin disconnect
+    $clock_pin connect [lindex $choice 0]
+    estimate_parasitics -placement
+    puts [format "cts: %-50s %7.1f ps, %+6.1f ps from %3d registers around it, on %-22s slew %5.1f ps" \
+        "$macro_name/$macro_pin" [slow_arrival $pin] [expr {[slow_arrival $pin] - $mean}] [llength $around] \
+        [[lindex $choice 0] getName] [tcl::mathfunc::max [worst_slew [lindex $choice 0]] [worst_slew $gated_net]]]
+}
+
+# Timing repair may rebuild the tree's lower levels, but not these gates
+foreach name [dict keys $macro_gates] {
+    set output [sta::db_to_sta_pin [[$block findInst $name] findITerm GCLK]]
+    set_dont_touch [get_cells -of_objects $output]
+    set_dont_touch [get_nets -of_objects $output]
+}
+
+# ----------------------------------------------------------------------------
+# Scan order by clock leaf
+# ----------------------------------------------------------------------------
+# Consecutive flops of a chain on one leaf see no skew between them, so
+# their hops need no hold padding. Each chain keeps its flops and its ends.
+source [file join [file dirname [info script]] scan_order.tcl]
+order_scan_chains
+
+# A leaf that the lockup latch left empty loses its buffer, and so on up
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm Y]
+        if {![string match clkbuf_* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set net [$output getNet]
+        if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
 }
 estimate_parasitics -placement
-detailed_placement
-
-# Timing repair may rebuild the tree's lower levels, but not these drivers
-set_dont_touch [get_cells clock_leaf_*]
-set_dont_touch [get_nets clock_leaf_*]
 
 # ----------------------------------------------------------------------------
 # Constraints behind the tree
@@ -212,11 +305,11 @@ estimate_parasitics -placement
 # Timing repair at both corners
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin $setup_margin {*}$repair_args
-repair_timing -hold -hold_margin $hold_margin {*}$repair_args
+repair_hold $hold_margin $setup_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
 save_stage 8_cts
 write_def $build_dir/8_cts.def
-report_stage 8_cts macro_drivers $driven
+report_stage 8_cts macro_gates [dict size $macro_gates]

@@ -50,7 +50,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_args
-repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_args
+set hold_left [repair_hold $eco_hold_margin $eco_setup_margin]
 
 # Cells that the repair left alone are locked, so that legalization moves
 # only new and resized ones.
@@ -143,8 +143,8 @@ if {[file exists $drc_report]} {
     set violations [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
 }
-puts [format "eco: %d cells added, %d removed, %d resized (%d of them moved), %d nets routed again, %d router violations" \
-    [llength $added] $removed [llength $resized] $moved [dict size $touched] $violations]
+puts [format "eco: %d cells added, %d removed, %d resized (%d of them moved), %d nets routed again, %d router violations, %d hold endpoints left" \
+    [llength $added] $removed [llength $resized] $moved [dict size $touched] $violations $hold_left]
 puts [format "eco: setup at slow %.1f -> %.1f ps, hold at fast %.1f -> %.1f ps, hold at slow %.1f -> %.1f ps" \
     [dict get $before setup_slow] [corner_worst_slack -max slow] \
     [dict get $before hold_fast] [corner_worst_slack -min fast] \

@@ -19,7 +19,7 @@ OPENROAD     ?= openroad
 LAYOUT_ENV := BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_INPUT) SDC_FILE=$(LAYOUT_SDC) \
               SHIFT_SDC_FILE=$(SHIFT_SDC) FLOW_HOME=$(FLOW_HOME)
 
-LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(LAYOUT_SDC) $(SHIFT_SDC)
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl flow/hold_repair.tcl $(LAYOUT_SDC) $(SHIFT_SDC)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -53,7 +53,7 @@ $(LAYOUT_DIR)/6_place.odb: flow/place.tcl $(LAYOUT_DIR)/5_scan_swap.odb $(LAYOUT
 $(LAYOUT_DIR)/7_scan_stitch.odb $(LAYOUT_DIR)/placed.def &: flow/scan_stitch.tcl $(LAYOUT_DIR)/6_place.odb $(LAYOUT_COMMON)
 	$(call layout_stage,$<,$(LAYOUT_DIR)/7_scan_stitch.odb)
 
-$(LAYOUT_DIR)/8_cts.odb: flow/cts.tcl $(LAYOUT_DIR)/7_scan_stitch.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/8_cts.odb: flow/cts.tcl flow/scan_order.tcl $(LAYOUT_DIR)/7_scan_stitch.odb $(LAYOUT_COMMON)
 	$(call layout_stage,$<,$@)
 
 $(LAYOUT_DIR)/10_route.odb $(LAYOUT_DIR)/route.spef &: flow/route.tcl $(LAYOUT_DIR)/8_cts.odb $(LAYOUT_COMMON)

@@ -35,10 +35,10 @@ setting thresholds      {LVT RVT SLVT}
 setting corner_libs     {slow SS fast FF}
 setting macro_masters   {fakeram7_64x256 fakeregfile_128x64}
 
-# The platform bars its fractional-drive cells to ease congestion, but the
-# HB delay cells are the smallest hold buffers and stay usable.
+# The platform bars its fractional-drive cells to ease congestion. The HB
+# delay cells among them serve hold repair alone.
 setting dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
-setting free_cells      {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
+setting hold_cells      {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -162,14 +162,23 @@ setting clock_layers    M5-M7
 setting clock_wire_layer M5
 setting clock_root_cell  BUFx16f_ASAP7_75t_L
 setting clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-setting macro_drivers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-setting macro_reach      25.0
 setting insertion_limit  380
 setting skew_limit       60
 
-# The macro leaf drivers aim 10% inside the constraints' 75 ps clock-path
-# limit, which leaves room for the routed wires.
-setting clock_slew_target 68
+# A macro's clock gate drives its 25 fF pin at about 40 ps of slew at SS.
+# Macro clocks lead the registers within reach by up to macro_lead at SS,
+# and keep the skew over registers and macros skew_guard inside the limit.
+# The gate's feed keeps 4% inside the 75 ps clock-path slew limit. Placement
+# estimates of clock slew read a few ps above the routed figures.
+setting macro_gate_cell  ICGx5_ASAP7_75t_L
+setting macro_reach      25.0
+setting macro_lead       40
+setting skew_guard       8
+setting macro_slew_limit 72
+
+# The fabric clock's root buffers, at most this many
+setting fabric_delay_cell  BUFx4_ASAP7_75t_L
+setting fabric_delay_limit 12
 
 # Options that the tool in use adds to OpenROAD's tree builder and timing
 # repair, such as a bound on skew, come from the tools' make include.
@@ -178,16 +187,22 @@ setting cts_args         {}
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# Times in ps. The hold margin covers the difference between this session's
-# estimate and sign-off's extraction one corner at a time.
-setting setup_margin     5
+# Times in ps. Setup is repaired to setup_margin at every stage, because
+# the flow's timing has read 5 to 10 ps below sign-off's on the same layout
+# and sign-off must keep release 1.0's +25.2 ps. Hold is repaired to
+# hold_margin at the tree stage and on global routes, and to eco_hold_margin
+# on the extracted wires. On the release 1.0 layout the flow's extracted hold
+# read at most 5.8 ps above sign-off's at any endpoint (mean 0.8, 99th
+# percentile 2.6), and the estimates at the tree stage and on global routes
+# read up to 4.0 and 3.0 ps above the extracted figure at the 99th
+# percentile. The ECO keeps 6 ps, and the earlier stages keep 4 ps more, so
+# that little is left to the ECO.
+setting setup_margin     30
 setting hold_margin      10
 setting repair_args      {}
 
-# On extracted wires the flow's timing reads within a few ps of sign-off's,
-# so the routed repair aims only at a small hold reserve.
-setting eco_setup_margin 0
-setting eco_hold_margin  3
+setting eco_setup_margin 30
+setting eco_hold_margin  6
 
 # ----------------------------------------------------------------------------
 # Routing and finishing
