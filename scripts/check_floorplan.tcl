@@ -388,25 +388,45 @@ if {$stitched} {
     puts [format "%-4s %-22s %s" -- scan_chains "not checked on $stage, before the scan stitch"]
 }
 
-# Every clock gate opens on the scan enable during shift
-set unforced 0
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set driver [[$inst findITerm SE] getNet]
-        while {$driver ne "NULL" && [llength [$driver getBTerms]] == 0} {
-            set source [$driver getFirstOutput]
-            if {$source eq "NULL" || [[$source getInst] findITerm A] eq "NULL"} {
-                set driver "NULL"
-                break
-            }
-            set driver [[[$source getInst] findITerm A] getNet]
+# Every macro clock pin has a clock gate of its own that opens in test mode,
+# and every other clock gate opens on the scan enable during shift
+proc test_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set source [$net getFirstOutput]
+        if {$source eq "NULL" || [[$source getInst] findITerm A] eq "NULL"} {
+            return ""
         }
-        if {$driver eq "NULL" || [[lindex [$driver getBTerms] 0] getName] ne $scan_enable} {
-            incr unforced
+        set net [[[$source getInst] findITerm A] getNet]
+    }
+    expr {$net eq "NULL" ? "" : [[lindex [$net getBTerms] 0] getName]}
+}
+
+set macro_gates {}
+set ungated_macros 0
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || ![get_property [sta::db_to_sta_pin $iterm] is_clock]} {
+            continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]
+            || [llength [[$iterm getNet] getITerms]] != 2 || [test_source [[$driver getInst] findITerm SE]] ne "test_mode"} {
+            incr ungated_macros
+        } else {
+            dict set macro_gates [[$driver getInst] getName] 1
         }
     }
 }
-rule clock_gates [expr {$unforced == 0}] "$unforced clock gates whose test enable is not $scan_enable"
+set unforced 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $macro_gates [$inst getName]]
+        && [test_source [$inst findITerm SE]] ne $scan_enable} {
+        incr unforced
+    }
+}
+rule clock_gates [expr {$unforced == 0 && $ungated_macros == 0}] \
+    "[dict size $macro_gates] macro clock gates opened by test_mode, $ungated_macros macro clock pins without one, $unforced other clock gates whose test enable is not $scan_enable"
 
 if {$failures} {
     puts "check_floorplan: FAIL, $failures rules broken on $stage"

@@ -97,7 +97,7 @@ dict for {key pins} $clock_pins {
     }
 }
 if {[dict size $bare]} {
-    puts "clock_slew: FAIL, [dict size $bare] clock-tree drivers without extracted parasitics"
+    puts "clock_slew: FAIL, [dict size $bare] clock-tree drivers without extracted parasitics: [join [lrange [dict keys $bare] 0 9] {, }]"
     exit 1
 }
 

@@ -10,9 +10,9 @@ RECORDS_MODEL := $(RECORDS_DIR)/model
 RECORDS_JOBS  ?= 2
 EXCERPTS      := python3 scripts/record_excerpts.py
 
-.PHONY: records records-loop records-paths records-workload records-picture
+.PHONY: records records-loop records-paths records-workload records-picture records-hold
 
-records: records-loop records-paths records-workload records-picture
+records: records-loop records-paths records-workload records-picture records-hold
 
 # ----------------------------------------------------------------------------
 # Accumulate loop
@@ -23,6 +23,17 @@ records-loop: bank-loop
 	@mkdir -p $(RECORDS_DIR)
 	$(EXCERPTS) loop --slow $(LAYOUT_DIR)/reports/bank_loop_slow.txt \
 	    --fast $(LAYOUT_DIR)/reports/bank_loop_fast.txt --out $(RECORDS_DIR)
+
+# ----------------------------------------------------------------------------
+# Hold-delay cells by the pins that their chains end at
+# ----------------------------------------------------------------------------
+records-hold: $(RECORDS_DIR)/hold_cells.txt
+
+$(RECORDS_DIR)/hold_cells.txt: scripts/hold_cells.tcl $(LAYOUT_DIR)/11_final.odb $(LAYOUT_COMMON)
+	@mkdir -p $(RECORDS_DIR)
+	$(LAYOUT_ENV) STAGE=11_final CORNER_LIBS="slow SS" $(PNR) scripts/hold_cells.tcl > $@.log 2>&1 || \
+	    { tail -20 $@.log; exit 1; }
+	sed -n '/^chain end/,$$p' $@.log > $@
 
 # ----------------------------------------------------------------------------
 # Worst paths with the final SPEF
