@@ -102,3 +102,30 @@ change to the RTL.
                    floorplan by unit, and the README did not say that the       the README lists the merge among the differences.             unit", and the README.
                    update merge is not built.
    ====== ======== ============================================================ ============================================================ ===================================================
+
+Release 1.0's sign-off power report, its netlist and its constraints were
+then read against the requirements. The findings are listed in table 4. The
+first one needed a change to the RTL, which the power report justifies.
+
+.. table:: Table 4. Findings of the power and area review
+
+   ====== ======== ============================================================ ============================================================ ===================================================
+   Id     Severity Failing case                                                 Fix                                                          Covered by
+   ====== ======== ============================================================ ============================================================ ===================================================
+   PR-01  serious  Sign-off's power check gave 193.4 mW on the workload, 159.3  Every macro clock pin has a clock gate of its own, enabled   Sign-off's power check; the testbench, bit-exact
+                   mW of it in the macros, about 107 mW of that the macro clock by its port's access and opened by ``test_mode``. The gates  with unchanged latency and rerun cycles; sign-off's
+                   pins' energy on every edge, while a bank's enables were high hang on the tree after it is built.                          equivalence checks; ``make clock-report`` and
+                   about 32% of the cycles.                                                                                                  ``make clock-slew``; the floorplan check's gate
+                                                                                                                                             rule.
+   PR-02  serious  6,555 hold-delay cells (7.6% of the cells), mostly upstream  Hold is repaired in front of each endpoint pin. Scan chains  ``make records`` (hold cells by endpoint kind and
+                   of logic on shared segments, three of them (154 ps) on the   are ordered by clock leaf, the fabric clock is delayed to    on each bank's loop), ``make bank-loop`` and sign-
+                   worst accumulate loop path.                                  the core's, macro clocks lead the registers around them, and off's hold checks.
+                                                                                the flow's margins follow the measured difference to sign-
+                                                                                off.
+   PR-03  medium   Both modes held ``scan_en`` by case analysis, so no sign-off ``scan_en`` is free in shift mode, with a budget of 0 to     Sign-off's timing of mode ``shift`` at SS and FF,
+                   path timed it, and the integration notes quoted a side       1,250 ps derived from the tester's timing.                   quoted in the integration notes.
+                   model's figure.
+   PR-04  minor    The routed ECO kept 3 ps of hold, while the flow read hold   The ECO keeps 6 ps. The earlier stages keep 10 ps, which the The run record "Release 1.1".
+                   up to 5.8 ps above sign-off's at some endpoints of the       measured drift from estimates to extraction supports.
+                   release 1.0 layout.
+   ====== ======== ============================================================ ============================================================ ===================================================

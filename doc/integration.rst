@@ -225,10 +225,12 @@ The supply pins are VDD and VSS, vertical M9 straps 1.6 um wide at a pitch of
 5.4 um each (42 for VDD, 43 for VSS). The models give VDD as 0.63 V at SS and
 0.77 V at FF. The block's static IR drop stays within 3% on each rail, fed
 over these pins. That analysis assumes 2.5 mW for each two-port 128x64 macro
-and 4 mW for each 64x256 macro, 52 mW for the 19 macros, and these figures
-are estimates. The drop in the chip grid above the block adds to the block's
-own, so the chip budget must leave the block its 3%, or the block is
-analysed again to a smaller share.
+and 4 mW for each 64x256 macro, 52 mW for the 19 macros, and these figures are
+estimates. On the reference workload at TT the block draws 120.9 mW with these
+figures included, of which 87.2 mW in the macros, because each macro clock pin
+gets an edge only in a cycle that uses its port. The drop in the chip grid
+above the block adds to the block's own, so the chip budget must leave the
+block its 3%, or the block is analysed again to a smaller share.
 
 4.7  Resets and test controls at the chip
 -----------------------------------------
@@ -250,13 +252,14 @@ lengths and the sharing of ``rst_n`` are given in section 2.
                chains shift
    ==========  ========================================  ========================================
 
-``scan_en`` reaches every scan flop and clock gate through its own buffer
-tree, and the chip must settle it before the capture edge that follows a
-shift. On the previous release layout, a model written with the test
-controls free gave it about 1.31 ns of setup against clk and 0.85 ns against
-hclk at SS. That model was not written again from the release run's layout,
-so these two figures are only a guide for the block handed off. The scan
-chains are described in section 6.
+``scan_en`` reaches every scan flop and stage clock gate through its own
+buffer tree. Shift mode gives it an input budget of 0 to 1,250 ps against the
+core clock's mean arrival (the Malaita-RC specification, section 10.6), and
+sign-off times it to all 16,490 of those pins, with both the shift and the
+capture paths at 5 ns. In the release run its worst setup slack was +2,388.7
+ps at SS and its worst hold slack +17.7 ps at FF, so the chip must move
+``scan_en`` no later than 1,250 ps after the test clocks' edge at the block's
+pins and never before it. The scan chains are described in section 6.
 
 5  Physical integration
 =======================
@@ -272,7 +275,8 @@ M9. The outline's size and the pins are given with the abstract in section
 Full scan uses 16 chains, balanced to within one flop, on ``scan_in[15:0]``
 and ``scan_out[15:0]``. In shift mode both clocks run at 5 ns from one
 source, and ``scan_en`` and ``test_mode`` are 1. ``test_mode`` holds the core
-reset synchronizer released, and ``scan_en`` opens every clock gate. The
+reset synchronizer released and opens the macros' clock gates, and
+``scan_en`` opens every stage clock gate. The
 chains invert, because the scan flops have only an inverted output. Chain 15
 passes from core flops through one lockup latch to the fabric's flops, so
 ``scan_out[15]`` is launched by hclk. The chain order is that of the hand-off

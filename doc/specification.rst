@@ -321,7 +321,9 @@ returns the old value of a take or read 4 cycles after the operation is
 presented at its port (``BANK_RET_LATENCY``). An add loads the write stage
 at the same edge and is written into the macro at the next. Each bank has
 two clock gates, one for the input and read stages and one for the add and
-write stages with the history registers.
+write stages with the history registers. The macro's read clock is gated by
+the read that the input stage starts, and its write clock by the write
+stage's valid (section 10.2).
 
 6  Offsets
 ==========
@@ -717,26 +719,44 @@ The core clock enters on the west edge and runs on a trunk to the die centre,
 where a balanced tree starts. Its insertion delay at SS must be at most
 380 ps and its skew at most 60 ps, both with the macro clock pins included.
 The NoC port and the final-pass encoder hang on the same balanced tree, so
-port budgets count from the mean clock arrival at the registers. A bank
-presents 50 fF of clock load (rclk and wclk) and a 64x256 macro 25 fF, so
-each macro has its own leaf driver in its channel. That driver is fed from
-the level that feeds the channel's register leaves, and the macros join the
-tree after it is built. The tree uses M5 to M7.
+port budgets count from the mean clock arrival at the registers. The tree
+uses M5 to M7.
+
+Every macro clock pin has a clock gate of its own (ICGx5), enabled by that
+port's access in the cycle, so an idle port gets no edge (section 11.5). A
+bank has one gate on rclk and one on wclk, and each 64x256 macro one on its
+clk. A bank's clock pin loads 25 fF, so each gate stands beside its pin and
+joins the tree only after the tree is built. It is then hung on the leaf of
+one of the three nearest ungated core registers, or on one of the two levels
+above that leaf, whichever brings the macro pin nearest to 40 ps ahead of
+the mean arrival of the registers within 25 um at SS. A macro input holds
+for 50 ps after its clock where a flop holds for a few ps, so the lead saves
+hold padding on every write and read port pin. No macro pin may arrive so
+early that the skew over registers and macros passes 52 ps, the limit less
+an 8 ps guard, and each gate's feed stays within 72 ps of slew on placement
+estimates.
+
+The fabric clock's tree is far shorter than the core's. In shift mode one
+tester source drives both clocks, so each path from a fabric flop to a core
+flop would need hold padding for the difference. BUFx4 buffers at the root
+of the fabric tree bring its mean arrival at SS to within half a buffer
+delay of the core clock's. The port budgets of the fabric count from its own
+mean arrival, so the delay costs them nothing.
 
 Clock slew is held to 75 ps at every pin of the trees at SS, in both modes.
 Sign-off holds a register's clock pin to 60 ps at TT. The tree's buffers
 (BUFx4 to BUFx16f) have output slews 1.4 to 1.5 times as long at SS as at TT
 for the loads of its nets, so 75 ps at SS keeps a pin near 52 ps at TT. The
 remaining 8 ps cover the slew that the wires add, which is the same at both
-corners. The macro leaf drivers are sized to 68 ps, 10% inside the limit, so
-that routing does not carry them over it. The project's clock slew check
-reads every clock pin at SS and FF in both modes on the final layout
-(section 9.3).
+corners. The project's clock slew check reads every clock pin at SS and FF
+in both modes on the final layout (section 9.3).
 
 Pipeline stages are gated with ICG cells through the clock gate wrapper. A
 lane has one gate for each stage, except its slot table, which is never
-gated (section 8.3), and a bank has two gates (section 5.3). The gate's test
-enable is ``scan_en``, which opens all gates while the chains shift.
+gated (section 8.3), and a bank has two gates besides its macro's (section
+5.3). The test enable of a stage gate is ``scan_en``, which opens it while
+the chains shift. The test enable of a macro clock gate is ``test_mode``,
+so that the macros are clocked in every cycle of a scan test.
 
 10.3  Crossings
 ---------------
@@ -838,18 +858,33 @@ the lengths are set by the crossings.
 
 Full scan uses 16 chains, balanced to within one flop. Flops are swapped for
 scan flops after the floorplan, and the chains are stitched by location after
-global placement. The chains invert, because ASAP7 SDFH flops have only an
-inverted output. A chain that changes clock domain does so once, through a
-DLLx1 lockup latch. In shift mode both clocks run at 5 ns from the tester, and
-``scan_en`` and ``test_mode`` are 1. Only chain 15 changes domain. It runs
-through core flops, the lockup latch, which is transparent while clk is low,
-and then the fabric's flops, and ``scan_out[15]`` is launched by hclk. Because
-the two test clocks are in phase, the hop from the last core flop through the
-latch to the first fabric flop has ordinary setup and hold checks, with half
-a period of hold margin from the latch. ``test_mode`` holds the reset
-synchronizer's output released, so the chains shift through all flops. No
-chain ends on the first stage of a synchronizer. Until stitching, the RTL ties
-``scan_out`` to 0 and leaves ``scan_in`` unread.
+global placement. Once the clock tree is built, the flops within each chain
+are ordered again so that consecutive flops share a clock leaf wherever
+possible, and a hop then has no skew to cover. Each chain keeps its flops,
+its first and last flop and its lockup latch. The chains invert, because
+ASAP7 SDFH flops have only an inverted output. A chain that changes clock
+domain does so once, through a DLLx1 lockup latch. In shift mode both clocks
+run at 5 ns from the tester, and ``test_mode`` is 1. Only chain 15 changes
+domain. It runs through core flops, the lockup latch, which is transparent
+while clk is low, and then the fabric's flops, and ``scan_out[15]`` is
+launched by hclk. Because the two test clocks are in phase, the hop from the
+last core flop through the latch to the first fabric flop has ordinary setup
+and hold checks, with half a period of hold margin from the latch.
+``test_mode`` holds the reset synchronizer's output released, so the chains
+shift through all flops. No chain ends on the first stage of a synchronizer.
+Until stitching, the RTL ties ``scan_out`` to 0 and leaves ``scan_in``
+unread.
+
+The tester drives ``scan_en`` from the same timing generator as the test
+clocks. It moves ``scan_en`` no earlier than the rising edge of the test
+clocks and no later than 1,000 ps after it, with 250 ps of skew between its
+channels and on the board, so the shift constraints give ``scan_en`` an
+input budget of 0 to 1,250 ps against the core clock's mean arrival (section
+12.1). ``scan_en`` is not held by case analysis in shift mode. Sign-off
+therefore times its buffer tree to every scan enable and stage gate test
+enable at the shift rate, with both the shift paths (``scan_en`` at 1) and
+the capture paths (``scan_en`` at 0). In functional mode ``scan_en`` is held
+at 0.
 
 11  Floorplan and power
 =======================
@@ -897,8 +932,8 @@ standard cells and would start at 61.8%.
 
 Each pair of banks shares a channel. The channel holds both banks' loops
 (about 1,800 cells, 225 um2), the hold buffers on their 288 input pins
-(about 56 um2 at the average of 0.19 um2 per macro input pin) and two clock
-leaf drivers, about 285 um2 in all. The channel runs along the 33.6 um pin
+(about 56 um2 at the average of 0.19 um2 per macro input pin) and four macro
+clock gates, about 285 um2 in all. The channel runs along the 33.6 um pin
 edge of the macros, so a width of 20 um (672 um2) starts at about 42%
 density, against 52% at 16 um. That leaves room for the 420 signal pins of
 the two macros and lets each loop be placed within about 20 um of its
@@ -1018,6 +1053,14 @@ Static IR drop must stay within 3% on each rail. The analysis assumes 2.5 mW
 for each bank macro and 4 mW for each 64x256 macro, 52 mW for the 19 macros
 in all. The macro figures are estimates.
 
+The block's power on the reference workload (section 8.5) at TT, as the
+sign-off power check computes it with the assumed macro power above, must be
+at most 135 mW. The macros' views charge their clock pins' energy on every
+edge whatever the traffic, which made up about 107 mW of the first release's
+193 mW. The workload keeps a bank's read and write enables high about 32% of
+the cycles, a record buffer's 28% and the summary store's 0.1%, so every
+macro clock pin is gated by its port's access (section 10.2).
+
 12  Timing budgets
 ==================
 
@@ -1040,6 +1083,7 @@ arrival at the registers.
    ahb_*, hresetn, irq    hclk     2,500 ps     1,250 ps     1,175 ps
    scan_in, scan_out      clk      900 ps       450 ps       423 ps
    scan_out[15]           hclk     2,500 ps     450 ps       1,975 ps
+   scan_en, shift mode    clk      5,000 ps     1,250 ps     3,675 ps
    =====================  =======  ===========  ===========  ===========
 
 In shift mode every port keeps its functional budget against a 5 ns period.
@@ -1067,7 +1111,9 @@ one core period (900 ps) so that qualified data settle before their enable
 arrives, and its hold check is dropped because the clocks have no phase
 relation. In shift mode the clocks are in phase, and paths between them keep
 both checks. rst_n reaches only the asynchronous clears of the reset
-synchronizer, and its wires are held to 900 ps in both modes.
+synchronizer, and its wires are held to 900 ps in both modes. Case analysis
+holds ``scan_en`` and ``test_mode`` at 0 in functional mode. In shift mode it
+holds ``test_mode`` at 1 and leaves ``scan_en`` free (section 10.6).
 
 12.4  Design rules
 ------------------

@@ -68,6 +68,19 @@ failed at the slow corner on the previous release layout (section 2).
                                                                               reproduced", exit 1
    unit picture          the register port's prefix changed to one that       "FAIL, 1 units match no instance", exit 1
                          matches no instance
+   floorplan check       release 1.0's scan-stitched database, whose macros   "FAIL clock_gates", 35 macro clock pins without
+                         have no clock gates                                  a gate of their own, exit 1
+   floorplan check       release 1.1's layout before the rule knew the macro  "FAIL clock_gates", 35 clock gates whose test
+                         gates                                                enable is not scan_en, exit 1
+   hold census           a missing database, then an emptied final SPEF       "FAIL, database ... missing" and "FAIL,
+                                                                              extracted parasitics ... missing or empty",
+                                                                              exit 1
+   hold repair           an unknown scene, an unknown option, a margin of     "no scene fastest", "unknown option -margin",
+                         ``10ps``                                             "10ps is not a time in ps", exit 1
+   hold repair           a setup margin of 400 ps, which no padding can       431 endpoints listed as left with their reason,
+                         keep                                                 and an error with the strict option
+   scan order            one scan input cut in chain 4, then two flops'       "net ... reaches 0 scan inputs or ports", "chain
+                         scan inputs swapped after ordering                   0 does not trace as ordered", exit 1
    ===================== ==================================================== ===================================================
 
 2  Clock-tree slew
