@@ -198,16 +198,19 @@ port budgets count.
    =======  ======  ==========  ==========  ==========
    Clock    Corner  Earliest    Mean        Latest
    =======  ======  ==========  ==========  ==========
-   clk      SS      202.2 ps    220.7 ps    244.9 ps
-   clk      FF      124.1 ps    137.4 ps    152.4 ps
-   hclk     SS       76.6 ps     81.5 ps     86.3 ps
-   hclk     FF       47.1 ps     50.9 ps     55.2 ps
+   clk      SS      193.2 ps    222.2 ps    250.6 ps
+   clk      FF      117.2 ps    136.9 ps    159.1 ps
+   hclk     SS      225.1 ps    231.5 ps    237.6 ps
+   hclk     FF      131.9 ps    136.2 ps    140.1 ps
    =======  ======  ==========  ==========  ==========
 
 An input transition of 80 ps at the clock pin adds about 18 ps to the clk
-figures at SS and 10 ps at FF. The 19 macros hang on the same clk tree, with
-a mean arrival of 227.1 ps at SS and 139.9 ps at FF. Their clock pin loads
-come from their typical views, so these two figures are estimates.
+figures at SS and 10 ps at FF. The 19 macros hang on the same clk tree, each
+behind a clock gate of its own, with a mean arrival of 221.1 ps at SS and
+134.4 ps at FF. Their clock pin loads come from their typical views, so
+these two figures are estimates. Buffers at the root of the hclk tree bring
+its mean arrival to that of clk, so that the two clocks, driven in phase in
+scan shift, arrive together at the registers.
 
 4.5  Port budgets
 -----------------

@@ -679,8 +679,8 @@ project cover the rest:
   against the constraints' clock-path limit (section 10.2),
 * the share of SLVT cells (section 12.5),
 * a floorplan check of the placed design and the flow settings against
-  sections 10.6 and 11 (outline, utilization, keep-outs, pin map, macro
-  orientation, chains and routing layers),
+  sections 10 and 11 (outline, utilization, keep-outs, pin map, macro
+  orientation, chains, routing layers and the clock gates' test enables),
 * a report of the worst path through each bank's loop, which shows the loop
   closing in one cycle without an exception.
 
@@ -690,7 +690,9 @@ The current results are in the README.
 -----------------------
 
 The RTL is frozen from this release on. A later change to the RTL needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. Release 1.1 gave every
+macro clock pin its own clock gate, for the reason that release 1.0's power
+report gave (section 11.5). The testbench and its cases did not change.
 
 10  Clocks, resets and scan
 ===========================
