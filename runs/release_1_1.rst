@@ -95,6 +95,13 @@ shared segments. Each class was traced to its cause on a database of the
 - Macro inputs. 91% of the macro pins under 0 ps came from a write stage
   behind its bank's gate against a macro clock on the ungated tree, all with
   the macro's 50 ps hold time. The macro clocks now lead (section 2).
+- Gated against ungated branches elsewhere. Of the 295 D pins under 10 ps in
+  functional mode, 265 were launched from input ports, 26 from registers
+  behind a different clock gate and 4 across a gated and an ungated branch.
+  The tree builder had given gated and ungated registers the same mean
+  arrival (132.8 against 132.1 ps at FF), and most of their skew was the
+  derate on branches that split near the root, so no tree change was made
+  for these.
 - Repair itself. Hold is now repaired by delay cells in front of each
   endpoint pin, never on a segment that feeds another endpoint, and a pin is
   padded only as far as its own setup keeps 30 ps. The HB cells are kept for
@@ -136,7 +143,8 @@ In 1.0 the macro pins' padding mostly sat upstream, at the gate inputs in
 front of them, which is why 1.0 shows few macro pin ends. None of the 1.1
 cells lies on an accumulate loop. The worst loop is now bank 7 at
 +75.4 ps at SS (flow timing), against bank 9 at +24.0 ps in 1.0, and its
-path carries no hold cell.
+path carries no hold cell. Bank 9, whose loop carried 154 ps of padding in
+1.0, now closes at +128.8 ps.
 
 What remains has these causes, from the worst hold path to each padded
 endpoint on the final layout:
