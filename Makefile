@@ -11,7 +11,17 @@ TOP    := malaita_rc
 BUILD  := build
 OUT    := $(BUILD)/$(TOP)
 STAMPS := $(BUILD)/stamps
-CONFIG := signoff/$(TOP).toml
+
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+# One layout is closed at the 1.25 GHz grade and signed off at both. The
+# constraints read the core period in ps from CORE_PERIOD, and each grade's
+# sign-off configuration sets its own.
+export CORE_PERIOD ?= 800
+CONFIG      := signoff/$(TOP)_1250.toml
+SLOW_CONFIG := signoff/$(TOP).toml
+CONFIGS     := $(CONFIG) $(SLOW_CONFIG)
 
 # Entries of a file list, without comments and blank lines
 listed = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(1) 2>/dev/null)
@@ -59,6 +69,14 @@ endef
 $(eval $(call stamp,model,$(MODEL_SRC)))
 $(eval $(call stamp,bench,$(RTL_LIST) $(RTL) $(RTL_MODELS) $(BENCH_LIST) $(BENCH) $(KIT_MODELS) $(CASES) design.json))
 $(eval $(call stamp,synth,$(RTL_LIST) $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk))
+
+# ============================================================================
+# Design description of the 1.25 GHz grade
+# ============================================================================
+# design_1250.json is committed and generated from design.json, so that both
+# grades list the same sources and bench.
+design_1250.json: design.json scripts/grade_design.py
+	python3 scripts/grade_design.py design.json 0.8 $@
 
 # ============================================================================
 # Reference model and test cases
@@ -141,7 +159,9 @@ signoff:
 	rm -rf $(OUT) $(STAMPS)
 	$(MAKE) synth $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
-	signoff run $(CONFIG) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	for config in $(CONFIGS); do \
+	    signoff run $$config 2>&1 | tee $(BUILD)/signoff_$$(basename $$config .toml).log || status=1; \
+	done; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
@@ -170,6 +190,7 @@ ci:
 
 ci-signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
+	signoff run $(SLOW_CONFIG) --only design,bench
 
 ci-latency:
 	$(MAKE) latency

@@ -4,9 +4,20 @@
 # Times in ps and loads in fF, the units of the ASAP7 libraries.
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# CORE_PERIOD is the core clock period of the grade in ps: 900 for 1.11 GHz
+# and 800 for 1.25 GHz. Every reader of these constraints must set it, so
+# that no run falls back to the wrong grade unnoticed. The scan ports get
+# half a core period, so that a chain ending on a fabric flop fits the
+# crossing bound of one core period.
+set core_period $::env(CORE_PERIOD)
+set scan_budget [expr {$core_period / 2}]
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name clk  -period 900  [get_ports clk]
+create_clock -name clk  -period $core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 
 set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -80,9 +91,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
 }
 set core_scan_out [get_ports $core_scan_out]
-set_input_delay  {*}$core -max 450 [get_ports scan_in*]
+set_input_delay  {*}$core -max $scan_budget [get_ports scan_in*]
 set_input_delay  {*}$core -min 0   [get_ports scan_in*]
-set_output_delay {*}$core -max 450 $core_scan_out
+set_output_delay {*}$core -max $scan_budget $core_scan_out
 set_output_delay {*}$core -min 0   $core_scan_out
 
 # ----------------------------------------------------------------------------
@@ -99,7 +110,7 @@ set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0    $ahb_outputs
 
 # Scan output of the chain that ends on the fabric's flops
-set_output_delay {*}$fabric -max 450 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric -max $scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0   [get_ports {scan_out[15]}]
 
 # ----------------------------------------------------------------------------
@@ -110,13 +121,13 @@ set_output_delay {*}$fabric -min 0   [get_ports {scan_out[15]}]
 # the lockup latch of chain 15. Such a path is held to one core period so
 # that qualified data settle before their enable arrives, and its hold check
 # is dropped because the two clocks have no phase relation.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # rst_n is asserted at any time and reaches only the asynchronous clears of
 # the reset synchronizer. Its wires are held to one core period, and hold
 # does not apply to an input with no clock.
-set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

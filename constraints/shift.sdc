@@ -4,6 +4,17 @@
 # Times in ps and loads in fF, the units of the ASAP7 libraries.
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# CORE_PERIOD is the core clock period of the grade in ps: 900 for 1.11 GHz
+# and 800 for 1.25 GHz. Every reader of these constraints must set it, so
+# that no run falls back to the wrong grade unnoticed. The scan ports get
+# half a core period, so that a chain ending on a fabric flop fits the
+# crossing bound of one core period.
+set core_period $::env(CORE_PERIOD)
+set scan_budget [expr {$core_period / 2}]
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 # The tester drives both clock ports from one source at the shift rate, so
@@ -63,9 +74,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
 }
 set core_scan_out [get_ports $core_scan_out]
-set_input_delay  {*}$core -max 450 [get_ports scan_in*]
+set_input_delay  {*}$core -max $scan_budget [get_ports scan_in*]
 set_input_delay  {*}$core -min 0   [get_ports scan_in*]
-set_output_delay {*}$core -max 450 $core_scan_out
+set_output_delay {*}$core -max $scan_budget $core_scan_out
 set_output_delay {*}$core -min 0   $core_scan_out
 
 # The tester moves scan_en at most 1,250 ps after the test clocks' edge and
@@ -101,7 +112,7 @@ set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0    $ahb_outputs
 
 # Scan output of the chain that ends on the fabric's flops
-set_output_delay {*}$fabric -max 450 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric -max $scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0   [get_ports {scan_out[15]}]
 
 # ----------------------------------------------------------------------------
@@ -111,5 +122,5 @@ set_output_delay {*}$fabric -min 0   [get_ports {scan_out[15]}]
 # and the functional paths between the domains get setup and hold checks.
 # rst_n still reaches the asynchronous clears of the reset synchronizer,
 # whose output test mode overrides. Its wires are held to one core period.
-set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
