@@ -103,6 +103,28 @@ module propagation_lane
   endfunction
 
   // ==========================================================================
+  // Run configuration
+  // ==========================================================================
+
+  // Each lane keeps a copy of the run configuration one cycle behind the
+  // register block's, so that the long wires from it end at a flop. The
+  // configuration changes only with a taken START, and the first record of
+  // a run reaches the lane many cycles later, after its burst is read.
+  logic [10:0] run_width;
+  logic [10:0] run_height;
+  logic [7:0]  run_factor_f;
+  logic [3:0]  run_bank_k;
+  logic [3:0]  run_bank_m;
+
+  always_ff @(posedge clk) begin
+    run_width    <= cfg_width;
+    run_height   <= cfg_height;
+    run_factor_f <= cfg_factor_f;
+    run_bank_k   <= cfg_bank_k;
+    run_bank_m   <= cfg_bank_m;
+  end
+
+  // ==========================================================================
   // Stall
   // ==========================================================================
 
@@ -267,11 +289,11 @@ module propagation_lane
       logic [11:0] row;
       column        = {1'b0, head_x} + {{9{offset_x[d][2]}}, offset_x[d]};
       row           = {1'b0, head_y} + {{10{offset_y[d][1]}}, offset_y[d]};
-      inside_x[d]   = column < {1'b0, cfg_width};
-      inside_y[d]   = row < {1'b0, cfg_height};
+      inside_x[d]   = column < {1'b0, run_width};
+      inside_y[d]   = row < {1'b0, run_height};
       case (offset_y[d])
-        2'b11:   row_offset[d] = -cfg_width;
-        2'b01:   row_offset[d] = cfg_width;
+        2'b11:   row_offset[d] = -run_width;
+        2'b01:   row_offset[d] = run_width;
         default: row_offset[d] = '0;
       endcase
     end
@@ -366,12 +388,12 @@ module propagation_lane
 
   always_ff @(posedge ratio_gclk) begin
     ratio.quotient     <= ratio_product[31:15];
-    ratio.intra_scaled <= unpack.intra * cfg_factor_f;
+    ratio.intra_scaled <= unpack.intra * run_factor_f;
     ratio.intra        <= unpack.intra;
     ratio.pos          <= unpack.pos;
     ratio.corner       <= unpack.corner;
     for (int c = 0; c < 4; c++) begin
-      ratio.bank[c] <= bank_of(unpack.target[c], cfg_bank_k, cfg_bank_m);
+      ratio.bank[c] <= bank_of(unpack.target[c], run_bank_k, run_bank_m);
       ratio.word[c] <= word_of(unpack.target[c]);
     end
     ratio.frac_x       <= unpack.frac_x;
@@ -424,7 +446,7 @@ module propagation_lane
   assign slot_release   = advance && pass_take && slot_ready;
   assign take_free      = !take_valid || take_grant;
   assign take_pending   = issue_ptr != alloc_ptr;
-  assign head_bank      = bank_of(head_pos, cfg_bank_k, cfg_bank_m);
+  assign head_bank      = bank_of(head_pos, run_bank_k, run_bank_m);
   assign take_half      = pass_next_half;
 
   always_ff @(posedge clk) begin
