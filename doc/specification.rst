@@ -11,15 +11,15 @@ Malaita-RC specification
 
 Malaita-RC is the multi-pass rate-control and GOP sequencing engine of the
 broadcast encoder. It is one flat ASAP7 block, ``malaita_rc``, with 19 SRAM
-macros. The core runs on ``clk`` at 1.11 GHz (900 ps), and software reaches
-the block through an AHB-Lite register port on the 400 MHz fabric clock
-``hclk``. For a window of up to 64 frames, the block reads the lookahead
-engine's frame summaries and block records from DRAM over a 256-bit AXI4 read
-master. It decides the frame types, propagates the importance of each block
-backward through the window into 16 accumulator banks, and then launches the
-window's first mini-GOP. The launch sends the anchor's per-block quantizer
-offsets and one descriptor per frame to the final-pass encoder on two 64-bit
-streams.
+macros. The core runs on ``clk`` at 1.11 GHz (900 ps) or 1.25 GHz (800 ps), by
+speed grade (section 13). Software reaches the block through an AHB-Lite
+register port on the 400 MHz fabric clock ``hclk``. For a window of up to 64
+frames, the block reads the lookahead engine's frame summaries and block
+records from DRAM over a 256-bit AXI4 read master. It decides the frame types,
+propagates the importance of each block backward through the window into 16
+accumulator banks, and then launches the window's first mini-GOP. The launch
+sends the anchor's per-block quantizer offsets and one descriptor per frame to
+the final-pass encoder on two 64-bit streams.
 
 The number of propagation lanes is the top-level parameter ``LANES`` (L),
 which is allowed from 2 to 4 and is 2 in this design (section 8.1). The
@@ -406,13 +406,12 @@ L = 2, both as synthesized standard cells without the macros.
    total                                                                                      93,900              71,653
    ====================  ================  =========================================  ==============  ==================
 
-The block was estimated at about 83,000 cells, and L was to be set within
-2 to 4 to come nearest that figure. The trial synthesis gave 118,177 cells
-at L = 4, 96,260 at L = 3 and 71,653 at L = 2, so L is 2 and the planned
-size is corrected to about 72,000 synthesized cells. The flow is expected
-to add about 10,000 hold buffers on the macro inputs. The counts of every
-unit at each L are given in the run record "Trial synthesis and LANES",
-section 2.
+The block was estimated at about 83,000 cells, and L was to be set within 2 to
+4 to come nearest that figure. The trial synthesis at 900 ps gave 118,177
+cells at L = 4, 96,260 at L = 3 and 71,653 at L = 2, so L is 2 and the planned
+size is corrected to about 72,000 synthesized cells. The flow is expected to
+add about 10,000 hold buffers on the macro inputs. The counts of every unit at
+each L are given in the run record "Trial synthesis and LANES", section 2.
 
 The lanes account for the difference from the plan. A lane has about 18,400
 cells, of which about 3,700 are registers in its record FIFO, its eight-slot
@@ -666,8 +665,9 @@ the run. The goal is rerun_cycles x lanes <= 320,000.
 
 The sign-off command runs the testbench on the RTL and the netlists, with
 coverage and mutants, and checks equivalence, crossings, timing in both modes
-at both corners, the physical rules and the static IR drop. Scripts of the
-project cover the rest:
+at both corners, the physical rules and the static IR drop. It runs once for
+each speed grade, with that grade's own configuration (section 13.1). Scripts
+of the project cover the rest:
 
 * a scan flush, which shifts a pattern through every chain of the stitched
   netlist in the simulator,
@@ -700,17 +700,18 @@ report gave (section 11.5). The testbench and its cases did not change.
 10.1  Clocks
 ------------
 
-The block has two clocks, listed in table 11. They are asynchronous to each
-other in functional mode. In shift mode the tester drives both clock ports
-from one source, so the two clocks are in phase and every path between them
-is timed.
+The block has two clocks, listed in table 11. The core clock's functional
+period is 900 ps in the 1.11 GHz grade and 800 ps in the 1.25 GHz grade
+(section 13). The clocks are asynchronous to each other in functional mode. In
+shift mode the tester drives both clock ports from one source, so the two
+clocks are in phase and every path between them is timed.
 
 .. table:: Table 11. Clocks
 
    =======  ==============  ==============  ==================================
    Clock    Functional      Scan shift      Use
    =======  ==============  ==============  ==================================
-   clk      900 ps          5 ns            core, AXI port and both streams
+   clk      900 or 800 ps   5 ns            core, AXI port and both streams
    hclk     2.5 ns          5 ns            AHB-Lite port and its registers
    =======  ==============  ==============  ==================================
 
@@ -843,17 +844,18 @@ rst_n must be low for at least 16 clk cycles and hresetn for at least 8 hclk
 cycles. Each reset clears the flops of its domain at its first clock edge, and
 the lengths are set by the crossings.
 
-* The core's ready flag falls at the first clk edge of a core reset and
-  stays low for the whole reset. 16 clk cycles (14.4 ns) span at least five
-  hclk edges, so the fabric's two-flop synchronizer always sees the flag low,
-  and the fabric's second check of it before reporting DONE sees it as well.
-  An aborted run is therefore not reported as done.
+* The core's ready flag falls at the first clk edge of a core reset and stays
+  low for the whole reset. 16 clk cycles (14.4 ns at 900 ps, 12.8 ns at
+  800 ps) span at least five hclk edges, so the fabric's two-flop synchronizer
+  always sees the flag low, and the fabric's second check of it before
+  reporting DONE sees it as well. An aborted run is therefore not reported as
+  done.
 * The fabric in reset flag rises at the first hclk edge of a fabric reset,
-  together with the fall of the start request. 8 hclk cycles (20 ns) are
-  about 22 clk cycles, far longer than the three that the core needs to see
-  both, so a request that the core has not acknowledged is always abandoned.
-  The fabric-side synchronizers are not reset and settle within two hclk
-  cycles of any change, which is well inside the 8 cycles.
+  together with the fall of the start request. 8 hclk cycles (20 ns) are about
+  22 clk cycles at 900 ps and 25 at 800 ps, far longer than the three that the
+  core needs to see both, so a request that the core has not acknowledged is
+  always abandoned. The fabric-side synchronizers are not reset and settle
+  within two hclk cycles of any change, which is well inside the 8 cycles.
 
 10.6  Scan
 ----------
@@ -929,8 +931,8 @@ rows, and the core width then restores the core area in whole steps.
 The starting utilization must lie between 60% and 64%, which on this core
 admits 9,747 to 11,048 um2 of synthesized standard cells. The area that
 synthesis reports includes the macros at their Liberty area (8,955 um2). The
-trial synthesis at two lanes, reported as 19,302 um2, thus had 10,347 um2 of
-standard cells and would start at 61.8%.
+trial synthesis at two lanes and 900 ps, reported as 19,302 um2, thus had
+10,347 um2 of standard cells and would start at 61.8%.
 
 Each pair of banks shares a channel. The channel holds both banks' loops
 (about 1,800 cells, 225 um2), the hold buffers on their 288 input pins
@@ -1057,11 +1059,12 @@ in all. The macro figures are estimates.
 
 The block's power on the reference workload (section 8.5) at TT, as the
 sign-off power check computes it with the assumed macro power above, must be
-at most 135 mW. The macros' views charge their clock pins' energy on every
+at most 135 mW in the 1.11 GHz grade and at most 150 mW in the 1.25 GHz grade
+(section 13.2). The macros' views charge their clock pins' energy on every
 edge whatever the traffic, which made up about 107 mW of the first release's
-193 mW. The workload keeps a bank's read and write enables high about 32% of
-the cycles, a record buffer's 28% and the summary store's 0.1%, so every
-macro clock pin is gated by its port's access (section 10.2).
+193 mW at 900 ps. The workload keeps a bank's read and write enables high
+about 32% of the cycles, a record buffer's 28% and the summary store's 0.1%,
+so every macro clock pin is gated by its port's access (section 10.2).
 
 12  Timing budgets
 ==================
@@ -1072,25 +1075,31 @@ macro clock pin is gated by its port's access (section 10.2).
 Port inputs are registered at the boundary and outputs come from flops,
 with the exceptions listed in the Malaita-RC interface, section 1. The delay
 budgeted outside the block, and what remains inside after the setup
-uncertainty, are given in table 18. Budgets count from the mean clock
-arrival at the registers.
+uncertainty, are given in table 18 for each speed grade. Budgets count from
+the mean clock arrival at the registers.
 
 .. table:: Table 18. Port budgets
 
-   =====================  =======  ===========  ===========  ===========
-   Ports                  Clock    Period       Outside      Inside
-   =====================  =======  ===========  ===========  ===========
-   m_axi_*                clk      900 ps       405 ps       468 ps
-   fp_*                   clk      900 ps       315 ps       558 ps
-   ahb_*, hresetn, irq    hclk     2,500 ps     1,250 ps     1,175 ps
-   scan_in, scan_out      clk      900 ps       450 ps       423 ps
-   scan_out[15]           hclk     2,500 ps     450 ps       1,975 ps
-   scan_en, shift mode    clk      5,000 ps     1,250 ps     3,675 ps
-   =====================  =======  ===========  ===========  ===========
+   =====================  =======  ========  ===========  ===========  ===========
+   Ports                  Clock    Grade     Period       Outside      Inside
+   =====================  =======  ========  ===========  ===========  ===========
+   m_axi_*                clk      1.11 GHz  900 ps       405 ps       468 ps
+   m_axi_*                clk      1.25 GHz  800 ps       405 ps       368 ps
+   fp_*                   clk      1.11 GHz  900 ps       315 ps       558 ps
+   fp_*                   clk      1.25 GHz  800 ps       315 ps       458 ps
+   ahb_*, hresetn, irq    hclk     both      2,500 ps     1,250 ps     1,175 ps
+   scan_in, scan_out      clk      1.11 GHz  900 ps       450 ps       423 ps
+   scan_in, scan_out      clk      1.25 GHz  800 ps       400 ps       373 ps
+   scan_out[15]           hclk     1.11 GHz  2,500 ps     450 ps       1,975 ps
+   scan_out[15]           hclk     1.25 GHz  2,500 ps     400 ps       2,025 ps
+   scan_en, shift mode    clk      both      5,000 ps     1,250 ps     3,675 ps
+   =====================  =======  ========  ===========  ===========  ===========
 
-In shift mode every port keeps its functional budget against a 5 ns period.
-``scan_out[15]`` is launched by a fabric flop, so its budget counts from the
-fabric clock in both modes.
+The AXI and stream budgets outside the block are the same in both grades, and
+the scan ports get half a core period (section 13.2). In shift mode every
+port keeps its functional budget against a 5 ns period. ``scan_out[15]`` is
+launched by a fabric flop, so its budget counts from the fabric clock in both
+modes.
 
 12.2  Uncertainty and derates
 -----------------------------
@@ -1105,17 +1114,18 @@ section 11.5, are estimates.
 12.3  Exceptions
 ----------------
 
-No path inside one clock domain has a multicycle or false path, the bank
-loop included. In functional mode a path between the clocks ends at a
+No path inside one clock domain has a multicycle or false path, the bank loop
+included. In functional mode a path between the clocks ends at a
 synchronizer's first stage, at a register that a synchronized handshake
 enables, or at the scan input behind chain 15's lockup latch. It is held to
-one core period (900 ps) so that qualified data settle before their enable
-arrives, and its hold check is dropped because the clocks have no phase
-relation. In shift mode the clocks are in phase, and paths between them keep
-both checks. rst_n reaches only the asynchronous clears of the reset
-synchronizer, and its wires are held to 900 ps in both modes. Case analysis
-holds ``scan_en`` and ``test_mode`` at 0 in functional mode. In shift mode it
-holds ``test_mode`` at 1 and leaves ``scan_en`` free (section 10.6).
+one core period (900 ps at 1.11 GHz, 800 ps at 1.25 GHz) so that qualified
+data settle before their enable arrives, and its hold check is dropped because
+the clocks have no phase relation. In shift mode the clocks are in phase, and
+paths between them keep both checks. rst_n reaches only the asynchronous
+clears of the reset synchronizer, and its wires are held to one core period in
+both modes. Case analysis holds ``scan_en`` and ``test_mode`` at 0 in
+functional mode. In shift mode it holds ``test_mode`` at 1 and leaves
+``scan_en`` free (section 10.6).
 
 12.4  Design rules
 ------------------
@@ -1145,3 +1155,98 @@ BUFx4 drives at SS in about 95 ps.
 
 LVT is the main threshold. SLVT is used only where slack needs it and for at
 most 32% of the cells, and RVT recovers leakage where slack allows.
+
+13  Speed grades
+================
+
+13.1  Grades
+------------
+
+The block comes in two speed grades from one RTL and one layout. The 1.11 GHz
+grade runs the core clock at 900 ps and the 1.25 GHz grade at 800 ps, both in
+functional mode at SS. The layout is closed at 800 ps, and the same layout is
+signed off at 900 ps as well, where its power must stay within 135 mW. Each
+grade has its own sign-off configuration with its own limits. The constraints
+of both modes take the core period in ps from the variable ``CORE_PERIOD``
+(900 or 800) and set the scan port budget to half of it. The figures that
+differ between the grades are listed in table 20.
+
+.. table:: Table 20. Figures of the speed grades
+
+   ======================================  ===========  ===========
+   Figure                                  1.11 GHz     1.25 GHz
+   ======================================  ===========  ===========
+   core clock period, functional mode, SS  900 ps       800 ps
+   crossing bound, clk and hclk, rst_n     900 ps       800 ps
+   scan ports, outside                     450 ps       400 ps
+   scan_in, scan_out on clk, inside        423 ps       373 ps
+   m_axi_*, outside                        405 ps       405 ps
+   m_axi_*, inside                         468 ps       368 ps
+   fp_*, outside                           315 ps       315 ps
+   fp_*, inside                            558 ps       458 ps
+   power, reference workload at TT         135 mW       150 mW
+   ======================================  ===========  ===========
+
+13.2  Changes at 1.25 GHz
+-------------------------
+
+At 1.25 GHz every figure that is tied to the core period follows it, and the
+others stay as in the 1.11 GHz grade (section 13.3).
+
+A path between clk and hclk in functional mode is held to one core period,
+800 ps, so that qualified data still settle before their enable arrives
+(section 12.3). The wires of the asynchronous core reset input ``rst_n`` are
+held to one core period as well, 800 ps, and they keep this bound in shift
+mode too.
+
+The scan ports are budgeted half a core period outside the block in both
+modes, so that a chain ending on a fabric flop fits the crossing bound of one
+core period. Each is therefore 400 ps, against 450 ps at 900 ps, which
+leaves 373 ps inside on clk and 2,025 ps on hclk (table 18).
+
+The power on the reference workload at TT must be at most 150 mW. The
+workload runs the same cycles at the faster clock, so the 1.11 GHz budget of
+135 mW is scaled by the clock, 135 x 1.25 / 1.11 = 152 mW, and rounded down
+to 150 mW.
+
+The AXI and stream ports keep their outside delays of 405 ps and 315 ps,
+because the wires to the NoC port and to the final-pass encoder do not get
+faster with the clock. The budget inside the block therefore shrinks by the
+full 100 ps, to 800 - 405 - 27 = 368 ps on ``m_axi_*`` and 800 - 315 - 27 =
+458 ps on ``fp_*``, against 468 ps and 558 ps at 900 ps.
+
+13.3  Figures that stay
+-----------------------
+
+The figures of table 21 are the same in both grades, for the reasons given.
+
+.. table:: Table 21. Figures common to both grades
+
+   ==============================  ==================================  ==========================================
+   Figure                          Value                               Reason
+   ==============================  ==================================  ==========================================
+   AXI and stream outside delays   405 ps and 315 ps                   the wires outside the block do not get
+                                                                       faster with the clock
+   fabric clock and AHB budgets    2.5 ns, 1,250 ps outside            hclk comes from the system fabric,
+                                                                       whatever the grade
+   scan shift                      5 ns, ``scan_en`` 0 to 1,250 ps     set by the tester (section 10.6)
+   uncertainty on clk              27 ps setup, 8 ps hold              the same clock tree in both grades
+   derates                         5%, 10% on the macros               the same library and macro views
+   outline, pin map and macros     tables 14 and 16, section 11.3      one layout serves both grades
+   lanes                           LANES = 2                           one RTL serves both grades
+   modes and scan                  functional and shift, 16 chains     one RTL and one layout serve both
+                                                                       grades
+   clock tree                      insertion at most 380 ps, skew      one tree serves both grades
+                                   within 60 ps at SS with the
+                                   macros, clock-path slew at most
+                                   75 ps
+   cell ceiling                    166,000 cells                       twice the planned 83,000 cells
+                                                                       (section 8.1)
+   static IR drop                  at most 3% on each rail             one power grid serves both grades
+   routing layers                  M1 to M7, supply on M8 and M9       one layout serves both grades
+   rerun cycles                    rerun cycles x LANES at most        counted in core cycles, so a rerun
+                                   320,000                             takes less time at 1.25 GHz
+   latency                         record buffer read to accumulator   counted in core cycles
+                                   write at most 22 cycles
+   threshold mix                   SLVT at most 32% of the cells       one layout serves both grades
+   ==============================  ==================================  ==========================================
