@@ -5,8 +5,12 @@
 # ----------------------------------------------------------------------------
 # Options
 # ----------------------------------------------------------------------------
+# Every table that the repair shares between its procedures is an element of
+# the global array hold_pin, because a stage may source this file inside a
+# procedure. Besides the defaults it holds the endpoint pins found so far
+# (objects) and the delay cells' library cells and areas (lib_cells, areas).
 #   option          default
-set hold_pin_defaults {
+set ::hold_pin(defaults) {
     -hold_scenes    {}
     -setup_scenes   {}
     -cells          {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
@@ -36,7 +40,7 @@ proc hold_pin_slacks {delay scenes args} {
             if {![dict exists $slacks $name $scene] || $slack < [dict get $slacks $name $scene]} {
                 dict set slacks $name $scene $slack
             }
-            dict set ::hold_pin_objects $name [$path_end pin]
+            dict set ::hold_pin(objects) $name [$path_end pin]
         }
     }
     return $slacks
@@ -60,7 +64,7 @@ proc hold_pin_worst {slacks name scenes} {
 }
 
 proc hold_pin_kind {name} {
-    set pin [dict get $::hold_pin_objects $name]
+    set pin [dict get $::hold_pin(objects) $name]
     if {[get_property $pin is_port]} {
         return "output port"
     }
@@ -89,7 +93,7 @@ proc hold_pin_kind {name} {
 proc hold_pin_place {name} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set pin [dict get $::hold_pin_objects $name]
+    set pin [dict get $::hold_pin(objects) $name]
     if {[get_property $pin is_port]} {
         set box [[$block findBTerm $name] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
@@ -101,7 +105,7 @@ proc hold_pin_place {name} {
 }
 
 proc hold_pin_net {name} {
-    get_full_name [get_nets -of_objects [dict get $::hold_pin_objects $name]]
+    get_full_name [get_nets -of_objects [dict get $::hold_pin(objects) $name]]
 }
 
 # ----------------------------------------------------------------------------
@@ -112,7 +116,7 @@ proc hold_pin_net {name} {
 proc hold_pin_insert {chain loads location} {
     set names {}
     foreach cell $chain {
-        set inst [insert_buffer -buffer_cell [dict get $::hold_pin_lib_cells $cell] -load_pins $loads \
+        set inst [insert_buffer -buffer_cell [dict get $::hold_pin(lib_cells) $cell] -load_pins $loads \
                       -location $location -buffer_name hold_pin_ -net_name hold_pin_net_]
         lappend names [get_full_name $inst]
         set loads [get_pins -of_objects $inst -filter "direction == input"]
@@ -147,7 +151,7 @@ proc hold_pin_remove {name} {
 
 # The delay cell that drives this endpoint pin and nothing else, if any
 proc hold_pin_own_driver {name} {
-    set net [get_nets -of_objects [dict get $::hold_pin_objects $name]]
+    set net [get_nets -of_objects [dict get $::hold_pin(objects) $name]]
     set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $drivers] != 1} {
         return ""
@@ -161,7 +165,7 @@ proc hold_pin_own_driver {name} {
 
     # A later repair may have sized it into a plain buffer
     set master [[[ord::get_db_block] findInst $inst] getMaster]
-    if {![dict exists $::hold_pin_lib_cells [$master getName]]} {
+    if {![dict exists $::hold_pin(lib_cells) [$master getName]]} {
         return ""
     }
     return $inst
@@ -183,7 +187,7 @@ proc hold_pin_update {parasitics} {
 proc hold_pin_calibrate {samples cells hold_scenes setup_scenes parasitics} {
     set table {}
     foreach name $samples {
-        set pin [dict get $::hold_pin_objects $name]
+        set pin [dict get $::hold_pin(objects) $name]
         set hold [hold_pin_slacks min $hold_scenes -to $pin]
         set setup [hold_pin_slacks max $setup_scenes -to $pin]
         foreach cell $cells {
@@ -249,7 +253,7 @@ proc hold_pin_options {delays cells longest hold_scenes setup_scenes} {
         set gain {}
         set cost {}
         foreach cell $chain {
-            set area [expr {$area + [dict get $::hold_pin_areas $cell]}]
+            set area [expr {$area + [dict get $::hold_pin(areas) $cell]}]
             foreach scene $hold_scenes {
                 dict set gain $scene [expr {[hold_pin_get $gain 0.0 $scene] + [dict get $delays $cell gain $scene]}]
             }
@@ -327,7 +331,7 @@ proc hold_pin_swap {delays cells present need budget} {
                 set fits 0
             }
         }
-        if {$fits && ($best eq "" || [dict get $::hold_pin_areas $cell] < [dict get $::hold_pin_areas $best])} {
+        if {$fits && ($best eq "" || [dict get $::hold_pin(areas) $cell] < [dict get $::hold_pin(areas) $best])} {
             set best $cell
         }
     }
@@ -372,16 +376,17 @@ proc hold_pin_choose {options need budget} {
     return [list [expr {$any_fits ? "over_budget" : "no_fit"}] {}]
 }
 
+
 # ----------------------------------------------------------------------------
-# Repair
+# Settings of a repair
 # ----------------------------------------------------------------------------
-proc repair_hold_at_endpoints {margin setup_margin args} {
-    set start [clock milliseconds]
-    set options $::hold_pin_defaults
-    if {[llength $args] % 2} {
-        error "repair_hold_at_endpoints: options come in pairs: $args"
+# Options checked and resolved into the settings that every step reads
+proc hold_repair_settings {margin setup_margin arguments} {
+    set options $::hold_pin(defaults)
+    if {[llength $arguments] % 2} {
+        error "repair_hold_at_endpoints: options come in pairs: $arguments"
     }
-    foreach {key value} $args {
+    foreach {key value} $arguments {
         if {![dict exists $options $key]} {
             error "repair_hold_at_endpoints: unknown option $key"
         }
@@ -429,268 +434,372 @@ proc repair_hold_at_endpoints {margin setup_margin args} {
         error "repair_hold_at_endpoints: -parasitics takes auto, placement, global_routing or keep"
     }
 
-    # Delay cells of the thresholds loaded, less those barred
-    set ::hold_pin_lib_cells {}
-    set ::hold_pin_areas {}
+    dict create \
+        margin        $margin \
+        setup_margin  $setup_margin \
+        aim           [expr {$margin + [dict get $options -aim]}] \
+        hold_scenes   $hold_scenes \
+        setup_scenes  $setup_scenes \
+        parasitics    $parasitics \
+        cells         [hold_repair_cells [dict get $options -cells]] \
+        longest_chain [dict get $options -longest_chain] \
+        rounds        [dict get $options -rounds] \
+        group         [dict get $options -group] \
+        group_reach   [dict get $options -group_reach] \
+        report        [dict get $options -report] \
+        strict        [dict get $options -strict]
+}
+
+# Delay cells of the thresholds loaded, less those barred
+proc hold_repair_cells {bases} {
+    set ::hold_pin(lib_cells) {}
+    set ::hold_pin(areas) {}
     set db [ord::get_db]
-    foreach base [dict get $options -cells] {
+    foreach base $bases {
         foreach lib_cell [get_lib_cells -quiet */${base}_*] {
             set cell [get_name $lib_cell]
-            if {[dict exists $::hold_pin_lib_cells $cell] || [get_property $lib_cell dont_use]} {
+            if {[dict exists $::hold_pin(lib_cells) $cell] || [get_property $lib_cell dont_use]} {
                 continue
             }
             set master [$db findMaster $cell]
             if {$master eq "NULL"} {
                 continue
             }
-            dict set ::hold_pin_lib_cells $cell $lib_cell
-            dict set ::hold_pin_areas $cell [expr {double([$master getWidth]) * [$master getHeight] \
+            dict set ::hold_pin(lib_cells) $cell $lib_cell
+            dict set ::hold_pin(areas) $cell [expr {double([$master getWidth]) * [$master getHeight] \
                 / [[$db getTech] getDbUnitsPerMicron] ** 2}]
         }
     }
-    set cells [lsort [dict keys $::hold_pin_lib_cells]]
+    set cells [lsort [dict keys $::hold_pin(lib_cells)]]
     if {![llength $cells]} {
-        error "repair_hold_at_endpoints: no usable cell among [dict get $options -cells]"
+        error "repair_hold_at_endpoints: no usable cell among $bases"
     }
+    return $cells
+}
 
+# Worst slacks of the repair's scenes, and the delay cells in the block
+proc hold_repair_figures {settings} {
     set block [ord::get_db_block]
-    set own_before [llength [lmap inst [$block getInsts] {
-        expr {[string match hold_pin_* [$inst getName]] ? 1 : [continue]} }]]
-    set hold_before [tcl::mathfunc::min {*}[lmap scene $hold_scenes { sta::worst_slack -min -scene $scene }]]
-    set setup_before [tcl::mathfunc::min {*}[lmap scene $setup_scenes { sta::worst_slack -max -scene $scene }]]
-    set aim [expr {$margin + [dict get $options -aim]}]
-    set reach [dict get $options -group_reach]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    set area 0.0
+    set masters {}
+    foreach inst [$block getInsts] {
+        if {[string match hold_pin_* [$inst getName]]} {
+            incr count
+            set master [$inst getMaster]
+            dict incr masters [$master getName]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        }
+    }
+    dict create \
+        cells   $count \
+        area    $area \
+        masters $masters \
+        hold    [tcl::mathfunc::min {*}[lmap scene [dict get $settings hold_scenes] {
+                     sta::worst_slack -min -scene $scene }]] \
+        setup   [tcl::mathfunc::min {*}[lmap scene [dict get $settings setup_scenes] {
+                     sta::worst_slack -max -scene $scene }]]
+}
 
-    set ::hold_pin_objects {}
-    set left {}
-    set padded {}
-    set short_at_start {}
+# ----------------------------------------------------------------------------
+# Steps of a round
+# ----------------------------------------------------------------------------
+# Each round collects the endpoints short of the margin, chooses a chain or
+# a swap for each, inserts them and verifies the result. The endpoints left
+# and those padded so far travel from step to step in a state dict.
+
+# Endpoints short of the margin and not yet left, with the deficit and the
+# setup budget of each per scene
+proc hold_repair_collect {settings left} {
+    set margin [dict get $settings margin]
+    set hold_scenes [dict get $settings hold_scenes]
+    set setup_scenes [dict get $settings setup_scenes]
+
+    set hold [hold_pin_slacks min $hold_scenes -slack_max $margin]
+    set short {}
+    dict for {name scene_slacks} $hold {
+        if {[hold_pin_worst $hold $name $hold_scenes] < $margin && ![dict exists $left $name]} {
+            lappend short $name
+        }
+    }
+    if {![llength $short]} {
+        return [dict create short {} need {} budget {}]
+    }
+    set setup [hold_pin_slacks max $setup_scenes \
+                   -to [lmap name $short { dict get $::hold_pin(objects) $name }]]
+
+    # Deficit and budget
+    set aim [dict get $settings aim]
+    set setup_margin [dict get $settings setup_margin]
+    set need {}
+    set budget {}
+    foreach name $short {
+        foreach scene $hold_scenes {
+            if {[dict exists $hold $name $scene] && [dict get $hold $name $scene] < $margin} {
+                dict set need $name $scene [expr {$aim - [dict get $hold $name $scene]}]
+            }
+        }
+        foreach scene $setup_scenes {
+            if {[dict exists $setup $name $scene]} {
+                dict set budget $name $scene [expr {[dict get $setup $name $scene] - $setup_margin}]
+            }
+        }
+        if {![dict exists $budget $name]} {
+            dict set budget $name {}
+        }
+    }
+    dict create short $short need $need budget $budget
+}
+
+# Cells priced once for each kind of endpoint, whose pin loads differ, and
+# the chains worth trying for each kind
+proc hold_repair_price {settings collected} {
+    set cells [dict get $settings cells]
+    set hold_scenes [dict get $settings hold_scenes]
+    set setup_scenes [dict get $settings setup_scenes]
+
+    set samples {}
+    foreach name [dict get $collected short] {
+        set kind [hold_pin_kind $name]
+        if {$kind ne "output port" && [llength [hold_pin_get $samples {} $kind]] < 2
+            && [dict size [dict get $collected budget $name]] == [llength $setup_scenes]} {
+            dict lappend samples $kind $name
+        }
+    }
+    if {![dict size $samples]} {
+        error "repair_hold_at_endpoints: no endpoint to price the delay cells on"
+    }
+
     set prices {}
+    dict for {kind names} $samples {
+        dict set prices $kind [hold_pin_calibrate $names $cells $hold_scenes $setup_scenes \
+                                   [dict get $settings parasitics]]
+    }
+    dict set prices any [hold_pin_mean [dict values $prices]]
     set choices {}
-    set stuck 0
+    dict for {kind delays} $prices {
+        dict set choices $kind [hold_pin_options $delays $cells [dict get $settings longest_chain] \
+                                    $hold_scenes $setup_scenes]
+    }
 
-    for {set round 1} {$round <= [dict get $options -rounds]} {incr round} {
-        # Endpoints short of the margin
-        set hold [hold_pin_slacks min $hold_scenes -slack_max $margin]
-        set short {}
-        dict for {name scene_slacks} $hold {
-            if {[hold_pin_worst $hold $name $hold_scenes] < $margin && ![dict exists $left $name]} {
-                lappend short $name
-            }
-        }
-        if {$round == 1} {
-            set short_at_start $short
-        }
-        if {![llength $short]} {
-            break
-        }
-        set setup [hold_pin_slacks max $setup_scenes \
-                       -to [lmap name $short { dict get $::hold_pin_objects $name }]]
+    # Price table
+    puts [format "hold_pin: %d delay cells priced on %d endpoints, gain at %s / cost at %s in ps" \
+        [llength $cells] [llength [concat {*}[dict values $samples]]] \
+        [lindex $hold_scenes 0] [lindex $setup_scenes 0]]
+    puts [format "hold_pin:   %-22s %s" "" [join [lmap kind [dict keys $prices] { format "%-18s" $kind }] ""]]
+    foreach cell $cells {
+        set row [lmap kind [dict keys $prices] {
+            format "%-18s" [format "%.1f / %.1f" \
+                [dict get $prices $kind $cell gain [lindex $hold_scenes 0]] \
+                [dict get $prices $kind $cell cost [lindex $setup_scenes 0]]]
+        }]
+        puts [format "hold_pin:   %-22s %s" $cell [join $row ""]]
+    }
+    dict create prices $prices choices $choices
+}
 
-        # Deficit and setup budget of each endpoint, per scene
-        set need {}
-        set budget {}
-        foreach name $short {
-            foreach scene $hold_scenes {
-                if {[dict exists $hold $name $scene] && [dict get $hold $name $scene] < $margin} {
-                    dict set need $name $scene [expr {$aim - [dict get $hold $name $scene]}]
-                }
-            }
-            foreach scene $setup_scenes {
-                if {[dict exists $setup $name $scene]} {
-                    dict set budget $name $scene [expr {[dict get $setup $name $scene] - $setup_margin}]
-                }
-            }
-            if {![dict exists $budget $name]} {
-                dict set budget $name {}
-            }
-        }
+# A chain for each group and each single endpoint, or a slower cell in place
+# of one of ours. Nothing changes yet. The endpoints that no chain fits come
+# back under left, with the reason.
+proc hold_repair_choose {settings collected priced} {
+    set block [ord::get_db_block]
+    set need [dict get $collected need]
+    set budget [dict get $collected budget]
+    set prices [dict get $priced prices]
+    set choices [dict get $priced choices]
 
-        # Cells priced once for each kind of endpoint, whose pin loads differ
-        if {![dict size $prices]} {
-            set samples {}
-            foreach name $short {
-                set kind [hold_pin_kind $name]
-                if {$kind ne "output port" && [llength [hold_pin_get $samples {} $kind]] < 2
-                    && [dict size [dict get $budget $name]] == [llength $setup_scenes]} {
-                    dict lappend samples $kind $name
-                }
-            }
-            if {![dict size $samples]} {
-                error "repair_hold_at_endpoints: no endpoint to price the delay cells on"
-            }
-            dict for {kind names} $samples {
-                dict set prices $kind [hold_pin_calibrate $names $cells $hold_scenes $setup_scenes $parasitics]
-            }
-            dict set prices any [hold_pin_mean [dict values $prices]]
-            dict for {kind delays} $prices {
-                dict set choices $kind [hold_pin_options $delays $cells [dict get $options -longest_chain] \
-                                            $hold_scenes $setup_scenes]
-            }
-            puts [format "hold_pin: %d delay cells priced on %d endpoints, gain at %s / cost at %s in ps" \
-                [llength $cells] [llength [concat {*}[dict values $samples]]] \
-                [lindex $hold_scenes 0] [lindex $setup_scenes 0]]
-            puts [format "hold_pin:   %-22s %s" "" [join [lmap kind [dict keys $prices] { format "%-18s" $kind }] ""]]
-            foreach cell $cells {
-                set row [lmap kind [dict keys $prices] {
-                    format "%-18s" [format "%.1f / %.1f" \
-                        [dict get $prices $kind $cell gain [lindex $hold_scenes 0]] \
-                        [dict get $prices $kind $cell cost [lindex $setup_scenes 0]]]
-                }]
-                puts [format "hold_pin:   %-22s %s" $cell [join $row ""]]
-            }
-        }
+    set groups {}
+    if {[dict get $settings group]} {
+        set groups [hold_repair_groups $settings $collected $priced]
+    }
 
-        # Groups of endpoints on one net, close together
-        set groups {}
-        if {[dict get $options -group]} {
-            set by_net {}
-            foreach name $short {
-                dict lappend by_net [hold_pin_net $name] $name
-            }
-            dict for {net names} $by_net {
-                if {[llength $names] < 2} {
-                    continue
-                }
-                set places [lmap name $names { hold_pin_place $name }]
-                set xs [lmap place $places { lindex $place 0 }]
-                set ys [lmap place $places { lindex $place 1 }]
-                set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-                if {$span > $reach} {
-                    continue
-                }
-                set group_need {}
-                set group_budget {}
-                foreach name $names {
-                    dict for {scene deficit} [dict get $need $name] {
-                        dict set group_need $scene [expr {max([hold_pin_get $group_need -1e30 $scene], $deficit)}]
-                    }
-                    dict for {scene limit} [dict get $budget $name] {
-                        dict set group_budget $scene [expr {min([hold_pin_get $group_budget 1e30 $scene], $limit)}]
-                    }
-                }
-                set group_kinds [lsort -unique [lmap name $names { hold_pin_kind $name }]]
-                set table [expr {[llength $group_kinds] == 1 ? [hold_pin_table $prices $group_kinds] : "any"}]
-                lassign [hold_pin_choose [dict get $choices $table] $group_need $group_budget] status chain
-                if {$status ne "covers"} {
-                    continue
-                }
-                set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-                                 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-                lappend groups [list $names $chain $centre]
-            }
+    # Single endpoints
+    set grouped {}
+    foreach group $groups {
+        foreach name [lindex $group 0] {
+            dict set grouped $name 1
         }
+    }
+    set plans $groups
+    set swaps {}
+    set left {}
+    foreach name [dict get $collected short] {
+        if {[dict exists $grouped $name]} {
+            continue
+        }
+        set table [hold_pin_table $prices [hold_pin_kind $name]]
 
-        # Single endpoints
-        set grouped {}
-        foreach group $groups {
-            foreach name [lindex $group 0] {
-                dict set grouped $name 1
-            }
-        }
-        set plans $groups
-        set swaps {}
-        foreach name $short {
-            if {[dict exists $grouped $name]} {
+        # A cell of ours that already drives the pin alone is swapped for a
+        # slower one where that covers the rest
+        set own [hold_pin_own_driver $name]
+        if {$own ne ""} {
+            set swap [hold_pin_swap [dict get $prices $table] [dict get $settings cells] \
+                          [[[$block findInst $own] getMaster] getName] [dict get $need $name] [dict get $budget $name]]
+            if {$swap ne ""} {
+                lappend swaps [list $name $own $swap]
                 continue
             }
-            set table [hold_pin_table $prices [hold_pin_kind $name]]
-
-            # A cell of ours that already drives the pin alone is swapped
-            # for a slower one where that covers the rest
-            set own [hold_pin_own_driver $name]
-            if {$own ne ""} {
-                set swap [hold_pin_swap [dict get $prices $table] $cells \
-                              [[[$block findInst $own] getMaster] getName] [dict get $need $name] [dict get $budget $name]]
-                if {$swap ne ""} {
-                    lappend swaps [list $name $own $swap]
-                    continue
-                }
-            }
-
-            lassign [hold_pin_choose [dict get $choices $table] [dict get $need $name] [dict get $budget $name]] status chain
-            switch -- $status {
-                no_fit {
-                    dict set left $name "setup: no delay cell fits the budget"
-                    continue
-                }
-                over_budget {
-                    dict set left $name "setup: the deficit exceeds the budget"
-                    continue
-                }
-            }
-            lappend plans [list [list $name] $chain [hold_pin_place $name]]
         }
 
-        # Changes
-        set added 0
-        set area 0.0
-        foreach plan $plans {
-            lassign $plan names chain place
-            set loads [lmap name $names { dict get $::hold_pin_objects $name }]
-            if {[catch {hold_pin_insert $chain $loads $place} message]} {
-                foreach name $names {
-                    dict set left $name "not changed: [lindex [split $message \n] 0]"
-                }
+        lassign [hold_pin_choose [dict get $choices $table] [dict get $need $name] [dict get $budget $name]] status chain
+        switch -- $status {
+            no_fit {
+                dict set left $name "setup: no delay cell fits the budget"
                 continue
             }
-            incr added [llength $chain]
-            foreach cell $chain {
-                set area [expr {$area + [dict get $::hold_pin_areas $cell]}]
+            over_budget {
+                dict set left $name "setup: the deficit exceeds the budget"
+                continue
             }
+        }
+        lappend plans [list [list $name] $chain [hold_pin_place $name]]
+    }
+    dict create plans $plans swaps $swaps left $left
+}
+
+# Endpoints on one net and close together share one chain at their centre,
+# where a chain covers the worst deficit within the tightest budget
+proc hold_repair_groups {settings collected priced} {
+    set need [dict get $collected need]
+    set budget [dict get $collected budget]
+    set prices [dict get $priced prices]
+    set choices [dict get $priced choices]
+    set reach [dict get $settings group_reach]
+
+    set by_net {}
+    foreach name [dict get $collected short] {
+        dict lappend by_net [hold_pin_net $name] $name
+    }
+    set groups {}
+    dict for {net names} $by_net {
+        if {[llength $names] < 2} {
+            continue
+        }
+        set places [lmap name $names { hold_pin_place $name }]
+        set xs [lmap place $places { lindex $place 0 }]
+        set ys [lmap place $places { lindex $place 1 }]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span > $reach} {
+            continue
+        }
+        set group_need {}
+        set group_budget {}
+        foreach name $names {
+            dict for {scene deficit} [dict get $need $name] {
+                dict set group_need $scene [expr {max([hold_pin_get $group_need -1e30 $scene], $deficit)}]
+            }
+            dict for {scene limit} [dict get $budget $name] {
+                dict set group_budget $scene [expr {min([hold_pin_get $group_budget 1e30 $scene], $limit)}]
+            }
+        }
+        set group_kinds [lsort -unique [lmap name $names { hold_pin_kind $name }]]
+        set table [expr {[llength $group_kinds] == 1 ? [hold_pin_table $prices $group_kinds] : "any"}]
+        lassign [hold_pin_choose [dict get $choices $table] $group_need $group_budget] status chain
+        if {$status ne "covers"} {
+            continue
+        }
+        set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                         [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        lappend groups [list $names $chain $centre]
+    }
+    return $groups
+}
+
+# The chosen chains go in front of their pins and the swapped cells change
+# master, then the placement is legalized. The state comes back with the
+# cells added and the area they took in this round.
+proc hold_repair_insert {settings chosen state} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set left [dict get $state left]
+    set padded [dict get $state padded]
+    dict for {name reason} [dict get $chosen left] {
+        dict set left $name $reason
+    }
+
+    # Chains
+    set added 0
+    set area 0.0
+    foreach plan [dict get $chosen plans] {
+        lassign $plan names chain place
+        set loads [lmap name $names { dict get $::hold_pin(objects) $name }]
+        if {[catch {hold_pin_insert $chain $loads $place} message]} {
             foreach name $names {
-                dict set padded $name 1
+                dict set left $name "not changed: [lindex [split $message \n] 0]"
             }
+            continue
         }
-        foreach swap $swaps {
-            lassign $swap name own cell
-            set inst [$block findInst $own]
-            set area [expr {$area + [dict get $::hold_pin_areas $cell] - [dict get $::hold_pin_areas [[$inst getMaster] getName]]}]
-            $inst swapMaster [$db findMaster $cell]
+        incr added [llength $chain]
+        foreach cell $chain {
+            set area [expr {$area + [dict get $::hold_pin(areas) $cell]}]
         }
-        if {$parasitics ne "keep"} {
-            detailed_placement
-        }
-        hold_pin_update $parasitics
-
-        # Setup kept in hand: a padded endpoint that now misses it loses the
-        # cell in front of its pin and is left
-        set trimmed 0
-        set check [dict keys $padded]
-        if {[llength $check]} {
-            set setup_after [hold_pin_slacks max $setup_scenes \
-                                 -to [lmap name $check { dict get $::hold_pin_objects $name }]]
-            foreach name $check {
-                if {[hold_pin_worst $setup_after $name $setup_scenes] < $setup_margin} {
-                    set own [hold_pin_own_driver $name]
-                    if {$own ne ""} {
-                        hold_pin_remove $own
-                        incr trimmed
-                    }
-                    dict set left $name "setup: padding took the setup margin"
-                    dict unset padded $name
-                }
-            }
-            if {$trimmed} {
-                hold_pin_update $parasitics
-            }
-        }
-        puts [format "hold_pin: round %d, %d endpoints short, %d cells in %d places, %d swapped (%+.2f um2), %d taken out, %d left so far" \
-            $round [llength $short] $added [llength $plans] [llength $swaps] $area $trimmed [dict size $left]]
-        if {!$added && ![llength $swaps]} {
-            set stuck 1
-            break
+        foreach name $names {
+            dict set padded $name 1
         }
     }
 
-    # ------------------------------------------------------------------------
-    # Outcome
-    # ------------------------------------------------------------------------
+    # Swaps
+    foreach swap [dict get $chosen swaps] {
+        lassign $swap name own cell
+        set inst [$block findInst $own]
+        set area [expr {$area + [dict get $::hold_pin(areas) $cell] - [dict get $::hold_pin(areas) [[$inst getMaster] getName]]}]
+        $inst swapMaster [$db findMaster $cell]
+    }
+    if {[dict get $settings parasitics] ne "keep"} {
+        detailed_placement
+    }
+    dict replace $state left $left padded $padded added $added area $area
+}
+
+# The round is timed again. Setup is kept in hand: a padded endpoint that
+# now misses it loses the cell in front of its pin and is left. The state
+# comes back with the cells taken out.
+proc hold_repair_verify {settings state} {
+    set parasitics [dict get $settings parasitics]
+    set setup_scenes [dict get $settings setup_scenes]
+    set setup_margin [dict get $settings setup_margin]
+    set left [dict get $state left]
+    set padded [dict get $state padded]
+    hold_pin_update $parasitics
+
+    set trimmed 0
+    set check [dict keys $padded]
+    if {[llength $check]} {
+        set setup_after [hold_pin_slacks max $setup_scenes \
+                             -to [lmap name $check { dict get $::hold_pin(objects) $name }]]
+        foreach name $check {
+            if {[hold_pin_worst $setup_after $name $setup_scenes] < $setup_margin} {
+                set own [hold_pin_own_driver $name]
+                if {$own ne ""} {
+                    hold_pin_remove $own
+                    incr trimmed
+                }
+                dict set left $name "setup: padding took the setup margin"
+                dict unset padded $name
+            }
+        }
+        if {$trimmed} {
+            hold_pin_update $parasitics
+        }
+    }
+    dict replace $state left $left padded $padded trimmed $trimmed
+}
+
+# ----------------------------------------------------------------------------
+# Outcome
+# ----------------------------------------------------------------------------
+# Endpoints still short after the last round are left with a reason, and
+# those that a later change cleared are dropped from the left ones
+proc hold_repair_outcome {settings left stuck} {
+    set margin [dict get $settings margin]
+    set hold_scenes [dict get $settings hold_scenes]
+
     set hold [hold_pin_slacks min $hold_scenes -slack_max $margin]
     foreach name [dict keys $hold] {
         if {[hold_pin_worst $hold $name $hold_scenes] < $margin && ![dict exists $left $name]} {
-            dict set left $name [expr {$stuck ? "short, no change left to make" : "short after [dict get $options -rounds] rounds"}]
+            dict set left $name [expr {$stuck ? "short, no change left to make" : "short after [dict get $settings rounds] rounds"}]
         }
     }
     foreach name [dict keys $left] {
@@ -698,7 +807,18 @@ proc repair_hold_at_endpoints {margin setup_margin args} {
             dict unset left $name
         }
     }
+    dict create hold $hold left $left
+}
 
+# Endpoints by kind, the delay cells in the block, the endpoints left and
+# the slacks before and after, in the log and in the -report file
+proc hold_repair_report {settings before outcome padded short_at_start start} {
+    set hold_scenes [dict get $settings hold_scenes]
+    set setup_scenes [dict get $settings setup_scenes]
+    set hold [dict get $outcome hold]
+    set left [dict get $outcome left]
+
+    # Endpoints by kind
     set kinds {}
     set counts {}
     foreach name $short_at_start {
@@ -712,29 +832,20 @@ proc repair_hold_at_endpoints {margin setup_margin args} {
         }
         dict set kinds $kind 1
     }
-    set masters {}
-    set own_after 0
-    set own_area 0.0
-    set dbu [$block getDbUnitsPerMicron]
-    foreach inst [$block getInsts] {
-        if {[string match hold_pin_* [$inst getName]]} {
-            incr own_after
-            set master [$inst getMaster]
-            dict incr masters [$master getName]
-            set own_area [expr {$own_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        }
-    }
-    set hold_after [tcl::mathfunc::min {*}[lmap scene $hold_scenes { sta::worst_slack -min -scene $scene }]]
-    set setup_after [tcl::mathfunc::min {*}[lmap scene $setup_scenes { sta::worst_slack -max -scene $scene }]]
-
+    set after [hold_repair_figures $settings]
     puts [format "hold_pin: %-18s %8s %8s %8s" kind repaired cleared left]
     foreach kind [lsort [dict keys $kinds]] {
         puts [format "hold_pin: %-18s %8d %8d %8d" $kind [hold_pin_get $counts 0 [list $kind repaired]] \
             [hold_pin_get $counts 0 [list $kind cleared]] [hold_pin_get $counts 0 [list $kind left]]]
     }
+
+    # Delay cells
+    set masters [dict get $after masters]
     puts [format "hold_pin: %d cells added, %d hold_pin cells in all (%.2f um2): %s" \
-        [expr {$own_after - $own_before}] $own_after $own_area \
+        [expr {[dict get $after cells] - [dict get $before cells]}] [dict get $after cells] [dict get $after area] \
         [join [lmap master [lsort [dict keys $masters]] { format "%s %d" $master [dict get $masters $master] }] ", "]]
+
+    # Endpoints left
     set reasons {}
     dict for {name reason} $left {
         dict incr reasons $reason
@@ -751,7 +862,7 @@ proc repair_hold_at_endpoints {margin setup_margin args} {
         puts [format "hold_pin:   %-60s %-18s hold %7.1f ps  %s" $name [hold_pin_kind $name] \
             [hold_pin_worst $hold $name $hold_scenes] [dict get $left $name]]
     }
-    set report [dict get $options -report]
+    set report [dict get $settings report]
     if {$report ne ""} {
         set channel [open $report w]
         dict for {name reason} $left {
@@ -760,14 +871,63 @@ proc repair_hold_at_endpoints {margin setup_margin args} {
         }
         close $channel
     }
-    puts [format "hold_pin: hold at %s %.1f -> %.1f ps, setup at %s %.1f -> %.1f ps, margins %.1f and %.1f ps, %.1f s" \
-        [join $hold_scenes /] $hold_before $hold_after [join $setup_scenes /] $setup_before $setup_after \
-        $margin $setup_margin [expr {([clock milliseconds] - $start) / 1000.0}]]
 
-    if {[dict size $left] && [dict get $options -strict]} {
-        error "repair_hold_at_endpoints: [dict size $left] endpoints still under the $margin ps hold margin"
+    # Slacks
+    puts [format "hold_pin: hold at %s %.1f -> %.1f ps, setup at %s %.1f -> %.1f ps, margins %.1f and %.1f ps, %.1f s" \
+        [join $hold_scenes /] [dict get $before hold] [dict get $after hold] \
+        [join $setup_scenes /] [dict get $before setup] [dict get $after setup] \
+        [dict get $settings margin] [dict get $settings setup_margin] [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Rounds of collect, choose, insert and verify until no endpoint is short,
+# no change is left to make or the rounds run out. Returns the number of
+# endpoints left short.
+proc repair_hold_at_endpoints {margin setup_margin args} {
+    set start [clock milliseconds]
+    set settings [hold_repair_settings $margin $setup_margin $args]
+    set before [hold_repair_figures $settings]
+
+    set ::hold_pin(objects) {}
+    set state [dict create left {} padded {}]
+    set short_at_start {}
+    set priced {}
+    set stuck 0
+    for {set round 1} {$round <= [dict get $settings rounds]} {incr round} {
+        set collected [hold_repair_collect $settings [dict get $state left]]
+        set short [dict get $collected short]
+        if {$round == 1} {
+            set short_at_start $short
+        }
+        if {![llength $short]} {
+            break
+        }
+        if {![dict size $priced]} {
+            set priced [hold_repair_price $settings $collected]
+        }
+        set chosen [hold_repair_choose $settings $collected $priced]
+        set state [hold_repair_insert $settings $chosen $state]
+        set state [hold_repair_verify $settings $state]
+
+        set swapped [llength [dict get $chosen swaps]]
+        puts [format "hold_pin: round %d, %d endpoints short, %d cells in %d places, %d swapped (%+.2f um2), %d taken out, %d left so far" \
+            $round [llength $short] [dict get $state added] [llength [dict get $chosen plans]] $swapped \
+            [dict get $state area] [dict get $state trimmed] [dict size [dict get $state left]]]
+        if {![dict get $state added] && !$swapped} {
+            set stuck 1
+            break
+        }
     }
-    return [dict size $left]
+
+    set outcome [hold_repair_outcome $settings [dict get $state left] $stuck]
+    hold_repair_report $settings $before $outcome [dict get $state padded] $short_at_start $start
+    set left [dict size [dict get $outcome left]]
+    if {$left && [dict get $settings strict]} {
+        error "repair_hold_at_endpoints: $left endpoints still under the $margin ps hold margin"
+    }
+    return $left
 }
 
 # ----------------------------------------------------------------------------
