@@ -42,7 +42,13 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 save_stage 9_global_route
-report_stage 9_repaired congested_gcells [count_markers $congestion {^violation type}]
+set overflow [count_markers $congestion {^violation type}]
+report_stage 9_repaired congested_gcells $overflow
+
+# Detailed routing starts only from global routes without overflow
+if {$overflow > $max_overflow} {
+    error "global route left $overflow congested gcells, more than $max_overflow"
+}
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -151,6 +151,14 @@ setting port_buffer     BUFx2_ASAP7_75t_L
 # Placement
 # ----------------------------------------------------------------------------
 setting place_density   0.66
+
+# The crossbar's 16 bank ports gather in a strip above the bank row, where
+# the lanes' 256 update-value wires fan out to every bank and overflowed the
+# horizontal layers at global route. A partial blockage over the strip during
+# global placement spreads those cells over more rows. Box in um, then the
+# highest density of cells under it in percent.
+setting strip_box       {78.0 35.0 150.0 62.0}
+setting strip_density   40
 setting signal_layers   M2-M7
 setting clock_layers    M5-M7
 
@@ -208,6 +216,7 @@ setting eco_hold_margin  6
 # Routing and finishing
 # ----------------------------------------------------------------------------
 setting layer_adjust    {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+setting max_overflow    0
 setting route_passes    64
 
 # Every threshold needs its own fill, so that implant layers stay whole.
