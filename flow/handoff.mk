@@ -18,16 +18,19 @@ HANDOFF_CORNER_ss := slow SS
 HANDOFF_CORNER_ff := fast FF
 HANDOFF_CORNERS   := slow SS fast FF
 
+# Constraints come for each speed grade: malaita_rc_MODE.sdc at 900 ps for
+# 1.11 GHz and malaita_rc_1250_MODE.sdc at 800 ps for 1.25 GHz.
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(HANDOFF_NAME), \
-                   .gds .lef .v .spef _ss.lib _ff.lib _func.sdc _shift.sdc)
+                   .gds .lef .v .spef _ss.lib _ff.lib _func.sdc _shift.sdc _1250_func.sdc _1250_shift.sdc)
 
 # ----------------------------------------------------------------------------
 # Sessions
 # ----------------------------------------------------------------------------
-# $(1) view, $(2) file, $(3) corners, $(4) constraints, $(5) mode, $(6) log
+# $(1) view, $(2) file, $(3) corners, $(4) constraints, $(5) mode, $(6) log,
+# $(7) core period in ps, the layout's own when empty
 define handoff_session
 @mkdir -p $(HANDOFF_DIR) $(LAYOUT_LOGS)
-BUILD_DIR=$(LAYOUT_DIR) FLOW_HOME=$(FLOW_HOME) CORNER_LIBS="$(3)" HANDOFF_VIEW=$(1) HANDOFF_FILE=$(2) \
+$(if $(7),CORE_PERIOD=$(7)) BUILD_DIR=$(LAYOUT_DIR) FLOW_HOME=$(FLOW_HOME) CORNER_LIBS="$(3)" HANDOFF_VIEW=$(1) HANDOFF_FILE=$(2) \
     HANDOFF_SDC=$(4) HANDOFF_MODE=$(5) HANDOFF_OUTLINE="$(HANDOFF_OUTLINE)" \
     $(PNR) flow/handoff.tcl > $(LAYOUT_LOGS)/$(6).log 2>&1 || \
     { tail -20 $(LAYOUT_LOGS)/$(6).log; exit 1; }
@@ -62,9 +65,15 @@ $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib: $(LAYOUT_DIR)/handoff_model_func.sdc $(FIN
 # Written from the final layout at both corners, then read back without
 # the database and compared endpoint by endpoint
 $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc: constraints/%.sdc $(FINAL_LAYOUT) $(HANDOFF_TCL)
-	$(call handoff_session,sdc,$@.new,$(HANDOFF_CORNERS),$<,$*,handoff_$*_sdc)
-	$(call handoff_session,sdc_check,$@.new,$(HANDOFF_CORNERS),,$*,handoff_$*_sdc_check)
+	$(call handoff_session,sdc,$@.new,$(HANDOFF_CORNERS),$<,$*,handoff_$*_sdc,900)
+	$(call handoff_session,sdc_check,$@.new,$(HANDOFF_CORNERS),,$*,handoff_$*_sdc_check,900)
 	@grep -h '^sdc_check: ' $(LAYOUT_LOGS)/handoff_$*_sdc_check.log
+	mv $@.new $@
+
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_1250_%.sdc: constraints/%.sdc $(FINAL_LAYOUT) $(HANDOFF_TCL)
+	$(call handoff_session,sdc,$@.new,$(HANDOFF_CORNERS),$<,$*,handoff_1250_$*_sdc,800)
+	$(call handoff_session,sdc_check,$@.new,$(HANDOFF_CORNERS),,$*,handoff_1250_$*_sdc_check,800)
+	@grep -h '^sdc_check: ' $(LAYOUT_LOGS)/handoff_1250_$*_sdc_check.log
 	mv $@.new $@
 
 # ----------------------------------------------------------------------------

@@ -266,9 +266,9 @@ if {$view eq "sdc"} {
     set rule [string repeat = 76]
     set banner [list \
         "# $rule" \
-        "# ${design}_$mode.sdc : [dict get $mode_titles $mode] constraints of the final layout" \
+        "# [regsub {\.new$} [file tail $output] {}] : [dict get $mode_titles $mode] constraints of the final layout" \
         "# $rule" \
-        "# Written from [file tail $::env(HANDOFF_SDC)] on the final layout with the clock tree built." \
+        "# Written from [file tail $::env(HANDOFF_SDC)] at a core period of $::env(CORE_PERIOD) ps on the final layout with the clock tree built." \
         "# Port delays count from the register clock pin named by -reference_pin." \
         "" \
         "set_units -time ps -capacitance fF" \
