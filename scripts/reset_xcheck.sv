@@ -6,7 +6,7 @@
 
 module reset_xcheck;
 
-  localparam real CLK_PERIOD    = 0.9;
+  localparam real CLK_PERIOD    = 0.8;
   localparam real HCLK_PERIOD   = 2.5;
   localparam real HCLK_PHASE    = 0.37;
   localparam int  CORE_RESET    = 16;
