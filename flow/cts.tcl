@@ -175,18 +175,34 @@ proc driver_input {net} {
     [[$driver getInst] findITerm A] getNet
 }
 
+proc fanout {net} {
+    llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
 estimate_parasitics -placement
 set latest 0.0
+set earliest ""
 foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]
         && [get_property [sta::db_to_sta_pin $clock_pin] is_clock]} {
-        set latest [expr {max($latest, [slow_arrival $clock_pin])}]
+        set arrival [slow_arrival $clock_pin]
+        set latest [expr {max($latest, $arrival)}]
+        set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
     }
 }
-set earliest_allowed [expr {$latest - $skew_limit + $skew_guard}]
+
+# The window that registers and macros must share, which each macro's
+# choice narrows for the next ones
+set window [expr {$skew_limit - $skew_guard}]
+set low $earliest
+set high $latest
 
 set reach [expr {round($macro_reach * $dbu)}]
+set feed_report [open $build_dir/reports/macro_feeds.txt w]
+puts $feed_report [format "%-50s %-24s %-8s %7s %7s %5s %3s" pin feed way arrival target slew fanout]
+puts $feed_report [format "registers at SS from %.1f to %.1f ps, window %.1f ps" $low $high $window]
+set feed_buffers {}
 dict for {name entry} $macro_gates {
     lassign $entry macro_name macro_pin
     set gate [$block findInst $name]
@@ -210,17 +226,18 @@ dict for {name entry} $macro_gates {
         lappend nearby [list $distance [$register_clock getNet]]
     }
     set mean [expr {[llength $around] ? [tcl::mathop::+ {*}$around] / [llength $around] : [mean_arrival clk]}]
+    set earliest_allowed [expr {$high - $window}]
+    set latest_allowed [expr {$low + $window}]
     set target [expr {max($mean - $macro_lead, $earliest_allowed)}]
 
-    # The leaves of the three nearest ungated core registers, each with up
-    # to two levels above it, nearest the target within the skew and slew
-    # limits
+    # The leaves of the nearest ungated core registers, each with the levels
+    # above it, nearest the target within the slew, fanout and skew limits
     set starts {}
     foreach entry [lsort -real -index 0 $nearby] {
         set net [lindex $entry 1]
         if {$net ni $starts && [clock_root $net] eq "clk"} {
             lappend starts $net
-            if {[llength $starts] == 3} {
+            if {[llength $starts] == $macro_leaves} {
                 break
             }
         }
@@ -228,39 +245,96 @@ dict for {name entry} $macro_gates {
     set feeds {}
     foreach start $starts {
         set feed $start
-        for {set level 0} {$level < 3 && $feed ne ""} {incr level} {
+        for {set level 0} {$level <= $macro_levels && $feed ne ""} {incr level} {
             if {$feed ni $feeds} {
                 lappend feeds $feed
             }
             set feed [driver_input $feed]
         }
     }
+    # Each feed is tried straight into the gate and through a buffer, placed
+    # beside the gate or halfway to the feed's driver. An upper level of the
+    # tree comes too early for the gate alone, and a leaf often too late,
+    # where the buffer's delay lands between them. Halfway, the buffer
+    # rather than the feed drives the long wire.
+    set buffer [odb::dbInst_create $block [$db findMaster $macro_feed_cell] "${name}_feed"]
+    lassign [$gate getLocation] gate_x gate_y
+    $buffer setLocation $gate_x $gate_y
+    $buffer setPlacementStatus PLACED
+    set buffered_net [odb::dbNet_create $block "${name}_feed_net"]
+    $buffered_net setSigType CLOCK
+    [$buffer findITerm Y] connect $buffered_net
+    global_connect
+    set buffer_input [$buffer findITerm A]
+
     set choice {}
     foreach feed $feeds {
-        if {[$clock_pin getNet] ne "NULL"} {
-            $clock_pin disconnect
-        }
-        $clock_pin connect $feed
-        estimate_parasitics -placement
-        set arrival [slow_arrival $pin]
-        set slew [tcl::mathfunc::max [worst_slew $feed] [worst_slew $gated_net]]
-        set cost [list [expr {max(0.0, $slew - $macro_slew_limit)}] [expr {max(0.0, $earliest_allowed - $arrival)}] \
-                      [expr {abs($arrival - $target)}]]
-        if {$choice eq "" || [cheaper $cost [lindex $choice 1]]} {
-            set choice [list $feed $cost]
+        lassign [[[$feed getFirstOutput] getInst] getLocation] driver_x driver_y
+        set halfway_x [expr {($gate_x + $driver_x) / 2}]
+        set halfway_y [expr {($gate_y + $driver_y) / 2}]
+        foreach {way buffer_x buffer_y} [list direct $gate_x $gate_y buffered $gate_x $gate_y \
+                                             halfway $halfway_x $halfway_y] {
+            foreach iterm [list $clock_pin $buffer_input] {
+                if {[$iterm getNet] ne "NULL"} {
+                    $iterm disconnect
+                }
+            }
+            if {$way eq "direct"} {
+                $clock_pin connect $feed
+            } else {
+                $buffer setLocation $buffer_x $buffer_y
+                $buffer_input connect $feed
+                $clock_pin connect $buffered_net
+            }
+            estimate_parasitics -placement
+            set arrival [slow_arrival $pin]
+            set slew [tcl::mathfunc::max [worst_slew $feed] [worst_slew $gated_net] \
+                          [expr {$way eq "direct" ? 0.0 : [worst_slew $buffered_net]}]]
+            set cost [list [expr {max(0.0, $slew - $macro_slew_limit)}] [expr {max(0, [fanout $feed] - $clock_fanout_limit)}] \
+                          [expr {max(0.0, $earliest_allowed - $arrival) + max(0.0, $arrival - $latest_allowed)}] \
+                          [expr {abs($arrival - $target)}]]
+            puts $feed_report [format "%-50s %-24s %-8s %7.1f %7.1f %5.1f %3d" "$macro_name/$macro_pin" [$feed getName] \
+                $way $arrival $target $slew [fanout $feed]]
+            if {$choice eq "" || [cheaper $cost [lindex $choice 1]]} {
+                set choice [list $feed $cost $way $slew $buffer_x $buffer_y]
+            }
         }
     }
-    $clock_pin disconnect
-    $clock_pin connect [lindex $choice 0]
+    lassign $choice feed cost way slew buffer_x buffer_y
+    foreach iterm [list $clock_pin $buffer_input] {
+        $iterm disconnect
+    }
+    if {$way eq "direct"} {
+        $clock_pin connect $feed
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffered_net
+    } else {
+        $buffer setLocation $buffer_x $buffer_y
+        $buffer_input connect $feed
+        $clock_pin connect $buffered_net
+        lappend feed_buffers $buffer
+    }
     estimate_parasitics -placement
-    puts [format "cts: %-50s %7.1f ps, %+6.1f ps from %3d registers around it, on %-22s slew %5.1f ps" \
+    set low [expr {min($low, [slow_arrival $pin])}]
+    set high [expr {max($high, [slow_arrival $pin])}]
+    puts [format "cts: %-50s %7.1f ps, %+6.1f ps from %3d registers around it, on %-22s %-8s slew %5.1f ps" \
         "$macro_name/$macro_pin" [slow_arrival $pin] [expr {[slow_arrival $pin] - $mean}] [llength $around] \
-        [[lindex $choice 0] getName] [tcl::mathfunc::max [worst_slew [lindex $choice 0]] [worst_slew $gated_net]]]
+        [$feed getName] $way $slew]
 }
+close $feed_report
+
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: %d of %d macro gates fed through a buffer" [llength $feed_buffers] [dict size $macro_gates]]
 
 # Timing repair may rebuild the tree's lower levels, but not these gates
-foreach name [dict keys $macro_gates] {
-    set output [sta::db_to_sta_pin [[$block findInst $name] findITerm GCLK]]
+# and their feed buffers
+set fixed_outputs [lmap name [dict keys $macro_gates] { [$block findInst $name] findITerm GCLK }]
+foreach buffer $feed_buffers {
+    lappend fixed_outputs [$buffer findITerm Y]
+}
+foreach iterm $fixed_outputs {
+    set output [sta::db_to_sta_pin $iterm]
     set_dont_touch [get_cells -of_objects $output]
     set_dont_touch [get_nets -of_objects $output]
 }
