@@ -127,7 +127,8 @@ set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # rst_n is asserted at any time and reaches only the asynchronous clears of
-# the reset synchronizer. Its wires are held to one core period, and hold
-# does not apply to an input with no clock.
+# the reset synchronizer and the gates of the four valid outputs. Its wires
+# are held to one core period, and hold does not apply to an input with no
+# clock.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -121,6 +121,7 @@ set_output_delay {*}$fabric -min 0   [get_ports {scan_out[15]}]
 # clk and hclk carry no crossing bound here. The lockup latch of chain 15
 # and the functional paths between the domains get setup and hold checks.
 # rst_n still reaches the asynchronous clears of the reset synchronizer,
-# whose output test mode overrides. Its wires are held to one core period.
+# whose output test mode overrides, and the gates of the four valid outputs.
+# Its wires are held to one core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

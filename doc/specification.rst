@@ -796,8 +796,9 @@ it, and the taking register is enabled by the synchronized handshake.
 ``rst_n`` is the core reset. It is asserted asynchronously and released on a
 clk edge. It clears the two flops of the reset synchronizer at once, and the
 synchronizer's output resets the core flops synchronously. ARVALID, RREADY and
-both stream valids are gated with that output, so they fall as soon as rst_n
-falls. The NoC port's AXI interface and the final-pass encoder's stream inputs
+both stream valids are gated with that output and with rst_n itself, so they
+fall as soon as rst_n falls, even at a clk edge that meets the assertion
+before the synchronizer has cleared. The NoC port's AXI interface and the final-pass encoder's stream inputs
 share rst_n, so no beat or stream word of an interrupted run survives a core
 reset. The contents of the banks are not cleared by a reset, because each run
 clears them at its start. The core's copy of the configuration resets to 0.
@@ -1122,8 +1123,8 @@ one core period (900 ps at 1.11 GHz, 800 ps at 1.25 GHz) so that qualified
 data settle before their enable arrives, and its hold check is dropped because
 the clocks have no phase relation. In shift mode the clocks are in phase, and
 paths between them keep both checks. rst_n reaches only the asynchronous
-clears of the reset synchronizer, and its wires are held to one core period in
-both modes. Case analysis holds ``scan_en`` and ``test_mode`` at 0 in
+clears of the reset synchronizer and the gates of the four valid outputs, and
+its wires are held to one core period in both modes. Case analysis holds ``scan_en`` and ``test_mode`` at 0 in
 functional mode. In shift mode it holds ``test_mode`` at 1 and leaves
 ``scan_en`` free (section 10.6).
 

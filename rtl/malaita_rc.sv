@@ -157,7 +157,7 @@ module malaita_rc #(
     if (!rst_sync_n) begin
       axi_rvalid <= 1'b0;
     end else begin
-      axi_rvalid <= m_axi_rvalid & m_axi_rready;
+      axi_rvalid <= m_axi_rvalid & reader_rready;
     end
   end
 
@@ -228,9 +228,12 @@ module malaita_rc #(
     .busy             (reader_busy)
   );
 
-  // Valids fall with the core reset, not one clk edge after it
-  assign m_axi_arvalid = reader_arvalid & rst_sync_n;
-  assign m_axi_rready  = reader_rready & rst_sync_n;
+  // Valids fall with the core reset, not one clk edge after it. rst_n gates
+  // them as well as the synchronizer's output, so that they are low already
+  // at a clk edge that meets the reset's assertion, before the synchronizer
+  // has cleared.
+  assign m_axi_arvalid = reader_arvalid & rst_sync_n & rst_n;
+  assign m_axi_rready  = reader_rready & rst_sync_n & rst_n;
 
   logic                     pass_go;
   logic                     pass_dispatched;
@@ -528,8 +531,8 @@ module malaita_rc #(
     .busy         (ofs_busy)
   );
 
-  assign fp_ofs_valid = offsets_ofs_valid & rst_sync_n;
-  assign fp_lch_valid = offsets_lch_valid & rst_sync_n;
+  assign fp_ofs_valid = offsets_ofs_valid & rst_sync_n & rst_n;
+  assign fp_lch_valid = offsets_lch_valid & rst_sync_n & rst_n;
 
   // ==========================================================================
   // Scan

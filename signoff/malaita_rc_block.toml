@@ -128,13 +128,13 @@ reason = "registers are whole words, and a sequential transfer is taken as a non
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "core reset, asserted at any time and released through the two-flop reset synchronizer"
+reason = "core reset, asserted at any time and released through the two-flop reset synchronizer; it also gates the four valid outputs, so that they are low as it falls"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
-reason = "test mode holds the reset synchronizer's output released, so rst_n reaches only its asynchronous clears"
+reason = "test mode holds the reset synchronizer's output released, so rst_n reaches only its asynchronous clears and the gates of the four valid outputs"
 
 [[crossing]]
 scheme = "synchroniser"
