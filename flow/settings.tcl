@@ -173,15 +173,17 @@ setting clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_
 setting insertion_limit  380
 setting skew_limit       60
 
-# A macro's clock gate drives its 25 fF pin at about 40 ps of slew at SS.
 # Macro clocks lead the registers within reach by up to macro_lead at SS,
 # and keep the skew over registers and macros skew_guard inside the limit.
-# The gate's feed keeps 4% inside the 75 ps clock-path slew limit. Placement
-# estimates of clock slew read a few ps above the routed figures.
+# From the tree stage's estimate to the routed layout, the latest register
+# moved 14 ps later and the earliest macro pins 8 ps earlier, so the guard
+# holds 24 ps. The gate's feed keeps 4% inside the 75 ps clock-path slew
+# limit. Placement estimates of clock slew read a few ps above the routed
+# figures.
 setting macro_gate_cell  ICGx5_ASAP7_75t_L
 setting macro_reach      25.0
 setting macro_lead       40
-setting skew_guard       8
+setting skew_guard       24
 setting macro_slew_limit 72
 
 # Feeds tried for each macro's gate: the leaves of this many nearest
