@@ -216,8 +216,9 @@ if {$view eq "liberty"} {
         "Setup and hold arcs hold the block's derates. Clock-to-output and clock" \
         "tree arcs have none, so the chip's cell derate applies to them." \
         "Not held: the crossing bounds and hold false paths between clk and hclk," \
-        "which lie inside the block, and the 900 ps bound on rst_n, whose only" \
-        "arc is the reset synchronizer's recovery check against clk." \
+        "which lie inside the block, and the bound of one core period on rst_n," \
+        "whose arcs are the reset synchronizer's recovery check against clk and" \
+        "its paths to the four valid outputs." \
     ]
     write_file $output "/*\n * [join $header "\n * "]\n */\n[read_file $output.raw]"
     file delete $output.raw
