@@ -36,7 +36,7 @@ report_stage 9_global_route congested_gcells [count_markers $congestion {^violat
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$repair_args
-repair_hold $hold_margin $setup_margin -parasitics global_routing
+repair_hold $route_hold_margin $setup_margin -parasitics global_routing
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion

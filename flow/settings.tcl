@@ -222,6 +222,13 @@ setting setup_margin     30
 setting hold_margin      10
 setting repair_args      {}
 
+# On the layout of commit 9f186e5 hold repaired to 10 ps on global routes
+# read -6.0 ps once extracted, and the ECO's 72 delay cells, placed among
+# finished cells, landed up to several um from their pins and broke the
+# slew limit. Global routes therefore keep 18 ps, so that the ECO has
+# little left to pad.
+setting route_hold_margin 18
+
 setting eco_setup_margin 30
 setting eco_hold_margin  6
 
