@@ -51,6 +51,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_args
 set hold_left [repair_hold $eco_hold_margin $eco_setup_margin]
+repair_design
 
 # Cells that the repair left alone are locked, so that legalization moves
 # only new and resized ones.

@@ -37,6 +37,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$repair_args
 repair_hold $route_hold_margin $setup_margin -parasitics global_routing
+
+# Delay chains in front of macro pins can stand some um away from them, and
+# a delay cell's weak output then breaks the slew limit on that wire.
+repair_design
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion
