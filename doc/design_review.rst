@@ -129,3 +129,36 @@ first one needed a change to the RTL, which the power report justifies.
                    up to 5.8 ps above sign-off's at some endpoints of the       measured drift from estimates to extraction supports.
                    release 1.0 layout.
    ====== ======== ============================================================ ============================================================ ===================================================
+
+The 1.25 GHz speed grade and a review of release 1.1 brought the items of
+table 5. Each is covered as the last column gives, in the run record
+"Release 1.2" unless another record is named.
+
+.. table:: Table 5. Items of the 1.25 GHz grade and the review of release 1.1
+
+   ====== ======== ============================================================ ============================================================ ===================================================
+   Id     Severity Failing case                                                 Fix                                                          Covered by
+   ====== ======== ============================================================ ============================================================ ===================================================
+   SG-01  serious  The block had one grade at 900 ps. A 1.25 GHz grade needs    Section 13 of the specification gives the grade. The         Sign-off under both configurations on the one
+                   its own period, crossing bound, scan budgets and power       constraints take the period from ``CORE_PERIOD``, and each   layout, from a clean checkout.
+                   budget, from the same RTL and layout.                        grade has its own sign-off configuration.
+   SG-02  serious  Placed at 800 ps, the release 1.1 RTL missed by 90.8 ps,     Each lane keeps its own copy of the run configuration.       The run record "Trial at 800 ps", tables 1 and 3;
+                   on the register block's configuration to lane 1's intra x F  Placed timing then misses by 18.2 ps (22.0 ps on the release the testbench, bit-exact at 900 and 800 ps;
+                   product.                                                     netlist).                                                    sign-off's equivalence checks.
+   SG-03  medium   Global routing of release 1.1 left 57 overflowed gcells,     A partial placement blockage spreads the crossbar's bank     The route stage's overflow count and gate; sign-off's
+                   most in a strip above banks 6 to 9 where the lanes' update   ports over more rows.                                        routing check. Zero overflow after the repair on
+                   values fan out to all 16 banks.                                                                                           global routes is not reached and stays open.
+   SG-04  serious  With the strip spread, macro clock gates hung on late        A gate may take its clock through a buffer, placed beside    ``make clock-report``, ``make clock-slew`` and
+                   leaves, skew reached 65.4 ps at SS with the macros, and the  it or halfway to its feed, and every choice keeps registers  sign-off's electrical and hold checks.
+                   ECO's displaced hold cells broke the slew limit.             and macros within the skew window and the fanout limit.
+   SG-07  serious  At 800 ps the gate-level runs failed: the valid outputs read The four valid outputs are gated by ``rst_n`` as well as by   Sign-off's gate-level runs under both grades.
+                   high at the first clk edge, which meets the power-on reset,  the synchronized reset.
+                   before the synchronizer had cleared.
+   SG-08  medium   Hold repaired to 10 ps on global routes read -6.0 ps once    Global routes keep 18 ps of hold, and design rules are       Sign-off's electrical check.
+                   extracted, and the ECO's delay cells, placed among finished  repaired after hold repair.
+                   cells, broke the slew limit at 48 pins.
+   SG-05  minor    The path reports still showed release 1.0 at 900 ps.         Made again from the release 1.2 run at 800 ps, with the      The run records "Path reports" and "Accumulator
+                                                                                loop record.                                                 loop in one cycle".
+   SG-06  minor    The endpoint hold repair was one procedure of about 400      Split into collect, price, choose, insert, verify, outcome   Byte-identical stage results with the old and new
+                   lines.                                                       and report steps.                                            procedure.
+   ====== ======== ============================================================ ============================================================ ===================================================

@@ -19,7 +19,8 @@ that are not reset carry meaning only with their valid.
    ==============  ===  =====  ======  =========  ==============================================
    Port            Dir  Width  Clock   Reset      Description
    ==============  ===  =====  ======  =========  ==============================================
-   clk             in   1                         core clock, 900 ps
+   clk             in   1                         core clock, 900 ps (1.11 GHz) or 800 ps
+                                                  (1.25 GHz)
    rst_n           in   1                         core reset, active low, asserted
                                                   asynchronously, released on a clk edge
    hclk            in   1                         fabric clock, 2.5 ns, asynchronous to clk

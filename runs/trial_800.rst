@@ -110,6 +110,11 @@ unit, 2.3% of the period, so detailed routing could start (table 3).
    other             9        -18.2     offset path 1 difference_valid to result_mem[5][11]
    ================  =======  ========  ==================================================================
 
+A later change gated the four valid outputs with ``rst_n`` as well (run
+record "Release 1.2", section 2). Synthesized again, that netlist placed
+22.0 ps short, 2.8% of the period, with the crossbar strip spread as the
+same record's section 3 describes.
+
 The tables do not support the other changes that the paths of release 1.1
 at 900 ps suggested, so these were not made:
 
