@@ -23,17 +23,18 @@ The chip provides the clocks and resets of table 1.
 
 .. table:: Table 1. Clocks and resets to provide
 
-   ========  ================================  ==============================================
-   Port      Requirement                       Relationship
-   ========  ================================  ==============================================
-   clk       900 ps, 5 ns in scan shift        balanced tree shared with the NoC port and the
-                                               final-pass encoder
-   hclk      2.5 ns, 5 ns in scan shift        asynchronous to clk
-   rst_n     active low, at least 16 clk       asserted asynchronously, released on a clk
-             cycles                            edge, shared with the NoC port and the encoder
-   hresetn   active low, at least 8 hclk       synchronous to hclk, as AHB defines
+   ========  ==================================  ==============================================
+   Port      Requirement                         Relationship
+   ========  ==================================  ==============================================
+   clk       900 ps (1.11 GHz grade) or 800 ps   balanced tree shared with the NoC port and the
+             (1.25 GHz grade), 5 ns in scan      final-pass encoder
+             shift
+   hclk      2.5 ns, 5 ns in scan shift          asynchronous to clk
+   rst_n     active low, at least 16 clk         asserted asynchronously, released on a clk
+             cycles                              edge, shared with the NoC port and the encoder
+   hresetn   active low, at least 8 hclk         synchronous to hclk, as AHB defines
              cycles
-   ========  ================================  ==============================================
+   ========  ==================================  ==============================================
 
 The core clock tree from the block's clock pin to its registers and macros
 must have at most 380 ps of insertion delay at SS and at most 60 ps of skew.
@@ -66,29 +67,35 @@ offset words, and it receives the offset words of a frame in any order.
 4  Hand-off views
 =================
 
-``make handoff`` builds the views of table 2 from the final database of the
-layout and writes them under build/. None of them is kept under version
-control. The figures of this section come from the release run of commit
-9e60109, recorded in the Malaita-RC runs as "Closure and release 1.0".
-Where a paragraph names the previous release layout (commit 09c7c97) instead,
-its figure was not taken again.
+One layout serves both speed grades. ``make handoff`` builds the views of
+table 2 from the final database of the layout and writes them under build/.
+None of them is kept under version control. The timing models do not depend
+on the core period, and the constraints are written once for each grade. The
+figures of this section come from the release run of commit c1be99d,
+recorded in the Malaita-RC runs as "Release 1.2".
 
 .. table:: Table 2. Hand-off views
 
-   ====================  ============  ===========  ============================================
-   File                  View          Corner       Contents
-   ====================  ============  ===========  ============================================
-   malaita_rc.gds        layout                     copy of the final GDS, with the standard
-                                                    cells and macros merged
-   malaita_rc.lef        abstract                   outline, pins and routing blockages
-   malaita_rc.v          netlist                    copy of the final netlist, with the scan
-                                                    chains stitched
-   malaita_rc.spef       parasitics                 copy of the final extraction
-   malaita_rc_ss.lib     timing model  SS           functional mode
-   malaita_rc_ff.lib     timing model  FF           functional mode
-   malaita_rc_func.sdc   constraints   SS and FF    functional mode, references resolved
-   malaita_rc_shift.sdc  constraints   SS and FF    scan shift mode, references resolved
-   ====================  ============  ===========  ============================================
+   =========================  ============  ===========  ==========================================
+   File                       View          Corner       Contents
+   =========================  ============  ===========  ==========================================
+   malaita_rc.gds             layout                     copy of the final GDS, with the standard
+                                                         cells and macros merged
+   malaita_rc.lef             abstract                   outline, pins and routing blockages
+   malaita_rc.v               netlist                    copy of the final netlist, with the scan
+                                                         chains stitched
+   malaita_rc.spef            parasitics                 copy of the final extraction
+   malaita_rc_ss.lib          timing model  SS           functional mode, both grades
+   malaita_rc_ff.lib          timing model  FF           functional mode, both grades
+   malaita_rc_func.sdc        constraints   SS and FF    functional mode at 900 ps (1.11 GHz),
+                                                         references resolved
+   malaita_rc_shift.sdc       constraints   SS and FF    scan shift mode of the 1.11 GHz grade,
+                                                         references resolved
+   malaita_rc_1250_func.sdc   constraints   SS and FF    functional mode at 800 ps (1.25 GHz),
+                                                         references resolved
+   malaita_rc_1250_shift.sdc  constraints   SS and FF    scan shift mode of the 1.25 GHz grade,
+                                                         references resolved
+   =========================  ============  ===========  ==========================================
 
 4.1  Timing models
 ------------------
@@ -99,7 +106,8 @@ loaded, the fast model would take the slow corner's clock-to-output times.
 The session reads the functional constraints with the clock tree built and
 without their ``set_driving_cell`` lines, because the model writer counts an
 input's driver into every arc, the clock ports' included. Both models hold
-the arcs of table 3.
+the arcs of table 3, counted by timing type in each model of the release
+run.
 
 .. table:: Table 3. Timing model arcs
 
@@ -111,11 +119,15 @@ the arcs of table 3.
    hold                            333     the same inputs without rst_n
    clock to output, late and       284     the 142 outputs that a flop drives
    early
+   combinational, late and early   8       rst_n to ``m_axi_arvalid``,
+                                           ``m_axi_rready``, ``fp_ofs_valid``
+                                           and ``fp_lch_valid``
    clock tree path, min and max    4       clk and hclk
    minimum period and pulse width  4       clk and hclk
    ==============================  ======  ===========================================
 
-The 97 constant outputs have no arcs. They are the zero fields of both stream
+The combinational arcs are the paths by which the four valid outputs drop
+as soon as rst_n falls (section 2). The 97 constant outputs have no arcs. They are the zero fields of both stream
 words, the upper four bits of ``m_axi_arlen``, the five low bits of
 ``m_axi_araddr`` and the fixed AXI attributes (``m_axi_arid``,
 ``m_axi_arsize``, ``m_axi_arburst``, ``m_axi_arcache`` and
@@ -125,33 +137,37 @@ have no arcs either.
 The models have the limits below, which each model's header repeats.
 
 - ``scan_en`` and ``test_mode`` are held at 0, so they have no arcs.
-  Shift-mode models, written for comparison on the previous release layout,
-  added no arc. They lacked the arcs of ``m_axi_rready``, which test mode
-  holds constant, and their other arcs lay within 1.4 ps of the functional
-  ones, except the earliest clock-to-output of ``m_axi_arvalid``, which came
-  up to 33 ps later. The functional models therefore serve shift timing at
-  the chip, with the periods of the shift constraints, and no shift model is
-  handed off. The comparison was not repeated on the release run's layout.
+  Shift-mode models, written for comparison on the layout of commit 09c7c97
+  before release 1.0, added no arc. They lacked the arcs of
+  ``m_axi_rready``, which test mode holds constant, and their other arcs lay
+  within 1.4 ps of the functional ones, except the earliest clock-to-output
+  of ``m_axi_arvalid``, which came up to 33 ps later. The functional models
+  therefore serve shift timing at the chip, with the periods of the shift
+  constraints, and no shift model is handed off. The comparison has not been
+  repeated on a later layout.
 - Setup and hold arcs include the block's derates. Clock-to-output and clock
   tree arcs have none, so the chip's own cell derate applies to them.
-- The crossings between clk and hclk lie inside the block, and their 900 ps
-  bounds and dropped hold checks reach no port. The 900 ps bound on the
-  wires of ``rst_n`` is not held either. Its only arc is the recovery check
-  of the reset synchronizer against clk, written as a setup arc.
-- The minimum periods (clk 884.4 ps at SS and 503.9 ps at FF, hclk 888.4 ps
-  and 463.3 ps) include the paths through the macros, which rest on the
-  macros' typical views. They are estimates. No port arc passes through a
-  macro.
+- The crossings between clk and hclk lie inside the block. Their bound of
+  one core period (900 ps at 1.11 GHz, 800 ps at 1.25 GHz) and their dropped
+  hold checks reach no port. The same bound on the wires of ``rst_n`` is not
+  held either. Its arcs are the recovery check of the reset synchronizer
+  against clk, written as a setup arc, and the combinational arcs to the
+  four valid outputs.
+- The minimum periods (clk 756.8 ps at SS and 447.2 ps at FF, hclk
+  1,048.5 ps and 556.8 ps) include the paths through the macros, which rest
+  on the macros' typical views. They are estimates. No port arc passes
+  through a macro.
 
 4.2  Constraints
 ----------------
 
-Each mode's constraints are handed off as a file that a chip team's tools
-read alone. The mode's constraints are read on the final database with the
-clock tree built, at both corners, so that every port budget resolves to a
-named register clock pin near the mean clock arrival. The file is then
-written from the loaded design. It no longer sources the sign-off command's
-helper, and it begins with a ruled banner that names the mode and with
+Each grade's constraints are handed off as one file for each mode, which a
+chip team's tools read alone. The mode's constraints are read at the grade's
+core period on the final database with the clock tree built, at both
+corners, so that every port budget resolves to a named register clock pin
+near the mean clock arrival. The file is then written from the loaded
+design. It no longer sources the sign-off command's helper, and it begins
+with a ruled banner that names the mode and the core period and with
 ``set_units`` in ps and fF. Its driving cells name no library, so that a
 session with only one corner's libraries reads them too.
 
@@ -160,11 +176,21 @@ hand-off netlist, the libraries of both corners and the SPEF. It compares
 the worst setup and hold slack of each corner, the worst slack through every
 port and register data pin, and the warnings of ``check_setup`` with those of
 the session that wrote the file. A figure more than 1 ps apart, or a file that
-still refers to the helper, fails the target. On the release run's layout
-each mode's file gave back all 52,956 figures within 1 ps, the functional
-worst setup slack of 15.580 ps at SS and worst hold slack of 10.207 ps at
-FF among them. OpenSTA read the functional file of the previous release
-layout, and that reading was not repeated.
+still refers to the helper, fails the target. In the release run every file
+gave back all 53,184 figures within 1 ps, those of table 4 among them. OpenSTA
+read the functional file of the layout of commit 09c7c97, before release 1.0,
+and that reading has not been repeated.
+
+.. table:: Table 4. Read-back of the hand-off constraints
+
+   =========================  ========  ===========  =================  ================
+   File                       Grade     Mode         Worst setup at SS  Worst hold at FF
+   =========================  ========  ===========  =================  ================
+   malaita_rc_func.sdc        1.11 GHz  functional   143.2 ps           7.1 ps
+   malaita_rc_shift.sdc       1.11 GHz  scan shift   185.4 ps           7.1 ps
+   malaita_rc_1250_func.sdc   1.25 GHz  functional   43.2 ps            7.1 ps
+   malaita_rc_1250_shift.sdc  1.25 GHz  scan shift   85.4 ps            7.1 ps
+   =========================  ========  ===========  =================  ================
 
 The files keep the block's own port environment, a BUFx4 driver on every
 input and 5 fF on every output, which the chip replaces with its own. The
@@ -187,39 +213,46 @@ specification, section 11.4.
 ------------------------------------
 
 Both clocks enter on the west edge on M4, clk at y = 73.02 um and hclk at
-y = 92.03 um. Table 4 gives the insertion delay from each clock pin to the
-registers, which the chip's tree must balance against. Earliest and latest
-are the models' clock tree arcs at an ideal input edge, without derates. The
-mean is the register arrival midway between early and late, from which the
-port budgets count.
+y = 92.03 um. Table 5 gives the insertion delay from each clock pin, which
+the chip's tree must balance against. It is the same in both grades. Earliest
+and latest are the models' clock tree arcs at an ideal input edge, without
+derates, and the earliest clk arc ends at a macro clock pin. The mean is the
+register arrival midway between early and late, from which the port budgets
+count.
 
-.. table:: Table 4. Insertion delay from the clock pins
+.. table:: Table 5. Insertion delay from the clock pins
 
    =======  ======  ==========  ==========  ==========
    Clock    Corner  Earliest    Mean        Latest
    =======  ======  ==========  ==========  ==========
-   clk      SS      193.2 ps    222.2 ps    250.6 ps
-   clk      FF      117.2 ps    136.9 ps    159.1 ps
-   hclk     SS      225.1 ps    231.5 ps    237.6 ps
-   hclk     FF      131.9 ps    136.2 ps    140.1 ps
+   clk      SS      205.3 ps    235.4 ps    265.6 ps
+   clk      FF      125.8 ps    145.8 ps    162.7 ps
+   hclk     SS      238.8 ps    245.7 ps    253.6 ps
+   hclk     FF      138.5 ps    143.4 ps    149.4 ps
    =======  ======  ==========  ==========  ==========
 
-An input transition of 80 ps at the clock pin adds about 18 ps to the clk
+An input transition of 80 ps at the clock pin adds 17 to 18 ps to the clk
 figures at SS and 10 ps at FF. The 19 macros hang on the same clk tree, each
-behind a clock gate of its own, with a mean arrival of 221.1 ps at SS and
-134.4 ps at FF. Their clock pin loads come from their typical views, so
-these two figures are estimates. Buffers at the root of the hclk tree bring
-its mean arrival to that of clk, so that the two clocks, driven in phase in
-scan shift, arrive together at the registers.
+macro clock pin behind a clock gate of its own. The gates are hung so that
+the macro clocks lead the registers around them (the Malaita-RC
+specification, section 10.2), and 17 of the 35 gates take their clock through
+a buffer of their own. The macros' mean arrival is 233.1 ps at SS and
+141.8 ps at FF. Their clock pin loads come from their typical views, so these
+two figures are estimates. With the block's derates, the project's clock
+report gives the clk tree 288.5 ps of insertion and 56.7 ps of skew at SS,
+macros included, against the limits of section 2. Buffers at the root of the
+hclk tree bring its mean arrival to within 11 ps of that of clk, so that the
+two clocks, driven in phase in scan shift, arrive together at the registers.
 
 4.5  Port budgets
 -----------------
 
-The budget of each interface is given in the Malaita-RC specification,
-section 12.1, and the hand-off constraints hold it against the reference
-pins of section 4.2. A budget counts from the mean clock arrival of table 4,
-so the interface registers of the NoC port and the final-pass encoder must
-be clocked that long after the block's clk pin.
+The budget of each interface in each grade is given in the Malaita-RC
+specification, section 12.1, table 18. Outside the block, only the scan port
+budgets differ between the grades. Each grade's hand-off constraints hold its
+budgets against the reference pins of section 4.2. A budget counts from the
+mean clock arrival of table 5, so the interface registers of the NoC port and
+the final-pass encoder must be clocked that long after the block's clk pin.
 
 4.6  Supplies
 -------------
@@ -227,21 +260,35 @@ be clocked that long after the block's clk pin.
 The supply pins are VDD and VSS, vertical M9 straps 1.6 um wide at a pitch of
 5.4 um each (42 for VDD, 43 for VSS). The models give VDD as 0.63 V at SS and
 0.77 V at FF. The block's static IR drop stays within 3% on each rail, fed
-over these pins. That analysis assumes 2.5 mW for each two-port 128x64 macro
-and 4 mW for each 64x256 macro, 52 mW for the 19 macros, and these figures are
-estimates. On the reference workload at TT the block draws 120.9 mW with these
-figures included, of which 87.2 mW in the macros, because each macro clock pin
-gets an edge only in a cycle that uses its port. The drop in the chip grid
-above the block adds to the block's own, so the chip budget must leave the
-block its 3%, or the block is analysed again to a smaller share.
+over these pins. That analysis assumes 2.5 mW for each two-port 128x64
+macro and 4 mW for each 64x256 macro, 52 mW for the 19 macros, and these
+figures are estimates. Table 6 gives the power on the reference workload at
+TT and the static IR drop that sign-off computed for each grade, with the
+assumed macro power included. Each macro clock pin gets an edge only in a
+cycle that uses its port, which keeps the macros' share down. The drop in
+the chip grid above the block adds to the block's own, so the chip budget
+must leave the block its 3%, or the block is analysed again to a smaller
+share.
+
+.. table:: Table 6. Power and static IR drop of each grade
+
+   ===================================  ==============  ==============
+   Figure                               1.11 GHz        1.25 GHz
+   ===================================  ==============  ==============
+   power on the reference workload, TT  122.2 mW        129.6 mW
+   of which in the macros               87.2 mW         90.7 mW
+   the specification's limit            135 mW          150 mW
+   static IR drop, VDD                  0.67%           0.70%
+   static IR drop, VSS                  0.57%           0.60%
+   ===================================  ==============  ==============
 
 4.7  Resets and test controls at the chip
 -----------------------------------------
 
-The chip drives the resets and test controls as table 5 gives. The reset
+The chip drives the resets and test controls as table 7 gives. The reset
 lengths and the sharing of ``rst_n`` are given in section 2.
 
-.. table:: Table 5. Resets and test controls at the chip
+.. table:: Table 7. Resets and test controls at the chip
 
    ==========  ========================================  ========================================
    Port        At the chip                               Arcs in the models
@@ -257,12 +304,13 @@ lengths and the sharing of ``rst_n`` are given in section 2.
 
 ``scan_en`` reaches every scan flop and stage clock gate through its own
 buffer tree. Shift mode gives it an input budget of 0 to 1,250 ps against the
-core clock's mean arrival (the Malaita-RC specification, section 10.6), and
-sign-off times it to all 16,490 of those pins, with both the shift and the
-capture paths at 5 ns. In the release run its worst setup slack was +2,388.7
-ps at SS and its worst hold slack +17.7 ps at FF, so the chip must move
-``scan_en`` no later than 1,250 ps after the test clocks' edge at the block's
-pins and never before it. The scan chains are described in section 6.
+core clock's mean arrival in both grades (the Malaita-RC specification,
+section 10.6), and sign-off times it to all 16,566 of those pins, with both
+the shift and the capture paths at 5 ns. In the release runs of both grades
+its worst setup slack was +2,343.3 ps at SS and its worst hold slack
++23.5 ps at FF. The chip must therefore move ``scan_en`` no later
+than 1,250 ps after the test clocks' edge at the block's pins and never before
+it. The scan chains are described in section 6.
 
 5  Physical integration
 =======================
@@ -312,8 +360,9 @@ progress, because a run uses the copy taken at its START.
 8  Sign-off status
 ==================
 
-The sign-off command passes every check on the layout recorded in the run
-table (runs/), with the figures of its run record. The README holds the
+The sign-off configurations of both grades, 1.25 GHz at 800 ps and 1.11 GHz
+at 900 ps, give SIGNOFF PASS on the release layout of commit c1be99d,
+with the figures of its run record in the run table (runs/). The README holds the
 table of targets against measured results.
 
 9  Known limitations
@@ -329,9 +378,10 @@ design. None of them breaks a limit of the specification.
 - The Liberty models are functional, with ``scan_en`` and ``test_mode`` at
   0, and hold none of the block's exceptions (section 4.1). The hand-off
   constraints fix each port budget to one register clock pin of the final
-  netlist. Read in OpenSTA rather than the layout tool's timer, the same
-  files gave hold slack at FF about 3 ps smaller on the previous release
-  layout (6.6 against 9.5 ps).
+  netlist. Read in OpenSTA rather than the layout tool's timer, the
+  functional files of the layout of commit 09c7c97, before release 1.0, gave
+  hold slack at FF about 3 ps smaller (6.6 against 9.5 ps). The reading has
+  not been repeated since.
 - ``m_axi_arready`` is not registered at the boundary (see the Malaita-RC
   interface, section 1).
 - The scan flush and the reset X-check simulate the routed netlist without
@@ -348,3 +398,7 @@ design. None of them breaks a limit of the specification.
   which the proof takes as either value. The proof passes with it.
 - The bank pair channels are 21.5 um against a floor of 20 um. A netlist
   about 5% smaller would need the floorplan set again.
+- Global routing of the release layout ends with 9 overflowed gcells after
+  the repair on global routes (12 before it), each one track over the
+  adjusted capacity with free tracks left, where the layout flow aims at
+  none. Detailed routing ends with no violations.

@@ -14,8 +14,10 @@ loop runs from the write stage's data register (``write_data``) through the
 4:1 select and the 32-bit saturating add back to ``write_data``, and no
 multicycle or false path may cover it (the Malaita-RC specification,
 sections 5.3 and 12.3). The figures below come from the release run of
-commit 9e60109 (run record "Closure and release 1.0"). Its final layout was
-timed in both modes with the constraints of that commit and with the
+commit c1be99d (run record "Release 1.2"). Its final layout was
+timed in both modes at a core period of 800 ps, the period at which the
+layout is closed for the 1.25 GHz grade (the specification, section 13),
+with the constraints of that commit (``CORE_PERIOD=800``) and with the
 layout's own extraction of the final database.
 
 The record was made in the clone of that run, after sign-off, by the
@@ -42,70 +44,79 @@ and cycle are in ps.
 
 .. table:: Table 1. Loop setup slack by bank, functional mode, SS
 
-   ==== ========== =========== ========== ========== ============================= ============================
-   Bank Slack (ps) Period (ps) Cycle (ps) Clocks     Startpoint                    Endpoint
-   ==== ========== =========== ========== ========== ============================= ============================
-      0       41.8       900.0      900.0 clk to clk ``write_data[2]$_DFF_P_/QN``  ``write_data[4]$_DFF_P_/D``
-      1       33.8       900.0      900.0 clk to clk ``write_data[7]$_DFF_P_/QN``  ``write_data[28]$_DFF_P_/D``
-      2       31.4       900.0      900.0 clk to clk ``write_data[2]$_DFF_P_/QN``  ``write_data[27]$_DFF_P_/D``
-      3       56.3       900.0      900.0 clk to clk ``write_data[10]$_DFF_P_/QN`` ``write_data[8]$_DFF_P_/D``
-      4       52.0       900.0      900.0 clk to clk ``write_data[6]$_DFF_P_/QN``  ``write_data[27]$_DFF_P_/D``
-      5       41.8       900.0      900.0 clk to clk ``write_data[7]$_DFF_P_/QN``  ``write_data[1]$_DFF_P_/D``
-      6       29.8       900.0      900.0 clk to clk ``write_data[14]$_DFF_P_/QN`` ``write_data[0]$_DFF_P_/D``
-      7       37.3       900.0      900.0 clk to clk ``write_data[2]$_DFF_P_/QN``  ``write_data[24]$_DFF_P_/D``
-      8       57.0       900.0      900.0 clk to clk ``write_data[7]$_DFF_P_/QN``  ``write_data[27]$_DFF_P_/D``
-      9       24.0       900.0      900.0 clk to clk ``write_data[9]$_DFF_P_/QN``  ``write_data[27]$_DFF_P_/D``
-     10       44.2       900.0      900.0 clk to clk ``write_data[7]$_DFF_P_/QN``  ``write_data[27]$_DFF_P_/D``
-     11       93.4       900.0      900.0 clk to clk ``write_data[2]$_DFF_P_/QN``  ``write_data[6]$_DFF_P_/D``
-     12       35.8       900.0      900.0 clk to clk ``write_data[3]$_DFF_P_/QN``  ``write_data[7]$_DFF_P_/D``
-     13       87.8       900.0      900.0 clk to clk ``write_data[1]$_DFF_P_/QN``  ``write_data[28]$_DFF_P_/D``
-     14       82.3       900.0      900.0 clk to clk ``write_data[10]$_DFF_P_/QN`` ``write_data[21]$_DFF_P_/D``
-     15       35.0       900.0      900.0 clk to clk ``write_data[9]$_DFF_P_/QN``  ``write_data[27]$_DFF_P_/D``
-   ==== ========== =========== ========== ========== ============================= ============================
+   ==== ========== =========== ========== ========== ============================ ============================
+   Bank Slack (ps) Period (ps) Cycle (ps) Clocks     Startpoint                   Endpoint
+   ==== ========== =========== ========== ========== ============================ ============================
+      0       97.6       800.0      800.0 clk to clk ``from_oldest$_DFF_P_/QN``   ``write_data[27]$_DFF_P_/D``
+      1       88.6       800.0      800.0 clk to clk ``from_recent$_DFF_P_/QN``   ``write_data[1]$_DFF_P_/D``
+      2       83.4       800.0      800.0 clk to clk ``from_oldest$_DFF_P_/QN``   ``write_data[27]$_DFF_P_/D``
+      3      103.1       800.0      800.0 clk to clk ``from_write$_DFF_P_/QN``    ``write_data[26]$_DFF_P_/D``
+      4       96.3       800.0      800.0 clk to clk ``write_data[0]$_DFF_P_/QN`` ``write_data[16]$_DFF_P_/D``
+      5      105.8       800.0      800.0 clk to clk ``from_write$_DFF_P_/QN``    ``write_data[22]$_DFF_P_/D``
+      6       93.6       800.0      800.0 clk to clk ``write_data[0]$_DFF_P_/QN`` ``write_data[5]$_DFF_P_/D``
+      7       96.9       800.0      800.0 clk to clk ``write_data[0]$_DFF_P_/QN`` ``write_data[6]$_DFF_P_/D``
+      8      101.0       800.0      800.0 clk to clk ``from_recent$_DFF_P_/QN``   ``write_data[27]$_DFF_P_/D``
+      9      109.3       800.0      800.0 clk to clk ``from_oldest$_DFF_P_/QN``   ``write_data[26]$_DFF_P_/D``
+     10       87.4       800.0      800.0 clk to clk ``write_data[9]$_DFF_P_/QN`` ``write_data[2]$_DFF_P_/D``
+     11      113.0       800.0      800.0 clk to clk ``write_data[1]$_DFF_P_/QN`` ``write_data[5]$_DFF_P_/D``
+     12      104.8       800.0      800.0 clk to clk ``from_oldest$_DFF_P_/QN``   ``write_data[15]$_DFF_P_/D``
+     13       94.4       800.0      800.0 clk to clk ``from_write$_DFF_P_/QN``    ``write_data[15]$_DFF_P_/D``
+     14       86.1       800.0      800.0 clk to clk ``write_data[6]$_DFF_P_/QN`` ``write_data[31]$_DFF_P_/D``
+     15       87.3       800.0      800.0 clk to clk ``from_array$_DFF_P_/QN``    ``write_data[23]$_DFF_P_/D``
+   ==== ========== =========== ========== ========== ============================ ============================
 
 .. table:: Table 2. Loop setup slack by bank, functional mode, FF
 
-   ==== ========== =========== ========== ========== ============================= ============================
-   Bank Slack (ps) Period (ps) Cycle (ps) Clocks     Startpoint                    Endpoint
-   ==== ========== =========== ========== ========== ============================= ============================
-      0      431.3       900.0      900.0 clk to clk ``write_data[2]$_DFF_P_/QN``  ``write_data[4]$_DFF_P_/D``
-      1      428.2       900.0      900.0 clk to clk ``write_data[7]$_DFF_P_/QN``  ``write_data[24]$_DFF_P_/D``
-      2      438.8       900.0      900.0 clk to clk ``write_data[2]$_DFF_P_/QN``  ``write_data[26]$_DFF_P_/D``
-      3      437.5       900.0      900.0 clk to clk ``write_data[10]$_DFF_P_/QN`` ``write_data[6]$_DFF_P_/D``
-      4      448.0       900.0      900.0 clk to clk ``write_data[6]$_DFF_P_/QN``  ``write_data[0]$_DFF_P_/D``
-      5      437.8       900.0      900.0 clk to clk ``write_data[7]$_DFF_P_/QN``  ``write_data[1]$_DFF_P_/D``
-      6      442.1       900.0      900.0 clk to clk ``write_data[14]$_DFF_P_/QN`` ``write_data[0]$_DFF_P_/D``
-      7      429.8       900.0      900.0 clk to clk ``write_data[2]$_DFF_P_/QN``  ``write_data[24]$_DFF_P_/D``
-      8      446.6       900.0      900.0 clk to clk ``write_data[7]$_DFF_P_/QN``  ``write_data[30]$_DFF_P_/D``
-      9      448.2       900.0      900.0 clk to clk ``write_data[1]$_DFF_P_/QN``  ``write_data[27]$_DFF_P_/D``
-     10      446.4       900.0      900.0 clk to clk ``write_data[7]$_DFF_P_/QN``  ``write_data[14]$_DFF_P_/D``
-     11      457.2       900.0      900.0 clk to clk ``write_data[2]$_DFF_P_/QN``  ``write_data[18]$_DFF_P_/D``
-     12      428.4       900.0      900.0 clk to clk ``write_data[3]$_DFF_P_/QN``  ``write_data[7]$_DFF_P_/D``
-     13      467.9       900.0      900.0 clk to clk ``write_data[1]$_DFF_P_/QN``  ``write_data[28]$_DFF_P_/D``
-     14      463.2       900.0      900.0 clk to clk ``write_data[10]$_DFF_P_/QN`` ``write_data[21]$_DFF_P_/D``
-     15      432.5       900.0      900.0 clk to clk ``write_data[9]$_DFF_P_/QN``  ``write_data[19]$_DFF_P_/D``
-   ==== ========== =========== ========== ========== ============================= ============================
+   ==== ========== =========== ========== ========== ========================== ============================
+   Bank Slack (ps) Period (ps) Cycle (ps) Clocks     Startpoint                 Endpoint
+   ==== ========== =========== ========== ========== ========================== ============================
+      0      394.3       800.0      800.0 clk to clk ``from_oldest$_DFF_P_/QN`` ``write_data[5]$_DFF_P_/D``
+      1      388.1       800.0      800.0 clk to clk ``from_recent$_DFF_P_/QN`` ``write_data[1]$_DFF_P_/D``
+      2      397.0       800.0      800.0 clk to clk ``from_oldest$_DFF_P_/QN`` ``write_data[1]$_DFF_P_/D``
+      3      395.2       800.0      800.0 clk to clk ``from_oldest$_DFF_P_/QN`` ``write_data[30]$_DFF_P_/D``
+      4      398.9       800.0      800.0 clk to clk ``from_write$_DFF_P_/QN``  ``write_data[17]$_DFF_P_/D``
+      5      398.0       800.0      800.0 clk to clk ``from_write$_DFF_P_/QN``  ``write_data[29]$_DFF_P_/D``
+      6      389.3       800.0      800.0 clk to clk ``from_oldest$_DFF_P_/QN`` ``write_data[5]$_DFF_P_/D``
+      7      391.9       800.0      800.0 clk to clk ``from_recent$_DFF_P_/QN`` ``write_data[6]$_DFF_P_/D``
+      8      410.8       800.0      800.0 clk to clk ``from_oldest$_DFF_P_/QN`` ``write_data[7]$_DFF_P_/D``
+      9      399.5       800.0      800.0 clk to clk ``from_oldest$_DFF_P_/QN`` ``write_data[26]$_DFF_P_/D``
+     10      395.9       800.0      800.0 clk to clk ``from_recent$_DFF_P_/QN`` ``write_data[2]$_DFF_P_/D``
+     11      403.4       800.0      800.0 clk to clk ``from_oldest$_DFF_P_/QN`` ``write_data[0]$_DFF_P_/D``
+     12      395.1       800.0      800.0 clk to clk ``from_oldest$_DFF_P_/QN`` ``write_data[0]$_DFF_P_/D``
+     13      401.4       800.0      800.0 clk to clk ``from_write$_DFF_P_/QN``  ``write_data[15]$_DFF_P_/D``
+     14      395.4       800.0      800.0 clk to clk ``from_write$_DFF_P_/QN``  ``write_data[31]$_DFF_P_/D``
+     15      398.0       800.0      800.0 clk to clk ``from_oldest$_DFF_P_/QN`` ``write_data[0]$_DFF_P_/D``
+   ==== ========== =========== ========== ========== ========================== ============================
 
-The worst bank at SS is bank 9 with +24.0 ps, against +15.6 ps for the
+Every bank passes in one 800 ps cycle with no exception, at both corners.
+The worst bank at SS is bank 2 with +83.4 ps, against +43.2 ps for the
 worst path of the whole block in the flow's timing (run record "Path
-reports"). At FF the worst bank is bank 1 with +428.2 ps. In every bank the
-worst loop path starts and ends in ``write_data``, at both corners. In shift
-mode the timer also checks these D inputs, over one 5,000 ps cycle,
-although the flops then take their scan inputs. The check requires one
-cycle there as well, and the worst bank in shift mode has +4,076.0 ps at
-SS.
+reports"). At FF the worst bank is bank 1 with +388.1 ps. Every worst path
+ends in ``write_data``. At SS it starts in ``write_data`` in six banks and
+at one of the select flags of the 4:1 select (``from_write``,
+``from_recent``, ``from_oldest`` or ``from_array``) in the other ten, and at
+FF it starts at a select flag in every bank. In shift mode the timer also
+checks these D inputs, over one 5,000 ps cycle. The check requires one
+cycle there as well, and the worst bank in shift mode has +4,235.4 ps at
+SS (bank 2).
+
+No hold-delay cell lies on any bank's loop path. The count of hold-delay
+cells by bank, which ``make records`` also wrote, gives 0 on the
+``write_data`` loop for each of the 16 banks, and counts 1,074 hold-delay
+cells with the banks' write ports. The worst loop
+path at SS in section 3 carries none either.
 
 3  Worst loop path at SS
 ========================
 
 The worst loop path at SS is reproduced in full below, with the launch and
-capture clocks expanded through the tree and bank 9's back-stage clock gate.
+capture clocks expanded through the tree and bank 2's back-stage clock gate.
 
 .. code-block:: text
 
-   Startpoint: g_bank[9].u_bank.write_data[9]$_DFF_P_
+   Startpoint: g_bank[2].u_bank.from_oldest$_DFF_P_
                (rising edge-triggered flip-flop clocked by clk)
-   Endpoint: g_bank[9].u_bank.write_data[27]$_DFF_P_
+   Endpoint: g_bank[2].u_bank.write_data[27]$_DFF_P_
              (rising edge-triggered flip-flop clocked by clk)
    Path Group: clk
    Path Type: max
@@ -116,63 +127,59 @@ capture clocks expanded through the tree and bank 9's back-stage clock gate.
    -----------------------------------------------------------------------------
                              0.00    0.00   clock clk (rise edge)
                              0.00    0.00   clock source latency
-        1    2.42   15.94    4.06    4.06 ^ clk (in)
-        1   15.69   21.16   24.31   28.37 ^ clkbuf_0_clk/Y (BUFx16f_ASAP7_75t_L)
-        4   28.41   33.65   45.84   74.21 ^ clkbuf_1_0_0_clk/Y (BUFx16f_ASAP7_75t_L)
-        4   18.80   28.63   42.02  116.23 ^ clkbuf_2_3__f_clk/Y (BUFx12f_ASAP7_75t_L)
-        2   13.21   21.08   31.82  148.06 ^ clkbuf_3_4__f_clk/Y (BUFx12f_ASAP7_75t_L)
-        4   22.68   31.63   31.09  179.14 ^ clkbuf_leaf_24_clk/Y (BUFx12f_ASAP7_75t_L)
-        8   22.78   35.13   34.89  214.03 ^ g_bank[9].u_bank.back_gate.icg/GCLK (ICGx8DC_ASAP7_75t_SL)
-       28   16.76   24.59   33.24  247.28 ^ clkbuf_leaf_7__018225_/Y (BUFx12f_ASAP7_75t_L)
-                    24.95    1.71  248.98 ^ g_bank[9].u_bank.write_data[9]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-        2    1.43   39.91   91.51  340.49 v g_bank[9].u_bank.write_data[9]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
-        1    0.40   23.56   82.97  423.47 v hold16977/Y (HB3xp67_ASAP7_75t_R)
-        1    0.39   13.29   33.46  456.92 v hold21549/Y (HB1xp67_ASAP7_75t_R)
-        1    1.21   25.46   37.35  494.27 v hold20433/Y (HB1xp67_ASAP7_75t_R)
-        4   13.72   86.81   46.27  540.54 ^ _091342_/Y (INVx2_ASAP7_75t_L)
-        4    3.10   55.49   85.26  625.80 ^ _102142_/Y (AO221x1_ASAP7_75t_R)
-        2    1.00   15.40   44.79  670.59 ^ _102397_/Y (OR2x2_ASAP7_75t_R)
-        1    0.53   23.43   33.83  704.42 ^ _102400_/Y (AO332x1_ASAP7_75t_R)
-        2    2.49   32.97   38.70  743.12 ^ remap15584/Y (AO221x1_ASAP7_75t_SL)
-        2    1.81   46.94   23.14  766.27 v _124351_/Y (AOI221x1_ASAP7_75t_SL)
-        2    1.18   27.60   16.31  782.58 ^ _124353_/Y (NOR2x1_ASAP7_75t_SL)
-        2    1.28   24.41   34.86  817.44 ^ _124355_/Y (OA332x1_ASAP7_75t_SL)
-        1    1.44   20.35   19.64  837.08 v _124356_/Y (INVx1_ASAP7_75t_R)
-        1    0.66   60.07   32.91  869.99 ^ _124370_/CON (FAx1_ASAP7_75t_R)
-        1    1.72   28.64   16.63  886.62 v _124371_/Y (INVx1_ASAP7_75t_SL)
-        1    1.49   80.35   48.49  935.11 ^ _124372_/CON (FAx1_ASAP7_75t_R)
-        1    0.88   46.16   33.41  968.53 v _124373_/CON (FAx1_ASAP7_75t_L)
-        1    0.72   15.30   59.92 1028.45 ^ _124374_/Y (XOR2x2_ASAP7_75t_R)
-        1    0.62   15.42   28.86 1057.31 ^ _127159_/Y (OA211x2_ASAP7_75t_L)
-                    15.42    0.04 1057.35 ^ g_bank[9].u_bank.write_data[27]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
-                                  1057.35   data arrival time
+        1    2.73   16.90    4.55    4.55 ^ clk (in)
+        1   16.54   22.03   24.92   29.47 ^ clkbuf_0_clk/Y (BUFx16f_ASAP7_75t_L)
+        4   32.05   37.05   48.00   77.47 ^ clkbuf_1_0__f_clk/Y (BUFx16f_ASAP7_75t_L)
+        9   36.96   48.74   49.43  126.90 ^ clkbuf_leaf_0_clk/Y (BUFx12f_ASAP7_75t_L)
+       10   34.32   45.61   50.55  177.44 ^ clkbuf_3_0__f_clk/Y (BUFx12f_ASAP7_75t_L)
+        1    5.97   13.63   34.04  211.48 ^ clkbuf_leaf_12_clk/Y (BUFx12f_ASAP7_75t_L)
+        8   22.94   34.61   25.46  236.95 ^ g_bank[2].u_bank.back_gate.icg/GCLK (ICGx8DC_ASAP7_75t_SL)
+       29   17.37   25.01   33.72  270.67 ^ clkbuf_leaf_1__018294_/Y (BUFx12f_ASAP7_75t_L)
+                    25.04    0.53  271.20 ^ g_bank[2].u_bank.from_oldest$_DFF_P_/CLK (SDFHx2_ASAP7_75t_SL)
+       14    9.18   59.14   77.99  349.19 v g_bank[2].u_bank.from_oldest$_DFF_P_/QN (SDFHx2_ASAP7_75t_SL)
+       20   16.63   51.09   46.78  395.98 v rebuffer6349/Y (BUFx3_ASAP7_75t_SL)
+        3    3.46   43.99   74.35  470.33 v _093390_/Y (OA331x1_ASAP7_75t_L)
+        2    2.11   37.87   26.89  497.22 ^ _102635_/Y (NOR2x1_ASAP7_75t_L)
+        2    2.00   51.00   35.12  532.33 v _102636_/CON (FAx1_ASAP7_75t_L)
+        2    2.22   34.36   56.05  588.39 v _112457_/Y (OA331x1_ASAP7_75t_L)
+        3    3.32   20.97   34.02  622.41 v _112458_/Y (OA21x2_ASAP7_75t_SL)
+        3    3.47   39.16   46.16  668.57 v _112575_/Y (OA331x1_ASAP7_75t_SL)
+        2    1.90   33.88   20.74  689.31 ^ _112576_/Y (OAI21x1_ASAP7_75t_SL)
+        1    1.81   23.94   19.00  708.31 v _112577_/Y (INVx1_ASAP7_75t_L)
+        1    1.48   81.63   47.00  755.31 ^ _112584_/CON (FAx1_ASAP7_75t_R)
+        1    1.57   55.16   40.83  796.14 v _112585_/CON (FAx1_ASAP7_75t_L)
+        1    0.95   64.50   38.10  834.24 ^ _112586_/CON (FAx1_ASAP7_75t_L)
+        1    1.07   17.07   69.41  903.66 v _112587_/Y (XNOR2x2_ASAP7_75t_R)
+        1    0.69   27.85   14.45  918.10 ^ _119188_/Y (AOI21x1_ASAP7_75t_L)
+                    27.85    0.05  918.15 ^ g_bank[2].u_bank.write_data[27]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                                   918.15   data arrival time
 
-                           900.00  900.00   clock clk (rise edge)
-                             0.00  900.00   clock source latency
-        1    1.80   14.24    2.76  902.76 ^ clk (in)
-        1   15.08   20.61   21.41  924.17 ^ clkbuf_0_clk/Y (BUFx16f_ASAP7_75t_L)
-        4   26.28   31.54   39.96  964.13 ^ clkbuf_1_0_0_clk/Y (BUFx16f_ASAP7_75t_L)
-        4   16.68   25.90   36.21 1000.34 ^ clkbuf_2_3__f_clk/Y (BUFx12f_ASAP7_75t_L)
-        2   12.14   19.68   27.19 1027.53 ^ clkbuf_3_4__f_clk/Y (BUFx12f_ASAP7_75t_L)
-        4   16.94   25.10   25.68 1053.21 ^ clkbuf_leaf_24_clk/Y (BUFx12f_ASAP7_75t_L)
-        8   18.52   29.30   27.19 1080.40 ^ g_bank[9].u_bank.back_gate.icg/GCLK (ICGx8DC_ASAP7_75t_SL)
-       32   15.06   22.46   26.88 1107.28 ^ clkbuf_leaf_5__018225_/Y (BUFx12f_ASAP7_75t_L)
-                    22.65    1.08 1108.36 ^ g_bank[9].u_bank.write_data[27]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-                           -27.00 1081.36   clock uncertainty
-                            33.63 1114.99   clock reconvergence pessimism
-                           -33.62 1081.37   library setup time
-                                  1081.37   data required time
+                           800.00  800.00   clock clk (rise edge)
+                             0.00  800.00   clock source latency
+        1    2.12   15.12    3.22  803.22 ^ clk (in)
+        1   15.93   21.49   21.90  825.12 ^ clkbuf_0_clk/Y (BUFx16f_ASAP7_75t_L)
+        4   29.92   34.94   41.99  867.11 ^ clkbuf_1_0__f_clk/Y (BUFx16f_ASAP7_75t_L)
+        9   32.08   42.83   42.04  909.15 ^ clkbuf_leaf_0_clk/Y (BUFx12f_ASAP7_75t_L)
+       10   29.85   40.21   42.60  951.75 ^ clkbuf_3_0__f_clk/Y (BUFx12f_ASAP7_75t_L)
+        1    3.76   11.19   28.10  979.85 ^ clkbuf_leaf_12_clk/Y (BUFx12f_ASAP7_75t_L)
+        8   18.69   28.97   20.58 1000.43 ^ g_bank[2].u_bank.back_gate.icg/GCLK (ICGx8DC_ASAP7_75t_SL)
+       28   13.56   20.64   27.19 1027.62 ^ clkbuf_leaf_6__018294_/Y (BUFx12f_ASAP7_75t_L)
+                    20.75    0.77 1028.40 ^ g_bank[2].u_bank.write_data[27]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                           -27.00 1001.40   clock uncertainty
+                            36.52 1037.92   clock reconvergence pessimism
+                           -36.33 1001.59   library setup time
+                                  1001.59   data required time
    -----------------------------------------------------------------------------
-                                  1081.37   data required time
-                                  -1057.35   data arrival time
+                                  1001.59   data required time
+                                  -918.15   data arrival time
    -----------------------------------------------------------------------------
-                                    24.02   slack (MET)
+                                    83.43   slack (MET)
 
-Both ends are clocked through bank 9's back-stage gate
-(``g_bank[9].u_bank.back_gate.icg``), so the two clock paths share all but
-their last buffer. Three hold buffers (``hold16977``, ``hold21549`` and
-``hold20433``) lie between ``write_data[9]`` and the inverter ``_091342_``,
-with 82.97, 33.46 and 37.35 ps.
+Both ends are clocked through bank 2's back-stage gate
+(``g_bank[2].u_bank.back_gate.icg``), so the two clock paths share all but
+their last buffer. The path starts at the select flag ``from_oldest``,
+which drives the 4:1 select through a buffer with a fanout of 20, and
+passes the adder's carry cells into ``write_data[27]``.
 
 4  Exceptions
 =============
@@ -188,19 +195,19 @@ is clear of it.
    ===== =================================================================== ===== ================
    Mode  Exception                                                           Loop  Judged by
    ===== =================================================================== ===== ================
-   func  ``set_max_delay -ignore_clock_latency -from clk -to hclk 900.0000`` clear end clock hclk
-   func  ``set_max_delay -ignore_clock_latency -from hclk -to clk 900.0000`` clear start clock hclk
-   func  ``set_max_delay -ignore_clock_latency -from rst_n 900.0000``        clear start port rst_n
+   func  ``set_max_delay -ignore_clock_latency -from clk -to hclk 800.0000`` clear end clock hclk
+   func  ``set_max_delay -ignore_clock_latency -from hclk -to clk 800.0000`` clear start clock hclk
+   func  ``set_max_delay -ignore_clock_latency -from rst_n 800.0000``        clear start port rst_n
    func  ``set_false_path -hold -from clk -to hclk``                         clear end clock hclk
    func  ``set_false_path -hold -from hclk -to clk``                         clear start clock hclk
    func  ``set_false_path -hold -from rst_n``                                clear start port rst_n
-   shift ``set_max_delay -ignore_clock_latency -from rst_n 900.0000``        clear start port rst_n
+   shift ``set_max_delay -ignore_clock_latency -from rst_n 800.0000``        clear start port rst_n
    shift ``set_false_path -hold -from rst_n``                                clear start port rst_n
    ===== =================================================================== ===== ================
 
 The case analysis and the derates of table 4 are not exceptions, but they
 change how the loop is timed. They are those of the constraints of commit
-9e60109 and of the functional constraints that the check wrote back.
+c1be99d and of the functional constraints that the check wrote back.
 
 .. table:: Table 4. Other constraints that bear on the loop
 
@@ -210,8 +217,8 @@ change how the loop is timed. They are those of the constraints of commit
    func  ``set_case_analysis 0`` on ``scan_en`` and   case      the flops take their D inputs and the
          ``test_mode``                                          bank's clock gates follow their enables,
                                                                 as in operation
-   shift ``set_case_analysis 1`` on ``scan_en`` and   case      the D inputs stay timed (512 of 512
-         ``test_mode``                                          endpoints), over one 5,000 ps cycle
+   shift ``set_case_analysis 1`` on ``test_mode``,    case      the D inputs stay timed (512 of 512
+         ``scan_en`` left free                                  endpoints), over one 5,000 ps cycle
    both  ``set_timing_derate``, 0.95 and 1.05 on      derate    applies to the loop as to every path
          cells and nets, 0.90 and 1.10 on the macros
    ===== ============================================ ========= ===========================================
@@ -229,21 +236,21 @@ summary lines and its verdicts are reproduced below.
    shift shift_slow endpoints 512, timed 512, untimed 0, wrong check 0
    func  fast       endpoints 512, timed 512, untimed 0, wrong check 0
    shift shift_fast endpoints 512, timed 512, untimed 0, wrong check 0
-   func  clear set_max_delay -ignore_clock_latency -from clk -to hclk 900.0000 | end clock hclk
-   func  clear set_max_delay -ignore_clock_latency -from hclk -to clk 900.0000 | start clock hclk
-   func  clear set_max_delay -ignore_clock_latency -from rst_n 900.0000 | start port rst_n
+   func  clear set_max_delay -ignore_clock_latency -from clk -to hclk 800.0000 | end clock hclk
+   func  clear set_max_delay -ignore_clock_latency -from hclk -to clk 800.0000 | start clock hclk
+   func  clear set_max_delay -ignore_clock_latency -from rst_n 800.0000 | start port rst_n
    func  clear set_false_path -hold -from clk -to hclk | end clock hclk
    func  clear set_false_path -hold -from hclk -to clk | start clock hclk
    func  clear set_false_path -hold -from rst_n | start port rst_n
-   shift clear set_max_delay -ignore_clock_latency -from rst_n 900.0000 | start port rst_n
+   shift clear set_max_delay -ignore_clock_latency -from rst_n 800.0000 | start port rst_n
    shift clear set_false_path -hold -from rst_n | start port rst_n
-   bank_loop: PASS at slow, every bank's loop meets one 900 ps cycle with no exception
-   bank_loop: PASS at fast, every bank's loop meets one 900 ps cycle with no exception
+   bank_loop: PASS at slow, every bank's loop meets one 800 ps cycle with no exception
+   bank_loop: PASS at fast, every bank's loop meets one 800 ps cycle with no exception
 
 5  Check seen to fail
 =====================
 
-The check was run at SS on the previous release layout (commit 09c7c97),
+The check was run at SS on an earlier layout (commit 09c7c97),
 with a copy of the functional constraints, kept outside the repository, to
 which two lines were added. One gave bit 3 of bank 7's ``write_data`` a
 two-cycle setup multicycle, and the other set a false path from bit 5 of
@@ -265,15 +272,18 @@ A second copy showed the two other outcomes. A false path from clk to bank
 cell of bank 15's adder (``-through`` only) was counted as touching every
 bank, so the check failed for 16 banks.
 
+This test was made at 900 ps on that layout and was not repeated on the
+release 1.2 layout.
+
 6  Not checked
 ==============
 
 Hold on the loop is not part of this check. It is covered with every other
 path by the sign-off's slack check. The figures rest on the extraction that
 the check runs on the final database in its own session, not on the
-sign-off's. The flow's extraction gave the block's worst setup path
-+15.6 ps, where the sign-off's own extraction gave +25.2 ps. Paths from
-the macro's read port into the add stage end in ``add_stored``, one stage
-before the loop, and are not listed here. Which hold path the three hold
-buffers on bank 9's loop path serve, and whether they could sit off the
-loop, was not looked into.
+sign-off's. At 800 ps the flow's extraction gave the block's worst setup
+path +43.2 ps at SS and its worst hold path +7.1 ps at FF, where the
+sign-off's own extraction gave +45.5 ps and +5.1 ps. Paths from the
+macro's read port into the add stage end in ``add_stored``, one stage
+before the loop, and are not listed here. The layout's loop was not timed
+at the 900 ps period of the 1.11 GHz grade for this record.

@@ -13,7 +13,10 @@ figures come from the sign-off command on the final layout. The RTL is
 frozen as of commit 600c35e, and a later RTL change needs a reason from a
 report, a review or a failing test. Commit 0181f40 gated every macro clock
 pin, with release 1.0's power report as its reason (the Malaita-RC design
-review, table 4), and runs 13 to 19 use that RTL.
+review, table 4), and runs 13 to 19 use that RTL. Commits 4f3b2e1 and
+08b350d changed the RTL for the 1.25 GHz grade, with their reasons in the
+run records "Trial at 800 ps" and "Release 1.2", and runs 22 and 28 on use
+them. Run 35 passed under both grades' configurations.
 
 .. table:: Table 1. Runs
 
@@ -43,9 +46,37 @@ review, table 4), and runs 13 to 19 use that RTL.
    18  setup margin 30 (flow)    936cb50  GDS                +43.2         0     +6.1        57     0     12,922 Release 1.1
    19  whole sign-off, --record  936cb50  SIGNOFF PASS       +52.7         0     +3.7        --     0     12,778 Release 1.1
    20  make signoff, release 1.1 8c40ac2  SIGNOFF PASS       +52.7         0     +3.7        --     0     12,778 Release 1.1
+   21  1.1 RTL at 800 ps (flow)  e8556b1  global route     -90.8 *      -350       --        41    --     13,078 Trial at 800 ps
+   22  lane configuration copy   4f3b2e1  GDS                +44.4         0     +7.7        49     0     13,091 Release 1.2
+       (flow)
+   23  sign-off, run 22 ‡        4f3b2e1  timing, power      +50.6         0     +5.8        --    --         -- Release 1.2
+   24  strip blockage, three     db594ee  GDS                +40.3         0     +4.9    0 to 8     0         -- Release 1.2
+       boxes (flow) ¶
+   25  macro clock feeds, wide   fb0a801  GDS                +57.1         0     +3.5         2     0     13,012 Release 1.2
+       strip (flow)
+   26  whole sign-off 1.25 GHz,  fb0a801  SIGNOFF FAIL       +61.9         0     +6.2        --     0     12,868 Release 1.2
+       run 25 (gatesim)
+   27  placement variants (flow) fb0a801  GDS                   --        --       --   2 to 19     0         -- Release 1.2
+   28  valid outputs gated by    08b350d  GDS                +42.3         0     +6.4        18     0     13,007 Release 1.2
+       rst_n, wide strip (flow)
+   29  strip over banks 6 to 9   3c3c8a1  GDS                +49.5         0     +2.6         6     0     13,025 Release 1.2
+       (flow), clock report FAIL
+   30  skew guard 24 ps (flow),  9f186e5  GDS                +46.3         0     +5.5         9     0     13,061 Release 1.2
+       slew FAIL
+   31  hold 18 ps on routes      d9013dc  GDS                +43.5         0     +6.1         8     0     13,158 Release 1.2
+       (flow), slew FAIL        
+   32  design rules after hold   6f89386  GDS                +43.2         0     +7.1         9     0     13,171 Release 1.2
+       repair (flow)
+   33  whole sign-off 1.25 GHz,  6f89386  SIGNOFF PASS       +45.5         0     +5.1        --     0     13,027 Release 1.2
+       --record, run 32
+   34  whole sign-off 1.11 GHz,  6f89386  SIGNOFF PASS      +145.5         0     +5.1        --     0     13,027 Release 1.2
+       --record, run 32
+   35  make signoff, release 1.2 c1be99d  SIGNOFF PASS       +45.5         0     +5.1        --     0     13,027 Release 1.2
    === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
 
-\* Synthesis's own estimate with ideal clocks, before any layout repair.
+\* Synthesis's own estimate with ideal clocks, before any layout repair. Run
+21 gives the placed figure and the overflow of a global route without its
+repair.
 † Standard cells only. Synthesis's own area figure also counts the macros
 (8,955 um2), and earlier versions of this table gave that figure.
 Overflow counts the congested gcells left after global routing.
@@ -63,3 +94,11 @@ put some macro pins up to 68 ps ahead of the registers around them, for
 5 ps. Its clock slew check failed on a leaf buffer that the scan order had
 left without loads, which the flow now removes. Runs 13, 14, 16 and 17 used copies of the working tree, and run 19
 wrote runs/signoff.csv, so its record check was not applicable.
+¶ Runs 24 and 27 each hold several layouts that differ in one setting,
+compared in the run record "Release 1.2", table 1. Runs 33 and 34 wrote
+runs/signoff.csv, so their record checks were not applicable, and run 35
+gives the 1.25 GHz grade's figures (the 1.11 GHz grade's are in the record). Runs 21 to 32 used the
+working tree of the commit named, before or after it was committed. The
+layouts of runs 30 and 31 passed every own check, and their sign-off runs,
+stopped after the electrical check, found 48 and 49 pins over the slew
+limit at the outputs of delay cells.

@@ -7,74 +7,88 @@ lengths, propagates reference importance backward through the window in
 `LANES` propagation lanes and sixteen accumulator banks, and sends per-block
 quantizer offsets and launch descriptors to the final-pass encoder. Software
 controls it through an AHB-Lite register port. It is one flat ASAP7 block,
-`malaita_rc`, with a 1.11 GHz core clock, two lanes by default, about 84,700
-placed cells and 19 SRAM macros.
+`malaita_rc`, with two lanes by default, about 87,500 placed cells and 19 SRAM
+macros, in two speed grades from one RTL and one layout: 1.25 GHz (800 ps core
+clock) and 1.11 GHz (900 ps).
 
 ![Layout of malaita_rc](doc/layout.png)
 
-**Release 1.1** is commit 8c40ac2. `make signoff` on a clean checkout of that
-commit, with an empty build folder, rebuilt the block from RTL to GDS and
-gave **SIGNOFF PASS**, and every one of the project's own checks passed (run
-record "Release 1.1" in `runs/`). `make handoff` then built the hand-off
-views from the same build. Release 1.1 gates every macro clock pin by its
-port's access, which takes the workload's power from 193.4 mW to 120.9 mW,
-repairs hold at the endpoint pins, which cuts the hold-delay cells from
-6,555 to 1,922, and times `scan_en` in shift mode. Later commits change only
-documents and run records.
+**Release 1.2** is commit c1be99d. `make signoff` on a clean checkout
+of that commit, with an empty build folder, rebuilt the block from RTL to GDS
+once, closed at 800 ps, and ran the sign-off command under both grades'
+configurations: **SIGNOFF PASS** under `malaita_rc_1250` and under
+`malaita_rc`, and every one of the project's own checks passed at 800 ps (run
+record "Release 1.2" in `runs/`). `make handoff` then built the hand-off
+views, with constraints for each grade. Later commits change only documents
+and run records.
 
-**Release 1.0** is commit 9e60109, with the figures of the run record
-"Closure and release 1.0". The current lock adds the testbench and its cases
-exactly as they were in 1.0, and `signoff lock` passes on that commit under
-it, so release 1.0 is rebuilt and signed off as before:
+Earlier releases stay buildable from their commits. The lock now also holds
+the 1.25 GHz grade's limits, which those commits lack, so the file is copied
+in from main first; `signoff lock` then passes on both, and their own
+configuration is unchanged:
 
 ```sh
-git worktree add ../malaita-rc-1.0 9e60109
-cd ../malaita-rc-1.0 && make signoff
+git worktree add ../malaita-rc-1.1 8c40ac2     # release 1.1, or 9e60109 for 1.0
+cd ../malaita-rc-1.1
+git show main:signoff/malaita_rc_1250.limits.toml > signoff/malaita_rc_1250.limits.toml
+make signoff
 ```
 
 ## Targets and results
 
-Every figure comes from the release run of commit 8c40ac2. "Sign-off" rows
-are from the sign-off command; the others name the project's own check or
-the testbench run that measured them.
+Every figure comes from the release run of commit c1be99d, on the one
+layout. "Sign-off" rows are from the sign-off command under the grade named;
+the others name the project's own check or testbench run.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), functional mode | 900 ps; setup not below release 1.0's +25.2 ps | setup slack +52.7 ps (SS), hold slack +3.7 ps (FF) | sign-off |
-| Scan shift, 5 ns on both clocks in phase | 5 ns | setup slack +777.6 ps (SS, the rst_n recovery path), hold slack +3.7 ps (FF) | sign-off |
-| `scan_en` in shift, 0 to 1,250 ps after the test clocks | timed to every pin | 16,490 pins, setup +2,388.7 ps (SS), hold +17.7 ps (FF) | sign-off |
-| Power on the reference workload at TT | at most 135 mW | 120.9 mW (macros 87.2 mW, an estimate) | sign-off |
-| Hold-delay cells | at most half of release 1.0's 6,555, none on an accumulate loop | 1,922, none on a loop | `make records` |
-| Chain 15's lockup-latch hop and `scan_out[15]` | setup and hold in shift | into the latch setup +2,315.9 ps (SS), hold +31.8 ps (FF); out of it +2,234.4 / +2,530.3 ps; `scan_out[15]` +1,815.6 / +53.7 ps (flow timing) | `make records` |
-| Accumulate loop in one cycle, no exception | 900 ps | worst bank 7 at +75.4 ps at SS (flow timing), all 16 banks pass | `make bank-loop` |
-| Rerun cycles x lanes, reference workload | at most 320,000 | 99,859 x 2 = 199,718 | testbench run `workload` |
-| Record-buffer read to accumulator write | at most 22 cycles | 15 (B record), 19 (P record) | `make latency` |
-| Clock insertion / skew, SS, macros included | 380 ps / 60 ps | 272.0 ps / 50.7 ps | `make clock-report` |
-| Clock-path slew, SS and FF, both modes | 75 ps | 71.2 ps at SS, 61.3 ps at FF | `make clock-slew` |
-| Data slew, fanout, capacitance, port budgets | specification's limits | all pass | sign-off |
-| SLVT share of cells | at most 32% | 8.6% | `make vt-share` |
-| Outline, frozen | 1.6:1, at most 34,140 um2 | 233.712 x 146.070 um (1.600:1), 34,138 um2 | sign-off, `make check-floorplan` |
-| Starting utilization | 62% (band 60% to 64%) | 61.9% | `make check-floorplan` |
-| Pin sides and pin map | AXI north, streams east, the rest west | 580 pins on their planned edge, layer, order and pitch | `make check-floorplan` |
-| Scan | 16 balanced chains | 16 chains of 1,026 or 1,027 flops, 1 lockup latch | `make scan-flush` |
-| Routing layers, router violations | M1 to M7 signals, 0 | M2 to M7, 0 | flow, sign-off |
-| Static IR drop per rail | at most 3% | VDD 0.67%, VSS 0.57% (estimates: macro power assumed) | sign-off |
-| DRC, LVS | stock-block rules | 0 violations beyond stock-block rules, LVS clean | sign-off |
-| Synthesized cells | about 83,000 (estimate; LANES set to come nearest) | 70,423 (84,738 placed with scan, tree, taps and buffers) | sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% / 98.1%; 30 of 30 and 20 of 20 | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | sign-off |
+| Target | Limit | 1.25 GHz grade (800 ps) | 1.11 GHz grade (900 ps) | Source |
+|---|---|---|---|---|
+| Core clock at SS (0.63 V, 100 C), functional mode | 800 ps / 900 ps | setup +45.5 ps (SS), hold +5.1 ps (FF) | setup +145.5 ps (SS), hold +5.1 ps (FF) | sign-off |
+| Scan shift, 5 ns on both clocks in phase | 5 ns | setup +85.5 ps (SS, `rst_n` to `m_axi_rready` within one core period), hold +5.1 ps (FF) | setup +185.5 ps, hold +5.1 ps | sign-off |
+| `scan_en` in shift, 0 to 1,250 ps after the test clocks | timed to every pin | 16,566 pins, setup +2,343.3 ps (SS), hold +23.5 ps (FF) | same paths | sign-off |
+| Power on the reference workload at TT | 150 mW / 135 mW | 129.6 mW (macros 90.7 mW, an estimate) | 122.2 mW (macros 87.2 mW) | sign-off |
+| Placed timing at SS before the tree | within about 5% of 800 ps | -22.0 ps (2.8%) | | flow |
+| Global routing overflow | none | 12 gcells after the first route, 9 after its repair (open) | | flow |
+| Accumulate loop in one cycle, no exception | 800 ps | worst bank 2 at +83.4 ps at SS, bank 1 at +388.1 ps at FF (flow timing), all 16 pass | | `make bank-loop` |
+| Hold-delay cells | at their causes, none on an accumulate loop | 3,730, none on a loop | | `make records` |
+| Rerun cycles x lanes, reference workload | at most 320,000 | 99,859 x 2 = 199,718 | same | testbench run `workload` |
+| Record-buffer read to accumulator write | at most 22 cycles | 15 (B record), 19 (P record) | same | `make latency` |
+| Clock insertion / skew, macros included | 380 ps / 60 ps at SS | 288.5 / 56.7 ps at SS, 175.6 / 34.9 ps at FF | same tree | `make clock-report` |
+| Clock-path slew, SS and FF, both modes | 75 ps | 71.4 ps at SS, 54.1 ps at FF | same tree | `make clock-slew` |
+| Data slew, fanout, capacitance, port budgets | specification's limits | all pass | all pass | sign-off |
+| SLVT share of cells | at most 32% | 12.0% of 87,471 | same | `make vt-share` |
+| Outline, frozen | 1.6:1, at most 34,140 um2 | 233.712 x 146.070 um (1.600:1), 34,138 um2 | same | sign-off, `make check-floorplan` |
+| Starting utilization | 62% (band 60% to 64%) | 62.3% (67.3% after scan, taps and buffers) | same | `make check-floorplan` |
+| Pin sides and pin map | AXI north, streams east, the rest west | all pins on their planned edge, layer, order and pitch | same | `make check-floorplan` |
+| Scan | 16 balanced chains | 16 chains, 1 lockup latch, flushed | same | `make scan-flush` |
+| Routing layers, router violations | M1 to M7 signals, 0 | M2 to M7, 0 | same | flow, sign-off |
+| Static IR drop per rail | at most 3% | VDD 0.70%, VSS 0.60% (estimates: macro power assumed) | VDD 0.67%, VSS 0.57% | sign-off |
+| DRC, LVS | stock-block rules | 0 violations beyond stock-block rules, LVS clean | same | sign-off |
+| Synthesized cells | about 83,000 (estimate; LANES set to come nearest) | 71,611 (87,471 placed with scan, tree, taps and buffers) | same | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% / 98.1%; 30 of 30 and 20 of 20 | same | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 28 checks passed | sign-off |
 
 ## Status
 
-Closed: every target of the table. The specification, the reference model,
-the RTL at full size, the testbench (ten runs, bit-exact against the model),
-constraints for the `func` and `shift` modes with design-rule limits,
-synthesis, the layout through a routed ECO stage to GDS, the hand-off views
-and the project's own checks are in place. The outline and pin map are
-frozen with the RTL. The testbench and its cases are locked.
+Closed: every target of the table but one, at both grades. The
+specification, the reference model, the RTL at full size, the testbench (ten
+runs, bit-exact against the model), constraints for the `func` and `shift`
+modes at either grade's period, synthesis, the layout through a routed ECO
+stage to GDS, the hand-off views and the project's own checks are in place.
+The outline and pin map are frozen. The testbench and its cases are locked.
 
 Open, or different from the requirements:
 
+- Global routing ends with overflow: 12 gcells after the first route and 9
+  after the repair on global routes, scattered, each one track over the
+  adjusted capacity with free tracks left. Release 1.1 had 57, most in the
+  crossbar's strip above banks 6 to 9, which a placement blockage now
+  spreads. Six other placements and a full second global route left between
+  0 and 18 after the repair, so the target stays open (run record "Release
+  1.2", section 3). Detailed routing leaves no violation.
+- Hold-delay cells rose to 3,730 from release 1.1's 1,922, because global
+  routes now keep 18 ps of hold, where 10 ps left the ECO to place delay
+  cells among finished cells past the slew limit. None lies on an
+  accumulate loop.
 - The update merge ahead of the crossbar is not built. Measured on the
   workload, it merged under 1% of updates, gained no throughput and lay on
   the crossbar's longest path (Malaita-RC specification, section 8.4).
@@ -84,14 +98,11 @@ Open, or different from the requirements:
 - Figures through the SRAM macros rest on their typical-only timing views and
   are estimates, as are power and IR drop, which use the specification's
   assumed macro power.
-- Two thirds of the remaining hold-delay cells pad macro inputs, which hold
-  for 50 ps after their clock. The macro clocks lead the registers around
-  them only as far as the skew limit and the feed slew allow (run record
-  "Release 1.1", section 3).
 - The flow times both corners in one session, in which the timer drops the
-  fast corner's arcs of the RVT XOR2 and XNOR2 cells, so the flow's hold at
-  up to 140 endpoints read up to 9 ps optimistic on release 1.0's layout.
-  Sign-off, one corner at a time, is not affected.
+  fast corner's arcs of the RVT XOR2 and XNOR2 cells, so the flow's hold can
+  read optimistic there. Sign-off, one corner at a time, is not affected.
+- The latency testbench counts cycles at its own 900 ps clock, and the scan
+  flush runs at the shift period; both are zero-delay simulations.
 - The other known limitations are listed in the Malaita-RC integration
   notes, section 9. Nothing is pending in `signoff/`.
 
@@ -99,11 +110,11 @@ Open, or different from the requirements:
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command. It runs `make ci`: the sign-off command's lock, design, bench, mutant and coverage checks, the latency testbench, synthesis, the layout at full size through detailed routing and the routed ECO stage, the layout gate, the early sign-off on the placed DEF, the floorplan check and the equivalence proof of the routed netlist against the RTL. It ends with `N passed, N failed`. |
+| `.ci/run` | The test command. It runs `make ci`: the sign-off command's lock, design, bench, mutant and coverage checks at 800 ps and the bench at 900 ps, the latency testbench, synthesis, the layout at full size through detailed routing and the routed ECO stage, the layout gate, the early sign-off on the placed DEF, the floorplan check and the equivalence proof of the routed netlist against the RTL. It ends with `N passed, N failed`. |
 | `make bench` | The testbench runs on the RTL. |
 | `make synth`, `make layout` | Synthesis, then the layout stages to GDS under `build/malaita_rc/`. |
-| `make signoff` | Rebuilds from a clean checkout to GDS and runs the sign-off command and the project's own checks. |
-| `make handoff` | The hand-off views from the final database: GDS, abstract LEF, netlist, SPEF, Liberty at SS and FF, SDC by mode. |
+| `make signoff` | Rebuilds from a clean checkout to GDS at 800 ps and runs the sign-off command under both grades' configurations, then the project's own checks. |
+| `make handoff` | The hand-off views from the final database: GDS, abstract LEF, netlist, SPEF, Liberty at SS and FF, SDC by mode for each grade. |
 | `make records` | The excerpts behind the run records: bank loop, worst paths, workload, placement by unit, hold-delay cells. |
 
 The project needs the machine's `signoff` command, which is its sign-off, and
@@ -121,9 +132,9 @@ committed.
 | `model/` | The C reference model, case generator and cycle estimate |
 | `tb/` | The self-checking testbench |
 | `tests/` | Test cases written by the model, the scan and latency testbenches |
-| `constraints/` | `func.sdc` and `shift.sdc` |
+| `constraints/` | `func.sdc` and `shift.sdc`, which read the grade's period from `CORE_PERIOD` |
 | `flow/` | Layout stages, floorplan to GDS with the routed ECO, and the hand-off views |
 | `scripts/` | The project's own checks, the record excerpts and the table generator |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | The sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | The sign-off configuration of each grade, their common settings and the specification's limits |
 | `runs/` | The run table, the run records and `signoff.csv` |
