@@ -61,6 +61,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # A clock gate whose enable is constant would otherwise go
 set_dont_touch [get_cells -hierarchical *.icg]
 
+# Both tie cells of every revision bit stay, so that a revision is metal alone
+set_dont_touch [get_cells -hierarchical {*.tie_high *.tie_low}]
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
