@@ -71,7 +71,8 @@ module ahb_regs #(
   localparam logic [4:0] REG_ID           = 5'd17;
   localparam logic [4:0] REG_LANES        = 5'd18;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D52_0001;
+  localparam logic [15:0] ID_DESIGN   = 16'h4D52;
+  localparam logic [15:0] ID_REVISION = 16'h0001;
 
   typedef struct packed {
     logic [31:9] summary_base;
@@ -504,6 +505,17 @@ module ahb_regs #(
     end
   end
 
+  // revision field of ID
+  logic [15:0]   revision;
+
+  for (genvar i = 0; i < 16; i++) begin : revision_ties
+    revision_bit #(
+      .VALUE (ID_REVISION[i])
+    ) u_bit (
+      .value (revision[i])
+    );
+  end
+
   // Read data is registered at the end of the address phase and taken from
   // the next-state values, so a read right after a write returns the new value.
   logic [31:0]   read_value;
@@ -528,7 +540,7 @@ module ahb_regs #(
         REG_STALL_CYCLES: read_value = stall_cycles;
         REG_DBG_ADDR:     read_value = {15'd0, dbg_address_next};
         REG_DBG_DATA:     read_value = dbg_result;
-        REG_ID:           read_value = ID_VALUE;
+        REG_ID:           read_value = {ID_DESIGN, revision};
         REG_LANES:        read_value = 32'(LANES);
         default:          read_value = 32'd0;
       endcase

@@ -6,6 +6,7 @@ rtl/rc_tables_pkg.sv
 rtl/sync_cell.sv
 rtl/reset_sync.sv
 rtl/clock_gate.sv
+rtl/revision_bit.sv
 rtl/sram_sp_64x256.sv
 rtl/sram_2p_128x64.sv
 rtl/ahb_regs.sv
