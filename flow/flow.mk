@@ -50,7 +50,10 @@ $(LAYOUT_DIR)/5_scan_swap.odb: flow/scan_swap.tcl $(LAYOUT_DIR)/4_pdn.odb $(LAYO
 $(LAYOUT_DIR)/6_place.odb: flow/place.tcl $(LAYOUT_DIR)/5_scan_swap.odb $(LAYOUT_COMMON)
 	$(call layout_stage,$<,$@)
 
-$(LAYOUT_DIR)/7_scan_stitch.odb $(LAYOUT_DIR)/placed.def &: flow/scan_stitch.tcl $(LAYOUT_DIR)/6_place.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/6_1_spares.odb: flow/spares.tcl $(LAYOUT_DIR)/6_place.odb $(LAYOUT_COMMON)
+	$(call layout_stage,$<,$@)
+
+$(LAYOUT_DIR)/7_scan_stitch.odb $(LAYOUT_DIR)/placed.def &: flow/scan_stitch.tcl $(LAYOUT_DIR)/6_1_spares.odb $(LAYOUT_COMMON)
 	$(call layout_stage,$<,$(LAYOUT_DIR)/7_scan_stitch.odb)
 
 $(LAYOUT_DIR)/8_cts.odb: flow/cts.tcl flow/scan_order.tcl $(LAYOUT_DIR)/7_scan_stitch.odb $(LAYOUT_COMMON)
@@ -101,6 +104,16 @@ bank-loop: $(LAYOUT_DIR)/11_final.odb
 	$(call layout_check,scripts/bank_loop.tcl,11_final,bank_loop_slow,slow SS)
 	$(call layout_check,scripts/bank_loop.tcl,11_final,bank_loop_fast,fast FF)
 
+# Every cell within SPARE_REACH um of a spare group that still holds
+# every kind, and the groups' map
+SPARE_KINDS := $(shell awk '/^setting spare_cells/,/^}/' flow/settings.tcl | awk 'NF == 2 && $$1 != "setting" {print $$1}')
+SPARE_REACH := 20
+
+spare-reach: $(LAYOUT_DIR)/final.def
+	@mkdir -p $(LAYOUT_DIR)/reports
+	python3 scripts/spare_reach.py $(LAYOUT_DIR)/final.def --kinds "$(SPARE_KINDS)" --limit $(SPARE_REACH) \
+	    --map $(LAYOUT_DIR)/reports/spare_map.txt | tee $(LAYOUT_DIR)/reports/spare_reach.txt
+
 # Router violations, unrouted nets, open supplies, unconstrained endpoints
 # and slack misses that signoff/pending does not list
 layout-gate: $(LAYOUT_DIR)/11_final.odb
@@ -112,6 +125,6 @@ layout-gate: $(LAYOUT_DIR)/11_final.odb
 place: $(LAYOUT_DIR)/placed.def
 route: $(LAYOUT_DIR)/10_route.odb
 layout: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/layout.png
-layout-checks: check-floorplan clock-report clock-slew vt-share bank-loop
+layout-checks: check-floorplan clock-report clock-slew vt-share bank-loop spare-reach
 
-.PHONY: place route layout layout-checks layout-gate check-floorplan clock-report vt-share bank-loop
+.PHONY: place route layout layout-checks layout-gate check-floorplan clock-report vt-share bank-loop spare-reach

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 6_place
+load_stage 6_1_spares
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -159,6 +159,38 @@ setting place_density   0.66
 # highest density of cells under it in percent.
 setting strip_box       {78.0 35.0 150.0 62.0}
 setting strip_density   40
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Groups of spare cells for metal-only changes, on a grid whose pitch keeps
+# every cell within 20 um of a group, with more around the control units.
+# Sites within spare_halo of a macro, spare_edge of the core's edge or in
+# the crossbar's strip get none. Kinds are named in the instance.
+setting spare_pitch     23.0
+setting spare_halo      2.0
+setting spare_edge      3.0
+setting spare_gap       5.0
+setting spare_row_width 4.0
+setting spare_units     {u_regs u_sequencer u_reader u_offsets}
+setting spare_tie       TIELOx1_ASAP7_75t_L
+setting spare_cells {
+    nand2_0 NAND2x1_ASAP7_75t_L
+    nand2_1 NAND2x1_ASAP7_75t_L
+    nor2_0  NOR2x1_ASAP7_75t_L
+    nor2_1  NOR2x1_ASAP7_75t_L
+    and2    AND2x2_ASAP7_75t_L
+    or2     OR2x2_ASAP7_75t_L
+    inv_0   INVx1_ASAP7_75t_L
+    inv_1   INVx1_ASAP7_75t_L
+    buf     BUFx2_ASAP7_75t_L
+    xor2    XOR2x1_ASAP7_75t_L
+    ao21    AO21x1_ASAP7_75t_L
+    oa21    OA21x2_ASAP7_75t_L
+    mux2    AO22x1_ASAP7_75t_L
+    flop_0  SDFHx1_ASAP7_75t_L
+    flop_1  SDFHx1_ASAP7_75t_L
+}
 setting signal_layers   M2-M7
 setting clock_layers    M5-M7
 

@@ -1,0 +1,231 @@
+# ============================================================================
+# spares.tcl : spare cell groups for metal-only changes
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 6_place
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Group sites
+# ----------------------------------------------------------------------------
+# A square grid of spare_pitch leaves every point of the core within
+# spare_pitch / sqrt(2) of a site. Sites under a macro's halo, in the
+# crossbar's strip or too near the core's edge are dropped.
+set core [$block getCoreArea]
+set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+                   [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+
+set blocked {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend blocked [list [expr {[$box xMin] / double($dbu) - $spare_halo}] [expr {[$box yMin] / double($dbu) - $spare_halo}] \
+                              [expr {[$box xMax] / double($dbu) + $spare_halo}] [expr {[$box yMax] / double($dbu) + $spare_halo}]]
+    }
+}
+lappend blocked $strip_box
+
+proc inside {x y box} {
+    lassign $box x0 y0 x1 y1
+    expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
+}
+
+proc site_free {x y} {
+    lassign $::core_box x0 y0 x1 y1
+    if {$x < $x0 + $::spare_edge || $x > $x1 - $::spare_edge || $y < $y0 + $::spare_edge || $y > $y1 - $::spare_edge} {
+        return 0
+    }
+    foreach box $::blocked {
+        if {[inside $x $y $box]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set sites {}
+set columns [expr {int(ceil(($core_x1 - $core_x0) / $spare_pitch))}]
+set rows    [expr {int(ceil(($core_y1 - $core_y0) / $spare_pitch))}]
+set step_x  [expr {($core_x1 - $core_x0) / $columns}]
+set step_y  [expr {($core_y1 - $core_y0) / $rows}]
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {$core_x0 + ($column + 0.5) * $step_x}]
+        set y [expr {$core_y0 + ($row + 0.5) * $step_y}]
+        if {[site_free $x $y]} {
+            lappend sites [list $x $y grid]
+        }
+    }
+}
+
+# The strip gets none, so groups stand along both its long edges and at both
+# its ends instead, at the grid's pitch, for the cells inside it.
+lassign $strip_box strip_x0 strip_y0 strip_x1 strip_y1
+set strip_columns [expr {int(ceil(($strip_x1 - $strip_x0) / $spare_pitch))}]
+set strip_step [expr {($strip_x1 - $strip_x0) / $strip_columns}]
+set strip_sites {}
+foreach y [list [expr {$strip_y0 - $spare_edge}] [expr {$strip_y1 + $spare_edge}]] {
+    for {set column 0} {$column < $strip_columns} {incr column} {
+        lappend strip_sites [list [expr {$strip_x0 + ($column + 0.5) * $strip_step}] $y]
+    }
+}
+foreach x [list [expr {$strip_x0 - $spare_edge}] [expr {$strip_x1 + $spare_edge}]] {
+    lappend strip_sites [list $x [expr {($strip_y0 + $strip_y1) / 2.0}]]
+}
+foreach point $strip_sites {
+    lassign $point x y
+    set near 0
+    foreach site $sites {
+        if {hypot([lindex $site 0] - $x, [lindex $site 1] - $y) < $spare_gap} {
+            set near 1
+            break
+        }
+    }
+    if {!$near && [site_free $x $y]} {
+        lappend sites [list $x $y strip]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# More groups around the control units
+# ----------------------------------------------------------------------------
+# Each unit gets a group at the centre of its cells and at the centre of
+# each quarter of them, unless a group stands within spare_gap already.
+proc unit_centres {prefix} {
+    set points {}
+    foreach inst [$::block getInsts] {
+        if {[string match "${prefix}.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            lassign [$inst getLocation] x y
+            lappend points [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+        }
+    }
+    set centres {}
+    if {![llength $points]} {
+        return $centres
+    }
+    set mean_x [tcl::mathop::/ [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] [llength $points]]
+    set mean_y [tcl::mathop::/ [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] [llength $points]]
+    lappend centres [list $mean_x $mean_y]
+    foreach {east north} {0 0 0 1 1 0 1 1} {
+        set quarter [lmap point $points {
+            lassign $point x y
+            expr {(($x >= $mean_x) == $east && ($y >= $mean_y) == $north) ? $point : [continue]}
+        }]
+        if {[llength $quarter]} {
+            lappend centres [list \
+                [expr {[tcl::mathop::+ {*}[lmap point $quarter { lindex $point 0 }]] / [llength $quarter]}] \
+                [expr {[tcl::mathop::+ {*}[lmap point $quarter { lindex $point 1 }]] / [llength $quarter]}]]
+        }
+    }
+    return $centres
+}
+
+foreach unit $spare_units {
+    foreach centre [unit_centres $unit] {
+        lassign $centre x y
+        if {![site_free $x $y]} {
+            continue
+        }
+        set near 0
+        foreach site $sites {
+            if {hypot([lindex $site 0] - $x, [lindex $site 1] - $y) < $spare_gap} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            lappend sites [list $x $y $unit]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+# Every input of a group is tied low by the group's own tie cell. The flops
+# take their domain's clock and the scan enable, and are stitched into the
+# chains with the others at the next stage. Groups beside the register
+# block hold two fabric flops.
+set scan_enable_net [$block findNet $scan_enable]
+set clock_nets [dict create \
+    clk  [[$block findBTerm clk] getNet] \
+    hclk [[$block findBTerm hclk] getNet]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set index 0
+set cells 0
+foreach site $sites {
+    lassign $site x y origin
+    set group [format "spare_g%02d" $index]
+    set left_x [expr {int(($x - $spare_row_width / 2.0) * $dbu)}]
+    set row_y [expr {int($y * $dbu)}]
+    set cursor $left_x
+    set row 0
+
+    set tie [odb::dbInst_create $block [$db findMaster $spare_tie] "${group}_tie"]
+    set tie_net [odb::dbNet_create $block "${group}_tie_low"]
+    [$tie findITerm L] connect $tie_net
+    set members [list $tie]
+
+    set flop_clocks [expr {$origin eq "u_regs" ? {hclk hclk} : {clk clk}}]
+    set flop_index 0
+    foreach {kind master} $spare_cells {
+        set inst [odb::dbInst_create $block [$db findMaster $master] "${group}_${kind}"]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+                continue
+            }
+            switch [$mterm getName] {
+                CLK {
+                    $iterm connect [dict get $clock_nets [lindex $flop_clocks $flop_index]]
+                }
+                SE {
+                    $iterm connect $scan_enable_net
+                }
+                SI {
+                }
+                default {
+                    $iterm connect $tie_net
+                }
+            }
+        }
+        if {[string match flop* $kind]} {
+            [$inst findITerm QN] connect [odb::dbNet_create $block "${group}_${kind}_qn"]
+            incr flop_index
+        } else {
+            $inst setDoNotTouch 1
+        }
+        lappend members $inst
+    }
+
+    # Two rows beside the site, legalized at the next stage
+    foreach inst $members {
+        set width [[$inst getMaster] getWidth]
+        if {$cursor + $width > $left_x + $spare_row_width * $dbu && $row == 0} {
+            set cursor $left_x
+            set row 1
+        }
+        $inst setLocation $cursor [expr {$row_y + $row * $row_height}]
+        $inst setPlacementStatus PLACED
+        set cursor [expr {$cursor + $width}]
+    }
+    $tie setDoNotTouch 1
+    $tie_net setDoNotTouch 1
+    incr cells [llength $members]
+    puts [format "spares: %s at %6.1f %6.1f (%s)" $group $x $y $origin]
+    incr index
+}
+global_connect
+
+set total [llength [$block getInsts]]
+puts [format "spares: %d groups, %d cells, %.2f%% of %d" $index $cells [expr {100.0 * $cells / $total}] $total]
+
+save_stage 6_1_spares
+report_stage 6_1_spares groups $index spare_cells $cells
