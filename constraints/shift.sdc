@@ -8,11 +8,8 @@
 # ----------------------------------------------------------------------------
 # CORE_PERIOD is the core clock period of the grade in ps: 900 for 1.11 GHz
 # and 800 for 1.25 GHz. Every reader of these constraints must set it, so
-# that no run falls back to the wrong grade unnoticed. The scan ports get
-# half a core period, so that a chain ending on a fabric flop fits the
-# crossing bound of one core period.
+# that no run falls back to the wrong grade unnoticed.
 set core_period $::env(CORE_PERIOD)
-set scan_budget [expr {$core_period / 2}]
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -74,15 +71,14 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
 }
 set core_scan_out [get_ports $core_scan_out]
-set_input_delay  {*}$core -max $scan_budget [get_ports scan_in*]
-set_input_delay  {*}$core -min 0   [get_ports scan_in*]
-set_output_delay {*}$core -max $scan_budget $core_scan_out
-set_output_delay {*}$core -min 0   $core_scan_out
 
-# The tester moves scan_en at most 1,250 ps after the test clocks' edge and
-# never before it
-set_input_delay {*}$core -max 1250 [get_ports scan_en]
-set_input_delay {*}$core -min 0    [get_ports scan_en]
+# The tester drives scan_in and scan_en at most 1,250 ps after the test
+# clocks' edge and never before it, and strobes scan_out 1,250 ps ahead of
+# the next edge at the latest
+set_input_delay  {*}$core -max 1250 [get_ports {scan_in* scan_en}]
+set_input_delay  {*}$core -min 0    [get_ports {scan_in* scan_en}]
+set_output_delay {*}$core -max 1250 $core_scan_out
+set_output_delay {*}$core -min 0    $core_scan_out
 
 # NoC read port and final-pass streams keep their functional budgets
 set axi_inputs  [get_ports -filter "direction == input"  m_axi_*]
@@ -112,8 +108,8 @@ set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0    $ahb_outputs
 
 # Scan output of the chain that ends on the fabric's flops
-set_output_delay {*}$fabric -max $scan_budget [get_ports {scan_out[15]}]
-set_output_delay {*}$fabric -min 0   [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric -max 1250 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric -min 0    [get_ports {scan_out[15]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous reset

@@ -21,12 +21,15 @@ vars = { CORE_PERIOD = "900" }
 # ----------------------------------------------------------------------------
 # Scan port budgets
 # ----------------------------------------------------------------------------
-# Scan ports get half a core period in both modes, so that a chain ending on
-# a fabric flop fits the crossing bound of one core period.
+# In functional mode the scan ports get half a core period, so that a chain
+# ending on a fabric flop fits the crossing bound of one core period. In
+# shift mode they take the tester's budget, in the common settings.
 [[timing.port]]
 name      = "scan_in*"
+modes     = ["func"]
 input_ns  = [0.0, 0.45]
 
 [[timing.port]]
 name      = "scan_out*"
+modes     = ["func"]
 output_ns = [0.0, 0.45]

@@ -21,12 +21,23 @@ gds   = "build/malaita_rc/final.gds"
 name     = "hresetn"
 input_ns = [0.0, 1.25]
 
-# In shift the tester moves the scan enable within a quarter of the period
-# after the test clocks' edge.
+# In shift the tester moves the scan enable and the scan inputs within a
+# quarter of the period after the test clocks' edge, and strobes the scan
+# outputs a quarter of the period ahead of the next one.
 [[timing.port]]
 name     = "scan_en"
 modes    = ["shift"]
 input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 1.25]
 
 # In shift the functional ports keep their functional budgets.
 [[timing.port]]
