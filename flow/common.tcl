@@ -56,6 +56,27 @@ proc apply_dont_use {} {
 # buffers.
 source [file join [file dirname [info script]] hold_repair.tcl]
 
+# Setup repair may also pad hold, with buffers on the nets that it sees, and
+# such a net can be part of an accumulate loop. Those buffers come out
+# again, and hold is repaired at the endpoints, where no loop runs.
+proc repair_setup {margin args} {
+    set before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] 1
+    }
+    repair_timing -setup -setup_margin $margin {*}$args
+    set padding {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]] && [regexp {^hold[0-9]+$} [$inst getName]]} {
+            lappend padding [$inst getName]
+        }
+    }
+    if {[llength $padding]} {
+        remove_buffers {*}$padding
+    }
+    puts "repair_setup: [llength $padding] hold buffers of the setup repair taken out"
+}
+
 proc repair_hold {margin setup_margin args} {
     unset_dont_use $::hold_cells
     set left [repair_hold_at_endpoints $margin $setup_margin {*}$args]

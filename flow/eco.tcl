@@ -49,7 +49,7 @@ foreach net [$block getNets] {
 # the fast one in func and shift alike.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_args
+repair_setup $eco_setup_margin {*}$repair_args
 set hold_left [repair_hold $eco_hold_margin $eco_setup_margin]
 repair_design
 
@@ -68,6 +68,173 @@ foreach inst [$block getInsts] {
     }
 }
 set removed [llength [lmap name [dict keys $cells] { expr {[$block findInst $name] eq "NULL" ? $name : [continue]} }]]
+
+# ----------------------------------------------------------------------------
+# Places of the new cells
+# ----------------------------------------------------------------------------
+# Each new cell is put on the free sites nearest the pins that it drives
+# before legalization. Legalization alone, among the locked cells, moved
+# delay cells up to 9 um from their pins, and their outputs are weak.
+proc row_sites {block skip} {
+    set rows [$block getRows]
+    set site_width [[[lindex $rows 0] getSite] getWidth]
+    set row_height [[[lindex $rows 0] getSite] getHeight]
+    set left [tcl::mathfunc::min {*}[lmap row $rows { lindex [$row getOrigin] 0 }]]
+    set right [tcl::mathfunc::max {*}[lmap row $rows { [$row getBBox] xMax }]]
+    set columns [expr {($right - $left) / $site_width}]
+
+    # Sites of the rows, then cells and hard blockages over them
+    set lines {}
+    set orients {}
+    foreach row $rows {
+        lassign [$row getOrigin] x y
+        if {($x - $left) % $site_width} {
+            error "row [$row getName] is off the site grid"
+        }
+        if {![dict exists $lines $y]} {
+            dict set lines $y [string repeat 1 $columns]
+        }
+        set first [expr {($x - $left) / $site_width}]
+        dict set lines $y [string replace [dict get $lines $y] $first [expr {$first + [$row getSiteCount] - 1}] \
+                               [string repeat 0 [$row getSiteCount]]]
+        dict set orients $y [$row getOrient]
+    }
+    set ::row_sites [dict create left $left width $site_width height $row_height columns $columns \
+                         lines $lines orients $orients ys [lsort -integer [dict keys $lines]]]
+    foreach inst [$block getInsts] {
+        if {[dict exists $skip [$inst getName]] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+            continue
+        }
+        row_sites_take [$inst getBBox]
+    }
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+            row_sites_take [$blockage getBBox]
+        }
+    }
+}
+
+proc row_sites_take {box} {
+    set left [dict get $::row_sites left]
+    set width [dict get $::row_sites width]
+    set first [expr {max(0, ([$box xMin] - $left) / $width)}]
+    set last [expr {min([dict get $::row_sites columns], ([$box xMax] - $left + $width - 1) / $width) - 1}]
+    if {$last < $first} {
+        return
+    }
+    foreach y [dict get $::row_sites ys] {
+        if {$y + [dict get $::row_sites height] > [$box yMin] && $y < [$box yMax]} {
+            dict set ::row_sites lines $y [string replace [dict get $::row_sites lines $y] $first $last \
+                                             [string repeat 1 [expr {$last - $first + 1}]]]
+        }
+    }
+}
+
+# Free place nearest a point for a cell of this many sites, as {x y orient
+# distance}, with the point at the cell's centre and distances in dbu
+proc row_sites_nearest {x y sites} {
+    set left [dict get $::row_sites left]
+    set width [dict get $::row_sites width]
+    set height [dict get $::row_sites height]
+    set ys [dict get $::row_sites ys]
+    set column [expr {int(round(($x - $left) / double($width) - $sites / 2.0))}]
+    set pattern [string repeat 0 $sites]
+    set best {}
+    set rows [lsort -real -index 1 [lmap row $ys { list $row [expr {abs($row + $height / 2.0 - $y)}] }]]
+    foreach candidate $rows {
+        lassign $candidate row dy
+        if {[llength $best] && $dy >= [lindex $best 3]} {
+            break
+        }
+        set line [dict get $::row_sites lines $row]
+        foreach start [list [string first $pattern $line [expr {max(0, $column)}]] \
+                            [string last $pattern $line [expr {max(0, $column + $sites - 1)}]]] {
+            if {$start < 0} {
+                continue
+            }
+            set distance [expr {abs($start - $column) * $width + $dy}]
+            if {![llength $best] || $distance < [lindex $best 3]} {
+                set best [list [expr {$left + $start * $width}] $row [dict get $::row_sites orients $row] $distance]
+            }
+        }
+    }
+    return $best
+}
+
+proc driven_pins {inst} {
+    set places {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load getInst] ne $inst && [$load isInputSignal]} {
+                lappend places [list [$load getInst] $load]
+            }
+        }
+        foreach bterm [[$iterm getNet] getBTerms] {
+            lappend places [list {} $bterm]
+        }
+    }
+    return $places
+}
+
+proc pin_place {pin} {
+    if {[catch {$pin getBBox} box]} {
+        lassign [$pin getAvgXY] found x y
+        return [list $x $y]
+    }
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set new_cells {}
+foreach name $added {
+    dict set new_cells $name 1
+}
+row_sites $block $new_cells
+set site_width [dict get $row_sites width]
+
+# A cell goes after the new cells that it drives, so a chain is laid from
+# its endpoint back to its net
+set waiting $new_cells
+while {[dict size $waiting]} {
+    set placed 0
+    foreach name [dict keys $waiting] {
+        set inst [$block findInst $name]
+        set loads [driven_pins $inst]
+        set pending 0
+        foreach load $loads {
+            if {[lindex $load 0] ne "" && [dict exists $waiting [[lindex $load 0] getName]]} {
+                set pending 1
+            }
+        }
+        if {$pending} {
+            continue
+        }
+        set points [lmap load $loads { pin_place [lindex $load 1] }]
+        if {[llength $points]} {
+            set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+        } else {
+            lassign [$inst getLocation] x y
+        }
+        set sites [expr {([[$inst getMaster] getWidth] + $site_width - 1) / $site_width}]
+        set spot [row_sites_nearest $x $y $sites]
+        if {[llength $spot]} {
+            lassign $spot spot_x spot_y orient
+            $inst setOrient $orient
+            $inst setLocation $spot_x $spot_y
+            $inst setPlacementStatus PLACED
+            row_sites_take [$inst getBBox]
+        }
+        dict unset waiting $name
+        incr placed
+    }
+    if {!$placed} {
+        error "eco: new cells drive one another in a loop: [join [dict keys $waiting] {, }]"
+    }
+}
+
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -81,6 +248,26 @@ foreach name $resized {
     if {[[$block findInst $name] getLocation] ne [lindex [dict get $cells $name] 1]} {
         incr moved
     }
+}
+
+# Distance of each new cell's output from the pins that it drives, in um
+set dbu [$block getDbUnitsPerMicron]
+set reach {}
+foreach name $added {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [pin_place $iterm] x y
+        }
+    }
+    foreach load [driven_pins $inst] {
+        lassign [pin_place [lindex $load 1]] load_x load_y
+        lappend reach [expr {double(abs($load_x - $x) + abs($load_y - $y)) / $dbu}]
+    }
+}
+if {[llength $reach]} {
+    puts [format "eco: new cells drive %d pins at %.2f um on average and %.2f um at most" \
+        [llength $reach] [expr {[tcl::mathop::+ {*}$reach] / [llength $reach]}] [tcl::mathfunc::max {*}$reach]]
 }
 
 # ----------------------------------------------------------------------------

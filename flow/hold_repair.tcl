@@ -17,6 +17,7 @@ set ::hold_pin(defaults) {
     -longest_chain  3
     -rounds         4
     -aim            0.0
+    -kind_margins   {}
     -group          1
     -group_reach    10.0
     -parasitics     auto
@@ -61,6 +62,20 @@ proc hold_pin_worst {slacks name scenes} {
         }
     }
     return $worst
+}
+
+# Margin of an endpoint, its kind's where one is given, and the slack that
+# its chain aims at
+proc hold_pin_margin {settings name} {
+    set margins [dict get $settings kind_margins]
+    if {![dict size $margins]} {
+        return [dict get $settings margin]
+    }
+    hold_pin_get $margins [dict get $settings margin] [hold_pin_kind $name]
+}
+
+proc hold_pin_aim {settings name} {
+    expr {[hold_pin_margin $settings $name] + [dict get $settings aim]}
 }
 
 proc hold_pin_kind {name} {
@@ -397,6 +412,19 @@ proc hold_repair_settings {margin setup_margin arguments} {
             error "repair_hold_at_endpoints: $value is not a time in ps"
         }
     }
+    set kind_margins [dict get $options -kind_margins]
+    if {[llength $kind_margins] % 2} {
+        error "repair_hold_at_endpoints: -kind_margins takes pairs of kind and margin"
+    }
+    set kinds {"output port" "macro input" "clock gate enable" "latch D" "flop D" "scan input" "scan enable" "other input"}
+    foreach {kind value} $kind_margins {
+        if {$kind ni $kinds} {
+            error "repair_hold_at_endpoints: no endpoint kind $kind (kinds are [join $kinds {, }])"
+        }
+        if {![string is double -strict $value]} {
+            error "repair_hold_at_endpoints: $value is not a time in ps"
+        }
+    }
     foreach key {-longest_chain -rounds} {
         if {![string is integer -strict [dict get $options $key]] || [dict get $options $key] < 1} {
             error "repair_hold_at_endpoints: $key takes a whole number of at least 1"
@@ -436,8 +464,10 @@ proc hold_repair_settings {margin setup_margin arguments} {
 
     dict create \
         margin        $margin \
+        kind_margins  $kind_margins \
+        widest        [tcl::mathfunc::max $margin {*}[dict values $kind_margins]] \
         setup_margin  $setup_margin \
-        aim           [expr {$margin + [dict get $options -aim]}] \
+        aim           [dict get $options -aim] \
         hold_scenes   $hold_scenes \
         setup_scenes  $setup_scenes \
         parasitics    $parasitics \
@@ -512,14 +542,13 @@ proc hold_repair_figures {settings} {
 # Endpoints short of the margin and not yet left, with the deficit and the
 # setup budget of each per scene
 proc hold_repair_collect {settings left} {
-    set margin [dict get $settings margin]
     set hold_scenes [dict get $settings hold_scenes]
     set setup_scenes [dict get $settings setup_scenes]
 
-    set hold [hold_pin_slacks min $hold_scenes -slack_max $margin]
+    set hold [hold_pin_slacks min $hold_scenes -slack_max [dict get $settings widest]]
     set short {}
     dict for {name scene_slacks} $hold {
-        if {[hold_pin_worst $hold $name $hold_scenes] < $margin && ![dict exists $left $name]} {
+        if {[hold_pin_worst $hold $name $hold_scenes] < [hold_pin_margin $settings $name] && ![dict exists $left $name]} {
             lappend short $name
         }
     }
@@ -530,11 +559,12 @@ proc hold_repair_collect {settings left} {
                    -to [lmap name $short { dict get $::hold_pin(objects) $name }]]
 
     # Deficit and budget
-    set aim [dict get $settings aim]
     set setup_margin [dict get $settings setup_margin]
     set need {}
     set budget {}
     foreach name $short {
+        set margin [hold_pin_margin $settings $name]
+        set aim [hold_pin_aim $settings $name]
         foreach scene $hold_scenes {
             if {[dict exists $hold $name $scene] && [dict get $hold $name $scene] < $margin} {
                 dict set need $name $scene [expr {$aim - [dict get $hold $name $scene]}]
@@ -659,7 +689,10 @@ proc hold_repair_choose {settings collected priced} {
 }
 
 # Endpoints on one net and close together share one chain at their centre,
-# where a chain covers the worst deficit within the tightest budget
+# where a chain covers the worst deficit within the tightest budget. Macro
+# inputs each get their own chain. Two of their 5 fF pins behind one delay
+# cell break the slew limit at SS, and the design repair that follows would
+# size the cell into a buffer and take back most of its delay.
 proc hold_repair_groups {settings collected priced} {
     set need [dict get $collected need]
     set budget [dict get $collected budget]
@@ -669,7 +702,9 @@ proc hold_repair_groups {settings collected priced} {
 
     set by_net {}
     foreach name [dict get $collected short] {
-        dict lappend by_net [hold_pin_net $name] $name
+        if {[hold_pin_kind $name] ne "macro input"} {
+            dict lappend by_net [hold_pin_net $name] $name
+        }
     }
     set groups {}
     dict for {net names} $by_net {
@@ -793,17 +828,16 @@ proc hold_repair_verify {settings state} {
 # Endpoints still short after the last round are left with a reason, and
 # those that a later change cleared are dropped from the left ones
 proc hold_repair_outcome {settings left stuck} {
-    set margin [dict get $settings margin]
     set hold_scenes [dict get $settings hold_scenes]
 
-    set hold [hold_pin_slacks min $hold_scenes -slack_max $margin]
+    set hold [hold_pin_slacks min $hold_scenes -slack_max [dict get $settings widest]]
     foreach name [dict keys $hold] {
-        if {[hold_pin_worst $hold $name $hold_scenes] < $margin && ![dict exists $left $name]} {
+        if {[hold_pin_worst $hold $name $hold_scenes] < [hold_pin_margin $settings $name] && ![dict exists $left $name]} {
             dict set left $name [expr {$stuck ? "short, no change left to make" : "short after [dict get $settings rounds] rounds"}]
         }
     }
     foreach name [dict keys $left] {
-        if {![dict exists $hold $name] || [hold_pin_worst $hold $name $hold_scenes] >= $margin} {
+        if {![dict exists $hold $name] || [hold_pin_worst $hold $name $hold_scenes] >= [hold_pin_margin $settings $name]} {
             dict unset left $name
         }
     }
@@ -873,10 +907,14 @@ proc hold_repair_report {settings before outcome padded short_at_start start} {
     }
 
     # Slacks
-    puts [format "hold_pin: hold at %s %.1f -> %.1f ps, setup at %s %.1f -> %.1f ps, margins %.1f and %.1f ps, %.1f s" \
+    set margins [format %.1f [dict get $settings margin]]
+    dict for {kind margin} [dict get $settings kind_margins] {
+        append margins [format " (%s %.1f)" $kind $margin]
+    }
+    puts [format "hold_pin: hold at %s %.1f -> %.1f ps, setup at %s %.1f -> %.1f ps, margins %s and %.1f ps, %.1f s" \
         [join $hold_scenes /] [dict get $before hold] [dict get $after hold] \
         [join $setup_scenes /] [dict get $before setup] [dict get $after setup] \
-        [dict get $settings margin] [dict get $settings setup_margin] [expr {([clock milliseconds] - $start) / 1000.0}]]
+        $margins [dict get $settings setup_margin] [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -925,7 +963,7 @@ proc repair_hold_at_endpoints {margin setup_margin args} {
     hold_repair_report $settings $before $outcome [dict get $state padded] $short_at_start $start
     set left [dict size [dict get $outcome left]]
     if {$left && [dict get $settings strict]} {
-        error "repair_hold_at_endpoints: $left endpoints still under the $margin ps hold margin"
+        error "repair_hold_at_endpoints: $left endpoints still under their hold margins"
     }
     return $left
 }

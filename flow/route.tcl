@@ -35,8 +35,8 @@ report_stage 9_global_route congested_gcells [count_markers $congestion {^violat
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin {*}$repair_args
-repair_hold $route_hold_margin $setup_margin -parasitics global_routing
+repair_setup $setup_margin {*}$repair_args
+repair_hold $route_hold_margin $setup_margin -parasitics global_routing -kind_margins $route_kind_margins
 
 # Delay chains in front of macro pins can stand some um away from them, and
 # a delay cell's weak output then breaks the slew limit on that wire.

@@ -243,23 +243,29 @@ setting cts_args         {}
 # Times in ps. Setup is repaired to setup_margin at every stage, because
 # the flow's timing has read 5 to 10 ps below sign-off's on the same layout
 # and sign-off must keep release 1.0's +25.2 ps. Hold is repaired to
-# hold_margin at the tree stage and on global routes, and to eco_hold_margin
-# on the extracted wires. On the release 1.0 layout the flow's extracted hold
-# read at most 5.8 ps above sign-off's at any endpoint (mean 0.8, 99th
-# percentile 2.6), and the estimates at the tree stage and on global routes
-# read up to 4.0 and 3.0 ps above the extracted figure at the 99th
-# percentile. The ECO keeps 6 ps, and the earlier stages keep 4 ps more, so
-# that little is left to the ECO.
+# hold_margin at the tree stage, to a margin for each kind of endpoint on
+# global routes and to eco_hold_margin on the extracted wires. On the
+# release 1.0 layout the flow's extracted hold read at most 5.8 ps above
+# sign-off's at any endpoint (mean 0.8, 99th percentile 2.6), and the
+# estimate at the tree stage read up to 4.0 ps above the extracted figure at
+# the 99th percentile. The ECO keeps 6 ps, and the tree stage 4 ps more.
 setting setup_margin     30
 setting hold_margin      10
 setting repair_args      {}
 
-# On the layout of commit 9f186e5 hold repaired to 10 ps on global routes
-# read -6.0 ps once extracted, and the ECO's 72 delay cells, placed among
-# finished cells, landed up to several um from their pins and broke the
-# slew limit. Global routes therefore keep 18 ps, so that the ECO has
-# little left to pad.
-setting route_hold_margin 18
+# Hold on global routes reads above the extracted figure by an amount that
+# depends on the kind of endpoint. At FF on the release 1.2 layout its 99th
+# percentile was 3.3 ps at scan inputs, 5.5 ps at flop D and the other
+# register pins and 8.3 ps at macro inputs. Global routes keep that much,
+# rounded up, so that few endpoints read below zero once extracted, and the
+# ECO pads those to its own margin with cells placed beside their pins. The
+# default serves every kind not listed.
+#   kind            margin
+setting route_hold_margin 6
+setting route_kind_margins {
+    {scan input}    4
+    {macro input}   9
+}
 
 setting eco_setup_margin 30
 setting eco_hold_margin  6
