@@ -198,134 +198,237 @@ set window [expr {$skew_limit - $skew_guard}]
 set low $earliest
 set high $latest
 
+# A gate hung on a net of the tree loads it, so every register below that
+# net comes later. The latest register below each net is kept, and a choice
+# is judged by the window that it leaves for registers and macros together,
+# the registers that it delays included.
+proc tree_parent {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    foreach pin {A CLK} {
+        set input [[$driver getInst] findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            return [$input getNet]
+        }
+    }
+    return ""
+}
+
+proc latest_below {} {
+    set latest {}
+    foreach inst [$::block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]
+            || ![get_property [sta::db_to_sta_pin $clock_pin] is_clock]} {
+            continue
+        }
+        set arrival [slow_arrival $clock_pin]
+        set net [$clock_pin getNet]
+        for {set level 0} {$net ne "" && $level < 32} {incr level} {
+            if {[dict exists $latest $net] && [dict get $latest $net] >= $arrival} {
+                break
+            }
+            dict set latest $net $arrival
+            set net [tree_parent $net]
+        }
+    }
+    return $latest
+}
+
+proc sink_arrivals {net skip} {
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && $iterm ni $skip} {
+            dict set arrivals $iterm [slow_arrival $iterm]
+        }
+    }
+    return $arrivals
+}
+
+set registers_before $latest
+set latest_under [latest_below]
+
 set reach [expr {round($macro_reach * $dbu)}]
 set feed_report [open $build_dir/reports/macro_feeds.txt w]
 puts $feed_report [format "%-50s %-24s %-8s %7s %7s %5s %3s" pin feed way arrival target slew fanout]
 puts $feed_report [format "registers at SS from %.1f to %.1f ps, window %.1f ps" $low $high $window]
-set feed_buffers {}
-dict for {name entry} $macro_gates {
-    lassign $entry macro_name macro_pin
-    set gate [$block findInst $name]
-    set pin [[$block findInst $macro_name] findITerm $macro_pin]
-    set clock_pin [$gate findITerm CLK]
-    set gated_net [[$gate findITerm GCLK] getNet]
-    lassign [centre [$pin getBBox]] pin_x pin_y
-    set around {}
-    set nearby {}
-    foreach inst [$block getInsts] {
-        set register_clock [$inst findITerm CLK]
-        if {$register_clock eq "NULL" || [$register_clock getNet] eq "NULL"
-            || [string match ICG* [[$inst getMaster] getName]]} {
+# The gates are hung in turn, and then each once more with all the others
+# in place, since a later gate can delay registers that an earlier choice
+# was measured against.
+proc window_ends {skip} {
+    set ends [list "" 0.0]
+    foreach inst [$::block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]
+            || ![get_property [sta::db_to_sta_pin $clock_pin] is_clock]} {
             continue
         }
-        lassign [centre [$inst getBBox]] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $reach} {
-            lappend around [slow_arrival $register_clock]
-        }
-        lappend nearby [list $distance [$register_clock getNet]]
+        set arrival [slow_arrival $clock_pin]
+        lassign $ends low high
+        set ends [list [expr {$low eq "" ? $arrival : min($low, $arrival)}] [expr {max($high, $arrival)}]]
     }
-    set mean [expr {[llength $around] ? [tcl::mathop::+ {*}$around] / [llength $around] : [mean_arrival clk]}]
-    set earliest_allowed [expr {$high - $window}]
-    set latest_allowed [expr {$low + $window}]
-    set target [expr {max($mean - $macro_lead, $earliest_allowed)}]
+    dict for {name entry} $::macro_gates {
+        if {$name ne $skip} {
+            lassign $entry macro_name macro_pin
+            set arrival [slow_arrival [[$::block findInst $macro_name] findITerm $macro_pin]]
+            lassign $ends low high
+            set ends [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+        }
+    }
+    return $ends
+}
 
-    # The leaves of the nearest ungated core registers, each with the levels
-    # above it, nearest the target within the slew, fanout and skew limits
-    set starts {}
-    foreach entry [lsort -real -index 0 $nearby] {
-        set net [lindex $entry 1]
-        if {$net ni $starts && [clock_root $net] eq "clk"} {
-            lappend starts $net
-            if {[llength $starts] == $macro_leaves} {
-                break
-            }
-        }
-    }
-    set feeds {}
-    foreach start $starts {
-        set feed $start
-        for {set level 0} {$level <= $macro_levels && $feed ne ""} {incr level} {
-            if {$feed ni $feeds} {
-                lappend feeds $feed
-            }
-            set feed [driver_input $feed]
-        }
-    }
-    # Each feed is tried straight into the gate and through a buffer, placed
-    # beside the gate or halfway to the feed's driver. An upper level of the
-    # tree comes too early for the gate alone, and a leaf often too late,
-    # where the buffer's delay lands between them. Halfway, the buffer
-    # rather than the feed drives the long wire.
-    set buffer [odb::dbInst_create $block [$db findMaster $macro_feed_cell] "${name}_feed"]
-    lassign [$gate getLocation] gate_x gate_y
-    $buffer setLocation $gate_x $gate_y
-    $buffer setPlacementStatus PLACED
-    set buffered_net [odb::dbNet_create $block "${name}_feed_net"]
-    $buffered_net setSigType CLOCK
-    [$buffer findITerm Y] connect $buffered_net
-    global_connect
-    set buffer_input [$buffer findITerm A]
-
-    set choice {}
-    foreach feed $feeds {
-        lassign [[[$feed getFirstOutput] getInst] getLocation] driver_x driver_y
-        set halfway_x [expr {($gate_x + $driver_x) / 2}]
-        set halfway_y [expr {($gate_y + $driver_y) / 2}]
-        foreach {way buffer_x buffer_y} [list direct $gate_x $gate_y buffered $gate_x $gate_y \
-                                             halfway $halfway_x $halfway_y] {
-            foreach iterm [list $clock_pin $buffer_input] {
-                if {[$iterm getNet] ne "NULL"} {
-                    $iterm disconnect
-                }
-            }
-            if {$way eq "direct"} {
-                $clock_pin connect $feed
-            } else {
-                $buffer setLocation $buffer_x $buffer_y
-                $buffer_input connect $feed
-                $clock_pin connect $buffered_net
+set feed_buffers {}
+foreach pass {1 2} {
+    dict for {name entry} $macro_gates {
+        lassign $entry macro_name macro_pin
+        set gate [$block findInst $name]
+        set pin [[$block findInst $macro_name] findITerm $macro_pin]
+        set clock_pin [$gate findITerm CLK]
+        set gated_net [[$gate findITerm GCLK] getNet]
+        if {$pass > 1} {
+            set old_buffer [$block findInst "${name}_feed"]
+            $clock_pin disconnect
+            if {$old_buffer ne "NULL"} {
+                set feed_buffers [lsearch -all -inline -not -exact $feed_buffers $old_buffer]
+                odb::dbInst_destroy $old_buffer
+                odb::dbNet_destroy [$block findNet "${name}_feed_net"]
             }
             estimate_parasitics -placement
-            set arrival [slow_arrival $pin]
-            set slew [tcl::mathfunc::max [worst_slew $feed] [worst_slew $gated_net] \
-                          [expr {$way eq "direct" ? 0.0 : [worst_slew $buffered_net]}]]
-            set cost [list [expr {max(0.0, $slew - $macro_slew_limit)}] [expr {max(0, [fanout $feed] - $clock_fanout_limit)}] \
-                          [expr {max(0.0, $earliest_allowed - $arrival) + max(0.0, $arrival - $latest_allowed)}] \
-                          [expr {abs($arrival - $target)}]]
-            puts $feed_report [format "%-50s %-24s %-8s %7.1f %7.1f %5.1f %3d" "$macro_name/$macro_pin" [$feed getName] \
-                $way $arrival $target $slew [fanout $feed]]
-            if {$choice eq "" || [cheaper $cost [lindex $choice 1]]} {
-                set choice [list $feed $cost $way $slew $buffer_x $buffer_y]
+            set latest_under [latest_below]
+            lassign [window_ends $name] low high
+        }
+        lassign [centre [$pin getBBox]] pin_x pin_y
+        set around {}
+        set nearby {}
+        foreach inst [$block getInsts] {
+            set register_clock [$inst findITerm CLK]
+            if {$register_clock eq "NULL" || [$register_clock getNet] eq "NULL"
+                || [string match ICG* [[$inst getMaster] getName]]} {
+                continue
+            }
+            lassign [centre [$inst getBBox]] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $reach} {
+                lappend around [slow_arrival $register_clock]
+            }
+            lappend nearby [list $distance [$register_clock getNet]]
+        }
+        set mean [expr {[llength $around] ? [tcl::mathop::+ {*}$around] / [llength $around] : [mean_arrival clk]}]
+        set earliest_allowed [expr {$high - $window}]
+        set target [expr {max($mean - $macro_lead, $earliest_allowed)}]
+
+        # The leaves of the nearest ungated core registers, each with the levels
+        # above it, nearest the target within the slew, fanout and skew limits
+        set starts {}
+        foreach entry [lsort -real -index 0 $nearby] {
+            set net [lindex $entry 1]
+            if {$net ni $starts && [clock_root $net] eq "clk"} {
+                lappend starts $net
+                if {[llength $starts] == $macro_leaves} {
+                    break
+                }
             }
         }
+        set feeds {}
+        foreach start $starts {
+            set feed $start
+            for {set level 0} {$level <= $macro_levels && $feed ne ""} {incr level} {
+                if {$feed ni $feeds} {
+                    lappend feeds $feed
+                }
+                set feed [driver_input $feed]
+            }
+        }
+        # Each feed is tried straight into the gate and through a buffer, placed
+        # beside the gate or halfway to the feed's driver. An upper level of the
+        # tree comes too early for the gate alone, and a leaf often too late,
+        # where the buffer's delay lands between them. Halfway, the buffer
+        # rather than the feed drives the long wire.
+        set buffer [odb::dbInst_create $block [$db findMaster $macro_feed_cell] "${name}_feed"]
+        lassign [$gate getLocation] gate_x gate_y
+        $buffer setLocation $gate_x $gate_y
+        $buffer setPlacementStatus PLACED
+        set buffered_net [odb::dbNet_create $block "${name}_feed_net"]
+        $buffered_net setSigType CLOCK
+        [$buffer findITerm Y] connect $buffered_net
+        global_connect
+        set buffer_input [$buffer findITerm A]
+
+        set choice {}
+        foreach feed $feeds {
+            set before [sink_arrivals $feed [list $clock_pin $buffer_input]]
+            lassign [[[$feed getFirstOutput] getInst] getLocation] driver_x driver_y
+            set halfway_x [expr {($gate_x + $driver_x) / 2}]
+            set halfway_y [expr {($gate_y + $driver_y) / 2}]
+            foreach {way buffer_x buffer_y} [list direct $gate_x $gate_y buffered $gate_x $gate_y \
+                                                 halfway $halfway_x $halfway_y] {
+                foreach iterm [list $clock_pin $buffer_input] {
+                    if {[$iterm getNet] ne "NULL"} {
+                        $iterm disconnect
+                    }
+                }
+                if {$way eq "direct"} {
+                    $clock_pin connect $feed
+                } else {
+                    $buffer setLocation $buffer_x $buffer_y
+                    $buffer_input connect $feed
+                    $clock_pin connect $buffered_net
+                }
+                estimate_parasitics -placement
+                set arrival [slow_arrival $pin]
+                set slew [tcl::mathfunc::max [worst_slew $feed] [worst_slew $gated_net] \
+                              [expr {$way eq "direct" ? 0.0 : [worst_slew $buffered_net]}]]
+                set shift 0.0
+                dict for {iterm earlier} $before {
+                    set shift [expr {max($shift, [slow_arrival $iterm] - $earlier)}]
+                }
+                set pushed [expr {[dict exists $latest_under $feed] ? [dict get $latest_under $feed] + $shift : 0.0}]
+                set spread [expr {max($high, $pushed, $arrival) - min($low, $arrival)}]
+                set cost [list [expr {max(0.0, $slew - $macro_slew_limit)}] [expr {max(0, [fanout $feed] - $clock_fanout_limit)}] \
+                              [expr {max(0.0, $spread - $window)}] [expr {abs($arrival - $target)}]]
+                puts $feed_report [format "%-50s %-24s %-8s %7.1f %7.1f %5.1f %3d" "$macro_name/$macro_pin" [$feed getName] \
+                    $way $arrival $target $slew [fanout $feed]]
+                if {$choice eq "" || [cheaper $cost [lindex $choice 1]]} {
+                    set choice [list $feed $cost $way $slew $buffer_x $buffer_y]
+                }
+            }
+        }
+        lassign $choice feed cost way slew buffer_x buffer_y
+        foreach iterm [list $clock_pin $buffer_input] {
+            $iterm disconnect
+        }
+        if {$way eq "direct"} {
+            $clock_pin connect $feed
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffered_net
+        } else {
+            $buffer setLocation $buffer_x $buffer_y
+            $buffer_input connect $feed
+            $clock_pin connect $buffered_net
+            lappend feed_buffers $buffer
+        }
+        estimate_parasitics -placement
+        set low [expr {min($low, [slow_arrival $pin])}]
+        set high [expr {max($high, [slow_arrival $pin])}]
+        set latest_under [latest_below]
+        set high [expr {max($high, [tcl::mathfunc::max {*}[dict values $latest_under]])}]
+        puts [format "cts: pass %d %-50s %7.1f ps, %+6.1f ps from %3d registers around it, on %-22s %-8s slew %5.1f ps" \
+            $pass "$macro_name/$macro_pin" [slow_arrival $pin] [expr {[slow_arrival $pin] - $mean}] [llength $around] \
+            [$feed getName] $way $slew]
     }
-    lassign $choice feed cost way slew buffer_x buffer_y
-    foreach iterm [list $clock_pin $buffer_input] {
-        $iterm disconnect
-    }
-    if {$way eq "direct"} {
-        $clock_pin connect $feed
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $buffered_net
-    } else {
-        $buffer setLocation $buffer_x $buffer_y
-        $buffer_input connect $feed
-        $clock_pin connect $buffered_net
-        lappend feed_buffers $buffer
-    }
-    estimate_parasitics -placement
-    set low [expr {min($low, [slow_arrival $pin])}]
-    set high [expr {max($high, [slow_arrival $pin])}]
-    puts [format "cts: %-50s %7.1f ps, %+6.1f ps from %3d registers around it, on %-22s %-8s slew %5.1f ps" \
-        "$macro_name/$macro_pin" [slow_arrival $pin] [expr {[slow_arrival $pin] - $mean}] [llength $around] \
-        [$feed getName] $way $slew]
+    lassign [window_ends ""] low high
+    puts [format "cts: registers and macros at SS from %.1f to %.1f ps after pass %d" $low $high $pass]
 }
 close $feed_report
 
 detailed_placement
 estimate_parasitics -placement
 puts [format "cts: %d of %d macro gates fed through a buffer" [llength $feed_buffers] [dict size $macro_gates]]
+puts [format "cts: latest register at SS %.1f ps before the gates, %.1f ps after them" \
+    $registers_before [tcl::mathfunc::max {*}[dict values [latest_below]]]]
 
 # Timing repair may rebuild the tree's lower levels, but not these gates
 # and their feed buffers
@@ -378,11 +481,15 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Timing repair at both corners
 # ----------------------------------------------------------------------------
-repair_timing -setup -setup_margin $setup_margin {*}$repair_args
+puts [format "cts: latest register at SS %.1f ps before timing repair" [tcl::mathfunc::max {*}[dict values [latest_below]]]]
+repair_setup $setup_margin {*}$repair_args
+estimate_parasitics -placement
+puts [format "cts: latest register at SS %.1f ps after setup repair" [tcl::mathfunc::max {*}[dict values [latest_below]]]]
 repair_hold $hold_margin $setup_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+puts [format "cts: latest register at SS %.1f ps after hold repair" [tcl::mathfunc::max {*}[dict values [latest_below]]]]
 
 save_stage 8_cts
 write_def $build_dir/8_cts.def

@@ -209,9 +209,11 @@ setting skew_limit       60
 # and keep the skew over registers and macros skew_guard inside the limit.
 # From the tree stage's estimate to the routed layout, the latest register
 # moved 14 ps later and the earliest macro pins 8 ps earlier, so the guard
-# holds 24 ps. The gate's feed keeps 4% inside the 75 ps clock-path slew
-# limit. Placement estimates of clock slew read a few ps above the routed
-# figures.
+# holds 24 ps. A gate hung on a net of the tree also delays every register
+# below that net. On the base with spares that took a crossbar port's
+# registers 31 ps past the tree's latest, so each choice counts the
+# registers that it delays in the window.
+# The gate's feed keeps 4% inside the 75 ps clock-path slew limit.
 setting macro_gate_cell  ICGx5_ASAP7_75t_L
 setting macro_reach      25.0
 setting macro_lead       40
