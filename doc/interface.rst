@@ -215,7 +215,7 @@ from 0x04C to 0xFFC read 0 and ignore writes.
    0x038  STALL_CYCLES  R       0x0000_0000   cycles of that run in which record dispatch waited on a lane
    0x03C  DBG_ADDR      R/W     0x0000_0000   [10:0] position, [16] half. A write starts a readback.
    0x040  DBG_DATA      R       0x0000_0000   value of the last readback
-   0x044  ID            R       0x4D52_0001   constant
+   0x044  ID            R       0x4D52_0001   [31:16] 0x4D52, [15:0] revision
    0x048  LANES         R       0x0000_0002   the LANES parameter, L
    =====  ============  ======  ============  ==========================================================
 

@@ -880,12 +880,14 @@ shift through all flops. No chain ends on the first stage of a synchronizer.
 Until stitching, the RTL ties ``scan_out`` to 0 and leaves ``scan_in``
 unread.
 
-The tester drives ``scan_en`` from the same timing generator as the test
-clocks. It moves ``scan_en`` no earlier than the rising edge of the test
-clocks and no later than 1,000 ps after it, with 250 ps of skew between its
-channels and on the board, so the shift constraints give ``scan_en`` an
-input budget of 0 to 1,250 ps against the core clock's mean arrival (section
-12.1). ``scan_en`` is not held by case analysis in shift mode. Sign-off
+The tester drives ``scan_en`` and ``scan_in`` from the same timing
+generator as the test clocks. It moves them no earlier than the rising edge
+of the test clocks and no later than 1,000 ps after it, with 250 ps of skew
+between its channels and on the board, so the shift constraints give both
+an input budget of 0 to 1,250 ps against the core clock's mean arrival
+(section 12.1). The tester strobes ``scan_out`` no later than 1,000 ps ahead
+of the next rising edge, with the same skew, so ``scan_out`` has an output
+budget of 1,250 ps in shift mode. ``scan_en`` is not held by case analysis in shift mode. Sign-off
 therefore times its buffer tree to every scan enable and stage gate test
 enable at the shift rate, with both the shift paths (``scan_en`` at 1) and
 the capture paths (``scan_en`` at 0). In functional mode ``scan_en`` is held
@@ -1093,14 +1095,16 @@ the mean clock arrival at the registers.
    scan_in, scan_out      clk      1.25 GHz  800 ps       400 ps       373 ps
    scan_out[15]           hclk     1.11 GHz  2,500 ps     450 ps       1,975 ps
    scan_out[15]           hclk     1.25 GHz  2,500 ps     400 ps       2,025 ps
-   scan_en, shift mode    clk      both      5,000 ps     1,250 ps     3,675 ps
+   scan_en, scan_in,      clk      both      5,000 ps     1,250 ps     3,675 ps
+   scan_out, shift mode
    =====================  =======  ========  ===========  ===========  ===========
 
 The AXI and stream budgets outside the block are the same in both grades, and
-the scan ports get half a core period (section 13.2). In shift mode every
-port keeps its functional budget against a 5 ns period. ``scan_out[15]`` is
-launched by a fabric flop, so its budget counts from the fabric clock in both
-modes.
+in functional mode the scan ports get half a core period (section 13.2). In
+shift mode the functional ports keep their functional budgets against a 5 ns
+period, and the scan ports take the tester's budget of section 10.6.
+``scan_out[15]`` is launched by a fabric flop, so its budget counts from the
+fabric clock in both modes.
 
 12.2  Uncertainty and derates
 -----------------------------
@@ -1169,7 +1173,7 @@ functional mode at SS. The layout is closed at 800 ps, and the same layout is
 signed off at 900 ps as well, where its power must stay within 135 mW. Each
 grade has its own sign-off configuration with its own limits. The constraints
 of both modes take the core period in ps from the variable ``CORE_PERIOD``
-(900 or 800) and set the scan port budget to half of it. The figures that
+(900 or 800) and set the functional scan port budget to half of it. The figures that
 differ between the grades are listed in table 20.
 
 .. table:: Table 20. Figures of the speed grades
@@ -1200,9 +1204,9 @@ A path between clk and hclk in functional mode is held to one core period,
 held to one core period as well, 800 ps, and they keep this bound in shift
 mode too.
 
-The scan ports are budgeted half a core period outside the block in both
-modes, so that a chain ending on a fabric flop fits the crossing bound of one
-core period. Each is therefore 400 ps, against 450 ps at 900 ps, which
+In functional mode the scan ports are budgeted half a core period outside the
+block, so that a chain ending on a fabric flop fits the crossing bound of one
+core period. In shift mode they take the tester's budget (section 10.6). Each is therefore 400 ps, against 450 ps at 900 ps, which
 leaves 373 ps inside on clk and 2,025 ps on hclk (table 18).
 
 The power on the reference workload at TT must be at most 150 mW. The
@@ -1230,7 +1234,8 @@ The figures of table 21 are the same in both grades, for the reasons given.
                                                                        faster with the clock
    fabric clock and AHB budgets    2.5 ns, 1,250 ps outside            hclk comes from the system fabric,
                                                                        whatever the grade
-   scan shift                      5 ns, ``scan_en`` 0 to 1,250 ps     set by the tester (section 10.6)
+   scan shift                      5 ns, ``scan_en``, ``scan_in`` and  set by the tester (section 10.6)
+                                   ``scan_out`` 1,250 ps
    uncertainty on clk              27 ps setup, 8 ps hold              the same clock tree in both grades
    derates                         5%, 10% on the macros               the same library and macro views
    outline, pin map and macros     tables 14 and 16, section 11.3      one layout serves both grades
@@ -1251,3 +1256,108 @@ The figures of table 21 are the same in both grades, for the reasons given.
                                    write at most 22 cycles
    threshold mix                   SLVT at most 32% of the cells       one layout serves both grades
    ==============================  ==================================  ==========================================
+
+14  Spare cells and changes by metal
+====================================
+
+14.1  Spare cells
+-----------------
+
+The layout holds spare cells, so that a change of function requested after
+the base layers are made can be done on metal alone. The spares stand in
+groups, and every group holds the kinds of table 22, enough for a small
+patch of logic and registers. A 2:1 multiplexer is an AO22 with an inverter
+on the select, because ASAP7 has no multiplexer cell.
+
+.. table:: Table 22. Contents of a spare group
+
+   ============  ==========================  =======  ============================
+   Kind          Cell                        Count    Inputs in the base
+   ============  ==========================  =======  ============================
+   nand2         NAND2x1_ASAP7_75t_L         2        tied low
+   nor2          NOR2x1_ASAP7_75t_L          2        tied low
+   and2          AND2x2_ASAP7_75t_L          1        tied low
+   or2           OR2x2_ASAP7_75t_L           1        tied low
+   inv           INVx1_ASAP7_75t_L           2        tied low
+   buf           BUFx2_ASAP7_75t_L           1        tied low
+   xor2          XOR2x1_ASAP7_75t_L          1        tied low
+   ao21          AO21x1_ASAP7_75t_L          1        tied low
+   oa21          OA21x2_ASAP7_75t_L          1        tied low
+   mux2          AO22x1_ASAP7_75t_L          1        tied low
+   flop          SDFHx1_ASAP7_75t_L          2        D tied low, on the clock tree
+                                                      and a scan chain
+   tie           TIELOx1_ASAP7_75t_L         1        drives the group's inputs
+   ============  ==========================  =======  ============================
+
+Groups are placed after global placement on a square grid of 23 um, which
+keeps every point of the core within 16.3 um of a grid point. A grid point
+within 2 um of a macro, within 3 um of the core's edge or in the crossbar's
+strip above banks 6 to 9 (section 11.2) gets no group. The strip's cells
+instead have groups along both long edges of the strip and at both its ends.
+The register block, the sequencer, the reader and the offset unit each get
+up to five more groups, at the centre of their cells and at the centre of
+each quarter of them, where no group stands within 5 um. Every cell of the
+core then has a complete group within 20 um, which the project's own check
+measures on the routed layout (``make spare-reach``).
+
+Every combinational input of a group is tied low by the group's own tie
+cell, and the outputs are left open. Both flops of a group take their
+domain's clock ahead of the clock tree, so that the tree is built with them
+and a patch changes no clock net. Groups beside the register block hold two
+flops on hclk; all others hold two on clk. The flops take ``scan_en`` and
+are stitched into the 16 balanced chains with the other flops, their data
+input tied low. Spare instances are named ``spare_gNN_KIND``, with the
+group number and kind, and the tie net ``spare_gNN_tie_low``. The
+combinational spares and the tie cells are kept from timing repair, so that
+they keep their places and sizes. Table 23 gives what the spares cost on
+the base layout.
+
+.. table:: Table 23. Cost of the spare cells
+
+   ==============================  ==================================================
+   Figure                          Base layout
+   ==============================  ==================================================
+   groups and cells                70 groups, 1,120 cells, 1.2% of the 92,273 cells
+   cell area                       136.9 um2, 1.0% of the standard-cell area
+   utilization                     0.5 points (67.1% to 67.6% at placement)
+   clock sinks                     140 flops, 132 on clk and 8 on hclk
+   nearest complete group          at most 19.4 um from any cell, 7.9 um on average
+   ==============================  ==================================================
+
+The leakage and clock power of the spares are part of the power figure of
+each sign-off run.
+
+14.2  Revision field
+--------------------
+
+ID[31:16] holds 0x4D52 and ID[15:0] the revision. Each revision bit comes
+from a pair of tie cells, a TIEHIx1 and a TIELOx1, of which the read
+multiplexer takes one. Both cells of every pair stay in the netlist and the
+layout, so that a new revision moves only the metal between the pair and the
+read multiplexer. The base layout reads revision 0x0001.
+
+14.3  Changes by metal
+----------------------
+
+A change by metal starts from the base's final database, which the flow
+rebuilds from ``rtl/`` and ``flow/`` as they stand; the RTL of a change
+stands as a patch that the build applies to a copy of ``rtl/``. The base's
+final DEF must hash to the value recorded when the base was signed off.
+
+The change is written as a gate-level patch on the base netlist in terms of
+the spare kinds. Every net that the patch takes from the base is first found
+or checked by simulating the base netlist over random patterns, with blocks
+of patterns that hold rare conditions such as a register address, and the
+patch's own result is checked against the new function in the same way.
+Each new gate and register takes the nearest free spare of its kind, and of
+the right clock for a register, to the cells that it connects, and the
+choice is refined over several passes. The patch then reconnects those
+spares, the revision ties and the pins that take the new logic, and only the
+nets whose pins changed lose their wires and are routed again.
+
+No cell is added, removed, moved or resized. A timing or design-rule repair,
+where one is needed, also uses spares, and a path that misses is mended by
+choosing other spares or by registering a term in a spare flop. Sign-off's
+frozen check compares the patched layout with the base's DEF and must find
+the base layers, clock tree, ports, pins, pin order and outline unchanged.
+Sign-off's equivalence then proves the patched netlist against the new RTL.
