@@ -279,6 +279,7 @@ struct case_spec {
     unsigned width, height, frames;
     unsigned factor_f, factor_s;
     unsigned uncoded_anchor;
+    unsigned gop_max;
     const char *gops;
     uint64_t seed;
     fill_function *fill;
@@ -289,27 +290,39 @@ struct case_spec {
 
 static const struct case_spec cases[] = {
     { "small", "smoke, reset, back-pressure and configuration after START",
-      8, 6, 12, 0x1C, 0x3A, 0, "3P1P4I3P", 0x5EED0001u, fill_random,
+      8, 6, 12, 0x1C, 0x3A, 0, 0, "3P1P4I3P", 0x5EED0001u, fill_random,
       { { 25, 25, 25, 25 }, { 25, 25, 25, 25 } } },
     { "uncoded", "small case with the anchor of frame 0 launched uncoded",
-      8, 6, 12, 0x1C, 0x3A, 1, "3P1P4I3P", 0x5EED0001u, fill_random,
+      8, 6, 12, 0x1C, 0x3A, 1, 0, "3P1P4I3P", 0x5EED0001u, fill_random,
       { { 25, 25, 25, 25 }, { 25, 25, 25, 25 } } },
     { "scenecut", "scene cuts at frame 1, a middle frame and the last frame",
-      8, 6, 12, 0x10, 0x20, 0, "1I2P3I3P2I", 0x5EED0002u, fill_random,
+      8, 6, 12, 0x10, 0x20, 0, 0, "1I2P3I3P2I", 0x5EED0002u, fill_random,
       { REFERENCE_MIX, { 15, 40, 40, 5 } } },
     { "zerovec", "both halves of one word in consecutive cycles",
-      8, 6, 8, 0x10, 0x20, 0, "4P3P", 0x5EED0003u, fill_zero_vectors,
+      8, 6, 8, 0x10, 0x20, 0, 0, "4P3P", 0x5EED0003u, fill_zero_vectors,
       { { 0, 0, 0, 0 }, { 0, 0, 0, 0 } } },
     { "adversarial", "take and add conflicts on one bank, saturation",
-      16, 8, 10, 0xFF, 0xFF, 0, "1P1P1P2P1P1P1P1P", 0x5EED0004u, fill_adversarial,
+      16, 8, 10, 0xFF, 0xFF, 0, 0, "1P1P1P2P1P1P1P1P", 0x5EED0004u, fill_adversarial,
       { { 50, 20, 25, 5 }, { 60, 15, 15, 10 } } },
     { "width256", "frame of 256 blocks per row",
-      256, 8, 4, 0x10, 0x20, 0, "2P1P", 0x5EED0005u, fill_smooth,
+      256, 8, 4, 0x10, 0x20, 0, 0, "2P1P", 0x5EED0005u, fill_smooth,
       { REFERENCE_MIX, REFERENCE_MIX } },
     { "workload", "reference workload",
-      60, 34, 64, 0x10, 0x20, 0,
+      60, 34, 64, 0x10, 0x20, 0, 0,
       "4P3P1P4P2P3P4P2I" "3P4P2P1P4P3P4P3I" "4P2P3P1P4P2P", 0x5EED0006u, fill_smooth,
       { REFERENCE_MIX, REFERENCE_MIX } },
+    { "gop1", "GOP_MAX 1, P and I frames only, scene cuts",
+      8, 6, 12, 0x1C, 0x3A, 0, 1, "1P1P1I1P1P1P1I1P1P1P1I", 0x5EED0007u, fill_random,
+      { { 25, 25, 25, 25 }, { 25, 25, 25, 25 } } },
+    { "gop2", "GOP_MAX 2, scene cuts after short and full mini-GOPs",
+      8, 6, 14, 0x10, 0x20, 0, 2, "2P1P2I2P1I2P1P2P", 0x5EED0008u, fill_random,
+      { REFERENCE_MIX, { 15, 40, 40, 5 } } },
+    { "gop3", "GOP_MAX 3, scene cuts after one frame, a full mini-GOP and at the last frame",
+      8, 6, 16, 0x10, 0x20, 0, 3, "3P1I3P2P3I1P2I", 0x5EED0009u, fill_random,
+      { REFERENCE_MIX, { 15, 40, 40, 5 } } },
+    { "gop2_uncoded", "GOP_MAX 2 with the anchor of frame 0 launched uncoded",
+      8, 6, 13, 0x1C, 0x3A, 1, 2, "2P2P1I2P2P1P2P", 0x5EED000Au, fill_random,
+      { { 25, 25, 25, 25 }, { 25, 25, 25, 25 } } },
 };
 
 #define CASE_COUNT (sizeof cases / sizeof cases[0])
@@ -324,13 +337,14 @@ static int intended_types(const struct case_spec *spec, unsigned *types, unsigne
 {
     unsigned frame = 0;
     unsigned last = spec->frames - 1;
+    unsigned longest = spec->gop_max ? spec->gop_max : 4;
 
     types[0] = TYPE_I;
     kinds[0] = KIND_EASY;
     for (const char *cursor = spec->gops; *cursor; cursor += 2) {
         unsigned length = (unsigned)(cursor[0] - '0');
         unsigned anchor = frame + length;
-        if (length < 1 || length > 4 || anchor > last)
+        if (length < 1 || length > longest || anchor > last)
             return 1;
         for (unsigned b = frame + 1; b < anchor; b++) {
             types[b] = TYPE_B;
@@ -340,7 +354,7 @@ static int intended_types(const struct case_spec *spec, unsigned *types, unsigne
         if (cursor[1] == 'I')
             kinds[anchor] = KIND_CUT;
         else
-            kinds[anchor] = length == 4 ? KIND_EASY : KIND_HARD;
+            kinds[anchor] = length == longest ? KIND_EASY : KIND_HARD;
         frame = anchor;
     }
     return frame != last;
@@ -377,6 +391,7 @@ static int build_case(const struct case_spec *spec, struct rc_input *input)
     input->config.cut_thr = 0x3A;
     input->config.b_thr = 0x30;
     input->config.uncoded_anchor = spec->uncoded_anchor;
+    input->config.gop_max = spec->gop_max;
     rc_bank_search(spec->width, &choice);
     input->config.bank_k = choice.k;
     input->config.bank_m = choice.m;
@@ -434,7 +449,7 @@ static void write_config(FILE *file, const struct rc_config *config)
         { REG_FACTORS,      config->factor_s << 8 | config->factor_f },
         { REG_THRESHOLDS,   config->b_thr << 8 | config->cut_thr },
         { REG_BANKMAP,      config->bank_m << 4 | config->bank_k },
-        { REG_OPTIONS,      config->uncoded_anchor },
+        { REG_OPTIONS,      config->gop_max << 1 | config->uncoded_anchor },
         { 0xFFFFFFFFu,      0 },
     };
     for (unsigned index = 0; index < sizeof pairs / sizeof pairs[0]; index++)
@@ -501,6 +516,8 @@ static void write_info(FILE *file, const struct case_spec *spec, const struct rc
     fprintf(file, "  CUT_THR, B_THR  0x%02X, 0x%02X\n", config->cut_thr, config->b_thr);
     fprintf(file, "  K, M            %u, %u\n", config->bank_k, config->bank_m);
     fprintf(file, "  UNCODED_ANCHOR  %u\n", config->uncoded_anchor);
+    if (config->gop_max)
+        fprintf(file, "  GOP_MAX         %u\n", config->gop_max);
     fprintf(file, "  Seed            0x%08llX\n\n", (unsigned long long)spec->seed);
 
     fprintf(file, "Frame types (frame 0 is the first anchor)\n\n  ");

@@ -120,6 +120,22 @@ static void check_decision(void)
     expect("launched pass flag", plan.pass[6].launch, 1);
     expect("launched pass halves", plan.pass[6].prev_half << 1 | plan.pass[6].next_half, 1);
     expect("I pass takes", plan.pass[3].take, 1);
+
+    // GOP_MAX 2 and 1
+    const unsigned type_2[8] = { TYPE_I, TYPE_B, TYPE_P, TYPE_P, TYPE_I, TYPE_B, TYPE_P, TYPE_P };
+    const unsigned type_1[8] = { TYPE_I, TYPE_P, TYPE_P, TYPE_P, TYPE_I, TYPE_P, TYPE_P, TYPE_P };
+
+    input.config.gop_max = 2;
+    rc_decide(&input, &plan);
+    for (unsigned frame = 0; frame < 8; frame++)
+        expect("frame type, GOP_MAX 2", plan.type[frame], type_2[frame]);
+    expect("anchors, GOP_MAX 2", plan.anchor_count, 6);
+
+    input.config.gop_max = 1;
+    rc_decide(&input, &plan);
+    for (unsigned frame = 0; frame < 8; frame++)
+        expect("frame type, GOP_MAX 1", plan.type[frame], type_1[frame]);
+    expect("anchors, GOP_MAX 1", plan.anchor_count, 8);
 }
 
 int rc_self_test(void)

@@ -219,11 +219,14 @@ void rc_decide(const struct rc_input *input, struct rc_plan *plan)
         plan->easy[frame] = inter <= (uint64_t)config->b_thr * input->intra_sum[frame];
     }
 
+    // GOP_MAX 0 keeps mini-GOPs of up to four frames
+    unsigned longest = config->gop_max ? config->gop_max : 4;
+
     plan->type[0] = TYPE_I;
     plan->anchor[plan->anchor_count++] = 0;
     for (unsigned a = 0; a < last;) {
         unsigned n = 1;
-        while (n < 4 && a + n < last && !plan->cut[a + n] && plan->easy[a + n])
+        while (n < longest && a + n < last && !plan->cut[a + n] && plan->easy[a + n])
             n++;
 
         unsigned anchor = a + n;

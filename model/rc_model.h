@@ -53,6 +53,7 @@ struct rc_config {
     unsigned bank_k;
     unsigned bank_m;
     unsigned uncoded_anchor;
+    unsigned gop_max;
 };
 
 struct rc_input {
