@@ -43,7 +43,7 @@ PLACED_DEF     ?= $(OUT)/placed.def
 ROUTED_NETLIST ?= $(OUT)/final.v
 FINAL_DEF      ?= $(OUT)/final.def
 FINAL_GDS      ?= $(OUT)/final.gds
-OWN_CHECKS     ?= layout-checks scan-flush reset-xcheck latency
+OWN_CHECKS     ?= check-floorplan spare-reach eco-checks eco-equivalence
 
 .PHONY: all model cases bench synth units early equivalence signoff ci clean FORCE
 all: synth
@@ -53,6 +53,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 include scripts/checks.mk
 -include scripts/records.mk
+-include eco/eco.mk
 
 # ============================================================================
 # Content stamps
@@ -153,11 +154,13 @@ $(OUT)/equivalence/passed: $(ROUTED_NETLIST) $(SYNTH_NETLIST)
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Every level from a clean build to GDS, then the sign-off command and the
-# project's own scripts. It runs outside CI.
+# The base from a clean build to GDS, the patch on it, then the sign-off
+# command and the project's own scripts on the patched layout. It runs
+# outside CI.
 signoff:
-	rm -rf $(OUT) $(STAMPS)
+	rm -rf $(OUT) $(STAMPS) $(ECO_DIR)
 	$(MAKE) synth $(FINAL_DEF) $(FINAL_GDS)
+	$(MAKE) eco-base eco $(ECO_NETLIST)
 	status=0; \
 	for config in $(CONFIGS); do \
 	    signoff run $$config 2>&1 | tee $(BUILD)/signoff_$$(basename $$config .toml).log || status=1; \
@@ -170,7 +173,8 @@ signoff:
 # ============================================================================
 # Each step runs even after an earlier one failed. A step whose input an
 # earlier step did not leave fails at once, so that nothing is built twice.
-CI_STEPS := signoff-function latency synth flow layout-gate early check-floorplan equivalence
+CI_STEPS := signoff-function latency synth flow layout-gate early check-floorplan equivalence \
+            eco eco-frozen eco-equivalence
 present   = test -f $(1) || { echo "$(1) is missing"; exit 1; }
 
 ci:
@@ -189,11 +193,13 @@ ci:
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 ci-signoff-function:
+	$(MAKE) eco-rtl
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 	signoff run $(SLOW_CONFIG) --only design,bench
 
 ci-latency:
-	$(MAKE) latency
+	$(MAKE) eco-rtl
+	$(MAKE) latency RTL="$(call listed,$(ECO_RTL_LIST))" CHECKS_DIR=$(ECO_DIR)/checks
 
 ci-synth:
 	$(MAKE) synth
@@ -220,6 +226,20 @@ ci-check-floorplan:
 ci-equivalence:
 	$(call present,$(ROUTED_NETLIST))
 	$(MAKE) equivalence
+
+# The patch on the base that the flow step rebuilt, judged by sign-off's
+# frozen check against that base
+ci-eco:
+	$(call present,$(ROUTED_NETLIST))
+	$(MAKE) eco-base eco $(ECO_NETLIST)
+
+ci-eco-frozen:
+	$(call present,$(ECO_DIR)/final.def)
+	signoff run $(CONFIG) --only frozen --out $(BUILD)/signoff_frozen
+
+ci-eco-equivalence:
+	$(call present,$(ECO_DIR)/final.v)
+	$(MAKE) eco-equivalence
 
 clean:
 	rm -rf $(BUILD)/*

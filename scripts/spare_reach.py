@@ -38,7 +38,9 @@ def main():
     parser = argparse.ArgumentParser(description="Distance from each cell to the nearest complete spare group")
     parser.add_argument("def_file")
     parser.add_argument("--kinds", required=True, help="kinds of a complete group, space separated")
-    parser.add_argument("--limit", type=float, required=True, help="largest distance allowed, um")
+    limits = parser.add_mutually_exclusive_group(required=True)
+    limits.add_argument("--limit", type=float, help="largest distance allowed, um")
+    limits.add_argument("--map-only", action="store_true", help="report the groups and distances, judge nothing")
     parser.add_argument("--map", help="file for the list of groups and what each has left")
     arguments = parser.parse_args()
 
@@ -98,10 +100,13 @@ def main():
             worst = (distance, name)
     distances.sort()
     p99 = distances[int(0.99 * (len(distances) - 1))]
-    verdict = "PASS" if worst[0] <= arguments.limit else "FAIL"
     print(f"spare_reach: {len(groups)} groups, {len(complete)} complete, {len(distances)} cells; "
           f"nearest complete group at most {worst[0]:.1f} um ({worst[1]}), 99th percentile {p99:.1f} um, "
-          f"mean {sum(distances) / len(distances):.1f} um, limit {arguments.limit:.1f} um")
+          f"mean {sum(distances) / len(distances):.1f} um"
+          + ("" if arguments.map_only else f", limit {arguments.limit:.1f} um"))
+    if arguments.map_only:
+        return 0
+    verdict = "PASS" if worst[0] <= arguments.limit else "FAIL"
     print(f"spare_reach: {verdict}")
     return 0 if verdict == "PASS" else 1
 

@@ -1,0 +1,1 @@
+ac0ef6dc6c180460c29c7c185bbd7dcfb099a94dcf005bd58a45ebb210e95357

@@ -1,0 +1,111 @@
+# ============================================================================
+# eco.mk : GOP_MAX patch on the base layout, metal only
+# ============================================================================
+# Included by the top Makefile. The base is built from rtl/ and flow/ as
+# they stand; its final DEF must match the hash recorded when the base was
+# signed off. The patch then changes connections on the base's spare cells
+# and routes the touched nets again.
+
+ECO_DIR      := $(BUILD)/eco
+ECO_RTL_DIR  := $(ECO_DIR)/rtl
+ECO_RTL_LIST := $(ECO_DIR)/files.f
+ECO_PATCHES  := eco/gop_max.patch
+ECO_NETLIST  := $(ECO_DIR)/synth.v
+ECO_EDITS    := $(ECO_DIR)/edits.tcl
+ECO_FINAL    := $(ECO_DIR)/11_final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef
+BASE_HASH    := eco/base_def.sha256
+
+.PHONY: eco eco-rtl eco-base eco-checks eco-handoff eco-equivalence
+
+eco: $(ECO_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Patched RTL
+# ----------------------------------------------------------------------------
+# A copy of rtl/ with the change applied, and its file list
+eco-rtl: $(ECO_RTL_LIST)
+
+$(ECO_RTL_LIST): $(ECO_PATCHES) $(RTL_LIST) $(RTL) $(RTL_MODELS)
+	rm -rf $(ECO_RTL_DIR) && mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_RTL_DIR)
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_DIR) -p1 --no-backup-if-mismatch < $$patch; done
+	sed -e 's|^rtl/|$(ECO_RTL_DIR)/|' $(RTL_LIST) > $@
+
+# The new RTL synthesized, against which sign-off proves the patched layout
+$(ECO_NETLIST): $(ECO_RTL_LIST) constraints/func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,$(ECO_RTL_LIST),constraints/func.sdc,$@,$(ECO_DIR)/synth)
+
+# ----------------------------------------------------------------------------
+# Base
+# ----------------------------------------------------------------------------
+# The base's final DEF, byte for byte the one that was signed off
+eco-base: $(ECO_DIR)/base.checked
+
+$(ECO_DIR)/base.checked: $(FINAL_DEF) $(BASE_HASH)
+	@mkdir -p $(@D)
+	sha256sum $(FINAL_DEF) | cut -d ' ' -f 1 > $@.new
+	@if ! cmp -s $@.new $(BASE_HASH); then \
+	    echo "base DEF $(FINAL_DEF) hashes to $$(cat $@.new), signed-off base is $$(cat $(BASE_HASH))"; \
+	    rm $@.new; exit 1; fi
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+ECO_LIBS := $(filter-out $(MACRO_LIBS),$(CHECK_LIBS))
+
+$(ECO_EDITS): eco/plan.py eco/netlist.py eco/gop_max.py $(ECO_DIR)/base.checked $(ROUTED_NETLIST)
+	@mkdir -p $(ECO_DIR)/reports
+	python3 eco/plan.py --netlist $(ROUTED_NETLIST) --def $(FINAL_DEF) --liberty $(ECO_LIBS) \
+	    --patch eco/gop_max.py --edits $@ --report $(ECO_DIR)/reports/plan.txt \
+	    --registers $(ECO_DIR)/registers.txt
+
+$(ECO_FINAL) &: eco/apply.tcl $(ECO_EDITS) $(OUT)/11_final.odb $(OUT)/final.spef $(LAYOUT_COMMON)
+	@mkdir -p $(ECO_DIR)/logs
+	BUILD_DIR=$(ECO_DIR) BASE_DB=$(OUT)/11_final.odb BASE_SPEF=$(OUT)/final.spef EDITS=$(ECO_EDITS) \
+	    SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR) eco/apply.tcl > $(ECO_DIR)/logs/12_patch.log 2>&1 || \
+	    { tail -20 $(ECO_DIR)/logs/12_patch.log; exit 1; }
+	@grep -h '^eco_patch: \|^12_patch ' $(ECO_DIR)/logs/12_patch.log
+
+$(ECO_DIR)/final.gds: flow/gds_merge.py $(ECO_DIR)/final.def
+	$(KLAYOUT) -zz -rd def_file=$(ECO_DIR)/final.def -rd gds_file=$@ \
+	    -rd platform=$(PLATFORM_DIR) -r flow/gds_merge.py > $(ECO_DIR)/logs/gds.log 2>&1 || \
+	    { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Equivalence of the patched layout with the new RTL
+# ----------------------------------------------------------------------------
+ECO_RTL = $(call listed,$(ECO_RTL_LIST))
+
+eco-equivalence: $(ECO_DIR)/equivalence/passed
+
+# The spare flops take the names of the registers that they hold, in a copy
+$(ECO_DIR)/equivalence/passed: $(ECO_DIR)/final.v $(ECO_NETLIST) eco/name_registers.py
+	python3 eco/name_registers.py $(ECO_DIR)/registers.txt $(ECO_NETLIST) $(ECO_DIR)/final.v > $(ECO_DIR)/final_named.v
+	$(call check_equivalence,$(realpath $(BUILD))/eco/equivalence,$(ECO_DIR)/final_named.v,$(ECO_RTL),$(ECO_DIR)/synth/stages)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Own checks on the patched layout
+# ----------------------------------------------------------------------------
+# The layout checks read the patched database in place of the base's, and
+# the simulations take its netlist and the new RTL. The floorplan check and
+# the spare reach stay on the base, whose placement the patch keeps.
+eco-checks: $(ECO_FINAL) $(ECO_RTL_LIST)
+	status=0; \
+	$(MAKE) --no-print-directory clock-report clock-slew vt-share bank-loop LAYOUT_DIR=$(ECO_DIR) \
+	    -o $(ECO_DIR)/11_final.odb -o $(ECO_DIR)/final.def || status=1; \
+	$(MAKE) --no-print-directory scan-flush reset-xcheck SCAN_NETLIST=$(ECO_DIR)/final.v \
+	    XCHECK_NETLIST=$(ECO_DIR)/final.v CHECKS_DIR=$(ECO_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory latency RTL="$(ECO_RTL)" CHECKS_DIR=$(ECO_DIR)/checks || status=1; \
+	python3 scripts/spare_reach.py $(ECO_DIR)/final.def --kinds "$(SPARE_KINDS)" --map-only \
+	    --map $(ECO_DIR)/reports/spare_map.txt | tee $(ECO_DIR)/reports/spare_reach.txt || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the patched layout
+# ----------------------------------------------------------------------------
+eco-handoff: $(ECO_DIR)/final.gds
+	$(MAKE) --no-print-directory handoff LAYOUT_DIR=$(ECO_DIR) -o $(ECO_DIR)/11_final.odb \
+	    -o $(ECO_DIR)/final.def -o $(ECO_DIR)/final.v -o $(ECO_DIR)/final.spef -o $(ECO_DIR)/final.gds
