@@ -29,7 +29,7 @@ module tb_malaita_rc;
   localparam logic [11:0] REG_ID           = 12'h044;
   localparam logic [11:0] REG_LANES        = 12'h048;
 
-  localparam logic [31:0] ID_VALUE         = 32'h4D52_0001;
+  localparam logic [31:0] ID_VALUE         = 32'h4D52_0002;
 
   localparam int STATUS_BUSY       = 0;
   localparam int STATUS_PENDING    = 1;
@@ -852,7 +852,7 @@ module tb_malaita_rc;
     writable[6]  = '{REG_FACTORS,      32'h0000_2010, 32'h0000_FFFF};
     writable[7]  = '{REG_THRESHOLDS,   32'h0000_303A, 32'h0000_FFFF};
     writable[8]  = '{REG_BANKMAP,      32'h0000_0003, 32'h0000_00FF};
-    writable[9]  = '{REG_OPTIONS,      32'h0000_0000, 32'h0000_0001};
+    writable[9]  = '{REG_OPTIONS,      32'h0000_0000, 32'h0000_0007};
     writable[10] = '{REG_DBG_ADDR,     32'h0000_0000, 32'h0001_07FF};
   end
 
@@ -1270,6 +1270,60 @@ module tb_malaita_rc;
   endtask
 
   // --------------------------------------------------------------------------
+  // gop_after_start: GOP_MAX written after START applies to the next run only
+  // --------------------------------------------------------------------------
+  // The case runs with GOP_MAX 2. A run that took 0 (mini-GOPs of up to four
+  // frames) or 1 (no B frames) would decide other frame types.
+  task automatic test_gop_after_start();
+    logic [31:0] options;
+    logic [31:0] changed [2];
+    int          tickets [2];
+
+    load_case("gop2");
+    options = 32'hFFFF_FFFF;
+    for (int i = 0; i + 1 < MAX_CONFIG && config_words[i] != 32'hFFFF_FFFF; i += 2)
+      if (config_words[i] == 32'(REG_OPTIONS))
+        options = config_words[i + 1];
+    if (options[2:1] != 2'd2)
+      fail_now($sformatf("case gop2 sets OPTIONS to %h, expected GOP_MAX 2", options));
+    changed[0] = {options[31:3], 2'd0, options[0]};
+    changed[1] = {options[31:3], 2'd1, options[0]};
+
+    // START and the OPTIONS write back to back
+    for (int i = 0; i < 2; i++) begin
+      string what;
+      what = $sformatf("gop2 with GOP_MAX %0d written after START", changed[i][2:1]);
+      program_case();
+      sb_arm(SB_CHECK);
+      clear_irq();
+      irq_allowed = 1'b0;
+      tickets[0] = u_ahb.post(REG_CTRL, 1'b1, 32'h1, 3'b010, 0.0);
+      tickets[1] = u_ahb.post(REG_OPTIONS, 1'b1, changed[i], 3'b010, 0.0);
+      u_ahb.wait_ticket(tickets[1]);
+      if (u_ahb.result_error[tickets[0] % u_ahb.RING] || u_ahb.result_error[tickets[1] % u_ahb.RING])
+        check_error({what, ": ERROR response"});
+      finish_run(what, 1'b0);
+      check_accumulators(1, 0, what);
+      reg_expect(REG_OPTIONS, changed[i], {what, ": OPTIONS"});
+    end
+
+    // a write in the middle of the run
+    program_case();
+    sb_arm(SB_CHECK);
+    clear_irq();
+    start_run();
+    wait_axi_beats(u_axi.beat_count + 20, "gop2 with GOP_MAX written during the run");
+    reg_write(REG_OPTIONS, changed[1]);
+    finish_run("gop2 with GOP_MAX written during the run", 1'b0);
+    check_accumulators(3, 1, "gop2 with GOP_MAX written during the run");
+
+    // the value from before is taken again
+    program_case();
+    run_case("gop2 after the writes");
+    check_accumulators(1, 0, "gop2 after the writes");
+  endtask
+
+  // --------------------------------------------------------------------------
   // resets: each domain alone and both together, in mid-traffic
   // --------------------------------------------------------------------------
   // Asserts the core reset at a random point of the current cycle, posts a
@@ -1600,6 +1654,13 @@ module tb_malaita_rc;
       "zerovec":            test_case("zerovec");
       "width256":           test_case("width256");
       "uncoded":            test_case("uncoded");
+      "gop_max": begin
+        test_case("gop1");
+        test_case("gop2");
+        test_case("gop3");
+        test_case("gop2_uncoded");
+      end
+      "gop_after_start":    test_gop_after_start();
       "config_after_start": test_config_after_start();
       "resets": begin
         test_resets();
