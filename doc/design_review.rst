@@ -162,3 +162,35 @@ table 5. Each is covered as the last column gives, in the run record
    SG-06  minor    The endpoint hold repair was one procedure of about 400      Split into collect, price, choose, insert, verify, outcome   Byte-identical stage results with the old and new
                    lines.                                                       and report steps.                                            procedure.
    ====== ======== ============================================================ ============================================================ ===================================================
+
+The spare cells, the change of function by metal and the review of release
+1.2 brought the items of table 6. Each is covered as the last column gives,
+in the run record "Release 1.3".
+
+.. table:: Table 6. Items of release 1.3 and the review of release 1.2
+
+   ====== ======== ============================================================ ============================================================ ===================================================
+   Id     Severity Failing case                                                 Fix                                                          Covered by
+   ====== ======== ============================================================ ============================================================ ===================================================
+   R1     medium   Hold-delay cells rose from 1,922 to 3,730, because global    Every macro input gets its own delay chain, the routed ECO   ``make records`` (hold-delay cells by endpoint
+                   routes kept 18 ps of hold, after the routed ECO's delay      places its cells on free sites beside their pins, and global kind), sign-off's hold and electrical checks at
+                   cells broke the slew limit. The misses came from two 5 fF    routes keep 4, 6 and 9 ps at scan inputs, flop pins and      both grades, ``make bank-loop``. The count is
+                   macro pins behind one delay cell, which design repair then   macro inputs, the 99th percentiles of the measured           2,116, above release 1.1's 1,922, and the aim stays
+                   sized into a buffer.                                         difference between global-route and extracted hold.          open.
+   R2     minor    ``scan_in`` and ``scan_out`` had half a core period in shift In shift mode the scan data ports take the tester's 0 to     Sign-off's constraint, port budget and timing
+                   mode while ``scan_en``, driven by the same tester, had 0 to  1,250 ps (specification, section 10.6).                      checks in mode ``shift`` at both grades.
+                   1,250 ps.
+   R3     medium   Global routing of release 1.2 ended with 9 overflowed gcells The spares stay out of the crossbar's strip, with groups     The route stage's overflow count: 7 after the first
+                   after repair. The spares must not add to it.                 along its edges instead.                                     route and 3 after its repair on the base; the
+                                                                                                                                             change reroutes only the nets that it touches. Zero
+                                                                                                                                             stays open.
+   SP-01  serious  Macro clock gates hung on nets of the tree delayed the       Each choice of feed counts the registers below it in the     ``make clock-report`` and ``make clock-slew`` on
+                   registers below them, up to 31 ps past the tree's latest,    skew window, and every gate is chosen once more with the     the base and the patched layout.
+                   and the skew with the macros reached 69.8 ps at SS.          others in place.
+   SP-02  serious  Setup repair padded hold with buffers on shared nets, and    Those buffers are taken out after setup repair, and hold is  ``make records`` (no delay cell on a loop) and
+                   two landed on bank 3's accumulate loop.                      repaired at the endpoints.                                   ``make bank-loop``.
+   SP-03  serious  A first patch compared the distance with nmax in the         The new RTL registers the compare a cycle ahead, which the   Sign-off's slack check at both grades on the
+                   decision's own cycle, on spares far from the sequencer, and  decision state allows, and the patch takes a spare flop for  patched layout, and the testbench, bit-exact on the
+                   missed setup at 800 ps by 123.5 ps behind a loaded full      it.                                                          new cases.
+                   adder.
+   ====== ======== ============================================================ ============================================================ ===================================================

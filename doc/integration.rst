@@ -343,7 +343,9 @@ A window is run with the steps below.
 2. Write SUMMARY_BASE, RECORD_BASE, FRAME_STRIDE, GEOMETRY, FRAMES, FACTORS,
    THRESHOLDS and BANKMAP, with K and M from the bank skew table of the
    Malaita-RC specification, section 5.1. Set OPTIONS.UNCODED_ANCHOR to 1 for
-   the first window of a channel and to 0 otherwise.
+   the first window of a channel and to 0 otherwise, and OPTIONS.GOP_MAX to
+   the longest mini-GOP wanted (1 to 3 frames), or to 0 for the default of
+   four.
 3. Write 0x7 to IRQ_STATUS to clear it and 0x7 to IRQ_ENABLE.
 4. Write 1 to CTRL to start the run.
 5. Wait for ``irq``, then read IRQ_STATUS.
@@ -402,3 +404,45 @@ design. None of them breaks a limit of the specification.
   the repair on global routes (12 before it), each one track over the
   adjusted capacity with free tracks left, where the layout flow aims at
   none. Detailed routing ends with no violations.
+
+10  Revisions and spare cells
+=============================
+
+ID[15:0] gives the revision, listed in table 8. Both revisions share the
+base layers, so a die's revision is set by its metal alone.
+
+.. table:: Table 8. Revisions
+
+   ========  =======================================================  ===============
+   ID[15:0]  Function                                                 Layout
+   ========  =======================================================  ===============
+   0x0001    release 1.2's function, with spare cells                  base layout
+   0x0002    adds OPTIONS.GOP_MAX                                     base layout and
+                                                                      a change by
+                                                                      metal
+   ========  =======================================================  ===============
+
+The base layout holds 70 groups of spare cells (Malaita-RC specification,
+section 14.1). Revision 2 uses 41 spare cells in 12 of them, which leaves
+the spares of table 9 for a later change by metal. ``make eco-checks`` writes the map of
+every group with what it has left to ``build/eco/reports/spare_map.txt``.
+After revision 2, 58 of the 70 groups are complete, and every cell has a
+complete group within 32.2 um (9.2 um on average).
+
+.. table:: Table 9. Spare cells left after revision 2
+
+   ======  ==========  ======
+   Kind    Cell        Left
+   ======  ==========  ======
+   nand2   NAND2x1     140
+   nor2    NOR2x1      137
+   and2    AND2x2      59
+   or2     OR2x2       70
+   inv     INVx1       132
+   buf     BUFx2       70
+   xor2    XOR2x1      67
+   ao21    AO21x1      67
+   oa21    OA21x2      70
+   mux2    AO22x1      64
+   flop    SDFHx1      133 (4 on hclk)
+   ======  ==========  ======

@@ -210,12 +210,12 @@ from 0x04C to 0xFFC read 0 and ignore writes.
    0x024  FACTORS       R/W     0x0000_2010   [7:0] F, [15:8] S, both Q4.4
    0x028  THRESHOLDS    R/W     0x0000_303A   [7:0] CUT_THR, [15:8] B_THR, both in 1/64
    0x02C  BANKMAP       R/W     0x0000_0003   [3:0] K, [7:4] M
-   0x030  OPTIONS       R/W     0x0000_0000   [0] UNCODED_ANCHOR
+   0x030  OPTIONS       R/W     0x0000_0000   [0] UNCODED_ANCHOR, [2:1] GOP_MAX
    0x034  RUN_CYCLES    R       0x0000_0000   core cycles of the last completed run
    0x038  STALL_CYCLES  R       0x0000_0000   cycles of that run in which record dispatch waited on a lane
    0x03C  DBG_ADDR      R/W     0x0000_0000   [10:0] position, [16] half. A write starts a readback.
    0x040  DBG_DATA      R       0x0000_0000   value of the last readback
-   0x044  ID            R       0x4D52_0001   [31:16] 0x4D52, [15:0] revision
+   0x044  ID            R       0x4D52_0002   [31:16] 0x4D52, [15:0] revision
    0x048  LANES         R       0x0000_0002   the LANES parameter, L
    =====  ============  ======  ============  ==========================================================
 
@@ -233,6 +233,12 @@ START to the end of the run. RUN_CYCLES, STALL_CYCLES and the run's error
 flag are copied into the fabric before DONE is set and stay until the next
 run completes. RUN_CYCLES, STALL_CYCLES and DBG_DATA read 0 after power-on
 and after hresetn, and keep their values through a core reset alone.
+
+OPTIONS.GOP_MAX limits every mini-GOP to that many frames, and 0 keeps the
+limit of four (Malaita-RC specification, section 3). Like every field of the
+run configuration it is taken at START. ID[15:0] is the revision: 0x0002 for
+this design, 0x0001 for the base layout without GOP_MAX, whose OPTIONS bits
+2:1 read 0.
 
 Word accesses take no wait states. An access with HSIZE other than 3'b010
 gets the two-cycle ERROR response and changes nothing. A read returns the

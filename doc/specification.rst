@@ -112,16 +112,20 @@ last = N - 1 the sequencer forms the mini-GOPs as follows::
    a = 0
    while a < last:
        n = 1
-       while n < 4 and a + n < last and not cut[a + n] and easy[a + n]:
+       while n < nmax and a + n < last and not cut[a + n] and easy[a + n]:
            n = n + 1
        anchor = a + n
        type[anchor] = I if cut[anchor] else P
        type[a + 1 .. anchor - 1] = B
        a = anchor
 
-A mini-GOP holds one to four frames and ends with its anchor. A cut frame
-always becomes an I anchor, and the last frame of the window is always an
-anchor. The anchors are A(0) = 0 < A(1) < ... < A(m) = N - 1, and mini-GOP j
+The longest mini-GOP, nmax, is 4 when OPTIONS.GOP_MAX is 0 and GOP_MAX
+otherwise, so GOP_MAX = 1 gives no B frames. A mini-GOP holds one to nmax
+frames and ends with its anchor. A cut frame always becomes an I anchor, and
+the last frame of the window is always an anchor. GOP_MAX is taken at START
+with the rest of the run configuration. It is independent of
+OPTIONS.UNCODED_ANCHOR, which changes only how the anchor of frame 0 is
+launched (section 7), and both may be set. The anchors are A(0) = 0 < A(1) < ... < A(m) = N - 1, and mini-GOP j
 holds frames A(j-1) + 1 to A(j). The type codes are I = 0, P = 1 and B = 2.
 B frames are never references.
 
@@ -643,6 +647,13 @@ covers.
                                       START in the first fabric cycle after rst_n is released.
                                       The outcomes are checked against the Malaita-RC interface,
                                       section 7 (DR-03, DR-04, SR-03).
+   gop_max              gop1, gop2,   four runs in a row: GOP_MAX = 1, no B frames, with scene
+                        gop3,         cuts; GOP_MAX = 2, with cuts after a one-frame and a
+                        gop2_uncoded  two-frame mini-GOP; GOP_MAX = 3, with scene cuts; and
+                                      GOP_MAX = 2 with UNCODED_ANCHOR
+   gop_after_start      gop2          GOP_MAX written with other values in the fabric cycles
+                                      right after START. The run must match the case, and
+                                      OPTIONS must read back the new value.
    ===================  ============  ===========================================================
 
 The workload run prints three lines for the throughput goal::
@@ -1361,3 +1372,44 @@ choosing other spares or by registering a term in a spare flop. Sign-off's
 frozen check compares the patched layout with the base's DEF and must find
 the base layers, clock tree, ports, pins, pin order and outline unchanged.
 Sign-off's equivalence then proves the patched netlist against the new RTL.
+
+14.4  Revision 2
+----------------
+
+Revision 2 adds OPTIONS.GOP_MAX (section 3) and reads 0x0002 in ID[15:0].
+The RTL change stands in ``eco/gop_max.patch``, which the build applies to
+a copy of ``rtl/``. GOP_MAX takes two bits in each of the three copies of
+the run configuration, the live register on hclk, the shadow on hclk and
+the core's copy on clk, and is read back with OPTIONS. The sequencer
+compares the distance from the last anchor with nmax one cycle ahead and
+keeps the result in a register. Both frame counters change only in the
+decision state and at the geometry check, and the decision state always
+follows a multiply state, so the registered compare is current whenever
+the decision reads it. The compare then starts a full cycle, rather than
+following the subtraction within the decision's cycle.
+
+The patch (``eco/gop_max.py``) maps this onto 34 combinational spares and
+7 spare flops, listed in table 24, and moves the read multiplexer's inputs
+of ID[1:0] to the other tie cell of each pair. The base's compare of the
+distance with 4, an AND pair of pins on one gate, takes the registered
+compare on both pins. The new registers of the fabric clock take spare
+flops on hclk beside the register block. The GOP_MAX bits of the shadow
+cross to clk with the same enable as the rest of the shadow, so they are
+listed with it as a qualified crossing.
+
+.. table:: Table 24. Spares used by revision 2
+
+   ======  ======  ============================================================
+   Kind    Used    Function
+   ======  ======  ============================================================
+   flop    7       GOP_MAX in the live register, the shadow and the core copy,
+                   and the registered compare
+   and2    11      read select and address, resets, the core copy's load, the
+                   compare
+   mux2    6       next value of the live register, shadow and core copy
+   inv     8       register outputs and the write hold
+   xor2    3       distance bit 0 and the compare of bits 0 and 1
+   nor2    3       write select, address bits 3:2, distance bit 2 clear with
+                   GOP_MAX set
+   ao21    3       read data bits 2:1 and the compare's choice of nmax
+   ======  ======  ============================================================
