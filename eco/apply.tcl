@@ -154,7 +154,7 @@ report_stage 12_patch rerouted [dict size $touched] router_violations $violation
 # Patched paths
 # ----------------------------------------------------------------------------
 # The worst path through each new net, at the slow corner for setup and
-# the fast one for hold
+# the fast one for hold, in ps
 set report [open $build_dir/reports/patch_paths.txt w]
 dict for {name net} $touched {
     if {![string match eco_* $name]} {
@@ -164,7 +164,7 @@ dict for {name net} $touched {
         set worst {}
         foreach scene [corner_scenes $corner] {
             foreach path [find_timing_paths -through [get_nets $name] -path_delay $kind -scene $scene] {
-                lappend worst [$path slack]
+                lappend worst [expr {[$path slack] * 1e12}]
             }
         }
         if {[llength $worst]} {
