@@ -54,7 +54,9 @@ def build(p):
 
     # write select: a write of OPTIONS in its data phase
     not_options = p.find(inverse(decode(write_index, 12)), "write index other than OPTIONS")
-    write_select = p.gate("nor2", p.register_qn("u_regs.write_valid"), not_options, name="options_write")
+    # The write valid's own output already drives a scan hop and a buffer
+    write_valid_qn = p.gate("buf", p.register_qn("u_regs.write_valid"), name="write_valid_copy", near_source=True)
+    write_select = p.gate("nor2", write_valid_qn, not_options, name="options_write")
     p.check(write_select.value, write_valid & decode(write_index, 12), "OPTIONS write select")
     write_hold = p.gate("inv", write_select, name="options_hold")
 
@@ -143,15 +145,19 @@ def build(p):
     zero = p.gate("and2", gop_qn[0], gop_qn[1], name="gop_zero")
     p.check(zero.value, inverse(gop[0]) & inverse(gop[1]), "GOP_MAX of 0")
 
-    at_four_net = p.gate("and2", pair_first, pair_second, name="distance_four")
+    # The subtractor's bits come from full adders, whose weak outputs take a
+    # buffer beside them before the long wires to the spares
+    top = p.gate("buf", p.find(distance[2], "distance bit 2"), name="distance_2_copy", near_source=True)
+    p.check(top.value, pair_second.value, "distance bit 2 is the pair's second pin")
+    at_four_net = p.gate("and2", pair_first, top, name="distance_four", near_source=True)
     low_distance = p.gate("xor2", p.register_qn("u_sequencer.score_frame[0]"),
                           p.register_qn("u_sequencer.anchor_frame[0]"), name="distance_0")
     low_equal = p.gate("xor2", low_distance, gop_qn[0], name="equal_0")
     p.check(low_equal.value, inverse(distance[0] ^ gop[0]), "distance bit 0 equals GOP_MAX bit 0")
-    middle = p.find(inverse(distance[1]), "distance bit 1, inverted")
+    middle = p.gate("buf", p.find(inverse(distance[1]), "distance bit 1, inverted"), name="distance_1_copy",
+                    near_source=True)
     middle_equal = p.gate("xor2", middle, core[1], name="equal_1")
     p.check(middle_equal.value, inverse(distance[1] ^ gop[1]), "distance bit 1 equals GOP_MAX bit 1")
-    top = p.find(distance[2], "distance bit 2")
     short = p.gate("nor2", top, zero, name="distance_short")
     low_pair = p.gate("and2", low_equal, middle_equal, name="equal_low")
     at_length = p.gate("and2", low_pair, short, name="equal_length")

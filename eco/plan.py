@@ -62,10 +62,11 @@ class Signal:
 
 
 class Gate:
-    def __init__(self, name, kind, inputs):
+    def __init__(self, name, kind, inputs, near_source=False):
         self.name = name
         self.kind = kind
         self.inputs = inputs
+        self.near_source = near_source
         self.spare = None
         self.output = None
 
@@ -121,6 +122,15 @@ class Patch:
         return self.net(name, "QN")
 
     def port(self, name):
+        """An input port, after the buffer that the layout put on it."""
+        loads = self.sim.loads.get(name, [])
+        if len(loads) == 1:
+            instance, pin = loads[0]
+            master, pins = self.netlist.instances[instance]
+            cell = self.sim.cells.get(master)
+            output = next(iter(cell["outputs"].items()), (None, None)) if cell else (None, None)
+            if output[1] is not None and output[1].strip("() ") == pin and output[0] in pins:
+                return Signal(pins[output[0]], self.sim.value[pins[output[0]]])
         return Signal(name, self.sim.value[name])
 
     def find(self, value, what, near=None):
@@ -147,12 +157,14 @@ class Patch:
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
     # new logic
-    def gate(self, kind, *inputs, name=None):
+    def gate(self, kind, *inputs, name=None, near_source=False):
+        """A new gate. One near its source drives a long wire for a weak
+        driver of the base."""
         pins, _, function = KINDS[kind]
         if len(inputs) != len(pins):
             raise ValueError(f"{kind} takes {len(pins)} inputs")
         name = name or f"{kind}_{len(self.gates)}"
-        gate = Gate(name, kind, list(inputs))
+        gate = Gate(name, kind, list(inputs), near_source)
         value = function(*[signal.value for signal in inputs]) & self.mask
         gate.output = Signal(f"eco_{name}", value, gate)
         self.gates.append(gate)
@@ -332,6 +344,8 @@ def place(patch, spares, clock_roots, passes=12):
                 taken.discard(item.spare["instance"])
                 item.spare = None
             target = pins_of(item)
+            if isinstance(item, Gate) and item.near_source:
+                target = patch.driver_location(item.inputs[0].net) or target
             kind = item.kind if isinstance(item, Gate) else "flop"
             candidates = [spare for spare in spares.get(kind, []) if spare["instance"] not in taken]
             if isinstance(item, Flop):
