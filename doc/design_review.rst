@@ -193,4 +193,7 @@ in the run record "Release 1.3".
                    decision's own cycle, on spares far from the sequencer, and  decision state allows, and the patch takes a spare flop for  patched layout, and the testbench, bit-exact on the
                    missed setup at 800 ps by 123.5 ps behind a loaded full      it.                                                          new cases.
                    adder.
+   SP-04  serious  The patch's long wires, driven by the subtractor's full      Spare buffers stand beside those sources, and the patch      Sign-off's electrical check at both grades on the
+                   adders and a register, reached 275 ps of slew, and five      takes ports after their buffers.                             patched layout.
+                   ports fed spare gates ahead of their input buffers.
    ====== ======== ============================================================ ============================================================ ===================================================

@@ -423,11 +423,13 @@ base layers, so a die's revision is set by its metal alone.
    ========  =======================================================  ===============
 
 The base layout holds 70 groups of spare cells (Malaita-RC specification,
-section 14.1). Revision 2 uses 41 spare cells in 12 of them, which leaves
+section 14.1). Revision 2 uses 44 spare cells in 13 of them, which leaves
 the spares of table 9 for a later change by metal. ``make eco-checks`` writes the map of
 every group with what it has left to ``build/eco/reports/spare_map.txt``.
-After revision 2, 58 of the 70 groups are complete, and every cell has a
-complete group within 32.2 um (9.2 um on average).
+After revision 2, 57 of the 70 groups are complete, and every cell has a
+complete group within 56.8 um (10.4 um on average); a later change near the
+register port's west edge finds its spares in the groups that are not
+complete.
 
 .. table:: Table 9. Spare cells left after revision 2
 
@@ -439,7 +441,7 @@ complete group within 32.2 um (9.2 um on average).
    and2    AND2x2      59
    or2     OR2x2       70
    inv     INVx1       132
-   buf     BUFx2       70
+   buf     BUFx2       67
    xor2    XOR2x1      67
    ao21    AO21x1      67
    oa21    OA21x2      70

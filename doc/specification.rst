@@ -1388,9 +1388,13 @@ follows a multiply state, so the registered compare is current whenever
 the decision reads it. The compare then starts a full cycle, rather than
 following the subtraction within the decision's cycle.
 
-The patch (``eco/gop_max.py``) maps this onto 34 combinational spares and
+The patch (``eco/gop_max.py``) maps this onto 37 combinational spares and
 7 spare flops, listed in table 24, and moves the read multiplexer's inputs
-of ID[1:0] to the other tie cell of each pair. The base's compare of the
+of ID[1:0] to the other tie cell of each pair. Three spare buffers stand
+beside the weak sources that the patch takes from the base, the full
+adders of the sequencer's subtraction and the write valid's register, so
+that the long wires to the other spares keep the slew limit, and every
+port is taken after the buffer that the layout put on it. The base's compare of the
 distance with 4, an AND pair of pins on one gate, takes the registered
 compare on both pins. The new registers of the fabric clock take spare
 flops on hclk beside the register block. The GOP_MAX bits of the shadow
@@ -1409,6 +1413,7 @@ listed with it as a qualified crossing.
    mux2    6       next value of the live register, shadow and core copy
    inv     8       register outputs and the write hold
    xor2    3       distance bit 0 and the compare of bits 0 and 1
+   buf     3       copies of distance bits 1 and 2 and of the write valid
    nor2    3       write select, address bits 3:2, distance bit 2 clear with
                    GOP_MAX set
    ao21    3       read data bits 2:1 and the compare's choice of nmax
