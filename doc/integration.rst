@@ -67,12 +67,15 @@ offset words, and it receives the offset words of a frame in any order.
 4  Hand-off views
 =================
 
-One layout serves both speed grades. ``make handoff`` builds the views of
-table 2 from the final database of the layout and writes them under build/.
-None of them is kept under version control. The timing models do not depend
-on the core period, and the constraints are written once for each grade. The
-figures of this section come from the release run of commit c1be99d,
-recorded in the Malaita-RC runs as "Release 1.2".
+One layout serves both speed grades. ``make eco-handoff`` builds the views
+of table 2 from the final database of the patched layout, which release 1.3
+hands off, and writes them under build/eco/handoff/; ``make handoff`` builds
+the same views of the base. None of them is kept under version control. The
+timing models do not depend on the core period, and the constraints are
+written once for each grade. The figures of this section come from the
+release run of commit c1be99d, recorded in the Malaita-RC runs as "Release
+1.2". Release 1.3's base was laid out again with the same outline and pins,
+and its clock and timing figures are in the run record "Release 1.3".
 
 .. table:: Table 2. Hand-off views
 
@@ -363,9 +366,11 @@ progress, because a run uses the copy taken at its START.
 ==================
 
 The sign-off configurations of both grades, 1.25 GHz at 800 ps and 1.11 GHz
-at 900 ps, give SIGNOFF PASS on the release layout of commit c1be99d,
-with the figures of its run record in the run table (runs/). The README holds the
-table of targets against measured results.
+at 900 ps, give SIGNOFF PASS on the release layout of commit ab9fb10, the
+base of commit c31adf2 changed by metal, with frozen passed and the figures
+of its run record in the run table (runs/). The base alone gave SIGNOFF PASS
+under both as well. The README holds the table of targets against measured
+results.
 
 9  Known limitations
 ====================

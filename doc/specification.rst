@@ -704,6 +704,10 @@ The RTL is frozen from this release on. A later change to the RTL needs a
 reason from a report, a review or a failing test. Release 1.1 gave every
 macro clock pin its own clock gate, for the reason that release 1.0's power
 report gave (section 11.5). The testbench and its cases did not change.
+Release 1.3 draws ID[15:0] from a pair of tie cells per bit, so that a
+revision costs metal alone (section 14.2), and adds GOP_MAX as a change by
+metal on that base (section 14.4), whose RTL stands as a patch beside the
+base's ``rtl/``.
 
 10  Clocks, resets and scan
 ===========================

@@ -16,7 +16,10 @@ pin, with release 1.0's power report as its reason (the Malaita-RC design
 review, table 4), and runs 13 to 19 use that RTL. Commits 4f3b2e1 and
 08b350d changed the RTL for the 1.25 GHz grade, with their reasons in the
 run records "Trial at 800 ps" and "Release 1.2", and runs 22 and 28 on use
-them. Run 35 passed under both grades' configurations.
+them. Run 35 passed under both grades' configurations. Release 1.3 drew
+ID[15:0] from tie cells (commit e9bb670) and added GOP_MAX as a change by
+metal on the base of commit c31adf2; runs 44 and 45 signed off the base, and
+runs 47 to 49 the patched layout.
 
 .. table:: Table 1. Runs
 
@@ -72,6 +75,33 @@ them. Run 35 passed under both grades' configurations.
    34  whole sign-off 1.11 GHz,  6f89386  SIGNOFF PASS      +145.5         0     +5.1        --     0     13,027 Release 1.2
        --record, run 32
    35  make signoff, release 1.2 c1be99d  SIGNOFF PASS       +45.5         0     +5.1        --     0     13,027 Release 1.2
+   36  spares, first base        bf58a00  GDS                +34.1         0     +7.5         2     0     13,330 Release 1.3
+       (flow), reach FAIL
+   37  first patch on run 36     bf58a00  ECO               -123.5    -9,473     +7.5        --     0     13,330 Release 1.3
+       (flow)
+   38  R1 margins, strip groups  05c58f6  GDS                +39.5         0     +6.3         8     0     13,239 Release 1.3
+       (flow), clock FAIL
+   39  skew guard 36 ps (flow)   05c58f6  global route       +41.1         0     +4.4        23    --     13,449 Release 1.3
+       stopped on overflow
+   40  feeds at 65 ps slew,      05c58f6  tree                  --        --       --        --    --         -- Release 1.3
+       bound (flow), stopped
+   41  delayed registers in the  05c58f6  GDS                +44.3         0     +5.8         3     0     13,237 Release 1.3
+       window (flow)
+   42  setup repair's hold       05c58f6  GDS                +39.3         0     +5.8         4     0     13,235 Release 1.3
+       buffers out (flow), FAIL
+   43  two passes over gates,    f96b1a1  GDS                +42.5         0     +5.0         3     0     13,232 Release 1.3
+       the base (flow)
+   44  whole sign-off 1.25 GHz,  c31adf2  SIGNOFF PASS       +47.7         0     +5.8        --     0     13,088 Release 1.3
+       --record, base
+   45  whole sign-off 1.11 GHz,  c31adf2  SIGNOFF PASS      +147.7         0     +5.8        --     0     13,088 Release 1.3
+       --record, base
+   46  patched, whole sign-off   b995173  SIGNOFF FAIL       +47.6         0     +5.9        --     0     13,088 Release 1.3
+       1.25 GHz, electrical FAIL
+   47  whole sign-off 1.25 GHz,  b119db2  SIGNOFF PASS       +47.6         0     +5.9        --     0     13,088 Release 1.3
+       --record, patched
+   48  whole sign-off 1.11 GHz,  b119db2  SIGNOFF PASS      +147.6         0     +5.9        --     0     13,088 Release 1.3
+       --record, patched
+   49  make signoff, release 1.3 ab9fb10  SIGNOFF PASS       +47.6         0     +5.9        --     0     13,088 Release 1.3
    === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
 
 \* Synthesis's own estimate with ideal clocks, before any layout repair. Run
@@ -102,3 +132,7 @@ working tree of the commit named, before or after it was committed. The
 layouts of runs 30 and 31 passed every own check, and their sign-off runs,
 stopped after the electrical check, found 48 and 49 pins over the slew
 limit at the outputs of delay cells.
+Runs 36 to 43 used the working tree of the commit named, before or after it
+was committed, and run 37 the working tree's first patch on run 36's layout.
+Runs 44, 45, 47 and 48 wrote runs/signoff.csv, so their record checks were
+not applicable. Run 46 was stopped once its electrical check had failed.
