@@ -24,7 +24,8 @@ under `malaita_rc_1250` and under `malaita_rc`, with `frozen` passed (no
 cell added, removed, resized or moved), and every one of the project's own
 checks passed at 800 ps (run record "Release 1.3" in `runs/`). The base
 alone, commit c31adf2, gave SIGNOFF PASS under both configurations as
-well. Later commits change only documents and run records.
+well. Later commits change only CI's package list, documents and run
+records.
 
 Earlier releases stay buildable from their commits. Release 1.2 (c1be99d)
 passes the present lock as it stands; releases 1.1 (8c40ac2) and 1.0
