@@ -15,7 +15,7 @@ ECO_EDITS    := $(ECO_DIR)/edits.tcl
 ECO_FINAL    := $(ECO_DIR)/11_final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef
 BASE_HASH    := eco/base_def.sha256
 
-.PHONY: eco eco-rtl eco-base eco-checks eco-handoff eco-equivalence
+.PHONY: eco eco-rtl eco-base eco-checks eco-handoff eco-equivalence handoff
 
 eco: $(ECO_DIR)/final.gds
 
@@ -106,6 +106,8 @@ eco-checks: $(ECO_FINAL) $(ECO_RTL_LIST)
 # ----------------------------------------------------------------------------
 # Hand-off views of the patched layout
 # ----------------------------------------------------------------------------
+handoff: eco-handoff
+
 eco-handoff: $(ECO_DIR)/final.gds
-	$(MAKE) --no-print-directory handoff LAYOUT_DIR=$(ECO_DIR) -o $(ECO_DIR)/11_final.odb \
+	$(MAKE) --no-print-directory handoff-views LAYOUT_DIR=$(ECO_DIR) -o $(ECO_DIR)/11_final.odb \
 	    -o $(ECO_DIR)/final.def -o $(ECO_DIR)/final.v -o $(ECO_DIR)/final.spef -o $(ECO_DIR)/final.gds

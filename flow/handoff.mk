@@ -94,7 +94,9 @@ $(HANDOFF_DIR)/$(HANDOFF_NAME).spef: $(FINAL_DB) $(LAYOUT_DIR)/final.spef
 # ----------------------------------------------------------------------------
 # Entry point
 # ----------------------------------------------------------------------------
-handoff: $(HANDOFF_VIEWS)
+# The views of LAYOUT_DIR's final layout. make handoff builds those of the
+# released layout, the base changed by metal (eco/eco.mk).
+handoff-views: $(HANDOFF_VIEWS)
 	@ls -l $^
 
-.PHONY: handoff
+.PHONY: handoff-views
