@@ -67,10 +67,10 @@ offset words, and it receives the offset words of a frame in any order.
 4  Hand-off views
 =================
 
-One layout serves both speed grades. ``make eco-handoff`` builds the views
-of table 2 from the final database of the patched layout, which release 1.3
-hands off, and writes them under build/eco/handoff/; ``make handoff`` builds
-the same views of the base. None of them is kept under version control. The
+One layout serves both speed grades. ``make handoff`` builds the views of
+table 2 from the final database of the patched layout, which release 1.3
+hands off, and writes them under build/eco/handoff/; ``make handoff-views``
+builds the same views of the base. None of them is kept under version control. The
 timing models do not depend on the core period, and the constraints are
 written once for each grade. The figures of this section come from the
 release run of commit c1be99d, recorded in the Malaita-RC runs as "Release

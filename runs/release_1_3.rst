@@ -21,7 +21,7 @@ rebuilt, levels and faults were not applicable. Every own check passed at
 800 ps. The base DEF rebuilt in the release run hashed to the recorded
 value, and the patched layout's figures equal those of runs 47 and 48,
 which wrote runs/signoff.csv. ``make eco-handoff`` (40 s) then built the ten
-hand-off views of the patched layout, and ``make records-hold`` counted the
+hand-off views of the patched layout (``make handoff`` from commit 9297494 on), and ``make records-hold`` counted the
 same 2,116 hold-delay cells. CI (``.ci/run``) on a clean clone of commit
 42e4fe8, which differs from the release commit only in CI's package list,
 passed 11 of 11 steps in 20 min 35 s while the release run was in progress;

@@ -24,7 +24,9 @@ under `malaita_rc_1250` and under `malaita_rc`, with `frozen` passed (no
 cell added, removed, resized or moved), and every one of the project's own
 checks passed at 800 ps (run record "Release 1.3" in `runs/`). The base
 alone, commit c31adf2, gave SIGNOFF PASS under both configurations as
-well. Later commits change only CI's package list, documents and run
+well. Later commits change only CI's package list, the name of the
+hand-off target (`make handoff` now builds the patched layout's views, which
+the release commit builds with `make eco-handoff`), documents and run
 records.
 
 Earlier releases stay buildable from their commits. Release 1.2 (c1be99d)
@@ -135,8 +137,8 @@ Open, or different from the requirements:
 | `make bench` | The testbench runs on the RTL. |
 | `make synth`, `make layout` | Synthesis, then the layout stages to GDS under `build/malaita_rc/`. |
 | `make signoff` | Rebuilds the base from a clean checkout to GDS at 800 ps, checks its DEF against the recorded hash, applies the change by metal, and runs the sign-off command under both grades' configurations on the patched layout, then the project's own checks. |
-| `make eco` | The change by metal on the base's final database, under `build/eco/`: the patched RTL copy, the plan on spares, the patched layout and its GDS. `make eco-checks` and `make eco-equivalence` run the own checks and the proof on it, `make eco-handoff` its hand-off views. |
-| `make handoff` | The hand-off views from the final database: GDS, abstract LEF, netlist, SPEF, Liberty at SS and FF, SDC by mode for each grade. |
+| `make eco` | The change by metal on the base's final database, under `build/eco/`: the patched RTL copy, the plan on spares, the patched layout and its GDS. `make eco-checks` and `make eco-equivalence` run the own checks and the proof on it. |
+| `make handoff` | The hand-off views of the released, patched layout under `build/eco/handoff/`: GDS, abstract LEF, netlist, SPEF, Liberty at SS and FF, SDC by mode for each grade. `make handoff-views` builds the same views of the base. |
 | `make records` | The excerpts behind the run records: bank loop, worst paths, workload, placement by unit, hold-delay cells. |
 
 The project needs the machine's `signoff` command, which is its sign-off, and
