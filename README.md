@@ -72,13 +72,13 @@ check, the flow or the testbench run.
 | Outline, frozen | 1.6:1, at most 34,140 um2 | 233.712 x 146.070 um (1.600:1), 34,138 um2 | same | sign-off, `make check-floorplan` |
 | Starting utilization | 62% (band 60% to 64%) | 62.3% (68.9% after scan, spares, taps and buffers) | same | `make check-floorplan` |
 | Pin sides and pin map | AXI north, streams east, the rest west | all pins on their planned edge, layer, order and pitch | same | `make check-floorplan` |
-| Scan | 16 balanced chains | 16 chains of 1,112 bits with the spare flops, 1 lockup latch, flushed | same | `make scan-flush` |
+| Scan | 16 balanced chains | 16 chains with the spare flops, 1 lockup latch, flushed with 1,112 bits each | same | `make scan-flush` |
 | Routing layers, router violations | M1 to M7 signals, 0 | M2 to M7, 0 | same | flow, sign-off |
 | Static IR drop per rail | at most 3% | VDD 0.70%, VSS 0.60% (estimates: macro power assumed) | VDD 0.67%, VSS 0.57% | sign-off |
 | DRC, LVS | stock-block rules | 0 violations beyond stock-block rules, LVS clean | same | sign-off |
 | Synthesized cells | about 83,000 (estimate; LANES set to come nearest) | 71,579 for the base, 71,428 for the new RTL (87,328 placed with scan, spares, tree, taps and buffers) | same | sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% / 98.1%; 30 of 30 and 20 of 20 | same | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen and record among them) | SIGNOFF PASS, 30 checks passed | sign-off |
 
 ## Status
 
