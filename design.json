@@ -1,24 +1,24 @@
 {
   "top": "malaita_rc",
   "files": [
-    "build/eco/rtl/rc_pkg.sv",
-    "build/eco/rtl/rc_tables_pkg.sv",
-    "build/eco/rtl/sync_cell.sv",
-    "build/eco/rtl/reset_sync.sv",
-    "build/eco/rtl/clock_gate.sv",
-    "build/eco/rtl/revision_bit.sv",
-    "build/eco/rtl/sram_sp_64x256.sv",
-    "build/eco/rtl/sram_2p_128x64.sv",
-    "build/eco/rtl/ahb_regs.sv",
-    "build/eco/rtl/axi_reader.sv",
-    "build/eco/rtl/record_buffer.sv",
-    "build/eco/rtl/summary_store.sv",
-    "build/eco/rtl/sequencer.sv",
-    "build/eco/rtl/propagation_lane.sv",
-    "build/eco/rtl/update_crossbar.sv",
-    "build/eco/rtl/accumulator_bank.sv",
-    "build/eco/rtl/offset_unit.sv",
-    "build/eco/rtl/malaita_rc.sv"
+    "rtl/rc_pkg.sv",
+    "rtl/rc_tables_pkg.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/revision_bit.sv",
+    "rtl/sram_sp_64x256.sv",
+    "rtl/sram_2p_128x64.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/axi_reader.sv",
+    "rtl/record_buffer.sv",
+    "rtl/summary_store.sv",
+    "rtl/sequencer.sv",
+    "rtl/propagation_lane.sv",
+    "rtl/update_crossbar.sv",
+    "rtl/accumulator_bank.sv",
+    "rtl/offset_unit.sv",
+    "rtl/malaita_rc.sv"
   ],
   "inc": [],
   "clocks": [

@@ -87,6 +87,7 @@ module malaita_rc #(
   logic [3:0]   cfg_bank_k;
   logic [3:0]   cfg_bank_m;
   logic         cfg_uncoded_anchor;
+  logic [1:0]   cfg_gop_max;
   logic [31:9]  cfg_summary_base;
   logic [31:9]  cfg_record_base;
   logic [31:9]  cfg_frame_stride;
@@ -130,6 +131,7 @@ module malaita_rc #(
     .cfg_bank_k         (cfg_bank_k),
     .cfg_bank_m         (cfg_bank_m),
     .cfg_uncoded_anchor (cfg_uncoded_anchor),
+    .cfg_gop_max        (cfg_gop_max),
     .cfg_summary_base   (cfg_summary_base),
     .cfg_record_base    (cfg_record_base),
     .cfg_frame_stride   (cfg_frame_stride),
@@ -321,6 +323,7 @@ module malaita_rc #(
     .cfg_cut_thr        (cfg_cut_thr),
     .cfg_b_thr          (cfg_b_thr),
     .cfg_uncoded_anchor (cfg_uncoded_anchor),
+    .cfg_gop_max        (cfg_gop_max),
     .cfg_summary_base   (cfg_summary_base),
     .cfg_record_base    (cfg_record_base),
     .cfg_frame_stride   (cfg_frame_stride),

@@ -18,6 +18,7 @@ module sequencer #(
   input  logic [7:0]       cfg_cut_thr,
   input  logic [7:0]       cfg_b_thr,
   input  logic             cfg_uncoded_anchor,
+  input  logic [1:0]       cfg_gop_max,
   input  logic [31:9]      cfg_summary_base,
   input  logic [31:9]      cfg_record_base,
   input  logic [31:9]      cfg_frame_stride,
@@ -141,6 +142,8 @@ module sequencer #(
   logic         easy_frame;
   logic [5:0]   anchor_frame;
   logic [2:0]   anchor_distance;
+  logic [2:0]   gop_length;
+  logic         gop_reached;
   logic         anchor_here;
   logic         anchor_parity;
   logic [5:0]   launch_anchor;
@@ -198,7 +201,9 @@ module sequencer #(
   assign scene_cut       = inter_scaled >= cut_product;
   assign easy_frame      = inter_scaled <= easy_product;
   assign anchor_distance = 3'(score_frame - anchor_frame);
-  assign anchor_here     = score_frame == last_frame || anchor_distance == 3'd4 || scene_cut || !easy_frame;
+  // GOP_MAX of 0 keeps the mini-GOP of four frames; 1 to 3 set nmax
+  assign gop_length      = (cfg_gop_max == 2'd0) ? 3'd4 : {1'b0, cfg_gop_max};
+  assign anchor_here     = score_frame == last_frame || gop_reached || scene_cut || !easy_frame;
 
   assign quiet   = !(|lane_busy) && !xbar_busy && !(|bank_busy) && !ofs_busy;
   assign drained = drain_count == 2'd3;
@@ -468,6 +473,13 @@ module sequencer #(
         score_frame <= score_frame + 6'd1;
       end
     end
+  end
+
+  // Mini-GOP length reached, compared a cycle ahead. Both frame counters
+  // change only in RUN_SCORE_DECIDE and RUN_GEOMETRY, and every decision
+  // follows a multiply cycle, so the compare is current when it is read.
+  always_ff @(posedge clk) begin
+    gop_reached <= anchor_distance == gop_length;
   end
 
   // Threshold times intra sum, one threshold bit a cycle
