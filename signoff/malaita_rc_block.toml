@@ -9,19 +9,9 @@
 # Results of the flow
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/eco/synth.v"
-def   = "build/eco/final.def"
-gds   = "build/eco/final.gds"
-
-# ----------------------------------------------------------------------------
-# Change by metal
-# ----------------------------------------------------------------------------
-# The patched layout keeps the base's cells, places, clock tree, ports, pins
-# and outline. The base's final DEF is rebuilt from rtl/ and flow/ and must
-# hash to the value recorded at its sign-off.
-[frozen]
-start = "build/malaita_rc/final.def"
-keep  = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+synth = "build/malaita_rc/synth.v"
+def   = "build/malaita_rc/final.def"
+gds   = "build/malaita_rc/final.gds"
 
 # ----------------------------------------------------------------------------
 # Port budgets the specification leaves open
@@ -171,13 +161,6 @@ reason = "start acknowledge, core ready and debug acknowledge, each through a tw
 scheme = "qualified"
 from   = ["u_regs.config_shadow*", "u_regs.dbg_address*"]
 reason = "shadow configuration and debug address stay stable from the request until the core, enabled by the synchronized request, has taken them"
-
-# The change by metal keeps the GOP_MAX bits of the shadow in two spare flops
-# (build/eco/registers.txt), which the core takes with the same enable.
-[[crossing]]
-scheme = "qualified"
-from   = ["spare_g58_flop_1", "spare_g57_flop_0"]
-reason = "GOP_MAX bits of the shadow configuration, held in spare flops by the change by metal; stable from the request until the core, enabled by the synchronized request, has taken them"
 
 [[crossing]]
 scheme = "qualified"
