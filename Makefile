@@ -43,7 +43,8 @@ PLACED_DEF     ?= $(OUT)/placed.def
 ROUTED_NETLIST ?= $(OUT)/final.v
 FINAL_DEF      ?= $(OUT)/final.def
 FINAL_GDS      ?= $(OUT)/final.gds
-OWN_CHECKS     ?= check-floorplan spare-reach eco-checks eco-equivalence
+OWN_CHECKS     ?= check-floorplan clock-report clock-slew vt-share bank-loop spare-reach layout-gate \
+                  equivalence scan-flush reset-xcheck latency
 
 .PHONY: all model cases bench synth units early equivalence signoff ci clean FORCE
 all: synth
@@ -154,27 +155,28 @@ $(OUT)/equivalence/passed: $(ROUTED_NETLIST) $(SYNTH_NETLIST)
 # ============================================================================
 # Sign-off
 # ============================================================================
-# The base from a clean build to GDS, the patch on it, then the sign-off
-# command and the project's own scripts on the patched layout. It runs
-# outside CI.
+# The base from a clean build to GDS, then the sign-off command and the
+# project's own scripts. It runs outside CI. The sign-off runs stand on a
+# line of their own, because make -n still runs each line that calls make.
+# Every run or check that fails is listed in signoff.failed.
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
+
 signoff:
-	rm -rf $(OUT) $(STAMPS) $(ECO_DIR)
+	rm -rf $(OUT) $(STAMPS) $(SIGNOFF_FAILED)
 	$(MAKE) synth $(FINAL_DEF) $(FINAL_GDS)
-	$(MAKE) eco-base eco $(ECO_NETLIST)
-	status=0; \
 	for config in $(CONFIGS); do \
-	    signoff run $$config 2>&1 | tee $(BUILD)/signoff_$$(basename $$config .toml).log || status=1; \
-	done; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
-	exit $$status
+	    signoff run $$config 2>&1 | tee $(BUILD)/signoff_$$(basename $$config .toml).log || \
+	        echo "$$config" >> $(SIGNOFF_FAILED); \
+	done
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || echo "$$check" >> $(SIGNOFF_FAILED); done
+	@if test -s $(SIGNOFF_FAILED); then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 # Each step runs even after an earlier one failed. A step whose input an
 # earlier step did not leave fails at once, so that nothing is built twice.
-CI_STEPS := signoff-function latency synth flow layout-gate early check-floorplan equivalence \
-            eco eco-frozen eco-equivalence
+CI_STEPS := signoff-function latency synth flow layout-gate early check-floorplan equivalence
 present   = test -f $(1) || { echo "$(1) is missing"; exit 1; }
 
 ci:
@@ -193,13 +195,11 @@ ci:
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 ci-signoff-function:
-	$(MAKE) eco-rtl
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 	signoff run $(SLOW_CONFIG) --only design,bench
 
 ci-latency:
-	$(MAKE) eco-rtl
-	$(MAKE) latency RTL="$(call listed,$(ECO_RTL_LIST))" CHECKS_DIR=$(ECO_DIR)/checks
+	$(MAKE) latency
 
 ci-synth:
 	$(MAKE) synth
@@ -226,20 +226,6 @@ ci-check-floorplan:
 ci-equivalence:
 	$(call present,$(ROUTED_NETLIST))
 	$(MAKE) equivalence
-
-# The patch on the base that the flow step rebuilt, judged by sign-off's
-# frozen check against that base
-ci-eco:
-	$(call present,$(ROUTED_NETLIST))
-	$(MAKE) eco-base eco $(ECO_NETLIST)
-
-ci-eco-frozen:
-	$(call present,$(ECO_DIR)/final.def)
-	signoff run $(CONFIG) --only frozen --out $(BUILD)/signoff_frozen
-
-ci-eco-equivalence:
-	$(call present,$(ECO_DIR)/final.v)
-	$(MAKE) eco-equivalence
 
 clean:
 	rm -rf $(BUILD)/*

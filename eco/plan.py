@@ -412,12 +412,21 @@ def main():
     cells = read_liberty(arguments.liberty)
     netlist = Netlist(arguments.netlist)
     missing = sorted({master for master, _ in netlist.instances.values() if master not in cells})
+    # The change's description gives CLOCK_NETS, the clock port of each
+    # domain that its registers name, and build(patch), which writes the
+    # change with the calls of Patch. An optional forced(register_qn) returns
+    # source values to hold in blocks of patterns, for rare conditions.
     spec = importlib.util.spec_from_file_location("patch", arguments.patch)
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
+    for name in ("CLOCK_NETS", "build"):
+        if not hasattr(module, name):
+            sys.exit(f"plan: {arguments.patch} does not define {name}")
 
     registers = netlist.register_names()
-    blocks = module.forced(lambda name: netlist.instances[registers[name]][1]["QN"])
+    blocks = []
+    if hasattr(module, "forced"):
+        blocks = module.forced(lambda name: netlist.instances[registers[name]][1]["QN"])
     simulation = Simulation(netlist, cells, patterns=arguments.patterns, forced=blocks)
     locations = read_locations(arguments.def_path)
     patch = Patch(netlist, simulation, locations)

@@ -94,9 +94,9 @@ $(HANDOFF_DIR)/$(HANDOFF_NAME).spef: $(FINAL_DB) $(LAYOUT_DIR)/final.spef
 # ----------------------------------------------------------------------------
 # Entry point
 # ----------------------------------------------------------------------------
-# The views of LAYOUT_DIR's final layout. make handoff builds those of the
-# released layout, the base changed by metal (eco/eco.mk).
-handoff-views: $(HANDOFF_VIEWS)
+# The views of LAYOUT_DIR's final layout, the base's unless it is given.
+# make eco-handoff gives a change by metal's layout (eco/eco.mk).
+handoff handoff-views: $(HANDOFF_VIEWS)
 	@ls -l $^
 
-.PHONY: handoff-views
+.PHONY: handoff handoff-views
