@@ -68,14 +68,14 @@ offset words, and it receives the offset words of a frame in any order.
 =================
 
 One layout serves both speed grades. ``make handoff`` builds the views of
-table 2 from the final database of the patched layout, which release 1.3
-hands off, and writes them under build/eco/handoff/; ``make handoff-views``
-builds the same views of the base. None of them is kept under version control. The
+table 2 from the final database of the layout and writes them under
+build/malaita_rc/handoff/. None of them is kept under version control. The
 timing models do not depend on the core period, and the constraints are
 written once for each grade. The figures of this section come from the
 release run of commit c1be99d, recorded in the Malaita-RC runs as "Release
-1.2". Release 1.3's base was laid out again with the same outline and pins,
-and its clock and timing figures are in the run record "Release 1.3".
+1.2". The layouts of releases 1.3 and 1.4 were laid out again with the same
+outline and pins, and their clock and timing figures are in their own run
+records.
 
 .. table:: Table 2. Hand-off views
 
@@ -366,11 +366,12 @@ progress, because a run uses the copy taken at its START.
 ==================
 
 The sign-off configurations of both grades, 1.25 GHz at 800 ps and 1.11 GHz
-at 900 ps, give SIGNOFF PASS on the release layout of commit ab9fb10, the
-base of commit c31adf2 changed by metal, with frozen passed and the figures
-of its run record in the run table (runs/). The base alone gave SIGNOFF PASS
-under both as well. The README holds the table of targets against measured
-results.
+at 900 ps, give (1.4 figure) on the release layout of commit (1.4 figure),
+which is laid out from the RTL of revision 2 with every spare group free.
+The figures are in its run record and the run table (runs/). Release 1.3's
+layout, the base of commit c31adf2 changed by metal, gave SIGNOFF PASS
+under both with frozen passed. The README holds the table of targets
+against measured results.
 
 9  Known limitations
 ====================
@@ -405,51 +406,32 @@ design. None of them breaks a limit of the specification.
   which the proof takes as either value. The proof passes with it.
 - The bank pair channels are 21.5 um against a floor of 20 um. A netlist
   about 5% smaller would need the floorplan set again.
-- Global routing of the release layout ends with 9 overflowed gcells after
-  the repair on global routes (12 before it), each one track over the
-  adjusted capacity with free tracks left, where the layout flow aims at
-  none. Detailed routing ends with no violations.
+- Global routing of the release layout ends with (1.4 figure) overflowed
+  gcells after the repair on global routes ((1.4 figure) before it), where
+  the layout flow aims at none. Detailed routing ends with no violations.
 
 10  Revisions and spare cells
 =============================
 
-ID[15:0] gives the revision, listed in table 8. Both revisions share the
-base layers, so a die's revision is set by its metal alone.
+ID[15:0] gives the revision, which names the function, as table 8 lists.
+Revision 2 came first as the change by metal of release 1.3, made on spare
+cells of that release's base, and is in the base layers from release 1.4.
 
 .. table:: Table 8. Revisions
 
-   ========  =======================================================  ===============
-   ID[15:0]  Function                                                 Layout
-   ========  =======================================================  ===============
-   0x0001    release 1.2's function, with spare cells                  base layout
-   0x0002    adds OPTIONS.GOP_MAX                                     base layout and
-                                                                      a change by
-                                                                      metal
-   ========  =======================================================  ===============
+   ========  ============================================  ===================================
+   ID[15:0]  Function                                      Layouts
+   ========  ============================================  ===================================
+   0x0001    without OPTIONS.GOP_MAX (bits 2:1 read 0)     releases 1.0 to 1.2 and the base
+                                                           of release 1.3
+   0x0002    with OPTIONS.GOP_MAX                          release 1.3 by metal on that base,
+                                                           release 1.4 in the base layers
+   ========  ============================================  ===================================
 
-The base layout holds 70 groups of spare cells (Malaita-RC specification,
-section 14.1). Revision 2 uses 44 spare cells in 13 of them, which leaves
-the spares of table 9 for a later change by metal. ``make eco-checks`` writes the map of
-every group with what it has left to ``build/eco/reports/spare_map.txt``.
-After revision 2, 57 of the 70 groups are complete, and every cell has a
-complete group within 56.8 um (10.4 um on average); a later change near the
-register port's west edge finds its spares in the groups that are not
-complete.
-
-.. table:: Table 9. Spare cells left after revision 2
-
-   ======  ==========  ======
-   Kind    Cell        Left
-   ======  ==========  ======
-   nand2   NAND2x1     140
-   nor2    NOR2x1      137
-   and2    AND2x2      59
-   or2     OR2x2       70
-   inv     INVx1       132
-   buf     BUFx2       67
-   xor2    XOR2x1      67
-   ao21    AO21x1      67
-   oa21    OA21x2      70
-   mux2    AO22x1      64
-   flop    SDFHx1      133 (4 on hclk)
-   ======  ==========  ======
+The layout of release 1.4 holds the spare groups of the Malaita-RC
+specification, section 14.1, whose tables 22 and 23 give their contents and
+count. Every group is free, with its inputs tied low and its outputs open,
+and the revision ties are kept, so that a later change by metal can set a
+new revision. ``make spare-reach`` writes the map of every group, with its
+place and the spares that it holds free, to
+build/malaita_rc/reports/spare_map.txt.

@@ -236,9 +236,10 @@ and after hresetn, and keep their values through a core reset alone.
 
 OPTIONS.GOP_MAX limits every mini-GOP to that many frames, and 0 keeps the
 limit of four (Malaita-RC specification, section 3). Like every field of the
-run configuration it is taken at START. ID[15:0] is the revision: 0x0002 for
-this design, 0x0001 for the base layout without GOP_MAX, whose OPTIONS bits
-2:1 read 0.
+run configuration it is taken at START. ID[15:0] is the revision, which
+names the function. Revision 1 (0x0001) has no GOP_MAX, and its OPTIONS
+bits 2:1 read 0. Revision 2 (0x0002) has GOP_MAX. It came first as the
+change by metal of release 1.3 and is in the base layers from release 1.4.
 
 Word accesses take no wait states. An access with HSIZE other than 3'b010
 gets the two-cycle ERROR response and changes nothing. A read returns the

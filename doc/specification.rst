@@ -706,8 +706,9 @@ macro clock pin its own clock gate, for the reason that release 1.0's power
 report gave (section 11.5). The testbench and its cases did not change.
 Release 1.3 draws ID[15:0] from a pair of tie cells per bit, so that a
 revision costs metal alone (section 14.2), and adds GOP_MAX as a change by
-metal on that base (section 14.4), whose RTL stands as a patch beside the
-base's ``rtl/``.
+metal on that base (section 14.4). Release 1.4 folds that change into the
+RTL, so that the layout built from it carries revision 2 in its base layers
+and keeps every spare free for a later change.
 
 10  Clocks, resets and scan
 ===========================
@@ -1281,8 +1282,8 @@ The figures of table 21 are the same in both grades, for the reasons given.
 The layout holds spare cells, so that a change of function requested after
 the base layers are made can be done on metal alone. The spares stand in
 groups, and every group holds the kinds of table 22, enough for a small
-patch of logic and registers. A 2:1 multiplexer is an AO22 with an inverter
-on the select, because ASAP7 has no multiplexer cell.
+change of logic and registers. A 2:1 multiplexer is an AO22 with an
+inverter on the select, because ASAP7 has no multiplexer cell.
 
 .. table:: Table 22. Contents of a spare group
 
@@ -1318,26 +1319,29 @@ measures on the routed layout (``make spare-reach``).
 Every combinational input of a group is tied low by the group's own tie
 cell, and the outputs are left open. Both flops of a group take their
 domain's clock ahead of the clock tree, so that the tree is built with them
-and a patch changes no clock net. Groups beside the register block hold two
-flops on hclk; all others hold two on clk. The flops take ``scan_en`` and
-are stitched into the 16 balanced chains with the other flops, their data
-input tied low. Spare instances are named ``spare_gNN_KIND``, with the
-group number and kind, and the tie net ``spare_gNN_tie_low``. The
-combinational spares and the tie cells are kept from timing repair, so that
-they keep their places and sizes. Table 23 gives what the spares cost on
-the base layout.
+and a change by metal touches no clock net. Groups beside the register
+block hold two flops on hclk; all others hold two on clk. The flops take
+``scan_en`` and are stitched into the 16 balanced chains with the other
+flops, their data input tied low. Spare instances are named
+``spare_gNN_KIND``, with the group number and kind, and the tie net
+``spare_gNN_tie_low``. The combinational spares and the tie cells are kept
+from timing repair, so that they keep their places and sizes.
+
+No change by metal has been made on the layout of release 1.4, so every
+group is free. Table 23 gives what the spares cost on that layout and on
+the base of release 1.3, on which revision 2 was made (section 14.4).
 
 .. table:: Table 23. Cost of the spare cells
 
-   ==============================  ==================================================
-   Figure                          Base layout
-   ==============================  ==================================================
-   groups and cells                70 groups, 1,120 cells, 1.2% of the 92,273 cells
-   cell area                       136.9 um2, 1.0% of the standard-cell area
-   utilization                     0.5 points (67.1% to 67.6% at placement)
-   clock sinks                     140 flops, 132 on clk and 8 on hclk
-   nearest complete group          at most 19.4 um from any cell, 7.9 um on average
-   ==============================  ==================================================
+   ======================  ==============  ==================================================
+   Figure                  Release 1.4     Base of release 1.3
+   ======================  ==============  ==================================================
+   groups and cells        (1.4 figure)    70 groups, 1,120 cells, 1.2% of the 92,273 cells
+   cell area               (1.4 figure)    136.9 um2, 1.0% of the standard-cell area
+   utilization             (1.4 figure)    0.5 points (67.1% to 67.6% at placement)
+   clock sinks             (1.4 figure)    140 flops, 132 on clk and 8 on hclk
+   nearest complete group  (1.4 figure)    at most 19.4 um from any cell, 7.9 um on average
+   ======================  ==============  ==================================================
 
 The leakage and clock power of the spares are part of the power figure of
 each sign-off run.
@@ -1345,80 +1349,101 @@ each sign-off run.
 14.2  Revision field
 --------------------
 
-ID[31:16] holds 0x4D52 and ID[15:0] the revision. Each revision bit comes
-from a pair of tie cells, a TIEHIx1 and a TIELOx1, of which the read
-multiplexer takes one. Both cells of every pair stay in the netlist and the
-layout, so that a new revision moves only the metal between the pair and the
-read multiplexer. The base layout reads revision 0x0001.
+ID[31:16] holds 0x4D52 and ID[15:0] the revision, which names the function.
+Revision 1 is the function without OPTIONS.GOP_MAX, and revision 2 adds it
+(section 14.4). Each revision bit comes from a pair of tie cells, a TIEHIx1
+and a TIELOx1, of which the read multiplexer takes one. Both cells of every
+pair stay in the netlist and the layout, so that a new revision moves only
+the metal between the pair and the read multiplexer. The layout of release
+1.4 reads revision 0x0002 from its base layers and keeps the pairs for the
+next change.
 
 14.3  Changes by metal
 ----------------------
 
-A change by metal starts from the base's final database, which the flow
-rebuilds from ``rtl/`` and ``flow/`` as they stand; the RTL of a change
-stands as a patch that the build applies to a copy of ``rtl/``. The base's
-final DEF must hash to the value recorded when the base was signed off.
+No change by metal is pending in release 1.4. The procedure below is kept
+for the next one, and its scripts stand in ``eco/``.
 
-The change is written as a gate-level patch on the base netlist in terms of
-the spare kinds. Every net that the patch takes from the base is first found
-or checked by simulating the base netlist over random patterns, with blocks
-of patterns that hold rare conditions such as a register address, and the
-patch's own result is checked against the new function in the same way.
-Each new gate and register takes the nearest free spare of its kind, and of
-the right clock for a register, to the cells that it connects, and the
-choice is refined over several passes. The patch then reconnects those
-spares, the revision ties and the pins that take the new logic, and only the
-nets whose pins changed lose their wires and are routed again.
+A change starts from the base's final database, which the flow rebuilds
+from ``rtl/`` and ``flow/`` as they stand. The change is given to the build
+by two make variables. ``ECO_RTL_PATCH`` names the patch that the build
+applies to a copy of ``rtl/`` for the new RTL, and ``ECO_CHANGE`` names the
+gate-level description, a Python module ``eco/NAME.py``. Without both, or
+with one of their files missing, every target of table 24 stops with a
+message before it builds anything. The results are written under
+``build/eco/NAME/``. Before the change is planned, the base's final DEF
+must hash to the value recorded when the base was signed off
+(``eco/base_def.sha256``).
 
-No cell is added, removed, moved or resized. A timing or design-rule repair,
-where one is needed, also uses spares, and a path that misses is mended by
-choosing other spares or by registering a term in a spare flop. Sign-off's
-frozen check compares the patched layout with the base's DEF and must find
-the base layers, clock tree, ports, pins, pin order and outline unchanged.
-Sign-off's equivalence then proves the patched netlist against the new RTL.
+The description names the clock port of each domain that its new registers
+use, and writes the change as gates and registers of the spare kinds on the
+base netlist. It may also give source values to hold in blocks of patterns,
+for conditions such as a register address that random patterns rarely
+reach. Every net that the change takes from the base is first found or
+checked by simulating the base netlist over random patterns with those
+blocks, and the change's own result is checked against the new function in
+the same way. Each new gate and register takes the nearest free spare of
+its kind, and of the right clock for a register, to the cells that it
+connects, and the choice is refined over several passes. The layout stage
+then reconnects those spares, the revision ties and the pins that take the
+new logic, and only the nets whose pins changed lose their wires and are
+routed again.
+
+The procedure runs through the targets of table 24.
+
+.. table:: Table 24. Targets of a change by metal
+
+   ========================  ==================================================================
+   Target                    Result
+   ========================  ==================================================================
+   ``make eco-base``         the hash check of the base's final DEF
+   ``make eco-plan``         the spares chosen and the edits, with a report of every net taken
+                             from the base and every check made
+   ``make eco``              the changed layout and its GDS
+   ``make eco-equivalence``  the project's own proof of the changed netlist against the new
+                             RTL, with the spare flops renamed after their registers in a copy
+   ``make eco-checks``       the clock, slew, SLVT share and bank loop checks on the changed
+                             layout, the scan flush and reset X-check on its netlist, the
+                             latency testbench on the new RTL, and the map of the spares left
+   ``make eco-handoff``      the hand-off views of the changed layout
+   ========================  ==================================================================
+
+No cell is added, removed, moved or resized. A timing or design-rule
+repair, where one is needed, also uses spares, and a path that misses is
+mended by choosing other spares or by registering a term in a spare flop.
+The change's sign-off needs these additions:
+
+* the sign-off configuration reads the new RTL's netlist and the changed
+  layout's DEF and GDS, and gains the frozen check against the base's final
+  DEF, which must find the base layers, clock tree, ports, pins, pin order
+  and outline unchanged,
+* a crossing that starts at a new register is listed under the spare
+  flop's name, which the layout keeps,
+* ``make signoff`` applies the change after it has built the base, and its
+  own checks are then the floorplan check and the spare reach on the base,
+  ``make eco-checks`` and ``make eco-equivalence``.
+
+Sign-off's equivalence then proves the changed netlist against the new RTL.
 
 14.4  Revision 2
 ----------------
 
 Revision 2 adds OPTIONS.GOP_MAX (section 3) and reads 0x0002 in ID[15:0].
-The RTL change stands in ``eco/gop_max.patch``, which the build applies to
-a copy of ``rtl/``. GOP_MAX takes two bits in each of the three copies of
-the run configuration, the live register on hclk, the shadow on hclk and
-the core's copy on clk, and is read back with OPTIONS. The sequencer
-compares the distance from the last anchor with nmax one cycle ahead and
-keeps the result in a register. Both frame counters change only in the
-decision state and at the geometry check, and the decision state always
-follows a multiply state, so the registered compare is current whenever
-the decision reads it. The compare then starts a full cycle, rather than
-following the subtraction within the decision's cycle.
+GOP_MAX takes two bits in each of the three copies of the run
+configuration, the live register on hclk, the shadow on hclk and the core's
+copy on clk, and is read back with OPTIONS. The sequencer compares the
+distance from the last anchor with nmax one cycle ahead and keeps the
+result in a register. Both frame counters change only in the decision state
+and at the geometry check, and the decision state always follows a
+multiply state, so the registered compare is current whenever the decision
+reads it. The compare then starts a full cycle, rather than following the
+subtraction within the decision's cycle. The GOP_MAX bits of the shadow
+cross to clk with the same enable as the rest of the shadow, so they belong
+to its qualified crossing.
 
-The patch (``eco/gop_max.py``) maps this onto 37 combinational spares and
-7 spare flops, listed in table 24, and moves the read multiplexer's inputs
-of ID[1:0] to the other tie cell of each pair. Three spare buffers stand
-beside the weak sources that the patch takes from the base, the full
-adders of the sequencer's subtraction and the write valid's register, so
-that the long wires to the other spares keep the slew limit, and every
-port is taken after the buffer that the layout put on it. The base's compare of the
-distance with 4, an AND pair of pins on one gate, takes the registered
-compare on both pins. The new registers of the fabric clock take spare
-flops on hclk beside the register block. The GOP_MAX bits of the shadow
-cross to clk with the same enable as the rest of the shadow, so they are
-listed with it as a qualified crossing.
-
-.. table:: Table 24. Spares used by revision 2
-
-   ======  ======  ============================================================
-   Kind    Used    Function
-   ======  ======  ============================================================
-   flop    7       GOP_MAX in the live register, the shadow and the core copy,
-                   and the registered compare
-   and2    11      read select and address, resets, the core copy's load, the
-                   compare
-   mux2    6       next value of the live register, shadow and core copy
-   inv     8       register outputs and the write hold
-   xor2    3       distance bit 0 and the compare of bits 0 and 1
-   buf     3       copies of distance bits 1 and 2 and of the write valid
-   nor2    3       write select, address bits 3:2, distance bit 2 clear with
-                   GOP_MAX set
-   ao21    3       read data bits 2:1 and the compare's choice of nmax
-   ======  ======  ============================================================
+Revision 2 was first made as the change by metal of release 1.3 (commit
+ab9fb10), on 37 combinational spares and 7 spare flops of that release's
+base, and the scripts of section 14.3 last ran for it. The spares that it
+used are given in the run record "Release 1.3", section 5. Release 1.4
+carries revision 2 in the RTL, so its layout is built with GOP_MAX from
+synthesis on and leaves every spare group free.
