@@ -153,6 +153,60 @@ $(OUT)/equivalence/passed: $(ROUTED_NETLIST) $(SYNTH_NETLIST)
 	touch $@
 
 # ============================================================================
+# Equivalence with release 1.3
+# ============================================================================
+# Release 1.3 carried its RTL change as a patch on a copy of rtl/. Its rtl/
+# and patch are taken from the release commit, patched and synthesized, and
+# that netlist is proved against the present rtl/ as the reference. The
+# present rtl/'s own netlist is then proved against the release RTL, so the
+# proof holds both ways. With REVISION_SWAP="INSTANCE CELL" one cell of a
+# copy of the release netlist is swapped first, and the proof must then fail.
+REVISION_COMMIT  := ab9fb10
+REVISION_PATCHES := eco/gop_max.patch
+REVISION_DIR     := $(BUILD)/revision
+REVISION_SOURCE  := $(REVISION_DIR)/source
+REVISION_LIST    := $(REVISION_DIR)/files.f
+REVISION_NETLIST := $(REVISION_DIR)/synth.v
+REVISION_SWAP    ?=
+REVISION_CHECK   := $(REVISION_DIR)/equivalence$(if $(REVISION_SWAP),_swapped)
+
+.PHONY: revision-equivalence
+
+revision-equivalence: $(REVISION_CHECK)/passed
+
+# Checked on every run, and rewritten only when the name resolves to
+# another commit
+$(REVISION_DIR)/commit: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse --verify --quiet '$(REVISION_COMMIT)^{commit}' > /dev/null || \
+	    test "$$(git rev-parse --is-shallow-repository)" != true || git fetch --quiet --unshallow || true
+	@git rev-parse --verify --quiet '$(REVISION_COMMIT)^{commit}' > $@.new || \
+	    { rm -f $@.new; echo "commit $(REVISION_COMMIT) is not in this checkout (a full clone is needed)"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REVISION_LIST): $(REVISION_DIR)/commit
+	rm -rf $(REVISION_SOURCE) && mkdir -p $(REVISION_SOURCE)
+	git archive $$(cat $<) rtl $(REVISION_PATCHES) | tar -x -C $(REVISION_SOURCE)
+	for patch in $(REVISION_PATCHES); do \
+	    patch -s -d $(REVISION_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch < $(REVISION_SOURCE)/$$patch; \
+	done
+	sed -e 's|^rtl/|$(REVISION_SOURCE)/rtl/|' $(REVISION_SOURCE)/rtl/files.f > $@
+
+$(REVISION_NETLIST): $(REVISION_LIST) constraints/func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,$(REVISION_LIST),constraints/func.sdc,$@,$(REVISION_DIR)/synth)
+
+$(REVISION_CHECK)/passed: $(REVISION_NETLIST) $(SYNTH_NETLIST) $(RTL_LIST) $(RTL) scripts/swap_cell.py \
+        $(if $(REVISION_SWAP),FORCE)
+ifneq ($(REVISION_SWAP),)
+	python3 scripts/swap_cell.py $(REVISION_SWAP) < $(REVISION_NETLIST) > $(REVISION_DIR)/swapped.v
+	$(call check_equivalence,$(realpath $(BUILD))/revision/equivalence_swapped,$(REVISION_DIR)/swapped.v,$(RTL),$(REVISION_DIR)/synth/stages)
+else
+	$(call check_equivalence,$(realpath $(BUILD))/revision/equivalence,$(REVISION_NETLIST),$(RTL),$(REVISION_DIR)/synth/stages)
+	$(call check_equivalence,$(realpath $(BUILD))/revision/equivalence_back,$(SYNTH_NETLIST),$(call listed,$(REVISION_LIST)),$(SYNTH_REPORTS)/stages)
+endif
+	touch $@
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 # The base from a clean build to GDS, then the sign-off command and the
@@ -177,6 +231,7 @@ signoff:
 # Each step runs even after an earlier one failed. A step whose input an
 # earlier step did not leave fails at once, so that nothing is built twice.
 CI_STEPS := signoff-function latency synth flow layout-gate early check-floorplan equivalence
+CI_STEPS += revision-equivalence
 present   = test -f $(1) || { echo "$(1) is missing"; exit 1; }
 
 ci:
@@ -226,6 +281,10 @@ ci-check-floorplan:
 ci-equivalence:
 	$(call present,$(ROUTED_NETLIST))
 	$(MAKE) equivalence
+
+# Needs no layout, only the release commit in the clone's history
+ci-revision-equivalence:
+	$(MAKE) revision-equivalence
 
 clean:
 	rm -rf $(BUILD)/*
