@@ -83,6 +83,42 @@ if {$top ne ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Drive of the tree's nets
+# ----------------------------------------------------------------------------
+# The tree builder sizes its buffers against the 75 ps limit. A buffer whose
+# net passes clock_slew_target at SS takes the next size up, so that the
+# routed tree keeps the margin that the clock-path slew is aimed at.
+proc net_slew {net} {
+    tcl::mathfunc::max 0.0 {*}[lmap iterm [$net getITerms] { get_property [sta::db_to_sta_pin $iterm] slew_max }]
+}
+
+set upsized 0
+for {set round 0} {$round < [llength $clock_sizes]} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm Y]
+        if {![string match clkbuf_* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+        if {$size < 0 || $size == [llength $clock_sizes] - 1 || [net_slew [$output getNet]] <= $clock_slew_target} {
+            continue
+        }
+        $inst swapMaster [$db findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+        incr changed
+    }
+    incr upsized $changed
+    if {!$changed} {
+        break
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: %d clock buffer sizes raised, nets within %.0f ps at SS where the largest size allows" \
+    $upsized $clock_slew_target]
+
+# ----------------------------------------------------------------------------
 # Fabric clock delay
 # ----------------------------------------------------------------------------
 # The fabric's tree is far shorter than the core's. In shift mode one tester
@@ -343,10 +379,11 @@ foreach pass {1 2} {
             }
         }
         # Each feed is tried straight into the gate and through a buffer, placed
-        # beside the gate or halfway to the feed's driver. An upper level of the
-        # tree comes too early for the gate alone, and a leaf often too late,
-        # where the buffer's delay lands between them. Halfway, the buffer
-        # rather than the feed drives the long wire.
+        # beside the gate, halfway to the feed's driver or beside that driver.
+        # An upper level of the tree comes too early for the gate alone, and a
+        # leaf often too late, where the buffer's delay lands between them.
+        # Beside the driver, the buffer rather than the feed drives the whole
+        # wire, so the registers on the feed come no later.
         set buffer [odb::dbInst_create $block [$db findMaster $macro_feed_cell] "${name}_feed"]
         lassign [$gate getLocation] gate_x gate_y
         $buffer setLocation $gate_x $gate_y
@@ -364,7 +401,7 @@ foreach pass {1 2} {
             set halfway_x [expr {($gate_x + $driver_x) / 2}]
             set halfway_y [expr {($gate_y + $driver_y) / 2}]
             foreach {way buffer_x buffer_y} [list direct $gate_x $gate_y buffered $gate_x $gate_y \
-                                                 halfway $halfway_x $halfway_y] {
+                                                 halfway $halfway_x $halfway_y driver $driver_x $driver_y] {
                 foreach iterm [list $clock_pin $buffer_input] {
                     if {[$iterm getNet] ne "NULL"} {
                         $iterm disconnect
@@ -449,6 +486,29 @@ foreach iterm $fixed_outputs {
 # their hops need no hold padding. Each chain keeps its flops and its ends.
 source [file join [file dirname [info script]] scan_order.tcl]
 order_scan_chains
+
+# Each lockup latch moves beside the flop that now launches into it and takes
+# that flop's leaf. Left on the leaf that the tree gave it, one latch was
+# clocked over 190 um of wire with 120 ps of slew.
+foreach latch [$block getInsts] {
+    if {![string match scan_lockup_* [$latch getName]]} {
+        continue
+    }
+    set driver [[[$latch findITerm D] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} {
+        error "lockup latch [$latch getName] has no launching flop"
+    }
+    set flop [$driver getInst]
+    $latch setLocation {*}[$flop getLocation]
+    set clock_pin [$latch findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$flop findITerm CLK] getNet]
+    puts "cts: [$latch getName] beside [$flop getName], on [[[$flop findITerm CLK] getNet] getName]"
+}
+detailed_placement
 
 # A leaf that the lockup latch left empty loses its buffer, and so on up
 set removed 1

@@ -48,6 +48,27 @@ foreach net [$block getNets] {
 # Both modes are loaded, so setup is repaired at the slow corner and hold at
 # the fast one in func and shift alike.
 global_route -start_incremental
+
+# The placement estimate can read a tree net well under the routed slew,
+# so a clock buffer whose routed net passes eco_clock_slew_target at SS
+# takes the next size up here, ahead of the repairs that follow its new
+# arrivals.
+set clock_resized 0
+foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {![string match clkbuf_* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+    set slew [tcl::mathfunc::max 0.0 {*}[lmap iterm [[$output getNet] getITerms] {
+        get_property [sta::db_to_sta_pin $iterm] slew_max }]]
+    if {$size >= 0 && $size < [llength $clock_sizes] - 1 && $slew > $eco_clock_slew_target} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+        incr clock_resized
+    }
+}
+puts "eco: $clock_resized clock buffers raised a size"
+
 repair_design
 repair_setup $eco_setup_margin {*}$repair_args
 set hold_left [repair_hold $eco_hold_margin $eco_setup_margin]

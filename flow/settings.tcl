@@ -166,11 +166,15 @@ setting strip_density   40
 # Groups of spare cells for metal-only changes, on a grid whose pitch keeps
 # every cell within 20 um of a group, with more around the control units.
 # Sites within spare_halo of a macro, spare_edge of the core's edge or in
-# the crossbar's strip get none. Kinds are named in the instance.
+# the crossbar's strip get none. A cell left more than spare_cover from
+# every site gets a site of its own, which leaves 4 um for the group's own
+# spread and for cells that later stages add. Kinds are named in the
+# instance.
 setting spare_pitch     23.0
 setting spare_halo      2.0
 setting spare_edge      3.0
 setting spare_gap       5.0
+setting spare_cover     16.0
 setting spare_row_width 4.0
 setting spare_units     {u_regs u_sequencer u_reader u_offsets}
 setting spare_tie       TIELOx1_ASAP7_75t_L
@@ -202,23 +206,30 @@ setting clock_layers    M5-M7
 setting clock_wire_layer M5
 setting clock_root_cell  BUFx16f_ASAP7_75t_L
 setting clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# After the tree is built, a buffer whose net passes clock_slew_target at
+# SS takes the next of clock_sizes, which leaves 9 ps for routing under the
+# 67 ps aimed at.
+setting clock_sizes       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+setting clock_slew_target 58
 setting insertion_limit  380
 setting skew_limit       60
 
 # Macro clocks lead the registers within reach by up to macro_lead at SS,
 # and keep the skew over registers and macros skew_guard inside the limit.
-# From the tree stage's estimate to the routed layout, the latest register
-# moved 14 ps later and the earliest macro pins 8 ps earlier, so the guard
-# holds 24 ps. A gate hung on a net of the tree also delays every register
-# below that net. On the base with spares that took a crossbar port's
-# registers 31 ps past the tree's latest, so each choice counts the
-# registers that it delays in the window.
-# The gate's feed keeps 4% inside the 75 ps clock-path slew limit.
-setting macro_gate_cell  ICGx5_ASAP7_75t_L
+# A gate hung on a net of the tree also delays every register below that
+# net. Hung on the leaves themselves, the gates took the latest register of
+# release 1.3's base from 275 to 298 ps, which set its skew and left the
+# macros no room to lead. A feed buffer beside the feed's driver delays
+# them by one input pin only, so the guard leaves a window of 44 ps at the
+# estimate, 10 ps inside the 54 ps aimed at on the routed tree.
+# The gate's feed keeps to 62 ps at the estimate, which the routed tree of
+# release 1.3 matched within 1 ps, against 67 ps aimed at there. An ICGx5
+# gave a bank's 25 fF clock pin 70 ps of slew at SS by itself.
+setting macro_gate_cell  ICGx8DC_ASAP7_75t_L
 setting macro_reach      25.0
 setting macro_lead       40
-setting skew_guard       24
-setting macro_slew_limit 72
+setting skew_guard       16
+setting macro_slew_limit 62
 
 # Feeds tried for each macro's gate: the leaves of this many nearest
 # registers, each with this many levels above it. A feed may not pass the
@@ -228,8 +239,9 @@ setting macro_leaves       5
 setting macro_levels       3
 setting clock_fanout_limit 32
 
-# A gate may take its clock through this buffer, placed beside it
-setting macro_feed_cell    BUFx4_ASAP7_75t_L
+# A gate may take its clock through this buffer, which may drive the whole
+# wire from the feed's driver
+setting macro_feed_cell    BUFx8_ASAP7_75t_L
 
 # The fabric clock's root buffers, at most this many
 setting fabric_delay_cell  BUFx4_ASAP7_75t_L
@@ -271,6 +283,10 @@ setting route_kind_margins {
 
 setting eco_setup_margin 30
 setting eco_hold_margin  6
+
+# The routed ECO raises a clock buffer whose net passes this slew at SS,
+# 5 ps under the 67 ps aimed at
+setting eco_clock_slew_target 62
 
 # ----------------------------------------------------------------------------
 # Routing and finishing

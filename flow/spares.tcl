@@ -146,6 +146,76 @@ foreach unit $spare_units {
 }
 
 # ----------------------------------------------------------------------------
+# Cover
+# ----------------------------------------------------------------------------
+# Sites dropped near macros and edges can leave cells far from every group,
+# and later stages add cells there. While a cell stands more than
+# spare_cover from every site, a site is added at the farthest such cell,
+# or at the nearest point around it that may take one.
+set points {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lappend points [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+set nearest {}
+foreach {x y} $points {
+    set distance 1e9
+    foreach site $sites {
+        set distance [expr {min($distance, hypot([lindex $site 0] - $x, [lindex $site 1] - $y))}]
+    }
+    lappend nearest $distance
+}
+set refused {}
+while {1} {
+    set worst -1
+    set worst_distance $spare_cover
+    set index 0
+    foreach distance $nearest {
+        if {$distance > $worst_distance && ![dict exists $refused $index]} {
+            set worst $index
+            set worst_distance $distance
+        }
+        incr index
+    }
+    if {$worst < 0} {
+        break
+    }
+    set cell_x [lindex $points [expr {2 * $worst}]]
+    set cell_y [lindex $points [expr {2 * $worst + 1}]]
+    set found 0
+    foreach radius {0.0 2.0 4.0 6.0 8.0} {
+        foreach angle {0 45 90 135 180 225 270 315} {
+            set x [expr {$cell_x + $radius * cos($angle * acos(-1) / 180.0)}]
+            set y [expr {$cell_y + $radius * sin($angle * acos(-1) / 180.0)}]
+            if {[site_free $x $y]} {
+                set found 1
+                break
+            }
+        }
+        if {$found} {
+            break
+        }
+    }
+    if {!$found} {
+        dict set refused $worst 1
+        continue
+    }
+    lappend sites [list $x $y cover]
+    set index 0
+    foreach {cell_x cell_y} $points {
+        lset nearest $index [expr {min([lindex $nearest $index], hypot($cell_x - $x, $cell_y - $y))}]
+        incr index
+    }
+}
+set farthest [tcl::mathfunc::max {*}$nearest]
+puts [format "spares: %d sites, every cell within %.1f um of one, %d cells with no free point within 8 um" \
+    [llength $sites] $farthest [dict size $refused]]
+
+# ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
 # Every input of a group is tied low by the group's own tie cell. The flops
@@ -228,4 +298,5 @@ set total [llength [$block getInsts]]
 puts [format "spares: %d groups, %d cells, %.2f%% of %d" $index $cells [expr {100.0 * $cells / $total}] $total]
 
 save_stage 6_1_spares
+estimate_parasitics -placement
 report_stage 6_1_spares groups $index spare_cells $cells
