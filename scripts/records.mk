@@ -10,9 +10,9 @@ RECORDS_MODEL := $(RECORDS_DIR)/model
 RECORDS_JOBS  ?= 2
 EXCERPTS      := python3 scripts/record_excerpts.py
 
-.PHONY: records records-loop records-paths records-workload records-picture records-hold
+.PHONY: records records-loop records-paths records-workload records-picture records-hold records-macro-hold
 
-records: records-loop records-paths records-workload records-picture records-hold
+records: records-loop records-paths records-workload records-picture records-hold records-macro-hold
 
 # ----------------------------------------------------------------------------
 # Accumulate loop
@@ -34,6 +34,19 @@ $(RECORDS_DIR)/hold_cells.txt: scripts/hold_cells.tcl $(LAYOUT_DIR)/11_final.odb
 	$(LAYOUT_ENV) STAGE=11_final CORNER_LIBS="slow SS" $(PNR) scripts/hold_cells.tcl > $@.log 2>&1 || \
 	    { tail -20 $@.log; exit 1; }
 	sed -n '/^chain end/,$$p' $@.log > $@
+
+# ----------------------------------------------------------------------------
+# Hold at the macro inputs, by port, at each corner
+# ----------------------------------------------------------------------------
+records-macro-hold: $(RECORDS_DIR)/macro_hold_ff.txt $(RECORDS_DIR)/macro_hold_ss.txt
+
+$(RECORDS_DIR)/macro_hold_ff.txt $(RECORDS_DIR)/macro_hold_ss.txt: $(RECORDS_DIR)/macro_hold_%.txt: \
+        scripts/macro_hold.tcl $(LAYOUT_DIR)/11_final.odb $(LAYOUT_COMMON)
+	@mkdir -p $(RECORDS_DIR)
+	$(LAYOUT_ENV) STAGE=11_final CORNER_LIBS="$(if $(filter ff,$*),fast FF,slow SS)" $(PNR) scripts/macro_hold.tcl \
+	    > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -q '^macro_hold: [0-9]* macro input pins' $@.log
+	sed -n '/^pin /,$$p' $@.log > $@
 
 # ----------------------------------------------------------------------------
 # Worst paths with the final SPEF
