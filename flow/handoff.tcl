@@ -256,9 +256,12 @@ if {$view eq "liberty"} {
 # Written from the loaded design, so that the reference pins of the port
 # budgets are named and the sign-off helper is no longer sourced. The
 # driving cell loses its library name, which names the slow corner's file.
+# Each grade's constraints keep their own reports, named after the file.
+set reports $build_dir/reports/handoff_[regsub {\.sdc(\.new)?$} [file tail $output] {}]
+
 if {$view eq "sdc"} {
     load_final $::env(HANDOFF_SDC)
-    write_file $build_dir/reports/handoff_${mode}_timing.txt [timing_figures]
+    write_file ${reports}_timing.txt [timing_figures]
 
     write_sdc $output.raw
     set text [read_file $output.raw]
@@ -290,7 +293,7 @@ if {$view eq "sdc_check"} {
     }
 
     load_plain $output
-    set expected [figures_of [read_file $build_dir/reports/handoff_${mode}_timing.txt]]
+    set expected [figures_of [read_file ${reports}_timing.txt]]
     set found [figures_of [timing_figures]]
     set differences [compare_figures $expected $found]
 
@@ -302,8 +305,8 @@ if {$view eq "sdc_check"} {
         }
     }
     lappend lines "[dict size $expected] figures compared, [llength $differences] differ by more than 1 ps"
-    write_file $build_dir/reports/handoff_${mode}_readback.txt [join [concat $lines [lrange $differences 0 19]] \n]\n
-    puts [read_file $build_dir/reports/handoff_${mode}_readback.txt]
+    write_file ${reports}_readback.txt [join [concat $lines [lrange $differences 0 19]] \n]\n
+    puts [read_file ${reports}_readback.txt]
 
     if {[llength $differences]} {
         puts "sdc_check: FAIL ([llength $differences] differences over a ps)"
