@@ -44,7 +44,7 @@ ROUTED_NETLIST ?= $(OUT)/final.v
 FINAL_DEF      ?= $(OUT)/final.def
 FINAL_GDS      ?= $(OUT)/final.gds
 OWN_CHECKS     ?= check-floorplan clock-report clock-slew vt-share bank-loop spare-reach layout-gate \
-                  equivalence scan-flush reset-xcheck latency
+                  equivalence scan-flush reset-xcheck latency revision-equivalence
 
 .PHONY: all model cases bench synth units early equivalence signoff ci clean FORCE
 all: synth
