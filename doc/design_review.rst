@@ -9,8 +9,8 @@ Malaita-RC design review
 1  Scope
 ========
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan, and a second time by reading the plan against the
+The plan was reviewed before any design work against the requirements and
+the plan alone, and a second time by reading the plan against the
 requirements. Each fault below was shown with a concrete failing case. The
 plan was fixed, and every row names the testbench run or flow run that covers
 it. The runs are those of the testbench described in the Malaita-RC
@@ -196,4 +196,36 @@ in the run record "Release 1.3".
    SP-04  serious  The patch's long wires, driven by the subtractor's full      Spare buffers stand beside those sources, and the patch      Sign-off's electrical check at both grades on the
                    adders and a register, reached 275 ps of slew, and five      takes ports after their buffers.                             patched layout.
                    ports fed spare gates ahead of their input buffers.
+   ====== ======== ============================================================ ============================================================ ===================================================
+
+Release 1.4 and the review of release 1.3 brought the items of table 7.
+Each is covered as the last column gives, in the run record "Release 1.4".
+
+.. table:: Table 7. Items of release 1.4 and the review of release 1.3
+
+   ====== ======== ============================================================ ============================================================ ===================================================
+   Id     Severity Failing case                                                 Fix                                                          Covered by
+   ====== ======== ============================================================ ============================================================ ===================================================
+   R1     medium   Hold-delay cells stood at 2,116, 1,161 of them at macro      Macro gates take feeds through a buffer beside the feed's    ``make records-macro-hold`` and ``make records``
+                   inputs, whose clock came 14.3 ps after their launching       driver, so the registers on the feed come no later, and are  (hold-delay cells by endpoint kind), sign-off's
+                   registers at FF on average.                                  ICGx8DC cells; the window for the macros' lead is 44 ps at   hold check at both grades, ``make bank-loop``.
+                                                                                the estimate.                                                1,186 cells, 556 at macro inputs, none on a loop.
+   R3     medium   Global routing of release 1.3's base ended with 3 overflowed None this release; the remaining gcells are located.         The route stage's count: 7 after the first route
+                   gcells after repair.                                                                                                      and 3 after repair, at the strip's east end. Zero
+                                                                                                                                             stays open.
+   R4     serious  Revision 2 existed only as a patch on a copy of rtl/, so     GOP_MAX is written into rtl/, and eco/ keeps only the        ``make revision-equivalence`` (both ways, seen to
+                   rtl/ was not the function that ships.                        procedure for a next change.                                 fail on one swapped cell), the locked testbench,
+                                                                                                                                             coverage and mutants.
+   R5     minor    The path, loop and placement-by-unit records still showed    Made again from the release 1.4 layout.                      The run records "Path reports" and "Accumulator
+                   release 1.2's layout.                                                                                                     loop in one cycle", ``make records``.
+   R6     medium   Clock skew with the macros was 53.1 of 60 ps and clock-path  As for R1, and feeds are held to 62 ps of slew at the        ``make clock-report`` and ``make clock-slew``: skew
+                   slew 72.3 of 75 ps at SS, the worst at a macro gate's feed.  estimate; tree buffers and the routed ECO raise a buffer     50.4 ps at SS and 33.1 ps at FF, slew 59.2 ps at SS
+                                                                                whose net passes 58 or 62 ps.                                and 51.0 ps at FF in both modes.
+   R7     medium   Global placement read -61.3 ps at SS on release 1.3's base,  Design and setup repair follow global placement. The cause   The placement stage's report: +45.3 ps at SS.
+                   explained only as estimate noise.                            was a weak scan flop 92 um from its loads, with 275 ps of
+                                                                                slew.
+   RL-01  serious  After the scan reorder, chain 15's lockup latch stood 190 um The latch moves beside the flop that launches into it and    ``make clock-slew``; the chain 15 hops in the run
+                   from its clock leaf, with 120.4 ps of slew.                  takes that flop's leaf.                                      record "Path reports".
+   RL-02  medium   A layout of the new flow left a cell 20.0 um from the        The spare stage adds a site wherever a cell stands more than ``make spare-reach``: 18.8 um at most.
+                   nearest complete spare group, and the reach check failed.    16 um from every site.
    ====== ======== ============================================================ ============================================================ ===================================================

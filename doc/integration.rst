@@ -71,11 +71,9 @@ One layout serves both speed grades. ``make handoff`` builds the views of
 table 2 from the final database of the layout and writes them under
 build/malaita_rc/handoff/. None of them is kept under version control. The
 timing models do not depend on the core period, and the constraints are
-written once for each grade. The figures of this section come from the
-release run of commit c1be99d, recorded in the Malaita-RC runs as "Release
-1.2". The layouts of releases 1.3 and 1.4 were laid out again with the same
-outline and pins, and their clock and timing figures are in their own run
-records.
+written once for each grade. The figures of this section were taken on the
+layout of release 1.4, and the few that are still release 1.2's are marked
+as such.
 
 .. table:: Table 2. Hand-off views
 
@@ -109,8 +107,8 @@ loaded, the fast model would take the slow corner's clock-to-output times.
 The session reads the functional constraints with the clock tree built and
 without their ``set_driving_cell`` lines, because the model writer counts an
 input's driver into every arc, the clock ports' included. Both models hold
-the arcs of table 3, counted by timing type in each model of the release
-run.
+the arcs of table 3, whose groups were counted by timing type in each model
+of release 1.4.
 
 .. table:: Table 3. Timing model arcs
 
@@ -156,10 +154,10 @@ The models have the limits below, which each model's header repeats.
   held either. Its arcs are the recovery check of the reset synchronizer
   against clk, written as a setup arc, and the combinational arcs to the
   four valid outputs.
-- The minimum periods (clk 756.8 ps at SS and 447.2 ps at FF, hclk
-  1,048.5 ps and 556.8 ps) include the paths through the macros, which rest
-  on the macros' typical views. They are estimates. No port arc passes
-  through a macro.
+- The minimum periods of the models (clk 748.1 ps at SS and 442.7 ps at
+  FF, hclk 941.5 ps and 500.6 ps) include the paths through
+  the macros, which rest on the macros' typical views. They are estimates.
+  No port arc passes through a macro.
 
 4.2  Constraints
 ----------------
@@ -179,21 +177,24 @@ hand-off netlist, the libraries of both corners and the SPEF. It compares
 the worst setup and hold slack of each corner, the worst slack through every
 port and register data pin, and the warnings of ``check_setup`` with those of
 the session that wrote the file. A figure more than 1 ps apart, or a file that
-still refers to the helper, fails the target. In the release run every file
-gave back all 53,184 figures within 1 ps, those of table 4 among them. OpenSTA
-read the functional file of the layout of commit 09c7c97, before release 1.0,
-and that reading has not been repeated.
+still refers to the helper, fails the target. On release 1.4's layout both
+files of each grade gave back all 53,709 figures within 1 ps, those of
+table 4 among them. Each grade's files keep reports of their own, named
+after the file (build/malaita_rc/reports/handoff_FILE_timing.txt and
+_readback.txt).
+OpenSTA read the functional file of the layout of commit 09c7c97, before
+release 1.0, and that reading has not been repeated.
 
 .. table:: Table 4. Read-back of the hand-off constraints
 
-   =========================  ========  ===========  =================  ================
-   File                       Grade     Mode         Worst setup at SS  Worst hold at FF
-   =========================  ========  ===========  =================  ================
-   malaita_rc_func.sdc        1.11 GHz  functional   143.2 ps           7.1 ps
-   malaita_rc_shift.sdc       1.11 GHz  scan shift   185.4 ps           7.1 ps
-   malaita_rc_1250_func.sdc   1.25 GHz  functional   43.2 ps            7.1 ps
-   malaita_rc_1250_shift.sdc  1.25 GHz  scan shift   85.4 ps            7.1 ps
-   =========================  ========  ===========  =================  ================
+   =========================  ========  ===========  ===========  =================  ================
+   File                       Grade     Mode         Layout       Worst setup at SS  Worst hold at FF
+   =========================  ========  ===========  ===========  =================  ================
+   malaita_rc_func.sdc        1.11 GHz  functional   release 1.4  152.0 ps           6.0 ps
+   malaita_rc_shift.sdc       1.11 GHz  scan shift   release 1.4  218.6 ps           6.0 ps
+   malaita_rc_1250_func.sdc   1.25 GHz  functional   release 1.4  52.0 ps            6.0 ps
+   malaita_rc_1250_shift.sdc  1.25 GHz  scan shift   release 1.4  118.6 ps           6.0 ps
+   =========================  ========  ===========  ===========  =================  ================
 
 The files keep the block's own port environment, a BUFx4 driver on every
 input and 5 fF on every output, which the chip replaces with its own. The
@@ -228,24 +229,29 @@ count.
    =======  ======  ==========  ==========  ==========
    Clock    Corner  Earliest    Mean        Latest
    =======  ======  ==========  ==========  ==========
-   clk      SS      205.3 ps    235.4 ps    265.6 ps
-   clk      FF      125.8 ps    145.8 ps    162.7 ps
-   hclk     SS      238.8 ps    245.7 ps    253.6 ps
-   hclk     FF      138.5 ps    143.4 ps    149.4 ps
+   clk      SS      182.5 ps    228.1 ps    262.5 ps
+   clk      FF      111.1 ps    141.0 ps    161.0 ps
+   hclk     SS      208.5 ps    225.9 ps    246.9 ps
+   hclk     FF      125.0 ps    135.8 ps    153.6 ps
    =======  ======  ==========  ==========  ==========
 
-An input transition of 80 ps at the clock pin adds 17 to 18 ps to the clk
-figures at SS and 10 ps at FF. The 19 macros hang on the same clk tree, each
-macro clock pin behind a clock gate of its own. The gates are hung so that
-the macro clocks lead the registers around them (the Malaita-RC
-specification, section 10.2), and 17 of the 35 gates take their clock through
-a buffer of their own. The macros' mean arrival is 233.1 ps at SS and
-141.8 ps at FF. Their clock pin loads come from their typical views, so these
-two figures are estimates. With the block's derates, the project's clock
-report gives the clk tree 288.5 ps of insertion and 56.7 ps of skew at SS,
-macros included, against the limits of section 2. Buffers at the root of the
-hclk tree bring its mean arrival to within 11 ps of that of clk, so that the
-two clocks, driven in phase in scan shift, arrive together at the registers.
+In release 1.2's models an input transition of 80 ps at the clock pin added
+17 to 18 ps to the clk figures at SS and 10 ps at FF.
+
+The 19 macros hang on the same clk tree, each macro clock pin behind a clock
+gate of its own (ICGx8DC). The gates are hung so that the macro clocks lead
+the registers around them (the Malaita-RC specification, section 10.2). Of
+the 35 gates, 31 take their clock through a buffer, placed beside the gate,
+halfway along its feed or beside the feed's driver, and 4 are fed directly.
+With the block's derates, the project's clock report gives the clk tree
+271.4 ps of insertion and 50.4 ps of skew at SS, macros included, against
+the limits of section 2. In the same report the latest arrivals at the macro
+clock pins average 229.9 ps at SS and 139.1 ps at FF, against 255.9 ps and
+156.4 ps over all clk pins. The macros' clock pin loads come from their
+typical views, so their arrivals are estimates. Buffers at the root of the
+hclk tree bring its mean arrival to within 2.2 ps of that of clk at SS and
+5.2 ps at FF (table 5), so that the two clocks, driven in phase in scan
+shift, arrive together at the registers.
 
 4.5  Port budgets
 -----------------
@@ -275,15 +281,15 @@ share.
 
 .. table:: Table 6. Power and static IR drop of each grade
 
-   ===================================  ==============  ==============
-   Figure                               1.11 GHz        1.25 GHz
-   ===================================  ==============  ==============
-   power on the reference workload, TT  122.2 mW        129.6 mW
-   of which in the macros               87.2 mW         90.7 mW
-   the specification's limit            135 mW          150 mW
-   static IR drop, VDD                  0.67%           0.70%
-   static IR drop, VSS                  0.57%           0.60%
-   ===================================  ==============  ==============
+   ===================================  ==========  ==========
+   Figure                               1.11 GHz    1.25 GHz
+   ===================================  ==========  ==========
+   power on the reference workload, TT  122.6 mW    130.1 mW
+   of which in the macros               87.2 mW     90.7 mW
+   the specification's limit            135 mW      150 mW
+   static IR drop, VDD                  0.67%       0.70%
+   static IR drop, VSS                  0.57%       0.60%
+   ===================================  ==========  ==========
 
 4.7  Resets and test controls at the chip
 -----------------------------------------
@@ -308,12 +314,14 @@ lengths and the sharing of ``rst_n`` are given in section 2.
 ``scan_en`` reaches every scan flop and stage clock gate through its own
 buffer tree. Shift mode gives it an input budget of 0 to 1,250 ps against the
 core clock's mean arrival in both grades (the Malaita-RC specification,
-section 10.6), and sign-off times it to all 16,566 of those pins, with both
-the shift and the capture paths at 5 ns. In the release runs of both grades
-its worst setup slack was +2,343.3 ps at SS and its worst hold slack
-+23.5 ps at FF. The chip must therefore move ``scan_en`` no later
-than 1,250 ps after the test clocks' edge at the block's pins and never before
-it. The scan chains are described in section 6.
+section 10.6), and sign-off times it to all of those pins (16,566 on release
+1.2's layout), with both the shift and the capture paths at 5 ns. On release
+1.4's layout the shift constraints of the 1.25 GHz grade, read at both
+corners in the session that writes them, give ``scan_en`` a worst setup slack
+of +2,548.8 ps and a worst hold slack of +19.2 ps. The chip must therefore
+move ``scan_en`` no later than 1,250 ps after the test clocks' edge at the
+block's pins and never before it. The scan chains are described in section
+6.
 
 5  Physical integration
 =======================
@@ -366,7 +374,7 @@ progress, because a run uses the copy taken at its START.
 ==================
 
 The sign-off configurations of both grades, 1.25 GHz at 800 ps and 1.11 GHz
-at 900 ps, give (1.4 figure) on the release layout of commit (1.4 figure),
+at 900 ps, give SIGNOFF PASS on the layout of release 1.4,
 which is laid out from the RTL of revision 2 with every spare group free.
 The figures are in its run record and the run table (runs/). Release 1.3's
 layout, the base of commit c31adf2 changed by metal, gave SIGNOFF PASS
@@ -406,8 +414,8 @@ design. None of them breaks a limit of the specification.
   which the proof takes as either value. The proof passes with it.
 - The bank pair channels are 21.5 um against a floor of 20 um. A netlist
   about 5% smaller would need the floorplan set again.
-- Global routing of the release layout ends with (1.4 figure) overflowed
-  gcells after the repair on global routes ((1.4 figure) before it), where
+- Global routing of the release layout ends with 3 overflowed gcells
+  after the repair on global routes (7 before it), where
   the layout flow aims at none. Detailed routing ends with no violations.
 
 10  Revisions and spare cells

@@ -741,19 +741,24 @@ The NoC port and the final-pass encoder hang on the same balanced tree, so
 port budgets count from the mean clock arrival at the registers. The tree
 uses M5 to M7.
 
-Every macro clock pin has a clock gate of its own (ICGx5), enabled by that
-port's access in the cycle, so an idle port gets no edge (section 11.5). A
-bank has one gate on rclk and one on wclk, and each 64x256 macro one on its
-clk. A bank's clock pin loads 25 fF, so each gate stands beside its pin and
-joins the tree only after the tree is built. It is then hung on the leaf of
-one of the three nearest ungated core registers, or on one of the two levels
-above that leaf, whichever brings the macro pin nearest to 40 ps ahead of
-the mean arrival of the registers within 25 um at SS. A macro input holds
-for 50 ps after its clock where a flop holds for a few ps, so the lead saves
-hold padding on every write and read port pin. No macro pin may arrive so
-early that the skew over registers and macros passes 52 ps, the limit less
-an 8 ps guard, and each gate's feed stays within 72 ps of slew on placement
-estimates.
+Every macro clock pin has a clock gate of its own (ICGx8DC), enabled by
+that port's access in the cycle, so an idle port gets no edge (section
+11.5). A bank has one gate on rclk and one on wclk, and each 64x256 macro
+one on its clk. A bank's clock pin loads 25 fF, so each gate stands beside
+its pin and joins the tree only after the tree is built. It is then hung on
+the leaf of one of the five nearest ungated core registers, or on one of
+the three levels above that leaf, whichever brings the macro pin nearest to
+40 ps ahead of the mean arrival of the registers within 25 um at SS. The
+gate takes its clock from that net directly or through a buffer placed
+beside the gate, halfway to the net's driver or beside that driver. From
+beside the driver, the buffer rather than the net drives the wire, so the
+registers on the net come no later. A macro input holds for 50 ps after
+its clock where a flop holds for a few ps, so the lead saves hold padding
+on every write and read port pin. No macro pin may arrive so early that
+the skew over registers and macros, the registers that a choice delays
+included, passes 44 ps on placement estimates, and each gate's feed stays
+within 62 ps of slew there. The routed tree is aimed at 54 ps of skew and
+67 ps of clock-path slew, 90% of the limits.
 
 The fabric clock's tree is far shorter than the core's. In shift mode one
 tester source drives both clocks, so each path from a fabric flop to a core
@@ -882,8 +887,10 @@ scan flops after the floorplan, and the chains are stitched by location after
 global placement. Once the clock tree is built, the flops within each chain
 are ordered again so that consecutive flops share a clock leaf wherever
 possible, and a hop then has no skew to cover. Each chain keeps its flops,
-its first and last flop and its lockup latch. The chains invert, because
-ASAP7 SDFH flops have only an inverted output. A chain that changes clock
+its first and last flop and its lockup latch. The lockup latch then
+stands beside the flop that launches into it and takes that flop's clock
+leaf. The chains invert, because ASAP7 SDFH flops have only an inverted
+output. A chain that changes clock
 domain does so once, through a DLLx1 lockup latch. In shift mode both clocks
 run at 5 ns from the tester, and ``test_mode`` is 1. Only chain 15 changes
 domain. It runs through core flops, the lockup latch, which is transparent
@@ -1312,7 +1319,9 @@ strip above banks 6 to 9 (section 11.2) gets no group. The strip's cells
 instead have groups along both long edges of the strip and at both its ends.
 The register block, the sequencer, the reader and the offset unit each get
 up to five more groups, at the centre of their cells and at the centre of
-each quarter of them, where no group stands within 5 um. Every cell of the
+each quarter of them, where no group stands within 5 um. Where a cell still
+stands more than 16 um from every group, a group is added at that cell, or
+at the nearest point within 8 um of it that may take one. Every cell of the
 core then has a complete group within 20 um, which the project's own check
 measures on the routed layout (``make spare-reach``).
 
@@ -1333,15 +1342,19 @@ the base of release 1.3, on which revision 2 was made (section 14.4).
 
 .. table:: Table 23. Cost of the spare cells
 
-   ======================  ==============  ==================================================
-   Figure                  Release 1.4     Base of release 1.3
-   ======================  ==============  ==================================================
-   groups and cells        (1.4 figure)    70 groups, 1,120 cells, 1.2% of the 92,273 cells
-   cell area               (1.4 figure)    136.9 um2, 1.0% of the standard-cell area
-   utilization             (1.4 figure)    0.5 points (67.1% to 67.6% at placement)
-   clock sinks             (1.4 figure)    140 flops, 132 on clk and 8 on hclk
-   nearest complete group  (1.4 figure)    at most 19.4 um from any cell, 7.9 um on average
-   ======================  ==============  ==================================================
+   ======================  ====================================  ==============================================
+   Figure                  Release 1.4                           Base of release 1.3
+   ======================  ====================================  ==============================================
+   groups and cells        84 groups, 1,344 cells, 1.6% of the   70 groups, 1,120 cells, 1.2% of the 92,273
+                           85,928 placed cells                   cells
+   cell area               164.3 um2, 1.3% of the standard-cell  136.9 um2, 1.0% of the standard-cell area
+                           area
+   utilization             0.5 points (67.3% to 67.8% at         0.5 points (67.1% to 67.6% at placement)
+                           placement)
+   clock sinks             168 flops, 160 on clk and 8 on hclk   140 flops, 132 on clk and 8 on hclk
+   nearest complete group  at most 18.8 um from any cell, 7.1    at most 19.4 um from any cell, 7.9 um on
+                           um on average                         average
+   ======================  ====================================  ==============================================
 
 The leakage and clock power of the spares are part of the power figure of
 each sign-off run.

@@ -1,1 +1,1 @@
-ac0ef6dc6c180460c29c7c185bbd7dcfb099a94dcf005bd58a45ebb210e95357
+e3755ef7678fe8a3c4fc998231c65f5c2df3b480018633f6ef5fa2264c13056d

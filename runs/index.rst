@@ -19,7 +19,9 @@ run records "Trial at 800 ps" and "Release 1.2", and runs 22 and 28 on use
 them. Run 35 passed under both grades' configurations. Release 1.3 drew
 ID[15:0] from tie cells (commit e9bb670) and added GOP_MAX as a change by
 metal on the base of commit c31adf2; runs 44 and 45 signed off the base, and
-runs 47 to 49 the patched layout.
+runs 47 to 49 the patched layout. Release 1.4 wrote GOP_MAX into the RTL
+(commit 420c0bb), proved equal to release 1.3's patched RTL, and runs 50 on
+use it.
 
 .. table:: Table 1. Runs
 
@@ -102,6 +104,23 @@ runs 47 to 49 the patched layout.
    48  whole sign-off 1.11 GHz,  b119db2  SIGNOFF PASS      +147.6         0     +5.9        --     0     13,088 Release 1.3
        --record, patched
    49  make signoff, release 1.3 ab9fb10  SIGNOFF PASS       +47.6         0     +5.9        --     0     13,088 Release 1.3
+   50  folded RTL, 1.3's tree    420c0bb  tree               +40.5         0    +10.0        --    --     13,231 Release 1.4
+   51  feeds by the driver,      188e30e  tree               +37.6         0     +9.8        --    --     13,262 Release 1.4
+       ICGx5, placement repair
+   52  macro gate ICGx8DC        188e30e  GDS                +41.8         0     +3.8         3     0     13,165 Release 1.4
+   53  sign-off 1.25 GHz, run 52 188e30e  slack, clocks      +45.2         0     +5.3        --    --     13,165 Release 1.4
+       ‡
+   54  setup repair at placement 188e30e  tree               +44.2         0    +10.0        --    --     13,134 Release 1.4
+       (4 threads)
+   55  run 54 at 8 threads       188e30e  GDS                +40.1         0     +6.5         5     0     13,127 Release 1.4
+       clock slew FAIL (latch)
+   56  lockup latch by its flop  188e30e  GDS                +43.9         0     +6.5         9     0     13,161 Release 1.4
+       spare reach FAIL
+   57  spare cover, tree drive   c38f3cd  GDS                +52.0         0     +6.0         3     0     13,181 Release 1.4
+   58  whole sign-off 1.25 GHz,  bf8d8ff  SIGNOFF PASS       +56.1         0     +5.7        --     0     13,037 Release 1.4
+       --record
+   59  whole sign-off 1.11 GHz,  bf8d8ff  SIGNOFF PASS      +156.1         0     +5.7        --     0     13,037 Release 1.4
+       --record
    === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
 
 \* Synthesis's own estimate with ideal clocks, before any layout repair. Run
@@ -136,3 +155,9 @@ Runs 36 to 43 used the working tree of the commit named, before or after it
 was committed, and run 37 the working tree's first patch on run 36's layout.
 Runs 44, 45, 47 and 48 wrote runs/signoff.csv, so their record checks were
 not applicable. Run 46 was stopped once its electrical check had failed.
+Runs 50 to 57 used the working tree of the commit named, before the flow's
+changes were committed in c38f3cd; their setup and hold are the flow's own
+at the stage reached, and overflow is the count after the repair on
+global routes. Run 53 checked slack, electrical and clocks only. Runs 58
+and 59 wrote runs/signoff.csv, so their record checks were not
+applicable.

@@ -2,34 +2,34 @@ name,figure,value
 malaita_rc,bench_lanes,2
 malaita_rc,bench_rerun_cycles,99859
 malaita_rc,bench_stall_cycles,32544
-malaita_rc,cell_area_um2,13087.8
+malaita_rc,cell_area_um2,13036.8
 malaita_rc,core_area_um2,32516.3
 malaita_rc,die_area_um2,34138.3
 malaita_rc,excepted_endpoints,538
 malaita_rc,exceptions,11
-malaita_rc,hold_slack_ns,0.005878
+malaita_rc,hold_slack_ns,0.005683
 malaita_rc,max_delays_ns,0.9
 malaita_rc,period_ns,0.9
-malaita_rc,power_mw,122.68
+malaita_rc,power_mw,122.622
 malaita_rc,rerun_cycles_times_lanes,199718
-malaita_rc,setup_slack_ns,0.147608
+malaita_rc,setup_slack_ns,0.156073
 malaita_rc,synth_cells,71428
-malaita_rc,timed_endpoints,89672
-malaita_rc,wire_length_um,588625
+malaita_rc,timed_endpoints,89777
+malaita_rc,wire_length_um,571223
 malaita_rc_1250,bench_lanes,2
 malaita_rc_1250,bench_rerun_cycles,99859
 malaita_rc_1250,bench_stall_cycles,32544
-malaita_rc_1250,cell_area_um2,13087.8
+malaita_rc_1250,cell_area_um2,13036.8
 malaita_rc_1250,core_area_um2,32516.3
 malaita_rc_1250,die_area_um2,34138.3
 malaita_rc_1250,excepted_endpoints,538
 malaita_rc_1250,exceptions,11
-malaita_rc_1250,hold_slack_ns,0.005878
+malaita_rc_1250,hold_slack_ns,0.005683
 malaita_rc_1250,max_delays_ns,0.8
 malaita_rc_1250,period_ns,0.8
-malaita_rc_1250,power_mw,130.176
+malaita_rc_1250,power_mw,130.111
 malaita_rc_1250,rerun_cycles_times_lanes,199718
-malaita_rc_1250,setup_slack_ns,0.047608
+malaita_rc_1250,setup_slack_ns,0.056073
 malaita_rc_1250,synth_cells,71428
-malaita_rc_1250,timed_endpoints,89672
-malaita_rc_1250,wire_length_um,588625
+malaita_rc_1250,timed_endpoints,89777
+malaita_rc_1250,wire_length_um,571223
