@@ -374,7 +374,7 @@ progress, because a run uses the copy taken at its START.
 ==================
 
 The sign-off configurations of both grades, 1.25 GHz at 800 ps and 1.11 GHz
-at 900 ps, give SIGNOFF PASS on the layout of release 1.4,
+at 900 ps, give SIGNOFF PASS on the release layout of commit b72dfd5,
 which is laid out from the RTL of revision 2 with every spare group free.
 The figures are in its run record and the run table (runs/). Release 1.3's
 layout, the base of commit c31adf2 changed by metal, gave SIGNOFF PASS

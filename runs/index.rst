@@ -121,6 +121,7 @@ use it.
        --record
    59  whole sign-off 1.11 GHz,  bf8d8ff  SIGNOFF PASS      +156.1         0     +5.7        --     0     13,037 Release 1.4
        --record
+   60  make signoff, release 1.4 b72dfd5  SIGNOFF PASS       +56.1         0     +5.7        --     0     13,037 Release 1.4
    === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
 
 \* Synthesis's own estimate with ideal clocks, before any layout repair. Run
@@ -160,4 +161,4 @@ changes were committed in c38f3cd; their setup and hold are the flow's own
 at the stage reached, and overflow is the count after the repair on
 global routes. Run 53 checked slack, electrical and clocks only. Runs 58
 and 59 wrote runs/signoff.csv, so their record checks were not
-applicable.
+applicable; run 60 passed its record check under both grades.

@@ -60,9 +60,9 @@ every own check passed at 800 ps. The base's final DEF hashes to::
 
    ac0ef6dc6c180460c29c7c185bbd7dcfb099a94dcf005bd58a45ebb210e95357
 
-which ``eco/base_def.sha256`` holds and ``make eco`` compares before it
-patches anything. The comparison was seen to fail on the base DEF with one
-line added at its end::
+which ``eco/base_def.sha256`` held at commit ab9fb10 and ``make eco``
+compared before it patched anything. The comparison was seen to fail on
+the base DEF with one line added at its end::
 
    base DEF build/malaita_rc/final.def hashes to fdddd82926c3055a..., signed-off base is ac0ef6dc6c180460...
 
@@ -147,7 +147,7 @@ overflowed gcells after the first route and 3 after its repair (release
 5  The change by metal
 ======================
 
-The RTL change (``eco/gop_max.patch``) adds GOP_MAX to the three copies of
+The RTL change (``eco/gop_max.patch`` at commit ab9fb10) adds GOP_MAX to the three copies of
 the run configuration and its read-back, registers the compare of the
 distance from the last anchor with nmax a cycle ahead, and sets revision 2.
 Model and cases came first: four new cases (gop1, gop2, gop3,
@@ -159,7 +159,7 @@ and on the new RTL they pass::
    base RTL:  after reset ID: register 044 expected 4d520002, seen 4d520001
    new RTL:   BENCH PASS on all 12 runs, FIGURE rerun_cycles 99859
 
-The patch (``eco/gop_max.py``) is written in the spare kinds on the base's
+The patch (``eco/gop_max.py`` at commit ab9fb10) is written in the spare kinds on the base's
 routed netlist. ``eco/plan.py`` simulates that netlist over 4,096 random
 patterns, with blocks that hold an OPTIONS read and write, finds the base
 nets that the patch takes by their values (the write index other than

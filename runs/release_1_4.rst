@@ -9,15 +9,25 @@ Run record: release 1.4
 1  Run
 ======
 
-Whole runs of the sign-off command on the layout of commit bf8d8ff, with
-``--record``, gave SIGNOFF PASS under ``malaita_rc_1250`` and under
-``malaita_rc`` (runs 58 and 59), 28 checks passed each; frozen, antenna,
-rebuilt, levels and faults were not applicable, and record too, because
-those runs wrote runs/signoff.csv. Every own check passed at 800 ps. The
-release run, ``make signoff`` on a clean checkout, follows::
+``make signoff`` ran on a fresh clone of commit b72dfd5 with an empty
+build folder and the lock beside it. It synthesized the RTL, ran every
+layout stage to GDS at 800 ps, ran the sign-off command under
+``malaita_rc_1250`` and then under ``malaita_rc``, and then the project's
+own checks, in 2,612 s (43 min 32 s) on 8 layout threads. Both sign-off
+runs gave SIGNOFF PASS with 29 checks passed, lock and record among them;
+frozen, antenna, rebuilt, levels and faults were not applicable. Every own
+check passed at 800 ps, the proof against release 1.3's RTL included. The
+final DEF hashed to the value that ``eco/base_def.sha256`` records, and the
+figures equal those of runs 58 and 59, the whole ``--record`` runs on the
+layout of commit bf8d8ff, which wrote runs/signoff.csv. ``make handoff``
+then built the ten hand-off views. CI (``.ci/run``) on a clean clone of
+the same commit passed 9 of 9 steps in 18 min 38 s, run beside the
+release run.
 
-   SIGNOFF PASS malaita_rc_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS malaita_rc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+The release run's sign-off lines::
+
+   SIGNOFF PASS malaita_rc_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS malaita_rc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Release 1.4 is what a block owner does when the masks are next remade.
 Release 1.3 carried revision 2 (OPTIONS.GOP_MAX) as a change by metal on
@@ -162,7 +172,7 @@ attempts in earlier releases.
 
 Table 2 puts release 1.3's patched layout and release 1.4 side by side.
 Sign-off figures come from the sign-off command (1.3: runs 47 and 48; 1.4:
-runs 58 and 59), the others from the project's
+runs 58 and 59, equal to the release run 60), the others from the project's
 own checks or the flow. Slacks are in ps.
 
 .. table:: Table 2. Release 1.3 and release 1.4
@@ -203,7 +213,7 @@ own checks or the flow. Slacks are in ps.
    wire length                                    588,625 um                   571,223 um
    rerun cycles x lanes                           99,859 x 2                   99,859 x 2
    latency B / P                                  15 / 19                      15 / 19
-   CI                                             20 min 35 s, 11 steps        not yet run
+   CI                                             20 min 35 s, 11 steps        18 min 38 s, 9 steps
    ============================================== ============================ ============================
 
 6  Not run or open

@@ -13,14 +13,16 @@ clock) and 1.11 GHz (900 ps).
 
 ![Layout of malaita_rc](doc/layout.png)
 
-**Release 1.4** carries revision 2 (OPTIONS.GOP_MAX,
+**Release 1.4** is commit b72dfd5. It carries revision 2 (OPTIONS.GOP_MAX,
 ID revision 0x0002) in the RTL, which release 1.3 had made by metal alone,
 and lays the block out again from that RTL with every spare group free for
-the next change. Whole runs of the sign-off command on the layout that
-this commit builds gave **SIGNOFF PASS** under `malaita_rc_1250` and under
-`malaita_rc` (runs 58 and 59, run record "Release 1.4" in `runs/`), and
-every one of the project's own checks passed at 800 ps. The release run,
-`make signoff` on a clean checkout, follows.
+the next change. `make signoff` on a clean checkout of that commit built
+the layout from RTL to GDS at 800 ps and ran the sign-off command under
+both grades' configurations in 43 min 32 s: **SIGNOFF PASS** under
+`malaita_rc_1250` and under `malaita_rc`, 29 checks passed each, record
+among them, and every one of the project's own checks passed at 800 ps
+(run record "Release 1.4" in `runs/`). Later commits change only documents
+and run records.
 
 Earlier releases stay buildable from their commits. Release 1.3 (ab9fb10)
 rebuilds its base and applies its change by metal with `make signoff`, and
@@ -40,8 +42,8 @@ make signoff
 
 ## Targets and results
 
-Every figure comes from runs 58 and 59 and the own checks on the same
-layout (run record "Release 1.4"). "Sign-off" rows are from the sign-off command under the
+Every figure comes from the release run of commit b72dfd5 (run record
+"Release 1.4"). "Sign-off" rows are from the sign-off command under the
 grade named; the others name the project's own check, the flow or the
 testbench run.
 
@@ -71,7 +73,7 @@ testbench run.
 | DRC, LVS | stock-block rules | 0 violations beyond stock-block rules, LVS clean | same | sign-off |
 | Synthesized cells | about 83,000 (estimate; LANES set to come nearest) | 71,428 (85,928 placed with scan, spares, tree, taps and buffers) | same | sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% / 98.1%; 30 of 30 and 20 of 20 | same | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 28 checks passed | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (record among them) | SIGNOFF PASS, 29 checks passed | sign-off |
 
 ## Status
 
