@@ -1,6 +1,7 @@
 {
   "top": "malaita_rc",
   "files": [
+    "rtl/config/lanes_2.sv",
     "rtl/rc_pkg.sv",
     "rtl/rc_tables_pkg.sv",
     "rtl/sync_cell.sv",

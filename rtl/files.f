@@ -1,6 +1,7 @@
 // ============================================================================
 // files.f : RTL files in compile order
 // ============================================================================
+rtl/config/lanes_2.sv
 rtl/rc_pkg.sv
 rtl/rc_tables_pkg.sv
 rtl/sync_cell.sv

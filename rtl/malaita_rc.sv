@@ -3,7 +3,7 @@
 // ============================================================================
 
 module malaita_rc #(
-  parameter int LANES = 2
+  parameter int LANES = rc_config::LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -400,8 +400,17 @@ module malaita_rc #(
   logic [LANES-1:0][31:0]        ofs_take;
   logic [LANES-1:0]              ofs_afull;
 
+  // Each lane's chain segments; the top's stitching after placement joins
+  // them into the 16 chains, and until then they are tied low and unread.
+  localparam int SEGMENTS = rc_pkg::LANE_SCAN_SEGMENTS;
+
+  logic [LANES-1:0][SEGMENTS-1:0] lane_scan_in;
+  logic [LANES-1:0][SEGMENTS-1:0] lane_scan_out;
+
+  assign lane_scan_in = '0;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    propagation_lane #(.LANE_INDEX(lane)) u_lane (
+    propagation_lane u_lane (
       .clk            (clk),
       .rst_n          (rst_sync_n),
       .test_enable    (scan_en),
@@ -438,7 +447,9 @@ module malaita_rc #(
       .ofs_intra      (ofs_intra[lane]),
       .ofs_take       (ofs_take[lane]),
       .ofs_afull      (ofs_afull[lane]),
-      .busy           (lane_busy[lane])
+      .busy           (lane_busy[lane]),
+      .scan_in        (lane_scan_in[lane]),
+      .scan_out       (lane_scan_out[lane])
     );
   end
 

@@ -4,9 +4,7 @@
 
 module propagation_lane
   import rc_pkg::*;
-#(
-  parameter int LANE_INDEX = 0
-) (
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_enable,
@@ -49,7 +47,14 @@ module propagation_lane
   output logic [31:0]      ofs_take,
   input  logic             ofs_afull,
 
-  output logic             busy
+  output logic             busy,
+
+  // Scan chain segments, one for each of the lane's share of the chains.
+  // Where the lane is hardened, its flops are swapped for scan flops and
+  // stitched into these segments after placement; until then each output
+  // is tied low.
+  input  logic [LANE_SCAN_SEGMENTS-1:0] scan_in,
+  output logic [LANE_SCAN_SEGMENTS-1:0] scan_out
 );
 
   // ==========================================================================
@@ -847,6 +852,14 @@ module propagation_lane
   assign busy = rec_valid || (record_count != 4'd0) || unpack_valid || ratio_valid ||
                 (alloc_ptr != release_ptr) || take_valid || base_valid || product_valid ||
                 amount_valid || weight_valid || (head_pending != 4'd0) || ofs_valid;
+
+  // ==========================================================================
+  // Scan
+  // ==========================================================================
+
+  // Segments are stitched after placement, which rewires scan_in and
+  // scan_out.
+  assign scan_out = '0;
 
   // ==========================================================================
   // Assertions

@@ -12,6 +12,10 @@ package rc_pkg;
   localparam int WORD_W           = 7;
   localparam int SLOT_W           = 3;
 
+  // Scan chain segments that each propagation lane declares: with four
+  // lanes, each of the 16 chains passes through one segment of one lane.
+  localparam int LANE_SCAN_SEGMENTS = 4;
+
   // Cycles from a bank op_valid port sample to its ret_value.
   localparam int BANK_RET_LATENCY = 4;
 
