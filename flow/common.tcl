@@ -2,7 +2,13 @@
 # common.tcl : loading, saving and reporting shared by the stages
 # ============================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
+# Each configuration has its own settings file: the two-lane block's by
+# default, another level's through FLOW_SETTINGS.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source [file join [file dirname [info script]] settings.tcl]
+}
 
 set stage_start [clock seconds]
 file mkdir $build_dir $build_dir/reports
