@@ -153,16 +153,17 @@ $(OUT)/equivalence/passed: $(ROUTED_NETLIST) $(SYNTH_NETLIST)
 	touch $@
 
 # ============================================================================
-# Equivalence with release 1.3
+# Equivalence with release 1.4
 # ============================================================================
-# Release 1.3 carried its RTL change as a patch on a copy of rtl/. Its rtl/
-# and patch are taken from the release commit, patched and synthesized, and
-# that netlist is proved against the present rtl/ as the reference. The
-# present rtl/'s own netlist is then proved against the release RTL, so the
-# proof holds both ways. With REVISION_SWAP="INSTANCE CELL" one cell of a
-# copy of the release netlist is swapped first, and the proof must then fail.
-REVISION_COMMIT  := ab9fb10
-REVISION_PATCHES := eco/gop_max.patch
+# The two-lane block's RTL is held equal to release 1.4's across later
+# changes. The release's rtl/ is taken from its commit (and patched, where a
+# release carried its change as patches) and synthesized, and that netlist is
+# proved against the present rtl/ as the reference. The present rtl/'s own
+# netlist is then proved against the release RTL, so the proof holds both
+# ways. With REVISION_SWAP="INSTANCE CELL" one cell of a copy of the release
+# netlist is swapped first, and the proof must then fail.
+REVISION_COMMIT  := b72dfd5
+REVISION_PATCHES :=
 REVISION_DIR     := $(BUILD)/revision
 REVISION_SOURCE  := $(REVISION_DIR)/source
 REVISION_LIST    := $(REVISION_DIR)/files.f
@@ -187,9 +188,8 @@ $(REVISION_DIR)/commit: FORCE
 $(REVISION_LIST): $(REVISION_DIR)/commit
 	rm -rf $(REVISION_SOURCE) && mkdir -p $(REVISION_SOURCE)
 	git archive $$(cat $<) rtl $(REVISION_PATCHES) | tar -x -C $(REVISION_SOURCE)
-	for patch in $(REVISION_PATCHES); do \
-	    patch -s -d $(REVISION_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch < $(REVISION_SOURCE)/$$patch; \
-	done
+	$(foreach patch,$(REVISION_PATCHES),\
+	    patch -s -d $(REVISION_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch < $(REVISION_SOURCE)/$(patch);)
 	sed -e 's|^rtl/|$(REVISION_SOURCE)/rtl/|' $(REVISION_SOURCE)/rtl/files.f > $@
 
 $(REVISION_NETLIST): $(REVISION_LIST) constraints/func.sdc tools/synth.tcl tools/tools.mk
