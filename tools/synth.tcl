@@ -2,13 +2,21 @@
 # synth.tcl : gatesyn synthesis of malaita_rc at the slow corner
 # ============================================================================
 # Words: file list, SDC, netlist, report folder, and "units" for a run that
-# keeps the units apart and writes only their cell counts.
+# keeps the units apart and writes only their cell counts. A level other
+# than the two-lane block names its top in SYNTH_TOP, and a top that holds
+# hardened blocks names them in SYNTH_BLACKBOXES and their slow Liberty in
+# SYNTH_BLOCK_LIBS.
 
 lassign $argv file_list sdc_file netlist report_dir style
-set top malaita_rc
+proc from_env {name default} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set top        [from_env SYNTH_TOP malaita_rc]
+set blackboxes [from_env SYNTH_BLACKBOXES {}]
+set block_libs [from_env SYNTH_BLOCK_LIBS {}]
 file mkdir $report_dir
 
-set_thread_count 8
+set_thread_count [from_env SYNTH_THREADS 8]
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -27,6 +35,9 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $lib_dir/fakeram7_64x256.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
+foreach lib $block_libs {
+    read_liberty $lib
+}
 
 # The platform keeps the fractional-drive cells out of its rows. Scan flops
 # come in at layout, and the wide flops with a Q output have no scan twin.
@@ -44,7 +55,11 @@ foreach line [split [read $list] "\n"] {
     }
 }
 close $list
-read_rtl -top $top {*}$sources
+set blackbox_args {}
+foreach box $blackboxes {
+    lappend blackbox_args -blackbox $box
+}
+read_rtl -top $top {*}$blackbox_args {*}$sources
 
 # Registers pair by name with the RTL and store its value, never the
 # complement, so that the equivalence and register checks can follow them.
@@ -53,7 +68,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 if {$style eq "units"} {
-    set_keep_hierarchy -across {axi_reader record_buffer summary_store sequencer propagation_lane update_crossbar accumulator_bank offset_unit ahb_regs}
+    set units {axi_reader record_buffer summary_store sequencer propagation_lane update_crossbar accumulator_bank offset_unit ahb_regs}
+    set_keep_hierarchy -across [lmap unit $units {expr {$unit in $blackboxes ? [continue] : $unit}}]
 }
 
 read_sdc -read_dir /opt/signoff $sdc_file
