@@ -14,6 +14,10 @@ PNR   := laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
 SIM   := poppy sim
 EQ    := eqcheck
 
+# The propagation lane closes its grant loop with the repair trading more
+# area for period and closing every reachable end
+LANE_PNR := PNR_AREA_PER_PERIOD=20 PNR_CLOSE_REACHABLE=1 PNR_EFFORT=high $(PNR)
+
 # ----------------------------------------------------------------------------
 # Slow-corner libraries, as synthesis reads them
 # ----------------------------------------------------------------------------
