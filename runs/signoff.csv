@@ -33,3 +33,18 @@ malaita_rc_1250,setup_slack_ns,0.056073
 malaita_rc_1250,synth_cells,71428
 malaita_rc_1250,timed_endpoints,89777
 malaita_rc_1250,wire_length_um,571223
+propagation_lane,bench_lanes,4
+propagation_lane,bench_rerun_cycles,72218
+propagation_lane,bench_stall_cycles,35507
+propagation_lane,cell_area_um2,3225.4
+propagation_lane,core_area_um2,4325.94
+propagation_lane,die_area_um2,4614.74
+propagation_lane,excepted_endpoints,0
+propagation_lane,exceptions,1
+propagation_lane,hold_slack_ns,0.009667
+propagation_lane,period_ns,0.9
+propagation_lane,power_mw,5.77811
+propagation_lane,setup_slack_ns,0.008768
+propagation_lane,synth_cells,17197
+propagation_lane,timed_endpoints,19410
+propagation_lane,wire_length_um,92815.6

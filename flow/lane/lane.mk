@@ -1,0 +1,164 @@
+# ============================================================================
+# lane.mk : propagation_lane from RTL to GDS and its views for the top
+# ============================================================================
+# Included after tools/tools.mk, which gives SYNTH and PNR, and may give
+# LANE_PNR, the place-and-route command with the repair effort that the lane
+# closes with. The stages are the two-lane block's wherever they serve,
+# reading flow/lane/settings.tcl through FLOW_SETTINGS. The lane has one
+# grade, at 900 ps.
+
+LANE_DIR       ?= build/propagation_lane
+LANE_LOGS      := $(LANE_DIR)/logs
+LANE_VIEWS     ?= $(LANE_DIR)/views
+LANE_RTL_LIST  ?= flow/lane/files.f
+LANE_SDC       ?= constraints/lane.sdc
+LANE_SHIFT_SDC ?= constraints/lane_shift.sdc
+LANE_INPUT     ?= $(LANE_DIR)/synth.v
+LANE_SYNTH_TCL ?= tools/synth.tcl
+LANE_PNR       ?= $(PNR)
+LANE_PERIOD    := 900
+LANE_OUTLINE   := 67.824 68.040
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+KLAYOUT        ?= klayout
+
+LANE_ENV := CORE_PERIOD=$(LANE_PERIOD) FLOW_SETTINGS=flow/lane/settings.tcl BUILD_DIR=$(LANE_DIR) \
+            NETLIST=$(LANE_INPUT) SDC_FILE=$(LANE_SDC) SHIFT_SDC_FILE=$(LANE_SHIFT_SDC) FLOW_HOME=$(FLOW_HOME)
+
+LANE_COMMON := flow/lane/settings.tcl flow/common.tcl flow/hold_repair.tcl $(LANE_SDC) $(LANE_SHIFT_SDC)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(LANE_INPUT): $(LANE_RTL_LIST) $(call listed,$(LANE_RTL_LIST)) $(LANE_SDC) $(LANE_SYNTH_TCL)
+	mkdir -p $(LANE_DIR)/synth
+	CORE_PERIOD=$(LANE_PERIOD) SYNTH_TOP=propagation_lane \
+	    $(SYNTH) $(LANE_SYNTH_TCL) $(LANE_RTL_LIST) $(LANE_SDC) $@ $(LANE_DIR)/synth > $(LANE_DIR)/synth/synth.log 2>&1
+	grep -h 'FLOW-040\|PROOF-001' $(LANE_DIR)/synth/synth.log
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# $(1) stage script, $(2) stage database
+define lane_stage
+@mkdir -p $(LANE_LOGS)
+$(LANE_ENV) $(LANE_PNR) $(1) > $(LANE_LOGS)/$(notdir $(basename $(2))).log 2>&1 || \
+    { tail -20 $(LANE_LOGS)/$(notdir $(basename $(2))).log; exit 1; }
+@grep -h '^[0-9][0-9_]*[a-z_]*  \|^eco: ' $(LANE_LOGS)/$(notdir $(basename $(2))).log || true
+endef
+
+$(LANE_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LANE_INPUT) $(LANE_COMMON)
+	$(call lane_stage,$<,$@)
+
+$(LANE_DIR)/2_taps.odb: flow/lane/taps.tcl $(LANE_DIR)/1_floorplan.odb $(LANE_COMMON)
+	$(call lane_stage,$<,$@)
+
+$(LANE_DIR)/3_pins.odb: flow/lane/pins.tcl $(LANE_DIR)/2_taps.odb $(LANE_COMMON)
+	$(call lane_stage,$<,$@)
+
+$(LANE_DIR)/4_pdn.odb: flow/lane/pdn.tcl $(LANE_DIR)/3_pins.odb $(LANE_COMMON)
+	$(call lane_stage,$<,$@)
+
+$(LANE_DIR)/5_scan_swap.odb: flow/scan_swap.tcl $(LANE_DIR)/4_pdn.odb $(LANE_COMMON)
+	$(call lane_stage,$<,$@)
+
+$(LANE_DIR)/6_place.odb: flow/place.tcl $(LANE_DIR)/5_scan_swap.odb $(LANE_COMMON)
+	$(call lane_stage,$<,$@)
+
+$(LANE_DIR)/6_1_spares.odb: flow/lane/spares.tcl $(LANE_DIR)/6_place.odb $(LANE_COMMON)
+	$(call lane_stage,$<,$@)
+
+$(LANE_DIR)/7_scan_stitch.odb: flow/lane/scan_stitch.tcl $(LANE_DIR)/6_1_spares.odb $(LANE_COMMON)
+	$(call lane_stage,$<,$@)
+
+$(LANE_DIR)/8_cts.odb: flow/lane/cts.tcl flow/scan_order.tcl $(LANE_DIR)/7_scan_stitch.odb $(LANE_COMMON)
+	$(call lane_stage,$<,$@)
+
+$(LANE_DIR)/10_route.odb: flow/route.tcl $(LANE_DIR)/8_cts.odb $(LANE_COMMON)
+	$(call lane_stage,$<,$@)
+
+$(LANE_DIR)/10_1_eco.odb: flow/eco.tcl $(LANE_DIR)/10_route.odb $(LANE_COMMON)
+	$(call lane_stage,$<,$@)
+
+$(LANE_DIR)/11_final.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.spef &: flow/final.tcl $(LANE_DIR)/10_1_eco.odb $(LANE_COMMON)
+	$(call lane_stage,$<,$(LANE_DIR)/11_final.odb)
+
+$(LANE_DIR)/final.gds: flow/gds_merge.py $(LANE_DIR)/final.def
+	$(KLAYOUT) -zz -rd def_file=$(LANE_DIR)/final.def -rd gds_file=$@ \
+	    -rd platform=$(PLATFORM_DIR) -r flow/gds_merge.py > $(LANE_LOGS)/gds.log 2>&1 || \
+	    { tail -20 $(LANE_LOGS)/gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+# The abstract comes from the shared hand-off script and is checked against
+# the frozen outline.
+$(LANE_VIEWS)/propagation_lane.lef: $(LANE_DIR)/11_final.odb flow/handoff.tcl
+	@mkdir -p $(@D) $(LANE_LOGS)
+	$(LANE_ENV) HANDOFF_VIEW=lef HANDOFF_FILE=$@.new HANDOFF_MODE=func \
+	    $(LANE_PNR) flow/handoff.tcl > $(LANE_LOGS)/view_lef.log 2>&1 || { tail -20 $(LANE_LOGS)/view_lef.log; exit 1; }
+	$(LANE_ENV) HANDOFF_VIEW=lef_check HANDOFF_FILE=$@.new HANDOFF_MODE=func HANDOFF_OUTLINE="$(LANE_OUTLINE)" \
+	    $(LANE_PNR) flow/handoff.tcl > $(LANE_LOGS)/view_lef_check.log 2>&1 || { tail -20 $(LANE_LOGS)/view_lef_check.log; exit 1; }
+	@grep -h '^lef_check: ' $(LANE_LOGS)/view_lef_check.log
+	mv $@.new $@
+
+# The models read the functional constraints without set_driving_cell, which
+# the writer would count into every arc, and without the scan enable's case
+# analysis, so that the top's shift mode finds the scan arcs too.
+$(LANE_DIR)/views_model.sdc: $(LANE_SDC)
+	sed -e '/^[[:space:]]*set_driving_cell[[:space:]]/d' -e '/^[[:space:]]*set_case_analysis[[:space:]]/d' $< > $@
+	! grep -q 'set_driving_cell\|set_case_analysis' $@
+
+LANE_CORNER_ss := slow SS
+LANE_CORNER_tt := typical TT
+LANE_CORNER_ff := fast FF
+
+$(LANE_VIEWS)/propagation_lane_%.lib: $(LANE_DIR)/views_model.sdc $(LANE_DIR)/11_final.odb $(LANE_DIR)/final.spef flow/lane/views.tcl
+	@mkdir -p $(@D) $(LANE_LOGS)
+	$(LANE_ENV) CORNER_LIBS="$(LANE_CORNER_$*)" VIEW_FILE=$@ VIEW_SDC=$< \
+	    $(LANE_PNR) flow/lane/views.tcl > $(LANE_LOGS)/view_$*.log 2>&1 || { tail -20 $(LANE_LOGS)/view_$*.log; exit 1; }
+	test -s $@
+
+# The platform has one set of extraction rules, so one SPEF serves every
+# corner.
+$(LANE_VIEWS)/propagation_lane.spef: $(LANE_DIR)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(LANE_VIEWS)/propagation_lane.v: $(LANE_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(LANE_VIEWS)/propagation_lane.gds: $(LANE_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+LANE_VIEW_FILES := $(addprefix $(LANE_VIEWS)/propagation_lane, .lef .gds .v .spef _ss.lib _tt.lib _ff.lib)
+
+# ----------------------------------------------------------------------------
+# Checks of the final layout
+# ----------------------------------------------------------------------------
+# Every cell within LANE_SPARE_REACH um of a spare group that still holds
+# every kind, and the share of SLVT cells
+LANE_SPARE_KINDS := $(shell awk '/^setting spare_cells/,/^}/' flow/lane/settings.tcl | awk 'NF == 2 && $$1 != "setting" {print $$1}')
+LANE_SPARE_REACH := 20
+
+lane-spare-reach: $(LANE_DIR)/final.def
+	@mkdir -p $(LANE_DIR)/reports
+	python3 scripts/spare_reach.py $(LANE_DIR)/final.def --kinds "$(LANE_SPARE_KINDS)" --limit $(LANE_SPARE_REACH) \
+	    --map $(LANE_DIR)/reports/spare_map.txt | tee $(LANE_DIR)/reports/spare_reach.txt
+
+lane-vt-share: $(LANE_DIR)/11_final.odb
+	@mkdir -p $(LANE_DIR)/reports
+	$(LANE_ENV) STAGE=11_final $(LANE_PNR) scripts/vt_share.tcl > $(LANE_DIR)/reports/vt_share.txt 2>&1 \
+	    && status=0 || status=$$?; grep -h '^vt_share: ' $(LANE_DIR)/reports/vt_share.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Entry points
+# ----------------------------------------------------------------------------
+lane-synth: $(LANE_INPUT)
+lane-layout: $(LANE_DIR)/final.gds
+lane-views: $(LANE_VIEW_FILES)
+	@ls -l $^
+lane-checks: lane-spare-reach lane-vt-share
+
+.PHONY: lane-synth lane-layout lane-views lane-checks lane-spare-reach lane-vt-share
