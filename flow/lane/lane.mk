@@ -90,7 +90,7 @@ $(LANE_DIR)/final.gds: flow/gds_merge.py $(LANE_DIR)/final.def
 # ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
-# The abstract comes from the shared hand-off script and is checked against
+# The abstract comes from the common hand-off script and is checked against
 # the frozen outline.
 $(LANE_VIEWS)/propagation_lane.lef: $(LANE_DIR)/11_final.odb flow/handoff.tcl
 	@mkdir -p $(@D) $(LANE_LOGS)

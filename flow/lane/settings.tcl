@@ -1,7 +1,7 @@
 # ============================================================================
 # settings.tcl : layout settings of propagation_lane, by stage
 # ============================================================================
-# Read by the shared stage scripts through FLOW_SETTINGS. Names follow the
+# Read by the common stage scripts through FLOW_SETTINGS. Names follow the
 # two-lane block's settings, and the files, corners and the tool's extra
 # options may be replaced from the environment in the same way.
 
@@ -103,7 +103,7 @@ setting pin_groups {
 setting rail_width      0.018
 setting m5_strap        {0.120 0.072 2.70}
 
-# The shared parasitic set-up gives M8 and M9 the extraction rules'
+# The common parasitic set-up gives M8 and M9 the extraction rules'
 # resistance, though the lane has no wires there.
 setting m8_resistance   8.4e-3
 setting m9_resistance   8.9e-3
@@ -123,7 +123,7 @@ setting port_buffer     BUFx4_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 setting place_density   0.66
 
-# The lane has no crossbar strip. The shared placement stage still lays
+# The lane has no crossbar strip. The common placement stage still lays
 # its partial blockage, so the box is a sliver in the die's corner, outside
 # the core, where it limits nothing.
 setting strip_box       {0.0 0.0 0.5 0.5}
