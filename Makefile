@@ -52,6 +52,7 @@ all: synth
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/lane/lane.mk
 include scripts/checks.mk
 -include scripts/records.mk
 -include eco/eco.mk
