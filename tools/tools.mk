@@ -14,9 +14,17 @@ PNR   := laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
 SIM   := poppy sim
 EQ    := eqcheck
 
-# The propagation lane closes its grant loop with the repair trading more
-# area for period and closing every reachable end
-LANE_PNR := PNR_AREA_PER_PERIOD=20 PNR_CLOSE_REACHABLE=1 PNR_EFFORT=high $(PNR)
+# Each level of the four-lane derivative repeats its layout at its own
+# thread count. The propagation lane closes its grant loop with the repair
+# trading more area for period and closing every reachable end, and the
+# derivative's top bounds the tree's skew, without which its AXI read
+# registers came 49 ps after the mean clock arrival.
+LANE_PNR_THREADS := 4
+LANE_PNR := PNR_AREA_PER_PERIOD=20 PNR_CLOSE_REACHABLE=1 PNR_EFFORT=high \
+            laypnr -exit -no_init -no_splash -threads $(LANE_PNR_THREADS)
+L4_PNR_THREADS := 6
+L4_PNR      := laypnr -exit -no_init -no_splash -threads $(L4_PNR_THREADS)
+L4_CTS_ARGS := -max_skew 40
 
 # ----------------------------------------------------------------------------
 # Slow-corner libraries, as synthesis reads them
