@@ -53,6 +53,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
 -include flow/lane/lane.mk
+-include flow/l4/l4.mk
 include scripts/checks.mk
 -include scripts/records.mk
 -include eco/eco.mk
