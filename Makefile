@@ -46,7 +46,7 @@ FINAL_GDS      ?= $(OUT)/final.gds
 OWN_CHECKS     ?= check-floorplan clock-report clock-slew vt-share bank-loop spare-reach layout-gate \
                   equivalence scan-flush reset-xcheck latency revision-equivalence
 
-.PHONY: all model cases bench synth units early equivalence signoff ci clean FORCE
+.PHONY: all model cases bench synth units early equivalence signoff signoff-l4 ci clean FORCE
 all: synth
 
 include tools/tools.mk
@@ -55,6 +55,7 @@ include tools/tools.mk
 -include flow/lane/lane.mk
 -include flow/l4/l4.mk
 include scripts/checks.mk
+-include scripts/l4/checks.mk
 -include scripts/records.mk
 -include eco/eco.mk
 
@@ -211,11 +212,16 @@ endif
 # ============================================================================
 # Sign-off
 # ============================================================================
-# The base from a clean build to GDS, then the sign-off command and the
-# project's own scripts. It runs outside CI. The sign-off runs stand on a
-# line of their own, because make -n still runs each line that calls make.
-# Every run or check that fails is listed in signoff.failed.
+# The two-lane block from a clean build to GDS, then the sign-off command
+# under both grades and the project's own scripts, then the four-lane
+# derivative: the lane to its views and its sign-off, the top to GDS and
+# its sign-off, and the derivative's own checks. It runs outside CI. The
+# sign-off runs stand on a line of their own, because make -n still runs
+# each line that calls make. Every run or check that fails is listed in
+# signoff.failed.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
+L4_CONFIGS     := signoff/propagation_lane.toml signoff/malaita_rc_l4.toml
+L4_OWN_CHECKS  ?= lane-checks l4-check-floorplan l4-layout-gate l4-checks
 
 signoff:
 	rm -rf $(OUT) $(STAMPS) $(SIGNOFF_FAILED)
@@ -225,6 +231,20 @@ signoff:
 	        echo "$$config" >> $(SIGNOFF_FAILED); \
 	done
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || echo "$$check" >> $(SIGNOFF_FAILED); done
+	$(MAKE) signoff-l4 || true
+	@if test -s $(SIGNOFF_FAILED); then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+
+# The derivative alone, from a clean build of both levels. A level that
+# signs off OPEN passes here, because its open items stand in tb/pending.
+signoff-l4:
+	rm -rf $(LANE_DIR) $(L4_DIR)
+	$(MAKE) lane-views lane-layout || echo "lane-layout" >> $(SIGNOFF_FAILED)
+	signoff run signoff/propagation_lane.toml 2>&1 | tee $(BUILD)/signoff_propagation_lane.log || \
+	    echo "signoff/propagation_lane.toml" >> $(SIGNOFF_FAILED)
+	$(MAKE) l4-layout || echo "l4-layout" >> $(SIGNOFF_FAILED)
+	signoff run signoff/malaita_rc_l4.toml 2>&1 | tee $(BUILD)/signoff_malaita_rc_l4.log || \
+	    echo "signoff/malaita_rc_l4.toml" >> $(SIGNOFF_FAILED)
+	for check in $(L4_OWN_CHECKS); do $(MAKE) $$check || echo "$$check" >> $(SIGNOFF_FAILED); done
 	@if test -s $(SIGNOFF_FAILED); then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # ============================================================================
@@ -236,8 +256,12 @@ CI_STEPS := signoff-function latency synth flow layout-gate early check-floorpla
 CI_STEPS += revision-equivalence
 present   = test -f $(1) || { echo "$(1) is missing"; exit 1; }
 
+# The derivative's two levels are laid out side by side with these steps,
+# lane first and then the top, through detailed routing to GDS.
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(BUILD); \
+	$(MAKE) --no-print-directory ci-derivative > $(BUILD)/ci_derivative.log 2>&1 & side=$$!; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "==== $$step"; \
 	    if $(MAKE) --no-print-directory ci-$$step; then \
@@ -246,10 +270,14 @@ ci:
 	        failed=$$((failed + 1)); echo "==== $$step FAILED"; \
 	    fi; \
 	done; \
+	echo "==== derivative, side by side"; \
+	if wait $$side; then status=passed; passed=$$((passed + 1)); else status=FAILED; failed=$$((failed + 1)); fi; \
+	cat $(BUILD)/ci_derivative.log; \
+	echo "==== derivative $$status"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: $(addprefix ci-,$(CI_STEPS))
+.PHONY: $(addprefix ci-,$(CI_STEPS)) ci-derivative
 
 ci-signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
@@ -287,6 +315,12 @@ ci-equivalence:
 # Needs no layout, only the release commit in the clone's history
 ci-revision-equivalence:
 	$(MAKE) revision-equivalence
+
+# The lane to its views, then the top through detailed routing to GDS, with
+# each level's own checks
+ci-derivative:
+	$(MAKE) lane-views lane-layout lane-checks
+	$(MAKE) l4-layout l4-check-floorplan l4-layout-gate
 
 clean:
 	rm -rf $(BUILD)/*

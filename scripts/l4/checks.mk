@@ -1,0 +1,183 @@
+# ============================================================================
+# checks.mk : the four-lane derivative's own checks over both levels
+# ============================================================================
+# Included by the top Makefile after tools/tools.mk and scripts/checks.mk.
+# LANE_DIR and L4_DIR are the build folders of the lane and of the top,
+# each holding final.v, final.def and final.spef, and L4_LANE_DIR holds the
+# lane's Liberty. Reports go to L4_CHECKS. Each check prints its PASS or
+# FAIL lines, and one that cannot run fails.
+
+LANE_DIR      ?= build/propagation_lane
+L4_DIR        ?= build/malaita_rc_l4
+L4_LANE_DIR   ?= $(LANE_DIR)/views
+L4_CHECKS     ?= $(L4_DIR)/checks
+L4_SDC        ?= constraints/func.sdc
+L4_SHIFT_SDC  ?= constraints/shift.sdc
+LANE_SETTINGS ?= flow/lane/settings.tcl
+L4_SETTINGS   ?= flow/l4/settings.tcl
+
+LANE_NETLIST  ?= $(LANE_DIR)/final.v
+LANE_DEF      ?= $(LANE_DIR)/final.def
+LANE_SPEF     ?= $(LANE_DIR)/final.spef
+L4_NETLIST    ?= $(L4_DIR)/final.v
+L4_DEF        ?= $(L4_DIR)/final.def
+L4_SPEF       ?= $(L4_DIR)/final.spef
+LANE_LIB_SS   ?= $(L4_LANE_DIR)/propagation_lane_ss.lib
+LANE_LIB_FF   ?= $(L4_LANE_DIR)/propagation_lane_ff.lib
+
+STA           ?= sta
+STA_THREADS   ?= 3
+L4_LANES      := 4
+L4_PERIOD     := 900
+
+# ----------------------------------------------------------------------------
+# Flat timing sessions
+# ----------------------------------------------------------------------------
+# One corner and one mode a session, in the timer, which links each lane
+# instance to the lane's netlist and reads the lane's SPEF under its path.
+# The platform has one set of extraction rules, so one SPEF of each level
+# serves both corners.
+L4_FLAT_ENV := CORE_PERIOD=$(L4_PERIOD) FLOW_HOME=$(FLOW_HOME) FLAT_LANES=$(L4_LANES) \
+               FLAT_TOP_NETLIST=$(L4_NETLIST) FLAT_TOP_SPEF=$(L4_SPEF) \
+               FLAT_LANE_NETLIST=$(LANE_NETLIST) FLAT_LANE_SPEF=$(LANE_SPEF) \
+               FLAT_SDC=$(L4_SDC) FLAT_SHIFT_SDC=$(L4_SHIFT_SDC) FLAT_REPORTS=$(L4_CHECKS)
+
+L4_CORNER_SS := slow SS
+L4_CORNER_FF := fast FF
+
+# A session that ends without a verdict line fails with one of its own.
+# $(1) script, $(2) report name, $(3) corner, $(4) mode, $(5) more settings
+define l4_session
+mkdir -p $(L4_CHECKS); start=$$(date +%s); \
+$(L4_FLAT_ENV) FLAT_CORNER="$(L4_CORNER_$(3))" FLAT_MODE=$(4) $(5) \
+    $(STA) -no_init -no_splash -threads $(STA_THREADS) -exit $(1) > $(L4_CHECKS)/$(2).txt 2>&1 \
+    && status=0 || status=$$?; \
+grep -h '^[a-z_]*: \(PASS\|FAIL\)' $(L4_CHECKS)/$(2).txt || { echo "$(2): FAIL, no verdict (exit $$status)"; status=1; }; \
+echo "$(2) $$(( $$(date +%s) - start )) s" >> $(L4_CHECKS)/times.txt; \
+exit $$status
+endef
+
+# Runs every listed session and fails at the end if one failed
+# $(1) names of the sessions' make variables
+define l4_sessions
+failed=0; $(foreach session,$(1),( $(call $(session)) ) || failed=1;) exit $$failed
+endef
+
+.PHONY: l4-flat-timing l4-clock-report l4-clock-slew l4-vt-share l4-hold-cells l4-scan-flush l4-spares l4-checks
+
+# ----------------------------------------------------------------------------
+# Timing at 900 ps
+# ----------------------------------------------------------------------------
+# Flat over both levels, then the top alone by the lane's Liberty as its
+# own sign-off times it, at each corner, and the two port by port. The
+# top's own slack may exceed the flat one by L4_OPTIMISM_PS at most, the
+# interpolation and boundary-wire noise of a correct view, since beyond
+# that the top could pass where the layout fails. It may fall short of it
+# by L4_PESSIMISM_PS, the size of a driving cell counted into every arc,
+# the known fault of the views.
+L4_OPTIMISM_PS  ?= 5
+L4_PESSIMISM_PS ?= 25
+L4_GRANT_BUDGETS ?= 60 590 220
+
+l4_flat_SS  = $(call l4_session,scripts/l4/flat_timing.tcl,flat_timing_ss,SS,func,FLAT_GRANT_BUDGETS="$(L4_GRANT_BUDGETS)")
+l4_flat_FF  = $(call l4_session,scripts/l4/flat_timing.tcl,flat_timing_ff,FF,func,FLAT_GRANT_BUDGETS="$(L4_GRANT_BUDGETS)")
+l4_model_SS = $(call l4_session,scripts/l4/flat_timing.tcl,top_timing_ss,SS,func,FLAT_VIEW=model FLAT_LANE_LIB=$(LANE_LIB_SS))
+l4_model_FF = $(call l4_session,scripts/l4/flat_timing.tcl,top_timing_ff,FF,func,FLAT_VIEW=model FLAT_LANE_LIB=$(LANE_LIB_FF))
+l4_agree_SS = python3 scripts/l4/timing_agree.py $(L4_CHECKS)/ports_flat_slow.txt $(L4_CHECKS)/ports_model_slow.txt \
+                  --optimism $(L4_OPTIMISM_PS) --pessimism $(L4_PESSIMISM_PS) --corner slow > $(L4_CHECKS)/timing_agree_ss.txt \
+              && status=0 || status=$$?; grep -h '^timing_agree: ' $(L4_CHECKS)/timing_agree_ss.txt; exit $$status
+l4_agree_FF = python3 scripts/l4/timing_agree.py $(L4_CHECKS)/ports_flat_fast.txt $(L4_CHECKS)/ports_model_fast.txt \
+                  --optimism $(L4_OPTIMISM_PS) --pessimism $(L4_PESSIMISM_PS) --corner fast > $(L4_CHECKS)/timing_agree_ff.txt \
+              && status=0 || status=$$?; grep -h '^timing_agree: ' $(L4_CHECKS)/timing_agree_ff.txt; exit $$status
+
+l4-flat-timing:
+	@$(call l4_sessions,l4_flat_SS l4_model_SS l4_agree_SS l4_flat_FF l4_model_FF l4_agree_FF)
+
+# ----------------------------------------------------------------------------
+# Clock trees over both levels
+# ----------------------------------------------------------------------------
+l4_clock_SS_func  = $(call l4_session,scripts/l4/flat_clock_report.tcl,clock_ss_func,SS,func)
+l4_clock_SS_shift = $(call l4_session,scripts/l4/flat_clock_report.tcl,clock_ss_shift,SS,shift)
+l4_clock_FF_func  = $(call l4_session,scripts/l4/flat_clock_report.tcl,clock_ff_func,FF,func)
+l4_clock_FF_shift = $(call l4_session,scripts/l4/flat_clock_report.tcl,clock_ff_shift,FF,shift)
+l4_slew_SS_func   = $(call l4_session,scripts/l4/flat_clock_slew.tcl,clock_slew_ss_func,SS,func)
+l4_slew_SS_shift  = $(call l4_session,scripts/l4/flat_clock_slew.tcl,clock_slew_ss_shift,SS,shift)
+l4_slew_FF_func   = $(call l4_session,scripts/l4/flat_clock_slew.tcl,clock_slew_ff_func,FF,func)
+l4_slew_FF_shift  = $(call l4_session,scripts/l4/flat_clock_slew.tcl,clock_slew_ff_shift,FF,shift)
+
+l4-clock-report:
+	@$(call l4_sessions,l4_clock_SS_func l4_clock_SS_shift l4_clock_FF_func l4_clock_FF_shift)
+
+l4-clock-slew:
+	@$(call l4_sessions,l4_slew_SS_func l4_slew_SS_shift l4_slew_FF_func l4_slew_FF_shift)
+
+# ----------------------------------------------------------------------------
+# Hold-delay cells
+# ----------------------------------------------------------------------------
+l4-hold-cells:
+	@$(call l4_session,scripts/l4/flat_hold_cells.tcl,hold_cells,SS,func)
+
+# ----------------------------------------------------------------------------
+# Threshold mix
+# ----------------------------------------------------------------------------
+l4-vt-share:
+	@mkdir -p $(L4_CHECKS)
+	@python3 scripts/l4/vt_share.py $(L4_DEF) $(LANE_DEF) --lanes $(L4_LANES) --limit 32 > $(L4_CHECKS)/vt_share.txt \
+	    && status=0 || status=$$?; cat $(L4_CHECKS)/vt_share.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Each level against its own kinds, from its own settings, and the groups
+# of both in one map
+spare_kinds = $(shell awk '/^setting spare_cells/,/^}/' $(1) 2>/dev/null | awk 'NF == 2 && $$1 != "setting" {print $$1}')
+L4_SPARE_REACH := 20
+
+l4-spares:
+	@mkdir -p $(L4_CHECKS)
+	@failed=0; \
+	for level in top lane; do \
+	    if test $$level = top; then def=$(L4_DEF); kinds="$(call spare_kinds,$(L4_SETTINGS))"; \
+	    else def=$(LANE_DEF); kinds="$(call spare_kinds,$(LANE_SETTINGS))"; fi; \
+	    if test -z "$$kinds"; then echo "spare_reach: FAIL, no spare kinds for the $$level"; failed=1; continue; fi; \
+	    python3 scripts/spare_reach.py $$def --kinds "$$kinds" --limit $(L4_SPARE_REACH) \
+	        --map $(L4_CHECKS)/spare_groups_$$level.txt > $(L4_CHECKS)/spare_reach_$$level.txt || failed=1; \
+	    sed "s/^spare_reach: /spare_reach: $$level, /" $(L4_CHECKS)/spare_reach_$$level.txt; \
+	done; \
+	python3 scripts/l4/spare_map.py $(L4_DEF) $(LANE_DEF) --lanes $(L4_LANES) --map $(L4_CHECKS)/spare_map.txt || failed=1; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Scan flush
+# ----------------------------------------------------------------------------
+# The top's netlist runs with the lane's netlist as its module and the kit
+# cell models of scripts/checks.mk. Both netlists are copied first, since a
+# layout run may replace them meanwhile.
+L4_SCAN_DIR     := $(L4_CHECKS)/scan_flush
+L4_SCAN_SOURCES  = $(KIT_CELLS) $(RTL_MODELS) $(L4_SCAN_DIR)/top.v $(L4_SCAN_DIR)/lane.v \
+                   $(L4_SCAN_DIR)/scan_chains.sv tests/scan/scan_flush_tb.sv
+
+l4-scan-flush: $(KIT_CELLS)
+	$(call checks_input,$(L4_NETLIST))
+	$(call checks_input,$(LANE_NETLIST))
+	rm -rf $(L4_SCAN_DIR) && mkdir -p $(L4_SCAN_DIR)
+	cp $(L4_NETLIST) $(L4_SCAN_DIR)/top.v
+	cp $(LANE_NETLIST) $(L4_SCAN_DIR)/lane.v
+	python3 scripts/l4/scan_flush.py $(L4_SCAN_DIR)/top.v $(L4_SCAN_DIR)/lane.v --lanes $(L4_LANES) \
+	    --package $(L4_SCAN_DIR)/scan_chains.sv | tee $(L4_SCAN_DIR)/chains.txt
+	$(call simulate_netlist,$(L4_SCAN_SOURCES),scan_flush_tb,$(L4_SCAN_DIR)/shift.log)
+	grep '^chain\|^SCAN' $(L4_SCAN_DIR)/shift.log
+	grep -q '^SCAN FLUSH PASS' $(L4_SCAN_DIR)/shift.log
+	! grep -q 'FAIL\|ERROR' $(L4_SCAN_DIR)/shift.log
+
+# ----------------------------------------------------------------------------
+# All
+# ----------------------------------------------------------------------------
+L4_CHECK_TARGETS := l4-flat-timing l4-clock-report l4-clock-slew l4-vt-share l4-hold-cells l4-scan-flush l4-spares
+
+L4_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+l4-checks:
+	@failed=""; for check in $(L4_CHECK_TARGETS); do \
+	    $(MAKE) --no-print-directory -f $(L4_MAKEFILE) $$check || failed="$$failed $$check"; done; \
+	if test -n "$$failed"; then echo "l4 checks failed:$$failed"; exit 1; fi; echo "l4 checks: PASS"
