@@ -95,8 +95,11 @@ $(HANDOFF_DIR)/$(HANDOFF_NAME).spef: $(FINAL_DB) $(LAYOUT_DIR)/final.spef
 # Entry point
 # ----------------------------------------------------------------------------
 # The views of LAYOUT_DIR's final layout, the base's unless it is given.
-# make eco-handoff gives a change by metal's layout (eco/eco.mk).
-handoff handoff-views: $(HANDOFF_VIEWS)
+# make eco-handoff gives a change by metal's layout (eco/eco.mk). make
+# handoff also writes the four-lane derivative's views (flow/l4/handoff.mk).
+handoff-views: $(HANDOFF_VIEWS)
 	@ls -l $^
+
+handoff: handoff-views l4-handoff
 
 .PHONY: handoff handoff-views

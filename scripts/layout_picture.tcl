@@ -17,6 +17,11 @@ foreach library {L R SL} {
 }
 read_lef $lef_dir/fakeram7_64x256.lef
 read_lef $lef_dir/fakeregfile_128x64.lef
+if {[info exists ::env(LAYOUT_LEFS)]} {
+    foreach lef $::env(LAYOUT_LEFS) {
+        read_lef $lef
+    }
+}
 read_def $def_file
 
 # ----------------------------------------------------------------------------

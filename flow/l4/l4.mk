@@ -140,3 +140,11 @@ l4-route: $(L4_DIR)/10_route.odb
 l4-layout: $(L4_DIR)/final.gds
 
 .PHONY: l4-synth l4-units l4-place l4-route l4-layout l4-check-floorplan l4-layout-gate
+
+# Every accumulate loop in one cycle with no exception, on the top's
+# layout, where the banks stand
+l4-bank-loop: $(L4_DIR)/11_final.odb
+	$(call l4_check,scripts/bank_loop.tcl,11_final,bank_loop_slow,slow SS)
+	$(call l4_check,scripts/bank_loop.tcl,11_final,bank_loop_fast,fast FF)
+
+.PHONY: l4-bank-loop

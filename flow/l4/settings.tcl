@@ -49,8 +49,10 @@ setting lane_libs       [list slow $::lane_dir/propagation_lane_ss.lib fast $::l
 proc read_lane_views {} {
     read_lef $::lane_lef
     dict for {corner file} $::lane_libs {
-        read_liberty -corner $corner $file
-        dict lappend ::corner_files $corner $file
+        if {[dict exists $::corner_libs $corner]} {
+            read_liberty -corner $corner $file
+            dict lappend ::corner_files $corner $file
+        }
     }
 }
 
