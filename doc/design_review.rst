@@ -229,3 +229,32 @@ Each is covered as the last column gives, in the run record "Release 1.4".
    RL-02  medium   A layout of the new flow left a cell 20.0 um from the        The spare stage adds a site wherever a cell stands more than ``make spare-reach``: 18.8 um at most.
                    nearest complete spare group, and the reach check failed.    16 um from every site.
    ====== ======== ============================================================ ============================================================ ===================================================
+
+The review of the four-lane derivative's plan brought the items of table 8,
+and DR-18 was found when the locked testbench first ran at four lanes. Each
+is covered as the last column gives, in the run record "Release 1.5".
+
+.. table:: Table 8. Items of the four-lane derivative
+
+   ====== ======== ============================================================ ============================================================ ===================================================
+   Id     Severity Failing case                                                 Fix                                                          Covered by
+   ====== ======== ============================================================ ============================================================ ===================================================
+   DR-14  serious  A hard lane fills its whole outline. Four lanes at 62%       Each level is held to 62% by the usual count, a lane counted The floorplan stage of each level (62.0% and
+                   inside, the SRAMs and the top's cells put the planned 43,300 at its full outline at the top, and the lanes stand in a     62.0%), make l4-check-floorplan, and the top's
+                   um2 core at 77%, and the lane row could not fit between the  band above the corner bank stacks (specification, section    layout and placement pictures in the run record
+                   record macros and the banks.                                 15.3).                                                       "Release 1.5".
+   DR-15  serious  The grant loop was given up to 40% of the period inside the  The grant loop is budgeted as one path, the other ports from The lane's sign-off with its port budgets, and make
+                   lane at each end, which left 153 ps at the top for about 200 the RTL, and no stall port exists (specification, section    l4-flat-timing: the grant loop flat at SS against
+                   um of wire and the arbitration. A stall port was listed that 15.2). The lane's outputs take 115 ps, not 60 ps, so the top the plan's split (open: 80 to 94 ps inside the lane
+                   does not exist, and inputs that do not land in registers     gets 533 ps.                                                 at the outputs).
+                   were missed.
+   DR-16  serious  The lane's chain segments are stitched inside it, so its LEF The lane's RTL declares four segments, tied low until        make revision-equivalence (both ways against
+                   and Liberty gain scan pins that its RTL does not declare,    stitching, connected in the lane loop and named as inserted  release 1.4, seen to fail on one swapped cell) and
+                   and the top has nothing to connect them to.                  at both levels.                                              make l4-scan-flush through all 16 chains.
+   DR-17  serious  A 3% drop limit at each level let a lane cell see 4%.        2% at the top and 1% inside the lane, in the specification's Sign-off's IR check at each level: 0.17% in the
+                                                                                limits.                                                      lane, 0.68% at the top.
+   DR-18  medium   The locked testbench's small run checks RUN_CYCLES and       None, because the bench is locked. The miss stays listed for The pending rows of both levels; the other eleven
+                   STALL_CYCLES against the two-lane block's own counts, so it  both levels' bench, gate simulation, coverage and mutant     runs pass at four lanes.
+                   fails at four lanes (1,093 and 5 against 1,144 and 30),      checks.
+                   although the plan said that the bench runs unchanged.
+   ====== ======== ============================================================ ============================================================ ===================================================

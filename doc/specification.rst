@@ -543,14 +543,14 @@ run of section 9.2, against the target of 320,000 / L cycles.
    Lanes  Target    Model, no     Model, merge of   Model, merge of       RTL,
                     merge         equal adds        adjacent lanes        measured
    =====  ========  ============  ================  ====================  ============
-   4      80,000    71,275        68,875            70,256                71,639
+   4      80,000    71,275        68,875            70,256                72,218
    3      106,666   82,061        78,855            not estimated         not measured
    2      160,000   101,767       96,845            not estimated         99,859
    =====  ========  ============  ================  ====================  ============
 
 The count at two lanes was measured on the RTL of commit 600c35e, and the
 same run read 99,903 from RUN_CYCLES and 32,544 from STALL_CYCLES. The count
-at four lanes comes from an earlier build. The model's figures are
+at four lanes was measured on the four-lane derivative's RTL (section 15). The model's figures are
 estimates. Since the crossbar does not merge (section 8.4), the RTL compares
 with the no-merge column, and the merge columns only say what the model
 expects of merging. Of these, the merge of any equal adds is the most that
@@ -1460,3 +1460,223 @@ base, and the scripts of section 14.3 last ran for it. The spares that it
 used are given in the run record "Release 1.3", section 5. Release 1.4
 carries revision 2 in the RTL, so its layout is built with GOP_MAX from
 synthesis on and leaves every spare group free.
+
+15  Four-lane derivative
+========================
+
+15.1  Levels and names
+----------------------
+
+The four-lane derivative has the function of the two-lane block with
+``LANES`` = 4, for a chip that must rerun the window in fewer cycles. Its
+ports, clocks, modes, port budgets and macros are those of sections 2, 10
+and 12 at the 1.11 GHz grade, and it is closed at 900 ps only. At four lanes
+the netlist holds about 118,000 synthesized cells, more than sign-off takes
+in one level on the machine used, so the derivative is built in two levels.
+The propagation lane is laid out once and placed four times, and the rest
+of the block stays flat at the top. The two-lane block keeps its flat layout
+of release 1.4 under both grades. The names are given in table 25.
+
+.. table:: Table 25. Levels of the derivative
+
+   ==========================  ==================================================================
+   Item                        Name
+   ==========================  ==================================================================
+   lane level                  ``propagation_lane``, clock ``clk``, modes ``func`` and ``shift``
+   derivative top              ``malaita_rc_l4``, module ``malaita_rc`` with ``LANES`` = 4
+   lane instances              ``g_lane[0].u_lane`` to ``g_lane[3].u_lane``
+   two-lane block              ``malaita_rc`` and ``malaita_rc_1250``, flat, ``LANES`` = 2
+   ==========================  ==================================================================
+
+The lane count comes from a configuration package in each design's file
+list: ``rtl/config/lanes_2.sv`` for the two-lane block, which is the default,
+and ``rtl/config/lanes_4.sv`` for the derivative. The lane is instantiated
+with no parameter override. The lane declares four scan chain segments
+(section 15.6), tied low until stitching. The two-lane block's RTL is
+proved equal to release 1.4's across both changes.
+
+The locked testbench runs unchanged at four lanes, since it reads
+``LANES`` from its register and the accumulator results do not depend on
+the order of saturating additions of non-negative values. Eleven of its
+twelve runs pass. The small run checks RUN_CYCLES and STALL_CYCLES against
+the two-lane block's own counts (1,144 and 30, and 1,062 and 3 without
+references), and the derivative counts 1,093 and 5, and 1,002 and 0. This
+miss stays listed for both levels (section 15.9).
+
+15.2  Lane boundary
+-------------------
+
+Every lane output leaves from a register, except ``take_half``, which
+passes ``pass_next_half`` through, and ``busy``, which ORs ``rec_valid``
+with the stage valids. Each lane computes its own stall from its bundle
+queue and ``ofs_afull``, so no stall crosses the boundary. The grant loop
+is one path. ``take_valid``, ``take_bank``, ``upd_valid`` and ``upd_bank``
+leave the lane's registers, meet the 20 request sources and the round robin
+of each bank in the crossbar, and return as ``take_grant`` and
+``upd_grant`` to enables inside the same lane.
+
+The budgets of table 26 count from the mean clock arrival at the lane's
+registers, which the top brings level with its own (section 15.5). Each
+figure inside the lane is the period less the setup uncertainty (27 ps) and
+the share outside, which is the lane's constraint. The shares of the grant
+loop add up to one period.
+
+.. table:: Table 26. Lane port budgets at 900 ps
+
+   ==================================================  =========  ========  ======================================
+   Ports                                               Direction  Inside    Path inside the lane
+   ==================================================  =========  ========  ======================================
+   take_valid, take_bank, upd_valid, upd_bank          out        115 ps    request register to pin
+   take_grant, upd_grant                               in         225 ps    pin to the take and bundle enables
+   rec_afull, take_word, take_slot, upd_word,          out        200 ps    register to pin
+   upd_half, upd_value, ofs_*
+   cfg_*, rec_data, ofs_afull                          in         250 ps    pin to register, through its enable
+   ret_value                                           in         370 ps    slot mux and base adder
+   ret_valid, ret_slot                                 in         310 ps    release logic to a clock gate
+   pass_*                                              in         673 ps    target adders into the unpack stage
+   pass_next_half to take_half                         through    173 ps    pin to pin
+   rec_valid                                           in         623 ps    record FIFO clock gate and count
+   busy                                                out        573 ps    stage valids ORed
+   rec_valid to busy                                   through    323 ps    pin to pin
+   rst_n                                               in         373 ps    the lane's reset tree
+   scan_in, scan_out (func)                            both       423 ps    half a period outside
+   scan_in, scan_out, test_enable (shift)              both       3,675 ps  the tester's 1,250 ps outside
+   ==================================================  =========  ========  ======================================
+
+The grant loop gets 115 ps inside the lane at the outputs, 533 ps at the
+top for about 200 um of wire, the 20 request sources and the round robins,
+and 225 ps inside the lane at the grant inputs, where one grant fans out to
+173 enable multiplexers. The plan's split was about 60, 590 and 220 ps. At
+the outputs a request register's scan flop (50 to 55 ps from clock to QN
+at SS), the inverter that restores its polarity, the port buffer (21 ps)
+and the derate between the register and the lane's clock pin take about
+113 ps, so 60 ps cannot be met and the top gets 533 ps rather than 590 ps.
+Splits of 100 and 215 ps and of 100 and 220 ps missed inside the lane by
+about 12 ps.
+
+15.3  Size and outline
+----------------------
+
+Each level is held to 62% starting utilization by the usual count
+(section 11.1), the top counting each lane at its full outline. The first
+synthesis of both levels at 900 ps gave the figures of table 27, against
+the plan's 18,700 cells for a lane and 43,400 for the top. The trial
+synthesis of the whole design at four lanes had given 18,927 cells for
+each lane and 42,703 for the rest, so the planned sizes are corrected to
+about 17,200 cells for a lane and 42,000 for the top, 110,800 over both
+levels. A lane synthesized alone against its port budgets is 9% smaller
+than inside the whole design.
+
+.. table:: Table 27. Outline derivation of the derivative
+
+   =========================================================  ====================  ====================
+   Item                                                       Lane                  Top
+   =========================================================  ====================  ====================
+   synthesized cells                                          17,197                41,999
+   synthesized standard cell area                             2,602 um2             6,124 um2
+   hold buffer allowance                                      80 um2                600 um2
+   macros, 19 SRAMs                                                                 9,163 um2
+   lanes at their full outline, 4 x 67.824 x 68.040 um                              18,459 um2
+   core rows x steps                                          244 x 152             686 x 692
+   core                                                       65.664 x 65.880 um    298.944 x 185.220 um
+   die                                                        67.824 x 68.040 um    303.264 x 189.540 um
+   starting utilization                                       62.0%                 62.0%
+   =========================================================  ====================  ====================
+
+The lane's core lies 1.08 um inside its die and the top's 2.16 um. The
+top is a 1.6:1 rectangle of 57,481 um2, 68% more than the two-lane block.
+Its core is 31% larger than a flat core of the same cells at 62% would be
+(42,411 um2), against the plan's 20%, which is the cost of counting each
+lane at its full outline.
+
+15.4  Floorplan
+---------------
+
+The derivative keeps the north-to-south data flow of section 11.2, drawn for
+four lanes. The record buffers and the summary store hang from the north
+edge under the AXI pins. The four lanes stand in a band under them, from
+y = 70.944 um, with their record pins facing north and their update and
+take pins facing south to the crossbar. Lanes 0 and 2 are mirrored, so
+that their west pins face those of lanes 1 and 3 across channels of 13.4
+and 13.8 um, which carry the configuration and pass wires, the clock and
+the chain hops. Lanes 1 and 2 stand 0.504 um apart. The six registers that
+drive ``pass_*`` are placed midway between the lanes' pins, because the
+lanes leave them 200 ps. The crossbar lies at the
+centre between the bank stacks, about (151, 54) um, and the farthest bank
+stands 146 um from it, against about 140 um planned. The banks stand as facing pairs along the south edge and in the lower
+corners, with their loops in the pair channels. The offset unit stands
+east. Lanes route their signals on M2 to M5, so that the top crosses them
+on M6 and M7, and their M5 straps meet the top's M6 straps. The flow and the
+floorplan check take the outline, the macro and lane places, the pins, the
+spare grid and the chain plan from each level's settings file.
+
+The lane's pins are listed in table 28.
+
+.. table:: Table 28. Lane pins
+
+   ======  =====  =========  =====================================================================
+   Edge    Layer  Pitch      Pins, in order
+   ======  =====  =========  =====================================================================
+   north   M5     0.288 um   rec_valid, rec_data[0..96], rec_afull
+   south   M5     0.192 um   take outputs, take_grant, ret_*, upd outputs, upd_grant, ofs outputs,
+                             ofs_afull, busy
+   west    M4     0.288 um   cfg_*, pass_*, scan_in, scan_out, test_enable, rst_n, clk
+   ======  =====  =========  =====================================================================
+
+15.5  Clock
+-----------
+
+The top's tree drives each lane's clock pin early by that lane's own
+insertion delay, so that the lane's registers see the clock with the top's.
+The lane's insertion from its clock pin to its registers is 122 ps at SS
+(mean). Insertion over every register and macro clock pin of both levels
+must stay at most 380 ps at SS, aimed at 340 ps, and skew within 60 ps,
+aimed at 54 ps. Clock-path slew is held to 75 ps, aimed at 67 ps, at SS and
+FF in both modes. All three are measured flat over both levels by the
+project's own checks (section 15.9).
+
+15.6  Scan
+----------
+
+The 16 chains run through both levels. Each lane holds four segments,
+``scan_in[k]`` to ``scan_out[k]``, stitched by location inside the lane
+after its global placement and balanced to within one flop. At the top,
+chain i runs from ``scan_in[i]`` through top flops to segment i mod 4 of
+lane i div 4, then on through top flops to ``scan_out[i]``, so each chain
+holds one lane segment and a sixteenth of the top's flops. ``test_enable``
+is the lane's scan enable, driven by ``scan_en``. Both levels name their
+scan ports as inserted.
+
+15.7  Power grid and IR drop
+----------------------------
+
+The 3% of static IR drop per rail is shared between the levels, because
+their drops add: at most 2.0% at the top, up to the lanes' power pins, and
+1.0% inside the lane. The lane's grid has rails on M1 and M2 and straps on
+M5, which are its power pins. The top's grid is that of section 11.5, and
+its M6 straps meet the lanes' M5 straps through a macro grid.
+
+15.8  Spares, throughput and power
+----------------------------------
+
+Each level holds spare groups of table 22 at about 1% of its cells, with a
+complete group within 20 um of every cell and a spare map.
+
+The model's bank-level estimate at four lanes is 71,275 rerun cycles on
+the reference workload (table 8), and the workload run measured 72,218,
+against 320,000 / 4 = 80,000. The derivative must stay within the two-lane
+block's energy per reference window, 135 mW x 99,859 cycles x 0.9 ns =
+12.1 uJ at TT, which at 72,218 cycles allows 186 mW. Power is read from the
+top's sign-off, and the cycles from the workload run.
+
+15.9  Verification
+------------------
+
+Each level has its own sign-off configuration. The lane is tested where it
+stands by the top's testbench, and its sign-off holds its port budgets. The
+top's sign-off times each lane by its Liberty views. The project's own
+checks of the derivative read both levels flat: timing with each level's
+extracted parasitics, insertion, skew and clock-path slew, the SLVT share,
+hold-delay cells by cause, the scan flush through all 16 chains, and the
+spare reach of each level. The small run's counters (section 15.1) stay a
+listed miss of both levels' function checks.

@@ -21,7 +21,9 @@ ID[15:0] from tie cells (commit e9bb670) and added GOP_MAX as a change by
 metal on the base of commit c31adf2; runs 44 and 45 signed off the base, and
 runs 47 to 49 the patched layout. Release 1.4 wrote GOP_MAX into the RTL
 (commit 420c0bb), proved equal to release 1.3's patched RTL, and runs 50 on
-use it.
+use it. Release 1.5 removed the lane's unused parameter and declared its
+scan segments (commit b720280), proved equal to release 1.4's RTL, and
+runs 61 on use it, at four lanes from run 62.
 
 .. table:: Table 1. Runs
 
@@ -122,6 +124,15 @@ use it.
    59  whole sign-off 1.11 GHz,  bf8d8ff  SIGNOFF PASS      +156.1         0     +5.7        --     0     13,037 Release 1.4
        --record
    60  make signoff, release 1.4 b72dfd5  SIGNOFF PASS       +56.1         0     +5.7        --     0     13,037 Release 1.4
+   61  make signoff, two-lane    c2cea0a  SIGNOFF PASS       +56.1         0     +5.7        --     0     13,037 Release 1.5
+       block, both grades
+   62  lane, whole sign-off      d8fa91f  SIGNOFF OPEN        +8.8         0     +9.7         8     0      3,225 Release 1.5
+   63  derivative top, whole     f5b2e20  SIGNOFF FAIL       +38.3         0     +4.9        13     0      9,393 Release 1.5
+       sign-off, no pending rows
+   64  lane, --record            40ed4dd  SIGNOFF OPEN        +8.8         0     +9.7         8     0      3,225 Release 1.5
+   65  derivative top, --record  40ed4dd  SIGNOFF OPEN       +38.3         0     +4.9        13     0      9,393 Release 1.5
+   66  derivative, own checks    40ed4dd  flat, FAIL         +26.8         0     +5.3        --    --         -- Release 1.5
+       over both levels
    === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
 
 \* Synthesis's own estimate with ideal clocks, before any layout repair. Run
@@ -162,3 +173,13 @@ at the stage reached, and overflow is the count after the repair on
 global routes. Run 53 checked slack, electrical and clocks only. Runs 58
 and 59 wrote runs/signoff.csv, so their record checks were not
 applicable; run 60 passed its record check under both grades.
+Runs 62 to 66 are of the four-lane derivative at 900 ps; their setup is at
+SS and hold at FF of the level named, and run 66 times both levels flat.
+Runs 62 and 63 used the working tree of the commit named, before its
+files were committed. Run 63 failed on the small run's counters before
+they were listed, and on its record check before run 65 wrote
+runs/signoff.csv. Runs 64 and 65 ran on the layouts built from commit
+f5b2e20's files, whose final DEFs the files of commit 40ed4dd rebuild byte
+for byte, and wrote runs/signoff.csv, so their record checks were not applicable. Run 66
+fails on the grant loop's split and on the agreement with the top's
+views, not on slack.
