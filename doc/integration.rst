@@ -443,3 +443,45 @@ and the revision ties are kept, so that a later change by metal can set a
 new revision. ``make spare-reach`` writes the map of every group, with its
 place and the spares that it holds free, to
 build/malaita_rc/reports/spare_map.txt.
+
+11  Four-lane derivative
+========================
+
+The four-lane derivative, ``malaita_rc_l4``, is the block with four
+propagation lanes at 900 ps (Malaita-RC specification, section 15). Its
+ports, clocks, modes, port budgets, reset and test controls, register map
+and software sequence are those of the two-lane block, and the cell keeps
+the module name ``malaita_rc``. ID and LANES read as for the two-lane
+block, LANES giving 4. Its outline is 303.264 x 189.540 um, with the pins on
+the same edges and in the same order. Inside, the four lanes are one
+hardened block placed four times, so the chip sees one flat cell.
+
+``make handoff`` also writes the derivative's views of table 9 under
+build/malaita_rc_l4/handoff/malaita_rc_l4/.
+
+.. table:: Table 9. Hand-off views of the derivative
+
+   ==========================  ============  ======  ==========================================
+   File                        View          Corner  Contents
+   ==========================  ============  ======  ==========================================
+   malaita_rc_l4.gds           layout                the top's GDS with the four lanes merged
+   malaita_rc_l4.lef           abstract              outline, pins and routing blockages
+   malaita_rc_l4.v             netlist               the top's netlist, each lane an instance
+                                                     of propagation_lane
+   propagation_lane.v          netlist               the lane's netlist
+   malaita_rc_l4.spef          parasitics            the top's extraction
+   propagation_lane.spef       parasitics            the lane's extraction, for each instance
+   malaita_rc_l4_ss.lib        timing model  SS      functional mode, both levels timed flat
+   malaita_rc_l4_ff.lib        timing model  FF      functional mode, both levels timed flat
+   ==========================  ============  ======  ==========================================
+
+The derivative's sign-off ends OPEN at both levels, on the locked
+testbench's small run alone, whose counters are the two-lane block's own.
+Every timing, layout, IR, DRC and LVS check passes. Its constraints for the
+chip are the two-lane block's at 900 ps, whose hand-off files (section 4.2)
+name the two-lane netlist's register pins, so they are not written for the
+derivative. Its known limitations are listed in the README and the run
+record "Release 1.5". The top's own timing by the lane's Liberty can be
+up to 8 ps optimistic at a few lane ports against both levels timed flat,
+which the derivative's own check reports, and flat timing is positive at
+all of them.
