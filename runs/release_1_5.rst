@@ -195,14 +195,39 @@ the lane at the grant inputs against 220 ps. The excerpt is in
 to 49 ps pessimistic on hold at the lane's inputs and 5 to 8 ps optimistic
 at ``ofs_afull`` setup and at ``take_half`` and ``upd_bank`` hold, where
 flat timing is positive. The spare check reads "about 1%" as 0.5% to 2%,
-and the top's 2.03% passes it.
+and the top's 2.03% fails it.
+
+Each of these checks was seen to fail once on a bad input, as table 5
+lists. The clock and loop demonstrations ran on the two-lane layout, which
+the flat scripts also read, and the scan demonstrations on a netlist of
+the top written after its tree stage.
+
+.. table:: Table 5. Checks seen to fail
+
+   ==========================  ==============================================================
+   Check                       Bad input and result
+   ==========================  ==============================================================
+   flat timing                 the lane's SPEF cut after 2,999 nets: FAIL, 76,846 drivers
+                               with loads but no parasitics
+   clock report                insertion limit set to 250 ps: FAIL
+   clock slew                  slew limit set to 40 ps: FAIL
+   SLVT share                  limit set to 10%, and a top DEF cut short: FAIL
+   hold-delay cells            an HB1xp67 cell put into bank 0's write_data[0] loop: FAIL,
+                               1 hold cell on the accumulate loops
+   scan flush                  two scan_out bits of g_lane[1] crossed: FAIL, chain 4 ends on
+                               scan_out[5]; chain 3's length set to 1,575: FAIL, 794 of 1,648
+                               bits wrong
+   spares                      reach limit set to 5 um: FAIL at both levels
+   floorplan check             lane 2 placed in R0: FAIL lane_places
+   ==========================  ==============================================================
+
 
 7  Beside the two-lane block
 ============================
 
-The derivative and the two-lane block at 900 ps are compared in table 5.
+The derivative and the two-lane block at 900 ps are compared in table 6.
 
-.. table:: Table 5. The two configurations at 900 ps
+.. table:: Table 6. The two configurations at 900 ps
 
    ===================================  ====================  ====================
    Figure                               Two-lane block        Derivative
