@@ -255,7 +255,13 @@ energy per window than the two-lane block, in 68% more area.
   and the views' disagreement with flat timing fail ``make l4-flat-timing``.
 - The top's spares are 2.0% of its cells.
 - Global routing overflow: 13 gcells at the top and 8 in the lane after
-  repair.
+  repair. The top's tightest gcells (123% at (86.6, 141.4) um, mostly M2)
+  lie in the 1.56 um strip between the lanes' north edge (y = 138.984 um)
+  and the summary store and record buffers (y = 140.544 um), through which
+  the record wires reach lanes 0 and 1. Lowering the lane band by a few um
+  would open that strip; it was not tried in this release. The lane's
+  tightest gcells (89%) lie at the middle of its south edge, where 296 pins
+  at 0.192 um meet.
 - The lane's setup slack is +8.8 ps, and its utilization 75%.
 - The scan chains are not reordered by clock leaf at the top, because the
   reorder does not trace through a lane, so the top's scan hops carry more

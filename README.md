@@ -125,8 +125,13 @@ Open, or different from the requirements:
 - Derivative: the top's spares are 2.0% of its cells, against about 1%, to
   keep every cell within 20 um of a group; the lane's are 0.93%.
 - Derivative: global routing ends with 13 overflowed gcells at the top and
-  8 in the lane after repair; detailed routing leaves no violation. The
-  farthest bank stands 146 um from the crossbar, against about 140 um.
+  8 in the lane after repair; detailed routing leaves no violation. At the
+  top the tightest gcells (123% at (86.6, 141.4) um, mostly M2) lie in the
+  1.56 um strip between the lanes' north edge and the summary store and
+  record buffers, where the record wires reach lanes 0 and 1; in the lane
+  they lie at the middle of the south edge (89%), where 296 pins at
+  0.192 um meet. The farthest bank stands 146 um from the crossbar,
+  against about 140 um.
 - Derivative: the lane's setup slack at SS is +8.8 ps, and its utilization
   is 75% after repair, which leaves little room for a change by metal on M2
   to M5. The lane's floorplan is judged by its floorplan stage's
