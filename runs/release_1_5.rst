@@ -258,8 +258,10 @@ energy per window than the two-lane block, in 68% more area.
   repair. The top's tightest gcells (123% at (86.6, 141.4) um, mostly M2)
   lie in the 1.56 um strip between the lanes' north edge (y = 138.984 um)
   and the summary store and record buffers (y = 140.544 um), through which
-  the record wires reach lanes 0 and 1. Lowering the lane band by a few um
-  would open that strip; it was not tried in this release. The lane's
+  the record wires reach lanes 0 and 1. The band stands 1.58 um above the corner
+  bank stacks (their top at y = 69.36 um) as well, so opening the strip
+  needs lower corner stacks or a taller die; neither was tried in this
+  release. The lane's
   tightest gcells (89%) lie at the middle of its south edge, where 296 pins
   at 0.192 um meet.
 - The lane's setup slack is +8.8 ps, and its utilization 75%.
