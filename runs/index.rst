@@ -133,6 +133,8 @@ runs 61 on use it, at four lanes from run 62.
    65  derivative top, --record  40ed4dd  SIGNOFF OPEN       +38.3         0     +4.9        13     0      9,393 Release 1.5
    66  derivative, own checks    40ed4dd  flat, FAIL         +26.8         0     +5.3        --    --         -- Release 1.5
        over both levels
+   67  make signoff, release 1.5 40ed4dd  PASS, OPEN         +56.1         0     +5.7        --     0     13,037 Release 1.5
+       (two-lane; lane, top)
    === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
 
 \* Synthesis's own estimate with ideal clocks, before any layout repair. Run
@@ -182,4 +184,6 @@ runs/signoff.csv. Runs 64 and 65 ran on the layouts built from commit
 f5b2e20's files, whose final DEFs the files of commit 40ed4dd rebuild byte
 for byte, and wrote runs/signoff.csv, so their record checks were not applicable. Run 66
 fails on the grant loop's split and on the agreement with the top's
-views, not on slack.
+views, not on slack. Run 67 gave SIGNOFF PASS under both grades of the
+two-lane block, whose figures its row gives, and SIGNOFF OPEN under both
+levels of the derivative, with the figures of runs 64 and 65.

@@ -9,18 +9,27 @@ Run record: release 1.5
 1  Run
 ======
 
-The two-lane block was signed off by ``make signoff`` on a clean clone of
-commit c2cea0a with an empty build folder and the lock beside it, in 53
-min 42 s (run 61)::
+``make signoff`` ran on a fresh clone of commit 40ed4dd with an empty build
+folder and the lock beside it (run 67). It synthesized the two-lane RTL,
+laid the block out to GDS at 800 ps, ran the sign-off command under
+``malaita_rc_1250`` and ``malaita_rc`` and the two-lane block's own checks,
+then built the lane to its views and signed it off, built the derivative's
+top to GDS and signed it off, and ran the derivative's own checks. The
+two-lane block's sign-off lines::
 
    SIGNOFF PASS malaita_rc_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS malaita_rc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The derivative's levels were signed off with ``--record`` on layouts
-rebuilt from committed files (runs 64 and 65)::
+and the derivative's::
 
-   SIGNOFF OPEN propagation_lane (not signed off): 22 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
-   SIGNOFF OPEN malaita_rc_l4 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN propagation_lane (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN malaita_rc_l4 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Every check of the two-lane block passed, record and lock among them, and
+every own check of it passed. Both levels of the derivative passed their
+record checks against runs 64 and 65 and are open only on the locked
+testbench's small run (section 3). Each level's final DEF hashed to that of
+runs 64 and 65 (two-lane e3755ef7, lane 7ad4b831, top faff6c51).
 
 Release 1.5 adds a derivative of the block with four propagation lanes at
 900 ps, for a chip that must rerun the window in fewer cycles, and keeps

@@ -17,15 +17,21 @@ times, and the rest of the block stays flat at the top.
 ![Layout of malaita_rc](doc/layout.png)
 ![Layout of malaita_rc_l4, the four-lane derivative](doc/layout_l4.png)
 
-**Release 1.5** adds the four-lane derivative and keeps
-the two-lane block as released: its RTL is proved equal to release 1.4's,
-and its synthesized netlist and final DEF are byte-identical to that
-release's. `make signoff` on a clean clone of commit c2cea0a gave
-**SIGNOFF PASS** under `malaita_rc_1250` and `malaita_rc`, 29 checks passed
-each, and every own check passed (run 61). The derivative's two levels end
-**SIGNOFF OPEN**, `propagation_lane` with 22 checks passed and
-`malaita_rc_l4` with 24, open only on the locked testbench's small run,
-whose counters are the two-lane block's own (runs 64 and 65).
+**Release 1.5** is commit 40ed4dd. It adds the four-lane derivative and
+keeps the two-lane block as released: its RTL is proved equal to release
+1.4's, and its synthesized netlist and final DEF are byte-identical to that
+release's. `make signoff` on a clean clone of 40ed4dd, with an empty build
+folder and the lock beside it, built and signed off all four
+configurations (run 67, run record "Release 1.5"):
+
+- **SIGNOFF PASS** `malaita_rc_1250` and `malaita_rc`, 29 checks passed
+  each, every own check of the two-lane block passing;
+- **SIGNOFF OPEN** `propagation_lane`, 23 passed, and `malaita_rc_l4`, 25
+  passed, open only on the locked testbench's small run, whose counters
+  are the two-lane block's own (`tb/pending`).
+
+Later commits change only documents, run records and the generator of the
+derivative's path excerpt.
 
 Release 1.4 (b72dfd5) carried revision 2 (OPTIONS.GOP_MAX, ID revision
 0x0002) in the RTL and laid the two-lane block out again from it; its run
@@ -48,9 +54,10 @@ make signoff                                   # 1.1 and 1.0: malaita_rc_1250.li
 
 ## Targets and results
 
-The two-lane figures come from the release 1.5 run of the two-lane block
-(run 61, identical to release 1.4's) and the derivative's from runs 64 to 66
-(run record "Release 1.5"). "Sign-off" rows are from the sign-off command
+Every figure comes from the release run of commit 40ed4dd (run 67) or, for
+the derivative's own checks over both levels, from run 66 on byte-identical
+layouts (run record "Release 1.5"). The two-lane figures equal release
+1.4's. "Sign-off" rows are from the sign-off command
 under the configuration named; the others name the project's own check, the
 flow or the testbench run.
 
@@ -80,7 +87,7 @@ flow or the testbench run.
 | DRC, LVS | stock-block rules | 0 violations beyond stock-block rules, LVS clean | same | 0 beyond stock-block rules, LVS clean, each level | sign-off |
 | Synthesized cells | about 83,000 (estimate; LANES set to come nearest) | 71,428 (85,928 placed with scan, spares, tree, taps and buffers) | same | lane 17,197, top 41,999 (109,581 over all levels) | sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% / 98.1%; 30 of 30 and 20 of 20 | same | open at both levels: not run while the small case fails | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (record among them) | SIGNOFF PASS, 29 checks passed | SIGNOFF OPEN: lane 22 passed, top 24 passed, open only on the small case's counters | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (record among them) | SIGNOFF PASS, 29 checks passed | SIGNOFF OPEN: lane 23 passed, top 25 passed, open only on the small case's counters | sign-off |
 
 ## Status
 
