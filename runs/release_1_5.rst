@@ -29,7 +29,12 @@ Every check of the two-lane block passed, record and lock among them, and
 every own check of it passed. Both levels of the derivative passed their
 record checks against runs 64 and 65 and are open only on the locked
 testbench's small run (section 3). Each level's final DEF hashed to that of
-runs 64 and 65 (two-lane e3755ef7, lane 7ad4b831, top faff6c51).
+runs 64 and 65 (two-lane e3755ef7, lane 7ad4b831, top faff6c51). The
+derivative's own checks gave run 66's results again (table 4): flat
+timing at SS fails on the grant loop's split, the agreement with the top's
+views fails at both corners, and the top's spare share fails, while the
+rest pass. The run therefore ended listing ``l4-checks`` as failed, in
+6,098 s (101 min 38 s) on the pinned layout threads of each level.
 
 Release 1.5 adds a derivative of the block with four propagation lanes at
 900 ps, for a chip that must rerun the window in fewer cycles, and keeps

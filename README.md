@@ -30,6 +30,10 @@ configurations (run 67, run record "Release 1.5"):
   passed, open only on the locked testbench's small run, whose counters
   are the two-lane block's own (`tb/pending`).
 
+The run took 101 min 38 s and ended listing `l4-checks` as failed, on the
+derivative's grant-loop split, the disagreement of its lane views with
+flat timing and its top's spare share (see Status).
+
 Later commits change only documents, run records and the generator of the
 derivative's path excerpt.
 
