@@ -78,3 +78,8 @@ figure = "rerun_cycles_times_lanes"
 value  = "bench_rerun_cycles * bench_lanes"
 max    = 320000
 
+
+# Outline, frozen with release 1.5: 303.264 x 189.540 um (1.6:1) at 62% starting utilization, each lane at its full outline
+[[goal]]
+figure = "die_area_um2"
+max    = 57481

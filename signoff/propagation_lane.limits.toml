@@ -28,3 +28,8 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.075]
+
+# Outline, frozen with release 1.5: 67.824 x 68.040 um at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 4615
