@@ -980,21 +980,64 @@ module tb_malaita_rc;
 
   // Counters of the small case with both streams always ready and the AXI
   // slave at its fixed latency. Each count is the design's own for this
-  // stimulus, so a change in it shows a changed pipeline.
-  localparam logic [31:0] SMALL_RUN_CYCLES          = 32'd1144;
-  localparam logic [31:0] SMALL_STALL_CYCLES        = 32'd30;
-  localparam logic [31:0] NO_REFERENCE_RUN_CYCLES   = 32'd1062;
-  localparam logic [31:0] NO_REFERENCE_STALL_CYCLES = 32'd3;
+  // stimulus, so a change in it shows a changed pipeline. The counts depend on
+  // the number of lanes, which the LANES register gives: the two-lane values
+  // are the two-lane block's, and the four-lane values are the counts of the
+  // four-lane RTL as released in release 1.5 (1093 and 5; 1002 and 0).
+  localparam logic [31:0] SMALL_RUN_CYCLES_2L          = 32'd1144;
+  localparam logic [31:0] SMALL_STALL_CYCLES_2L        = 32'd30;
+  localparam logic [31:0] NO_REFERENCE_RUN_CYCLES_2L   = 32'd1062;
+  localparam logic [31:0] NO_REFERENCE_STALL_CYCLES_2L = 32'd3;
+  localparam logic [31:0] SMALL_RUN_CYCLES_4L          = 32'd1093;
+  localparam logic [31:0] SMALL_STALL_CYCLES_4L        = 32'd5;
+  localparam logic [31:0] NO_REFERENCE_RUN_CYCLES_4L   = 32'd1002;
+  localparam logic [31:0] NO_REFERENCE_STALL_CYCLES_4L = 32'd0;
 
-  task automatic expect_counters(input logic [31:0] run_cycles, input logic [31:0] stall_cycles,
-                                 input string what);
+  // The expected counters for the lane count that LANES reads, the
+  // references on or off. A lane count with no recorded counts is an error.
+  task automatic expected_counters(input bit references, output logic [31:0] run_cycles,
+                                   output logic [31:0] stall_cycles, input string what);
+    logic [31:0] lanes;
+    reg_read(REG_LANES, lanes);
+    run_cycles   = 32'hFFFF_FFFF;
+    stall_cycles = 32'hFFFF_FFFF;
+    case (lanes)
+      32'd2: begin
+        run_cycles   = references ? SMALL_RUN_CYCLES_2L : NO_REFERENCE_RUN_CYCLES_2L;
+        stall_cycles = references ? SMALL_STALL_CYCLES_2L : NO_REFERENCE_STALL_CYCLES_2L;
+      end
+      32'd4: begin
+        run_cycles   = references ? SMALL_RUN_CYCLES_4L : NO_REFERENCE_RUN_CYCLES_4L;
+        stall_cycles = references ? SMALL_STALL_CYCLES_4L : NO_REFERENCE_STALL_CYCLES_4L;
+      end
+      default:
+        check_error($sformatf("%s: no expected counters recorded for LANES %0d", what, lanes));
+    endcase
+  endtask
+
+  // The counters against the expected counts, RUN_CYCLES against the cycles
+  // that the bench measures at the ports (as in the workload case), and
+  // STALL_CYCLES against RUN_CYCLES.
+  task automatic expect_counters(input bit references, input string what);
+    logic [31:0] run_cycles;
+    logic [31:0] stall_cycles;
     logic [31:0] run_seen;
     logic [31:0] stall_seen;
+    longint      at_ports;
+    expected_counters(references, run_cycles, stall_cycles, what);
     reg_read(REG_RUN_CYCLES, run_seen);
     reg_read(REG_STALL_CYCLES, stall_seen);
     if (run_seen !== run_cycles || stall_seen !== stall_cycles)
       check_error($sformatf("%s: RUN_CYCLES %0d and STALL_CYCLES %0d, expected %0d and %0d",
                             what, run_seen, stall_seen, run_cycles, stall_cycles));
+    at_ports = sb_end_cycle - sb_start_cycle + 1;
+    if (!sb_done || longint'(run_seen) < at_ports
+        || longint'(run_seen) > at_ports + 256 + 2 * case_height)
+      check_error($sformatf("%s: RUN_CYCLES %0d does not bracket the %0d cycles seen at the ports",
+                            what, run_seen, at_ports));
+    if (stall_seen > run_seen)
+      check_error($sformatf("%s: STALL_CYCLES %0d exceeds RUN_CYCLES %0d",
+                            what, stall_seen, run_seen));
   endtask
 
   // every record set to no reference
@@ -1022,7 +1065,7 @@ module tb_malaita_rc;
           reg_expect(writable[r].addr, config_words[i + 1] & writable[r].mask, "programmed value");
 
     run_case("small run 1");
-    expect_counters(SMALL_RUN_CYCLES, SMALL_STALL_CYCLES, "small run 1");
+    expect_counters(1'b1, "small run 1");
     check_accumulators(1, 0, "small run 1");
 
     // second run: sequence number 1, status while running
@@ -1122,7 +1165,7 @@ module tb_malaita_rc;
     reg_read(REG_RUN_CYCLES, data);
     $display("NOTE small: RUN_CYCLES %0d, measured at the ports %0d", data,
              sb_end_cycle - sb_start_cycle + 1);
-    expect_counters(SMALL_RUN_CYCLES, SMALL_STALL_CYCLES, "small after errors");
+    expect_counters(1'b1, "small after errors");
 
     // no references: the lanes get no jobs, so every accumulator stays zero,
     // and the frame types and descriptors are those of the case
@@ -1134,7 +1177,7 @@ module tb_malaita_rc;
     if (sb_ofs_count != expect_ofs_count)
       check_error($sformatf("small without references: %0d offset words, expected %0d",
                             sb_ofs_count, expect_ofs_count));
-    expect_counters(NO_REFERENCE_RUN_CYCLES, NO_REFERENCE_STALL_CYCLES, "small without references");
+    expect_counters(1'b0, "small without references");
     for (int half = 0; half < 2; half++) begin
       for (int position = half; position < case_blocks; position += 3) begin
         read_accumulator(half, position, data);
