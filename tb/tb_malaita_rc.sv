@@ -1245,6 +1245,23 @@ module tb_malaita_rc;
     check_accumulators(readback_stride(512), 0, name);
   endtask
 
+  // Results do not depend on BANKMAP. Both skews put two corners of every
+  // four-corner bundle on one bank, so the lanes stall on their bundle queues,
+  // and some stalls hold the oldest record of a slot table in the unpack or
+  // ratio stage after its take has returned.
+  task automatic test_width256();
+    logic [31:0] bankmaps [2];
+    string       what;
+    bankmaps = '{32'h0000_000F, 32'h0000_00F0};
+    test_case("width256");
+    foreach (bankmaps[i]) begin
+      what = $sformatf("width256 with BANKMAP %h", bankmaps[i]);
+      reg_write(REG_BANKMAP, bankmaps[i]);
+      run_case(what);
+      check_accumulators(readback_stride(512), i + 1, what);
+    end
+  endtask
+
   task automatic test_adversarial();
     load_case("adversarial");
     program_case();
@@ -1695,7 +1712,7 @@ module tb_malaita_rc;
       "adversarial":        test_adversarial();
       "scenecut":           test_case("scenecut");
       "zerovec":            test_case("zerovec");
-      "width256":           test_case("width256");
+      "width256":           test_width256();
       "uncoded":            test_case("uncoded");
       "gop_max": begin
         test_case("gop1");
