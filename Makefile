@@ -58,6 +58,7 @@ include scripts/checks.mk
 -include scripts/l4/checks.mk
 -include flow/l4/handoff.mk
 -include scripts/l4/records.mk
+-include formal/lane_mutants/proofs.mk
 -include scripts/records.mk
 -include eco/eco.mk
 
@@ -223,7 +224,7 @@ endif
 # signoff.failed.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 L4_CONFIGS     := signoff/propagation_lane.toml signoff/malaita_rc_l4.toml
-L4_OWN_CHECKS  ?= lane-checks l4-check-floorplan l4-layout-gate l4-bank-loop l4-checks
+L4_OWN_CHECKS  ?= lane-checks l4-check-floorplan l4-layout-gate l4-bank-loop l4-checks mutant-proofs
 
 signoff:
 	rm -rf $(OUT) $(STAMPS) $(SIGNOFF_FAILED)
