@@ -85,7 +85,7 @@ $(L4_DIR)/5_scan_swap.odb: flow/scan_swap.tcl $(L4_DIR)/4_pdn.odb $(L4_COMMON)
 $(L4_DIR)/6_place.odb: flow/l4/place.tcl flow/l4/free_point.tcl $(L4_DIR)/5_scan_swap.odb $(L4_COMMON)
 	$(call l4_stage,$<,$@)
 
-$(L4_DIR)/6_1_spares.odb: flow/spares.tcl $(L4_DIR)/6_place.odb $(L4_COMMON)
+$(L4_DIR)/6_1_spares.odb: flow/l4/spares.tcl $(L4_DIR)/6_place.odb $(L4_COMMON)
 	$(call l4_stage,$<,$@)
 
 $(L4_DIR)/7_scan_stitch.odb $(L4_DIR)/placed.def &: flow/l4/scan_stitch.tcl $(L4_DIR)/6_1_spares.odb $(L4_COMMON)

@@ -57,32 +57,33 @@ set ram_height [microns [$ram getHeight]]
 # ----------------------------------------------------------------------------
 # Accumulator banks
 # ----------------------------------------------------------------------------
-# Eight facing pairs: six across the south edge, flush with the core's
-# corners, and one more above each end pair. A pair's left bank is mirrored
-# so that both banks' pins face the channel between them, and neighbouring
-# pairs stand back to back. Bank 2k and 2k+1 form pair k, counted from the
-# west upper pair along the south edge to the east upper pair.
-set pair_pitch [expr {($x1 - $x0) / 6.0}]
-set channel [expr {$pair_pitch - 2.0 * $bank_width}]
-if {$channel < $pair_channel} {
-    error [format "macros: bank pair channel %.2f um is under %.2f um on this core" $channel $pair_channel]
+# Bank 2k and 2k+1 form pair k, whose channel must keep pair_channel
+set places {}
+foreach {index x y orient} $bank_places {
+    dict set places $index [list $x $y $orient]
 }
-
-set pair_places [list [list 0 1]]
-foreach column {0 1 2 3 4 5} {
-    lappend pair_places [list $column 0]
+set indices {}
+for {set index 0} {$index < [llength $banks]} {incr index} {
+    lappend indices $index
 }
-lappend pair_places [list 5 1]
-
-foreach {left right} $banks place $pair_places {
-    lassign $place column level
-    set x [expr {$x0 + $column * $pair_pitch}]
-    set y [expr {$y0 + $level * $bank_height}]
-    place_macro -macro_name $left -location [list $x $y] -orientation MY -exact
-    set x [expr {$x0 + ($column + 1) * $pair_pitch - $bank_width}]
-    place_macro -macro_name $right -location [list $x $y] -orientation R0 -exact
+if {[lsort -integer [dict keys $places]] ne $indices} {
+    error "macros: bank places name [dict size $places] banks, the netlist has [llength $banks]"
 }
-puts [format "macros: bank pair pitch %.3f um, channel %.3f um" $pair_pitch $channel]
+set narrowest 1e9
+foreach name $banks index $indices {
+    lassign [dict get $places $index] x y orient
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    if {$index % 2 == 1} {
+        lassign [dict get $places [expr {$index - 1}]] left_x left_y
+        set channel [expr {$x - $left_x - $bank_width}]
+        if {$left_y != $y || $channel < $pair_channel} {
+            error [format "macros: banks %d and %d face across %.2f um, under %.2f um or not level" \
+                [expr {$index - 1}] $index $channel $pair_channel]
+        }
+        set narrowest [expr {min($narrowest, $channel)}]
+    }
+}
+puts [format "macros: %d banks placed, narrowest pair channel %.3f um" [llength $banks] $narrowest]
 
 # ----------------------------------------------------------------------------
 # Record buffers and summary store

@@ -101,15 +101,43 @@ setting bank_master     fakeregfile_128x64
 setting record_pattern  {u_records.*}
 setting summary_pattern {u_summaries.*}
 
+# Banks by index: origin in um and orientation. Six facing pairs stand
+# along the south edge, flush with the core's corners, and one more above
+# each end pair. A pair's left bank is mirrored, so that both banks' pins
+# face the channel between them, and neighbouring pairs stand back to back.
+# The farthest bank stands 146 um from the crossbar's middle, since rows
+# drawn closer crowded the crossbar's region at global route.
+#   bank      x        y       orient
+setting bank_places {
+    0       2.160   35.760   MY
+    1      43.624   35.760   R0
+    2       2.160    2.160   MY
+    3      43.624    2.160   R0
+    4      51.984    2.160   MY
+    5      93.448    2.160   R0
+    6     101.808    2.160   MY
+    7     143.272    2.160   R0
+    8     151.632    2.160   MY
+    9     193.096    2.160   R0
+    10    201.456    2.160   MY
+    11    242.920    2.160   R0
+    12    251.280    2.160   MY
+    13    292.744    2.160   R0
+    14    251.280   35.760   MY
+    15    292.744   35.760   R0
+}
+
 # Lanes by instance and place: origin in um and orientation. The lanes
-# stand in one band between the corner bank stacks and the record buffers,
-# their record pins north and their crossbar pins south. Their west pins
-# face each other in pairs across two channels, which the clock and the
-# control wires reach from the crossbar's region below, and their pinless
-# sides meet the core's edges or each other. A mirrored lane sits 0.024 um
-# off the M5 grid, so that its pins fall on the top's tracks. The middle two
+# stand in one band between the bank row and the record buffers, their
+# record pins north and their crossbar pins south. Their west pins face
+# each other in pairs across two channels, which the clock and the control
+# wires reach from the crossbar's region below, and their pinless sides
+# meet the core's edges or each other. A mirrored lane sits 0.024 um off
+# the M5 grid, so that its pins fall on the top's tracks. The middle two
 # stand 0.504 um apart, since their M4 and M5 obstructions 0.024 um apart
-# broke the spacing rule.
+# broke the spacing rule. The band stands 1.58 um above the end bank
+# pairs and 1.56 um below the summary store and the record buffers. A band
+# drawn lower gave the strip room but crowded the crossbar's region below.
 #   instance         x         y        orient
 setting lane_places {
     g_lane[0].u_lane    2.184   70.944  MY
@@ -251,18 +279,21 @@ setting strip_density   40
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# Groups of spare cells for metal-only changes, on a grid whose pitch keeps
-# every cell within 20 um of a group, with more around the control units.
-# Sites within spare_halo of a macro, spare_edge of the core's edge or in
-# the crossbar's strip get none. A cell left more than spare_cover from
-# every site gets a site of its own, which leaves 4 um for the group's own
-# spread and for cells that later stages add. Kinds are named in the
-# instance.
-setting spare_pitch     28.0
+# Groups of spare cells for metal-only changes, over the area that the
+# top's own cells may take, the lanes left out, so that every cell lies
+# within 20 um of a group, and one at the centre of each control unit.
+# Sites within spare_halo of a macro, spare_edge of the core's edge, in a
+# gap closed to placement or in the crossbar's strip get none. Sites are
+# chosen from free points spare_step apart until every bin of spare_bin in
+# that area lies within spare_cover of one. Those 17 um leave 3 um for a
+# cell's place within its bin and the group's own spread. Kinds are named
+# in the instance.
+setting spare_bin       1.0
+setting spare_step      2.0
+setting spare_cover     17.0
 setting spare_halo      2.0
 setting spare_edge      3.0
 setting spare_gap       5.0
-setting spare_cover     17.0
 setting spare_row_width 4.0
 setting spare_units     {u_regs u_sequencer u_reader u_offsets}
 setting spare_tie       TIELOx1_ASAP7_75t_L
