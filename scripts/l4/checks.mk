@@ -63,7 +63,7 @@ define l4_sessions
 failed=0; $(foreach session,$(1),( $(call $(session)) ) || failed=1;) exit $$failed
 endef
 
-.PHONY: l4-flat-timing l4-clock-report l4-clock-slew l4-vt-share l4-hold-cells l4-scan-flush l4-spares l4-checks
+.PHONY: l4-lane-insertion l4-flat-timing l4-clock-report l4-clock-slew l4-vt-share l4-hold-cells l4-scan-flush l4-spares l4-checks
 
 # ----------------------------------------------------------------------------
 # Timing at 900 ps
@@ -77,7 +77,11 @@ endef
 # the known fault of the views.
 L4_OPTIMISM_PS  ?= 5
 L4_PESSIMISM_PS ?= 25
-L4_GRANT_BUDGETS ?= 60 590 220
+
+# The grant loop's split of one core period less uncertainty, in ps: inside
+# the launching lane up to its request port's driver, in the top up to the
+# last driver before the capturing lane, and inside that lane to its enables
+L4_GRANT_BUDGETS ?= 115 533 225
 
 l4_flat_SS  = $(call l4_session,scripts/l4/flat_timing.tcl,flat_timing_ss,SS,func,FLAT_GRANT_BUDGETS="$(L4_GRANT_BUDGETS)")
 l4_flat_FF  = $(call l4_session,scripts/l4/flat_timing.tcl,flat_timing_ff,FF,func,FLAT_GRANT_BUDGETS="$(L4_GRANT_BUDGETS)")
@@ -171,9 +175,27 @@ l4-scan-flush: $(KIT_CELLS)
 	! grep -q 'FAIL\|ERROR' $(L4_SCAN_DIR)/shift.log
 
 # ----------------------------------------------------------------------------
+# Lane insertion planned at the top
+# ----------------------------------------------------------------------------
+# The top balances each lane's clock pin against the lane's earliest and
+# latest register at SS as its settings give them, which must be those of
+# the lane's views within L4_INSERTION_PS.
+L4_INSERTION_PS ?= 1.0
+L4_LANE_ARRIVAL ?= $(LANE_DIR)/reports/clock_arrival_ss.txt
+
+l4-lane-insertion:
+	$(call checks_input,$(L4_LANE_ARRIVAL))
+	@planned="$$(sed -n 's/^setting lane_insertion *{\(.*\)}.*/\1/p' $(L4_SETTINGS))"; 	measured="$$(awk '$$1 == "SS" {print $$3, $$5}' $(L4_LANE_ARRIVAL))"; 	echo "$$planned $$measured" | awk -v limit=$(L4_INSERTION_PS) \
+	    'NF != 4 {print "lane_insertion: FAIL, planned {" $$1 " " $$2 "} or measured figures missing"; exit 1} \
+	     {d1 = $$1 - $$3; d2 = $$2 - $$4; if (d1 < 0) d1 = -d1; if (d2 < 0) d2 = -d2; \
+	      verdict = (d1 <= limit && d2 <= limit) ? "PASS" : "FAIL"; \
+	      printf "lane_insertion: %s, planned %s to %s ps, lane views %s to %s ps at SS\n", verdict, $$1, $$2, $$3, $$4; \
+	      exit verdict != "PASS"}'
+
+# ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
-L4_CHECK_TARGETS := l4-flat-timing l4-clock-report l4-clock-slew l4-vt-share l4-hold-cells l4-scan-flush l4-spares
+L4_CHECK_TARGETS := l4-lane-insertion l4-flat-timing l4-clock-report l4-clock-slew l4-vt-share l4-hold-cells l4-scan-flush l4-spares
 
 L4_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 

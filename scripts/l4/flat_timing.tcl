@@ -17,7 +17,7 @@ source [file join [file dirname [info script]] flat_load.tcl]
 
 # Grant loop budgets in ps: inside the lane at its outputs, at the top, and
 # inside the lane at its grant inputs
-set budgets [flat_env FLAT_GRANT_BUDGETS "60 590 220"]
+set budgets [flat_env FLAT_GRANT_BUDGETS "115 533 225"]
 set loop_failed 0
 
 proc ps {seconds} {
@@ -123,12 +123,20 @@ foreach delay {max min} label {setup hold} {
 # it is the worst slack at the leaf pins that the port's wire reaches on
 # the receiving side: the lane's loads of an input, the top's loads of an
 # output. The clock pin is left out, since flat its slack is that of every
-# path in the lane.
+# path in the lane. The slack comes from a path search, since a pin's own
+# hold slack can miss its worst path: flat, 259.9 ps at a lane's rec_valid
+# buffer whose worst path had 216.6 ps.
 proc pin_slack {pins delay} {
     set worst ""
-    foreach pin $pins {
-        set slack [get_property $pin slack_$delay]
-        if {[string is double -strict $slack] && abs($slack) < 1e9 && ($worst eq "" || $slack < $worst)} {
+    if {![llength $pins]} {
+        return $worst
+    }
+    foreach path_end [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        if {[$path_end is_unconstrained]} {
+            continue
+        }
+        set slack [ps [$path_end slack]]
+        if {$worst eq "" || $slack < $worst} {
             set worst $slack
         }
     }
