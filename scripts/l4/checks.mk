@@ -70,12 +70,11 @@ endef
 # ----------------------------------------------------------------------------
 # Flat over both levels, then the top alone by the lane's Liberty as its
 # own sign-off times it, at each corner, and the two port by port. The
-# top's own slack may exceed the flat one by L4_OPTIMISM_PS at most, the
-# interpolation and boundary-wire noise of a correct view, since beyond
-# that the top could pass where the layout fails. It may fall short of it
-# by L4_PESSIMISM_PS, the size of a driving cell counted into every arc,
-# the known fault of the views.
-L4_OPTIMISM_PS  ?= 5
+# top's own slack may never exceed the flat one, since the top could then
+# pass where the layout fails. It may fall short of it by L4_PESSIMISM_PS,
+# the size of a driving cell counted into every arc, the known fault of
+# the views.
+L4_OPTIMISM_PS  ?= 0
 L4_PESSIMISM_PS ?= 25
 
 # The grant loop's split of one core period less uncertainty, in ps: inside
