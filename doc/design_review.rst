@@ -230,9 +230,10 @@ Each is covered as the last column gives, in the run record "Release 1.4".
                    nearest complete spare group, and the reach check failed.    16 um from every site.
    ====== ======== ============================================================ ============================================================ ===================================================
 
-The review of the four-lane derivative's plan brought the items of table 8,
-and DR-18 was found when the locked testbench first ran at four lanes. Each
-is covered as the last column gives, in the run record "Release 1.5".
+The review of the four-lane derivative's plan brought the items of table 8.
+DR-18 was found when the testbench first ran at four lanes, and DR-19 when
+the grant loop was first timed flat over both levels. Each is covered as
+the last column gives, in the run records "Release 1.5" and "Release 1.6".
 
 .. table:: Table 8. Items of the four-lane derivative
 
@@ -253,8 +254,12 @@ is covered as the last column gives, in the run record "Release 1.5".
                    and the top has nothing to connect them to.                  at both levels.                                              make l4-scan-flush through all 16 chains.
    DR-17  serious  A 3% drop limit at each level let a lane cell see 4%.        2% at the top and 1% inside the lane, in the specification's Sign-off's IR check at each level: 0.17% in the
                                                                                 limits.                                                      lane, 0.68% at the top.
-   DR-18  medium   The locked testbench's small run checks RUN_CYCLES and       None, because the bench is locked. The miss stays listed for The pending rows of both levels; the other eleven
-                   STALL_CYCLES against the two-lane block's own counts, so it  both levels' bench, gate simulation, coverage and mutant     runs pass at four lanes.
-                   fails at four lanes (1,093 and 5 against 1,144 and 30),      checks.
-                   although the plan said that the bench runs unchanged.
+   DR-18  medium   The testbench's small run checked RUN_CYCLES and             Expected counts selected by the LANES register, the two-lane The small run at two and four lanes on the RTL and
+                   STALL_CYCLES against the two-lane block's own counts, so it  values unchanged. Every small run also brackets RUN_CYCLES   both netlists, coverage and mutants at both levels
+                   failed at four lanes (1,093 and 5 against 1,144 and 30),     by the cycles seen at the ports and holds STALL_CYCLES at    (run record "Release 1.6"), and
+                   although the plan said that the bench runs unchanged.        most RUN_CYCLES.                                             scripts/bench_counter_fail.sh.
+   DR-19  serious  The grant loop's 60 ps inside the lane at the request        The specification's split of 115, 533 and 225 ps, which make make l4-flat-timing at SS: outputs at most 92 ps,
+                   outputs cannot be met: a scan flop with only QN, its         l4-flat-timing holds (specification, section 15.2).          the top at most 566 ps, the grant inputs up to 250
+                   inverter, the port buffer and the derate take about 113 ps.                                                               ps, every loop with positive slack (open, run
+                                                                                                                                             record "Release 1.6").
    ====== ======== ============================================================ ============================================================ ===================================================

@@ -1554,7 +1554,20 @@ at SS), the inverter that restores its polarity, the port buffer (21 ps)
 and the derate between the register and the lane's clock pin take about
 113 ps, so 60 ps cannot be met and the top gets 533 ps rather than 590 ps.
 Splits of 100 and 215 ps and of 100 and 220 ps missed inside the lane by
-about 12 ps.
+about 12 ps. The project's flat check holds the loop to 115, 533 and 225
+ps. Flat, a grant's share inside the capturing lane counts from the
+launching lane's mean clock arrival, which the derates on the top's part
+of the tree put about 20 ps later than the lane alone sees it, and the
+enables behind the grants sit on free leaves ahead of the lane's mean, so
+the flat share at the grant inputs reads up to 250 ps while the loop
+keeps positive slack.
+
+Every lane input and output has a minimum budget of 0 from the lane's mean
+clock arrival. Flat timing at FF puts the earliest change of a lane input
+49.5 ps or more after the lanes' early mean arrival, so budgets of 15 to
+50 ps are derived from it, less 20 ps for the top tree's derates and 10 ps
+of margin. A lane closed with them, but the top laid out around it did not
+(run record "Release 1.6"), so they are not yet used.
 
 15.3  Size and outline
 ----------------------
@@ -1661,8 +1674,12 @@ its M6 straps meet the lanes' M5 straps through a macro grid.
 15.8  Spares, throughput and power
 ----------------------------------
 
-Each level holds spare groups of table 22 at about 1% of its cells, with a
-complete group within 20 um of every cell and a spare map.
+Each level holds spare groups of table 22 with a complete group within 20
+um of every cell and a spare map. The lane's 9 groups are 0.93% of its
+cells. The top's groups cover the area that its own cells may take, with
+the lanes and macros left out, and one stands at each control unit: 70
+groups of 1,120 cells, 1.64% of the top's cells, since 1% would leave parts
+of that area beyond 20 um.
 
 The model's bank-level estimate at four lanes is 71,275 rerun cycles on
 the reference workload (table 8), and the workload run measured 72,218,
@@ -1680,7 +1697,10 @@ top's sign-off times each lane by its Liberty views. The project's own
 checks of the derivative read both levels flat: timing with each level's
 extracted parasitics, insertion, skew and clock-path slew, the SLVT share,
 hold-delay cells by cause, the scan flush through all 16 chains, and the
-spare reach of each level.
+spare reach of each level. The top's timing by the lane's Liberty views must
+agree with flat timing at every lane port at SS and FF, never optimistic
+and at most 25 ps pessimistic, and the lane insertion that the top's
+settings plan must be that of the lane's views within 1 ps.
 
 The small run's counters at each lane count are given in table 29.
 

@@ -176,8 +176,7 @@ Open, or different from the requirements:
 - The latency testbench counts cycles at its own 900 ps clock, and the scan
   flushes run at the shift period; all are zero-delay simulations.
 - The other known limitations are listed in the Malaita-RC integration
-  notes, section 9. `tb/pending` lists only the derivative's small-case
-  items.
+  notes, section 9. `tb/pending` holds only its `*` row.
 
 ## Using the repository
 
@@ -189,7 +188,9 @@ Open, or different from the requirements:
 | `make synth`, `make layout` | Synthesis, then the layout stages to GDS under `build/malaita_rc/`. |
 | `make signoff` | Rebuilds the two-lane layout from a clean checkout to GDS at 800 ps and runs the sign-off command under both grades' configurations and the project's own checks, then `make signoff-l4`: the lane to its views and its sign-off, the derivative's top to GDS and its sign-off, and the derivative's own checks. |
 | `make lane-views`, `make l4-layout` | The derivative's lane from RTL to its LEF, GDS, netlist, SPEF and Liberty at SS, TT and FF under `build/propagation_lane/`, and its top to GDS under `build/malaita_rc_l4/`. |
-| `make l4-checks` | The derivative's own checks over both levels, flat: timing and the grant loop, insertion and skew, clock slew, SLVT share, hold-delay cells, scan flush and spares. |
+| `make l4-checks` | The derivative's own checks over both levels, flat: the lane insertion that the top plans, timing and the grant loop, the top's timing by the lane's Liberty against flat timing, insertion and skew, clock slew, SLVT share, hold-delay cells, scan flush and spares. |
+| `make mutant-proofs` | The proofs that the lane's two surviving mutants change outputs only while their valids are low (`formal/lane_mutants/`). |
+| `scripts/bench_counter_fail.sh LANES DIR` | Builds copies of the testbench with one wrong counter value each and requires the small run to fail with the named error. |
 | `make eco` | The change-by-metal procedure, for a change given as `ECO_RTL_PATCH` and `ECO_CHANGE`; without one, every eco target stops. None is pending. |
 | `make handoff` | The hand-off views of the layout under `build/malaita_rc/handoff/`: GDS, abstract LEF, netlist, SPEF, Liberty at SS and FF, SDC by mode for each grade; and the derivative's under `build/malaita_rc_l4/handoff/malaita_rc_l4/`: GDS with the lanes merged, LEF, both levels' netlists and SPEF, Liberty at SS and FF from both levels timed flat. |
 | `make records` | The excerpts behind the run records: bank loop, worst paths, workload, placement by unit, hold-delay cells, hold at the macro inputs. `make l4-records` writes the derivative's pictures and path excerpts. |
@@ -210,6 +211,7 @@ committed.
 | `model/` | The C reference model, case generator and cycle estimate |
 | `tb/` | The self-checking testbench |
 | `tests/` | Test cases written by the model, the scan and latency testbenches |
+| `formal/` | The proofs of the lane's surviving mutants |
 | `constraints/` | `func.sdc` and `shift.sdc`, which read the grade's period from `CORE_PERIOD`, and the lane's `lane.sdc` and `lane_shift.sdc` |
 | `flow/` | Layout stages, floorplan to GDS with the routed ECO, and the hand-off views; the derivative's lane in `flow/lane/` and top in `flow/l4/` |
 | `scripts/` | The project's own checks, the record excerpts and the table generator; the derivative's in `scripts/l4/` |
