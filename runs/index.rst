@@ -23,7 +23,8 @@ runs 47 to 49 the patched layout. Release 1.4 wrote GOP_MAX into the RTL
 (commit 420c0bb), proved equal to release 1.3's patched RTL, and runs 50 on
 use it. Release 1.5 removed the lane's unused parameter and declared its
 scan segments (commit b720280), proved equal to release 1.4's RTL, and
-runs 61 on use it, at four lanes from run 62.
+runs 61 on use it, at four lanes from run 62. Release 1.6 changed no
+RTL.
 
 .. table:: Table 1. Runs
 
@@ -135,6 +136,27 @@ runs 61 on use it, at four lanes from run 62.
        over both levels
    67  make signoff, release 1.5 40ed4dd  PASS, OPEN         +56.1         0     +5.7        --     0     13,037 Release 1.5
        (two-lane; lane, top)
+   68  lane, minimum budgets,    b264466  GDS                 +3.9         0     +6.2         2     0      3,174 Release 1.6
+       leaves behind the grants
+   69  lane, grant inputs 645 to b264466  GDS                 -9.4      -526     +6.2         3     0      3,173 Release 1.6
+       660 ps, no leaf buffers
+   70  lane, 648 ps and 9 fF,    b264466  GDS                 +3.9         0     +6.5         2     0      3,180 Release 1.6
+       minimum budgets
+   71  top around run 70's lane  b264466  GDS                -20.4       -51     +6.1        27     0      9,722 Release 1.6
+   72  top around run 70's lane, b264466  global route       -51.8      -145     +4.3        31    --      9,736 Release 1.6
+       chains by clock leaf
+   73  lane as run 70, minimum   b264466  GDS                 -5.9      -301     +6.2         3     0      3,218 Release 1.6
+       budgets of 0
+   74  lane as run 70, release   b264466  GDS                -11.6       -13     +6.1         2     0      3,178 Release 1.6
+       1.5 pins
+   75  top, spares by area,      b264466  GDS                +11.3         0     +6.0        16     0      9,751 Release 1.6
+       merge, release 1.5 lane
+   76  derivative, own checks    0f5ae48  flat, FAIL          +8.1         0     +6.1        --    --         -- Release 1.6
+       over both levels
+   77  lane, whole sign-off      0f5ae48  SIGNOFF PASS        +8.8         0     +9.7         8     0      3,225 Release 1.6
+   78  derivative top, --record  e9b3ab3  SIGNOFF PASS       +13.9         0     +4.3        16     0      9,601 Release 1.6
+   79  make signoff, release 1.6 bedbcb0  SIGNOFF PASS       +56.1         0     +5.7        --     0     13,037 Release 1.6
+       (two-lane; lane, top)
    === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
 
 \* Synthesis's own estimate with ideal clocks, before any layout repair. Run
@@ -187,3 +209,15 @@ fails on the grant loop's split and on the agreement with the top's
 views, not on slack. Run 67 gave SIGNOFF PASS under both grades of the
 two-lane block, whose figures its row gives, and SIGNOFF OPEN under both
 levels of the derivative, with the figures of runs 64 and 65.
+Runs 68 to 75 used working trees of commit b264466 with the changes that
+the run record "Release 1.6" describes, and give the flow's own setup and
+hold at the stage reached and the overflow after the repair on global
+routes; runs 68 to 70, 73 and 74 are lanes alone and runs 71, 72 and 75
+tops. Run 69 holds four lanes that differ in the grant inputs' budget, and
+its row gives the worst; one of them stopped at global routing on 11
+congested gcells. Run 75's layout is the one that this release keeps.
+Runs 76 to 79 are on the layouts that release 1.6 keeps: runs 77 and 78 on
+build folders whose final DEFs run 79 rebuilt byte for byte, run 78 writing
+runs/signoff.csv, so its record check was not applicable. Run 79 gave
+SIGNOFF PASS under all four configurations, with the two-lane block's
+figures in its row; the lane's and the top's are those of runs 77 and 78.

@@ -17,25 +17,27 @@ times, and the rest of the block stays flat at the top.
 ![Layout of malaita_rc](doc/layout.png)
 ![Layout of malaita_rc_l4, the four-lane derivative](doc/layout_l4.png)
 
-**Release 1.5** is commit 40ed4dd. It adds the four-lane derivative and
-keeps the two-lane block as released: its RTL is proved equal to release
-1.4's, and its synthesized netlist and final DEF are byte-identical to that
-release's. `make signoff` on a clean clone of 40ed4dd, with an empty build
-folder and the lock beside it, built and signed off all four
-configurations (run 67, run record "Release 1.5"):
+**Release 1.6** is commit bedbcb0. It closes the four-lane derivative to
+sign-off at both levels and keeps the two-lane block as released. The
+small run now selects its expected counters by the `LANES` register and
+brackets RUN_CYCLES by the cycles seen at the ports, the width256 run
+repeats its case under two skewed bank maps, and two lane mutants that no
+test can see are proved to change outputs only while their valids are
+low. The derivative's top has spare groups chosen over its own area and a
+merged GDS with one definition of each cell. `make signoff` on a clean clone of bedbcb0, with an
+empty build folder and the lock beside it, gave **SIGNOFF PASS** under all
+four configurations (run 79, run record "Release 1.6"): `malaita_rc_1250`
+and `malaita_rc` with 29 checks passed each, `propagation_lane` with 28
+and `malaita_rc_l4` with 30, record and lock among them. The run took 111
+min 2 s and ended listing `l4-checks` as failed, on the derivative's
+grant-loop split and the views' agreement with flat timing (see Status).
+`.ci/run` passed 10 of 10 steps in 23 min 8 s on a clean clone of
+e9b3ab3, whose files that CI reads equal bedbcb0's.
 
-- **SIGNOFF PASS** `malaita_rc_1250` and `malaita_rc`, 29 checks passed
-  each, every own check of the two-lane block passing;
-- **SIGNOFF OPEN** `propagation_lane`, 23 passed, and `malaita_rc_l4`, 25
-  passed, open only on the locked testbench's small run, whose counters
-  are the two-lane block's own (`tb/pending`).
+Later commits change only the README, run records and the table of runs.
 
-The run took 101 min 38 s and ended listing `l4-checks` as failed, on the
-derivative's grant-loop split, the disagreement of its lane views with
-flat timing and its top's spare share (see Status).
-
-Later commits change only documents, run records and the generator of the
-derivative's path excerpt.
+Release 1.5 (40ed4dd) added the four-lane derivative, open then only on
+the testbench's small-run counters (run record "Release 1.5").
 
 Release 1.4 (b72dfd5) carried revision 2 (OPTIONS.GOP_MAX, ID revision
 0x0002) in the RTL and laid the two-lane block out again from it; its run
@@ -45,7 +47,7 @@ Earlier releases stay buildable from their commits. The lock now holds the
 derivative's two limits files, which no earlier release has, so they are
 copied in from main first; releases 1.1 (8c40ac2) and 1.0 (9e60109) also
 lack the 1.25 GHz grade's limits. Their own configurations are unchanged.
-These rebuilds were not run again for release 1.5.
+These rebuilds were not run again for releases 1.5 and 1.6.
 
 ```sh
 git worktree add ../malaita-rc-1.4 b72dfd5     # release 1.4, 1.3 (ab9fb10) or 1.2 (c1be99d)
@@ -58,40 +60,39 @@ make signoff                                   # 1.1 and 1.0: malaita_rc_1250.li
 
 ## Targets and results
 
-Every figure comes from the release run of commit 40ed4dd (run 67) or, for
-the derivative's own checks over both levels, from run 66 on byte-identical
-layouts (run record "Release 1.5"). The two-lane figures equal release
-1.4's. "Sign-off" rows are from the sign-off command
+Every figure comes from the release run of commit bedbcb0 (run 79, run
+record "Release 1.6"). The two-lane figures equal release 1.4's, and the
+lane's release 1.5's. "Sign-off" rows are from the sign-off command
 under the configuration named; the others name the project's own check, the
 flow or the testbench run.
 
 | Target | Limit | 1.25 GHz grade (800 ps) | 1.11 GHz grade (900 ps) | Four-lane derivative (900 ps) | Source |
 |---|---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), functional mode | 800 ps / 900 ps | setup +56.1 ps (SS), hold +5.7 ps (FF) | setup +156.1 ps (SS), hold +5.7 ps (FF) | lane setup +8.8 ps, hold +9.7 ps; top +38.3 / +4.9 ps by the lane's Liberty; both levels flat +26.8 ps (SS) / +5.3 ps (FF) (`make l4-flat-timing`) | sign-off |
-| Scan shift, 5 ns on both clocks in phase | 5 ns | setup +122.1 ps (SS, `rst_n` to `m_axi_rready` within one core period), hold +5.7 ps (FF) | setup +222.1 ps, hold +5.7 ps | top setup +153.7 ps, hold +4.9 ps; lane +2,939.9 / +9.7 ps | sign-off |
+| Core clock at SS (0.63 V, 100 C), functional mode | 800 ps / 900 ps | setup +56.1 ps (SS), hold +5.7 ps (FF) | setup +156.1 ps (SS), hold +5.7 ps (FF) | lane setup +8.8 ps, hold +9.7 ps; top +13.9 / +4.3 ps by the lane's Liberty; both levels flat +8.1 ps (SS) / +6.1 ps (FF) (`make l4-flat-timing`) | sign-off |
+| Scan shift, 5 ns on both clocks in phase | 5 ns | setup +122.1 ps (SS, `rst_n` to `m_axi_rready` within one core period), hold +5.7 ps (FF) | setup +222.1 ps, hold +5.7 ps | top setup +64.8 ps, hold +4.3 ps; lane +2,939.9 / +9.7 ps | sign-off |
 | Two-lane RTL against release 1.4 | equal | proved both ways (`make revision-equivalence`) | same RTL | not applicable | project's equivalence run |
 | Power on the reference workload at TT | 150 mW / 135 mW; derivative 12.1 uJ per window | 130.1 mW (macros 90.7 mW, an estimate) | 122.6 mW (macros 87.2 mW) | 145.4 mW (lanes 4 x 5.8 mW), 9.45 uJ per window against 12.1 uJ | sign-off |
-| Spare cells | about 1% of cells, a complete group within about 20 um | 1,344 cells in 84 groups (1.6%), 164.3 um2, all free; 18.8 um at most | same | top 1,344 cells in 84 groups (2.0%), 17.8 um at most; lane 198 in 9 groups (0.93%), 15.5 um at most (`make l4-spares`) | `make spare-reach` |
+| Spare cells | about 1% of cells, a complete group within about 20 um | 1,344 cells in 84 groups (1.6%), 164.3 um2, all free; 18.8 um at most | same | top 1,120 cells in 70 groups (1.64%), 18.0 um at most; lane 198 in 9 groups (0.93%), 15.5 um at most (`make l4-spares`) | `make spare-reach` |
 | Placed timing at SS before the tree | within about 5% of 800 ps | +45.3 ps at global placement |  | top +57.1 ps, lane +29.3 ps at global placement | flow |
-| Global routing overflow | none | 7 gcells after the first route, 3 after its repair (open) |  | top 13 gcells, lane 8, after repair (open) | flow |
-| Accumulate loop in one cycle, no exception | 800 ps | worst bank 1 at +68.6 ps at SS and +374.5 ps at FF (flow timing), all 16 pass |  | worst bank 6 at +66.9 ps at SS, all 16 pass (`make l4-bank-loop`) | `make bank-loop` |
-| Hold-delay cells | at their causes, none on an accumulate loop; aim 1,922 or fewer | 1,186 (556 at macro inputs), none on a loop |  | top 1,389, lane 1,300 each copy, none on a loop (`make l4-hold-cells`) | `make records` |
+| Global routing overflow | none | 7 gcells after the first route, 3 after its repair (open) |  | top 16 gcells, lane 8, after repair (open) | flow |
+| Accumulate loop in one cycle, no exception | 800 ps | worst bank 1 at +68.6 ps at SS and +374.5 ps at FF (flow timing), all 16 pass |  | worst bank 3 at +80.6 ps at SS and +428.9 ps at FF (bank 12), all 16 pass (`make l4-bank-loop`) | `make bank-loop` |
+| Hold-delay cells | at their causes, none on an accumulate loop; aim 1,922 or fewer | 1,186 (556 at macro inputs), none on a loop |  | top 1,388, lane 1,300 each copy, 6,588 in all against an aim of about 2,200 (open), none on a loop (`make l4-hold-cells`) | `make records` |
 | Rerun cycles x lanes, reference workload | at most 320,000 | 99,859 x 2 = 199,718 | same | 72,218 x 4 = 288,872 (at most 80,000 cycles) | testbench run `workload` |
 | Record-buffer read to accumulator write | at most 22 cycles | 15 (B record), 19 (P record) | same | 15 (B record), 19 (P record) | `make latency` |
-| Clock insertion / skew, macros included | 380 ps / 60 ps at SS; aim 54 ps of skew | 271.4 / 50.4 ps at SS, 165.5 / 33.1 ps at FF | same tree | 331.8 / 52.5 ps at SS, 210.0 / 42.1 ps at FF over both levels (`make l4-clock-report`) | `make clock-report` |
-| Clock-path slew, SS and FF, both modes | 75 ps; aim 67 ps | 59.2 ps at SS, 51.0 ps at FF | same tree | 62.6 ps at SS, 56.3 ps at FF over both levels (`make l4-clock-slew`) | `make clock-slew` |
+| Clock insertion / skew, macros included | 380 ps / 60 ps at SS; aim 54 ps of skew | 271.4 / 50.4 ps at SS, 165.5 / 33.1 ps at FF | same tree | 347.1 / 56.9 ps at SS, 213.6 / 40.0 ps at FF over both levels (`make l4-clock-report`) | `make clock-report` |
+| Clock-path slew, SS and FF, both modes | 75 ps; aim 67 ps | 59.2 ps at SS, 51.0 ps at FF | same tree | 64.8 ps at SS, 56.6 ps at FF over both levels (`make l4-clock-slew`) | `make clock-slew` |
 | Data slew, fanout, capacitance, port budgets | specification's limits | all pass | all pass | all pass at each level | sign-off |
-| SLVT share of cells | at most 32% | 13.6% of 85,928 | same | 14.8% of 153,586 over both levels (`make l4-vt-share`) | `make vt-share` |
+| SLVT share of cells | at most 32% | 13.6% of 85,928 | same | 14.0% of 155,270 over both levels (`make l4-vt-share`) | `make vt-share` |
 | Outline, frozen | 1.6:1, at most 34,140 um2 | 233.712 x 146.070 um (1.600:1), 34,138 um2 | same | 303.264 x 189.540 um (1.600:1), 57,481 um2; lane 67.824 x 68.040 um | sign-off, `make check-floorplan` |
 | Starting utilization | 62% (band 60% to 64%) | 62.3% (68.7% after scan, spares, taps and buffers) | same | 62.0% at each level | `make check-floorplan` |
 | Pin sides and pin map | AXI north, streams east, the rest west | all pins on their planned edge, layer, order and pitch | same | all pins on their planned edge, layer, order and pitch (`make l4-check-floorplan`) | `make check-floorplan` |
-| Scan | 16 balanced chains | 16 chains with the spare flops, 1 lockup latch beside its launching flop | same | 16 chains of 1,572 to 1,573 flops, each through one lane segment (`make l4-scan-flush`) | `make scan-flush` |
+| Scan | 16 balanced chains | 16 chains with the spare flops, 1 lockup latch beside its launching flop | same | 16 chains of 1,571 to 1,572 flops, each through one lane segment (`make l4-scan-flush`) | `make scan-flush` |
 | Routing layers, router violations | M1 to M7 signals, 0 | M2 to M7, 0 | same | top M2 to M7, lane M2 to M5, 0 | flow, sign-off |
 | Static IR drop per rail | at most 3% | VDD 0.70%, VSS 0.60% (estimates: macro power assumed) | VDD 0.67%, VSS 0.57% | top 0.68% (limit 2%), lane 0.17% (limit 1%) | sign-off |
 | DRC, LVS | stock-block rules | 0 violations beyond stock-block rules, LVS clean | same | 0 beyond stock-block rules, LVS clean, each level | sign-off |
 | Synthesized cells | about 83,000 (estimate; LANES set to come nearest) | 71,428 (85,928 placed with scan, spares, tree, taps and buffers) | same | lane 17,197, top 41,999 (109,581 over all levels) | sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% / 98.1%; 30 of 30 and 20 of 20 | same | open at both levels: not run while the small case fails | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (record among them) | SIGNOFF PASS, 29 checks passed | SIGNOFF OPEN: lane 23 passed, top 25 passed, open only on the small case's counters | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% / 98.1%; 30 of 30 and 20 of 20 | same | lane 100% / 97.4%, 29 of 30 and 19 of 20 (two survivors proved to change no qualified output); top 99.0% / 98.1%, 30 of 30 and 20 of 20 | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (record among them) | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS: lane 28 checks passed, top 30 passed (record and levels among them) | sign-off |
 
 ## Status
 
@@ -106,53 +107,62 @@ are in place. The outline and pin map are frozen. The testbench and the
 test cases are locked.
 
 **Four-lane derivative** (`propagation_lane`, `malaita_rc_l4`): both levels
-are laid out from RTL to GDS at 900 ps and meet every timing, layout, power,
-IR, DRC and LVS check of sign-off, and every own check but flat timing's
-grant-loop split and its agreement with the top's view, and the top's spare
-share. Both sign-off runs end OPEN, not PASS, on one cause: the locked
-testbench's small run compares RUN_CYCLES and STALL_CYCLES with the
-two-lane block's own counts (1,144 and 30), and four lanes count 1,093 and
-5. The other eleven runs pass, the data of all twelve match the model, and
-the items stand in `tb/pending` for both levels. The derivative's outline
-is frozen at 303.264 x 189.540 um.
+are laid out from RTL to GDS at 900 ps and signed off, SIGNOFF PASS `propagation_lane` with 28 checks passed and
+`malaita_rc_l4` with 30 (run 79). The
+outlines are frozen at 303.264 x 189.540 um and 67.824 x 68.040 um. Of the
+derivative's own checks, flat timing's grant-loop split and the views'
+agreement with flat timing fail (see below); the rest pass.
 
 Open, or different from the requirements:
 
-- Derivative: bench, gate simulation, coverage and mutants at both levels
-  are open on the small case's counters, and the top's levels check is
-  open because the lane's run is OPEN. Coverage and mutants therefore have
-  no figure at four lanes.
-- Derivative: the grant loop closes flat with +55.5 ps at SS, but the
-  lane's request outputs take 80 to 94 ps inside the lane against the
-  plan's 60 ps (a scan flop, the inverter after its QN, the port buffer
-  and the clock derate), and some grant inputs take up to 244 ps against
-  220 ps. The lane's constraints give the top 533 ps, not 590 ps. `make
-  l4-flat-timing` fails on this split.
-- Derivative: the top's timing by the lane's Liberty differs from flat
-  timing by more than the check allows at 34 of 298 port slacks at SS: up
-  to 49 ps pessimistic on hold at lane inputs, and 5 to 8 ps optimistic at
-  `ofs_afull` setup and `take_half` and `upd_bank` hold. Both are positive
-  flat.
-- Derivative: the top's spares are 2.0% of its cells, against about 1%, to
-  keep every cell within 20 um of a group; the lane's are 0.93%.
-- Derivative: global routing ends with 13 overflowed gcells at the top and
-  8 in the lane after repair; detailed routing leaves no violation. At the
-  top the tightest gcells (123% at (86.6, 141.4) um, mostly M2) lie in the
-  1.56 um strip between the lanes' north edge and the summary store and
-  record buffers, where the record wires reach lanes 0 and 1; in the lane
-  they lie at the middle of the south edge (89%), where 296 pins at
-  0.192 um meet. The farthest bank stands 146 um from the crossbar,
+- Derivative: the grant loop keeps at least +33.1 ps of slack flat at SS,
+  but the grant inputs take up to 249.8 ps inside the capturing lane
+  against the specification's 225 ps, and one path 566.1 ps at the top
+  against 533 ps; `make l4-flat-timing` fails on this split. Flat timing
+  adds about 20 ps of the top tree's derates to the grant inputs' share,
+  and the enables sit on leaves ahead of the lane's mean. A tree that
+  delayed those leaves broke the 60 ps skew limit over both levels (77.4
+  ps), and the lane closes alone only at its 225 ps.
+- Derivative: the top's timing by the lane's Liberty agrees with flat
+  timing within 10.0 ps of pessimism, but is up to 3.3 ps optimistic at SS
+  (lane 0's `pass_type` setup) and 3.2 ps at FF, at 114 and 38 of 298
+  port slacks, and the check allows none. The cause is not found.
+- Derivative: 6,588 hold-delay cells over both levels (1,300 a lane, 1,388
+  at the top) against an aim of about 2,200. Lane minimum budgets derived
+  from flat timing at FF cut a lane to 144, but the top laid out around
+  that lane missed setup by 20.4 ps with 2,453 hold-delay cells, so the
+  boundary keeps minimum budgets of 0 (run record "Release 1.6"). Neither
+  level's chains are reordered by clock leaf beyond release 1.5's lane.
+- Derivative: global routing ends with 16 overflowed gcells at the top
+  (in the crossbar's region, at the record macros and 1 in the strip under
+  them) and 8 in the lane after repair; detailed routing leaves no
+  violation. Moving the lane band or the bank row crowded the crossbar's
+  region more, so the farthest bank stays 146 um from the crossbar,
   against about 140 um.
-- Derivative: the lane's setup slack at SS is +8.8 ps, and its utilization
-  is 75% after repair, which leaves little room for a change by metal on M2
-  to M5. The lane's floorplan is judged by its floorplan stage's
-  utilization band only; the derivative's floorplan check runs at the top.
+- Derivative: the top's spares are 1.64% of its cells, against about 1%,
+  for the 20 um reach over the area that its own cells may take.
+- Derivative: the top's setup margin is +13.9 ps at SS by the lane's
+  Liberty and +8.1 ps flat, into the lanes from `pass_type`, whose feed
+  registers lost their place to a spare group. The lane's is +8.8 ps, at
+  75% utilization after repair, which leaves little room for a change by
+  metal on M2 to M5.
+- Derivative: two lane mutants survive sign-off's draw. Each changes a
+  lane output only while its valid is low, and `make mutant-proofs`
+  proves that, under the model its README states. The width256 run's
+  catch of a third rests on one or two events a bank map.
+- Derivative: clock insertion and skew over both levels are 347.1 ps and
+  56.9 ps at SS, within the limits of 380 and 60 ps and above the aims of
+  340 and 54 ps (release 1.5: 331.8 and 52.5 ps).
 - Derivative: the lane's `pass_*` inputs leave the top 200 ps; the six
   sequencer registers that drive them are placed between the lanes.
 - Two-lane block: global routing ends with overflow: 7 gcells after the
   first route and 3 after the repair on global routes, at the east end of
   the crossbar's strip, one track over each. Detailed routing leaves no
   violation.
+- Two-lane block: the GDS merge ends its own checks with a plain exit,
+  which KLayout turns into status 0, so they cannot stop the flow; the
+  derivative's merge was mended. The two-lane GDS passes sign-off's DRC
+  and LVS.
 - Two-lane block: 556 hold-delay cells remain at macro inputs, on banks
   whose write registers no feed within the skew window can lead by enough.
   The count of 1,186 meets the aim of 1,922 or fewer, and none lies on a
