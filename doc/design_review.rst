@@ -231,9 +231,11 @@ Each is covered as the last column gives, in the run record "Release 1.4".
    ====== ======== ============================================================ ============================================================ ===================================================
 
 The review of the four-lane derivative's plan brought the items of table 8.
-DR-18 was found when the testbench first ran at four lanes, and DR-19 when
-the grant loop was first timed flat over both levels. Each is covered as
-the last column gives, in the run records "Release 1.5" and "Release 1.6".
+DR-18 was found when the testbench first ran at four lanes, DR-19 when
+the grant loop was first timed flat over both levels, and DR-20 when the
+top's timing by the lane's views was compared with flat timing. Each is
+covered as the last column gives, in the run records "Release 1.5" to
+"Release 1.7".
 
 .. table:: Table 8. Items of the four-lane derivative
 
@@ -262,4 +264,9 @@ the last column gives, in the run records "Release 1.5" and "Release 1.6".
                    outputs cannot be met: a scan flop with only QN, its         l4-flat-timing holds (specification, section 15.2).          the top at most 566 ps, the grant inputs up to 250
                    inverter, the port buffer and the derate take about 113 ps.                                                               ps, every loop with positive slack (open, run
                                                                                                                                              record "Release 1.6").
+   DR-20  medium   The top's timing by the lane's Liberty read up to 3.3 ps     Every arc is measured in the writer's session and a table    make l4-flat-timing: the views against flat timing
+                   better than flat timing at ``pass_type`` setup, so the top's that falls short is raised, with a guard band of 1 ps on     from +0.0 to +12.0 ps at SS and +0.0 to +6.9 ps at
+                   sign-off could pass where the layout fails. The model        every constraint, clock-to-output and feedthrough arc. Flat  FF (run record "Release 1.7").
+                   writer's setup tables there fall up to 4.7 ps short of its   timing counts the top's port budgets from the top's own
+                   own session's path search.                                   reference register (specification, section 15.9).
    ====== ======== ============================================================ ============================================================ ===================================================

@@ -1702,6 +1702,43 @@ agree with flat timing at every lane port at SS and FF, never optimistic
 and at most 25 ps pessimistic, and the lane insertion that the top's
 settings plan must be that of the lane's views within 1 ps.
 
+The lane's views are written from its final layout, one corner a session,
+by the layout tool's model writer. In the same session every constraint,
+clock-to-output and feedthrough arc is measured by a path search at its
+table's first index, with slews of 0 and the output's first load. Every
+hold arc and all but four setup arcs agree within 0.01 ps. The setup tables
+of ``pass_type``, whose paths run about 585 ps through the target adders,
+fall 2.9 to 4.7 ps short of the search at SS and up to 0.9 ps at FF, and
+the late clock-to-output tables of some ``upd_value`` bits up to 1.1 ps.
+Each table that falls short is raised whole by its shortfall. The corrected
+views then agree with flat timing within 0.5 ps of optimism at SS and 0.2
+ps at FF, the error of a table read between its indices at the slew and
+load that the top gives, which one table an arc cannot hold. That largest
+figure, rounded up, is the guard band of 1 ps on every constraint,
+clock-to-output and feedthrough arc at each corner: constraints and late
+delays rise by it, early delays fall by it. The top's layout reads the
+writer's own tables, and its sign-off and the flat checks read the
+corrected views. For the comparison, flat timing counts the top's port
+budgets from the register that the top's own timing takes as the mean
+clock arrival, since flat the lanes' registers move the mean and picked a
+lane register 3.2 ps later at FF.
+
+The aims of the derivative's own checks are given in table 30. A miss of
+one, or of a limit that only an own check measures, stays listed as open
+in the sign-off folder's pending list with its figure and cause.
+
+.. table:: Table 30. Aims of the project's own checks of the derivative
+
+   ==========================================================  ============================================
+   Figure                                                      Aim
+   ==========================================================  ============================================
+   insertion and skew over both levels at SS                   340 ps and 54 ps (limits 380 and 60 ps)
+   hold-delay cells over both levels, every lane copy          2,200 or fewer
+   spare cells of each level's cells                           about 1%, judged at 1.2% or less
+   farthest bank from the crossbar's centre, to its pin edge   about 140 um, judged at 140 um
+   overflowed gcells after global routing's repair             none, at each level and in the two-lane block
+   ==========================================================  ============================================
+
 The small run's counters at each lane count are given in table 29.
 
 .. table:: Table 29. Counters of the small run

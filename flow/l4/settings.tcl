@@ -36,11 +36,14 @@ setting corner_libs     {slow SS fast FF}
 setting macro_masters   {fakeram7_64x256 fakeregfile_128x64}
 
 # The four lanes are one hardened block. Its abstract and its Liberty of
-# each corner come from the lane's own layout, in LANE_DIR.
+# each corner come from the lane's own layout, in LANE_DIR. The layout
+# reads the model writer's tables, as release 1.6 did. Sign-off and the
+# flat checks read the corrected views beside them, which are at most a
+# few ps more pessimistic.
 setting lane_master     propagation_lane
 setting lane_dir        build/propagation_lane/views
 setting lane_lef        $::lane_dir/propagation_lane.lef
-setting lane_libs       [list slow $::lane_dir/propagation_lane_ss.lib fast $::lane_dir/propagation_lane_ff.lib]
+setting lane_libs       [list slow $::lane_dir/model/propagation_lane_ss.lib fast $::lane_dir/model/propagation_lane_ff.lib]
 
 # The stages read their libraries through common.tcl, which knows the
 # platform's macros alone. Once it has defined read_libraries, that proc

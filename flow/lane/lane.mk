@@ -112,11 +112,25 @@ LANE_CORNER_ss := slow SS
 LANE_CORNER_tt := typical TT
 LANE_CORNER_ff := fast FF
 
-$(LANE_VIEWS)/propagation_lane_%.lib: $(LANE_DIR)/views_model.sdc $(LANE_DIR)/11_final.odb $(LANE_DIR)/final.spef flow/lane/views.tcl
+# The writer's own model, which the top's synthesis and layout read, with
+# the clock arcs that the same session measured beside it
+$(LANE_VIEWS)/model/propagation_lane_%.lib: $(LANE_DIR)/views_model.sdc $(LANE_DIR)/11_final.odb $(LANE_DIR)/final.spef \
+        flow/lane/views.tcl flow/lane/view_margin.py
 	@mkdir -p $(@D) $(LANE_LOGS)
 	$(LANE_ENV) CORNER_LIBS="$(LANE_CORNER_$*)" VIEW_FILE=$@ VIEW_SDC=$< \
 	    $(LANE_PNR) flow/lane/views.tcl > $(LANE_LOGS)/view_$*.log 2>&1 || { tail -20 $(LANE_LOGS)/view_$*.log; exit 1; }
-	test -s $@
+	test -s $@ && test -s $@.arcs
+
+# The published views, which sign-off, the flat checks and the hand-off
+# read: every table that falls short of the path search is corrected, and
+# every constraint and clock-to-output arc carries the guard band derived in
+# the specification, section 15.9.
+LANE_VIEW_GUARD_PS ?= 1
+
+$(LANE_VIEWS)/propagation_lane_%.lib: $(LANE_VIEWS)/model/propagation_lane_%.lib flow/lane/view_margin.py
+	@mkdir -p $(LANE_DIR)/reports
+	python3 flow/lane/view_margin.py apply $< $<.arcs $(LANE_VIEW_GUARD_PS) $@.new $(LANE_DIR)/reports/view_margin_$*.txt
+	mv $@.new $@
 
 # The platform has one set of extraction rules, so one SPEF serves every
 # corner.

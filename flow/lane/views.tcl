@@ -67,3 +67,84 @@ puts $report [format "%-6s %6d %9.1f %9.1f %9.1f %9.1f" $process [llength $arriv
     [tcl::mathfunc::max {*}$late] [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]]
 close $report
 puts [read_file $build_dir/reports/clock_arrival_[string tolower $process].txt]
+
+# ----------------------------------------------------------------------------
+# Arc check
+# ----------------------------------------------------------------------------
+# The writer's setup tables of pass_type came out up to 4.7 ps below the
+# path search of this same session. Every clock arc is measured here at the
+# tables' first index, with slews of 0 and each output's first load, and
+# view_margin.py shifts a table that falls short. Launches are at the clock
+# edge without reconvergence credit, so an arc is the data delay against
+# the capture clock's latency and the register's own margin.
+set arcs [open $output.arcs w]
+set_input_transition 0 [all_inputs]
+foreach {name load} [exec python3 [file join [file dirname [info script]] view_margin.py] loads $output] {
+    set_load $load [get_ports $name]
+}
+set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] { get_full_name $port }] clk]
+foreach name $inputs {
+    set_input_delay 0 -clock clk [get_ports $name]
+}
+
+foreach name $inputs {
+    foreach delay {max min} kind {setup_rising hold_rising} {
+        foreach edge {rise fall} {
+            set worst none
+            foreach path_end [find_timing_paths -${edge}_from [get_ports $name] -path_delay $delay \
+                                  -group_path_count 1000 -endpoint_path_count 1] {
+                if {[$path_end is_unconstrained] || !([$path_end is_check] || [$path_end is_gated_clock])} {
+                    continue
+                }
+                set data [sta::time_sta_ui [$path_end data_arrival_time]]
+                set clock [sta::time_sta_ui [$path_end target_clk_delay]]
+                set margin [sta::time_sta_ui [$path_end margin]]
+                set arc [expr {$delay eq "max" ? $data - $clock + $margin : $clock + $margin - $data}]
+                if {$worst eq "none" || $arc > $worst} {
+                    set worst $arc
+                }
+            }
+            puts $arcs "$name $kind 0 $edge [expr {$worst eq "none" ? $worst : [format %.3f $worst]}]"
+        }
+    }
+}
+
+# Clock-to-output arcs carry no derate in the model
+unset_timing_derate
+set launches [all_registers -clock_pins]
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach delay {max min} early {0 1} {
+        foreach edge {rise fall} {
+            set found none
+            foreach path_end [find_timing_paths -from $launches -${edge}_to $port -path_delay $delay \
+                                  -group_path_count 1 -endpoint_path_count 1] {
+                if {[$path_end is_unconstrained]} {
+                    continue
+                }
+                set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
+                if {$found eq "none" || ($delay eq "max" ? $arrival > $found : $arrival < $found)} {
+                    set found $arrival
+                }
+            }
+            puts $arcs "$name rising_edge $early $edge [expr {$found eq "none" ? $found : [format %.3f $found]}]"
+        }
+    }
+}
+
+# Feedthroughs from an input to an output
+foreach {name related} [exec python3 [file join [file dirname [info script]] view_margin.py] feeds $output] {
+    foreach delay {max min} early {0 1} {
+        foreach edge {rise fall} {
+            set found none
+            foreach path_end [find_timing_paths -from [get_ports $related] -${edge}_to [get_ports $name] \
+                                  -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+                if {![$path_end is_unconstrained]} {
+                    set found [format %.3f [sta::time_sta_ui [$path_end data_arrival_time]]]
+                }
+            }
+            puts $arcs "$name combinational/$related $early $edge $found"
+        }
+    }
+}
+close $arcs

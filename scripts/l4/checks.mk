@@ -68,12 +68,11 @@ endef
 # ----------------------------------------------------------------------------
 # Timing at 900 ps
 # ----------------------------------------------------------------------------
-# Flat over both levels, then the top alone by the lane's Liberty as its
-# own sign-off times it, at each corner, and the two port by port. The
+# The top alone by the lane's Liberty as its own sign-off times it, then
+# flat over both levels, at each corner, and the two port by port. The
 # top's own slack may never exceed the flat one, since the top could then
 # pass where the layout fails. It may fall short of it by L4_PESSIMISM_PS,
-# the size of a driving cell counted into every arc, the known fault of
-# the views.
+# the size of a driving cell counted into every arc.
 L4_OPTIMISM_PS  ?= 0
 L4_PESSIMISM_PS ?= 25
 
@@ -82,10 +81,16 @@ L4_PESSIMISM_PS ?= 25
 # last driver before the capturing lane, and inside that lane to its enables
 L4_GRANT_BUDGETS ?= 115 533 225
 
-l4_flat_SS  = $(call l4_session,scripts/l4/flat_timing.tcl,flat_timing_ss,SS,func,FLAT_GRANT_BUDGETS="$(L4_GRANT_BUDGETS)")
-l4_flat_FF  = $(call l4_session,scripts/l4/flat_timing.tcl,flat_timing_ff,FF,func,FLAT_GRANT_BUDGETS="$(L4_GRANT_BUDGETS)")
-l4_model_SS = $(call l4_session,scripts/l4/flat_timing.tcl,top_timing_ss,SS,func,FLAT_VIEW=model FLAT_LANE_LIB=$(LANE_LIB_SS))
-l4_model_FF = $(call l4_session,scripts/l4/flat_timing.tcl,top_timing_ff,FF,func,FLAT_VIEW=model FLAT_LANE_LIB=$(LANE_LIB_FF))
+# The model session of each corner runs first and records the register from
+# which the top's port budgets count, and the flat session counts from it.
+l4_flat_SS  = $(call l4_session,scripts/l4/flat_timing.tcl,flat_timing_ss,SS,func,FLAT_GRANT_BUDGETS="$(L4_GRANT_BUDGETS)" \
+                  FLAT_PORT_REFERENCE=$(L4_CHECKS)/port_reference_ss.txt)
+l4_flat_FF  = $(call l4_session,scripts/l4/flat_timing.tcl,flat_timing_ff,FF,func,FLAT_GRANT_BUDGETS="$(L4_GRANT_BUDGETS)" \
+                  FLAT_PORT_REFERENCE=$(L4_CHECKS)/port_reference_ff.txt)
+l4_model_SS = $(call l4_session,scripts/l4/flat_timing.tcl,top_timing_ss,SS,func,FLAT_VIEW=model FLAT_LANE_LIB=$(LANE_LIB_SS) \
+                  FLAT_PORT_REFERENCE=$(L4_CHECKS)/port_reference_ss.txt)
+l4_model_FF = $(call l4_session,scripts/l4/flat_timing.tcl,top_timing_ff,FF,func,FLAT_VIEW=model FLAT_LANE_LIB=$(LANE_LIB_FF) \
+                  FLAT_PORT_REFERENCE=$(L4_CHECKS)/port_reference_ff.txt)
 l4_agree_SS = python3 scripts/l4/timing_agree.py $(L4_CHECKS)/ports_flat_slow.txt $(L4_CHECKS)/ports_model_slow.txt \
                   --optimism $(L4_OPTIMISM_PS) --pessimism $(L4_PESSIMISM_PS) --corner slow > $(L4_CHECKS)/timing_agree_ss.txt \
               && status=0 || status=$$?; grep -h '^timing_agree: ' $(L4_CHECKS)/timing_agree_ss.txt; exit $$status
@@ -94,7 +99,8 @@ l4_agree_FF = python3 scripts/l4/timing_agree.py $(L4_CHECKS)/ports_flat_fast.tx
               && status=0 || status=$$?; grep -h '^timing_agree: ' $(L4_CHECKS)/timing_agree_ff.txt; exit $$status
 
 l4-flat-timing:
-	@$(call l4_sessions,l4_flat_SS l4_model_SS l4_agree_SS l4_flat_FF l4_model_FF l4_agree_FF)
+	@rm -f $(L4_CHECKS)/port_reference_ss.txt $(L4_CHECKS)/port_reference_ff.txt
+	@$(call l4_sessions,l4_model_SS l4_flat_SS l4_agree_SS l4_model_FF l4_flat_FF l4_agree_FF)
 
 # ----------------------------------------------------------------------------
 # Clock trees over both levels

@@ -142,7 +142,38 @@ foreach path [expr {$view eq "model" ? {} : $lane_paths}] {
 # The top's committed constraints of the mode, as the sign-off reads them,
 # with propagated clocks and nothing freed
 set ::clock_tree_built 1
+
+# Flat, the lanes' registers move the mean clock arrival, and with it the
+# register from which the top's port budgets count, by 3.2 ps at FF. With
+# FLAT_PORT_REFERENCE the model session records the register that the top's
+# own timing takes, and the flat session counts the budgets from it.
+set reference_file [flat_env FLAT_PORT_REFERENCE none]
+if {$reference_file ne "none" && $view ne "model"} {
+    if {![file isfile $reference_file]} {
+        flat_fail "port reference $reference_file missing"
+    }
+    set reference [string trim [read [set channel [open $reference_file]]]][close $channel]
+    set text [read [set channel [open $sdc]]][close $channel]
+    set original {set core [at_mean_arrival clk]}
+    if {[regexp -all {set core \[at_mean_arrival clk\]} $text] != 1} {
+        flat_fail "$sdc does not set the core budgets' reference exactly once"
+    }
+    set sdc [file join $reports flat_[file tail [file rootname $sdc]]_$corner.sdc]
+    set channel [open $sdc w]
+    puts -nonewline $channel [string map [list $original \
+        "set core \[list -clock clk -reference_pin \[get_pins {[literal $reference]}\]\]"] $text]
+    close $channel
+}
 read_sdc $sdc
+if {$reference_file ne "none"} {
+    set chosen [get_full_name [lindex [at_mean_arrival clk] end]]
+    if {$view eq "model"} {
+        set channel [open $reference_file w]
+        puts $channel $chosen
+        close $channel
+    }
+    puts "port reference: [expr {$view eq "model" ? $chosen : $reference}], flat mean at $chosen"
+}
 
 # ----------------------------------------------------------------------------
 # Annotation
