@@ -9,9 +9,16 @@
 
 import glob
 import os
-import sys
 
 import pya
+
+
+# KLayout leaves a script stopped by SystemExit with status 0 and drops
+# its message, so a failure prints the message and ends with status 1.
+def fail(message):
+    print(message, flush=True)
+    os._exit(1)
+
 
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
@@ -38,14 +45,18 @@ layout.read(def_file, options)
 
 top = layout.top_cells()
 if len(top) != 1:
-    sys.exit("gds_merge: expected one top cell, found %d" % len(top))
+    fail("gds_merge: expected one top cell, found %d" % len(top))
 
 # Every cell but the SRAM macros must have come with a layout
 empty = [cell.name for cell in layout.each_cell()
          if cell.is_empty() and cell.cell_index() != top[0].cell_index()
          and not cell.name.startswith("fake")]
 if empty:
-    sys.exit("gds_merge: cells without layout: " + " ".join(sorted(empty)[:20]))
+    fail("gds_merge: cells without layout: " + " ".join(sorted(empty)[:20]))
 
-layout.write(gds_file)
+# Without the write time in the library and cell headers, a GDS of the same
+# layout is the same file.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print("gds_merge: wrote %s, top cell %s, %d cells" % (gds_file, top[0].name, layout.cells()))

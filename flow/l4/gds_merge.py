@@ -133,5 +133,9 @@ empty = [cell.name for cell in layout.each_cell()
 if empty:
     fail("gds_merge: cells without layout: " + " ".join(sorted(empty)[:20]))
 
-layout.write(gds_file)
+# Without the write time in the library and cell headers, a GDS of the same
+# layout is the same file.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print("gds_merge: wrote %s, top cell %s, %d cells" % (gds_file, top[0].name, sum(1 for cell in layout.each_cell())))
