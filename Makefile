@@ -43,7 +43,7 @@ PLACED_DEF     ?= $(OUT)/placed.def
 ROUTED_NETLIST ?= $(OUT)/final.v
 FINAL_DEF      ?= $(OUT)/final.def
 FINAL_GDS      ?= $(OUT)/final.gds
-OWN_CHECKS     ?= check-floorplan clock-report clock-slew vt-share bank-loop spare-reach layout-gate \
+OWN_CHECKS     ?= check-floorplan clock-report clock-slew vt-share bank-loop spare-reach route-overflow layout-gate \
                   equivalence scan-flush reset-xcheck latency revision-equivalence
 
 .PHONY: all model cases bench synth units early equivalence signoff signoff-l4 ci clean FORCE
@@ -216,39 +216,59 @@ endif
 # Sign-off
 # ============================================================================
 # The two-lane block from a clean build to GDS, then the sign-off command
-# under both grades and the project's own scripts, then the four-lane
+# under both grades and the project's own checks, then the four-lane
 # derivative: the lane to its views and its sign-off, the top to GDS and
 # its sign-off, and the derivative's own checks. It runs outside CI. The
 # sign-off runs stand on a line of their own, because make -n still runs
-# each line that calls make. Every run or check that fails is listed in
-# signoff.failed.
+# each line that calls make. A build step that fails is listed in
+# signoff.failed. Each own check's output and status go to OWN_LOGS, and
+# scripts/own_checks.py judges them against signoff/pending: the run ends
+# with one line for every configuration's verdict and the own checks'
+# state, and fails if anything failed that the list does not hold.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
+OWN_LOGS       := $(BUILD)/own_checks
 L4_CONFIGS     := signoff/propagation_lane.toml signoff/malaita_rc_l4.toml
-L4_OWN_CHECKS  ?= lane-checks l4-check-floorplan l4-layout-gate l4-bank-loop l4-checks mutant-proofs
+L4_OWN_CHECKS  ?= lane-checks l4-check-floorplan l4-layout-gate l4-bank-loop $(L4_CHECK_TARGETS) mutant-proofs
+SIGNOFF_LOGS    = $(foreach config,$(1),$(basename $(notdir $(config)))=$(BUILD)/signoff_$(basename $(notdir $(config))).log)
+
+# Runs each named check, keeping its output and status, and shows the output
+# $(1) targets
+define own_checks_run
+mkdir -p $(OWN_LOGS); \
+for check in $(1); do \
+    $(MAKE) --no-print-directory $$check > $(OWN_LOGS)/$$check.log 2>&1 && status=0 || status=$$?; \
+    echo $$status > $(OWN_LOGS)/$$check.status; cat $(OWN_LOGS)/$$check.log; \
+done
+endef
+
+# $(1) targets, $(2) row scope, $(3) configurations
+own_checks_judge = python3 scripts/own_checks.py --pending signoff/pending --logs $(OWN_LOGS) --targets $(1) \
+                       --scope $(2) --steps $(SIGNOFF_FAILED) --signoff $(call SIGNOFF_LOGS,$(3))
 
 signoff:
-	rm -rf $(OUT) $(STAMPS) $(SIGNOFF_FAILED)
+	rm -rf $(OUT) $(STAMPS) $(SIGNOFF_FAILED) $(OWN_LOGS)
 	$(MAKE) synth $(FINAL_DEF) $(FINAL_GDS)
 	for config in $(CONFIGS); do \
-	    signoff run $$config 2>&1 | tee $(BUILD)/signoff_$$(basename $$config .toml).log || \
-	        echo "$$config" >> $(SIGNOFF_FAILED); \
+	    signoff run $$config 2>&1 | tee $(BUILD)/signoff_$$(basename $$config .toml).log || true; \
 	done
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || echo "$$check" >> $(SIGNOFF_FAILED); done
-	$(MAKE) signoff-l4 || true
-	@if test -s $(SIGNOFF_FAILED); then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@$(call own_checks_run,$(OWN_CHECKS))
+	$(MAKE) signoff-l4 OWN_JUDGE=no || true
+	@$(call own_checks_judge,$(OWN_CHECKS) $(L4_OWN_CHECKS),all,$(CONFIGS) $(L4_CONFIGS))
 
-# The derivative alone, from a clean build of both levels. A level that
-# signs off OPEN passes here, because its open items stand in tb/pending.
+# The derivative alone, from a clean build of both levels. Run by itself it
+# judges its own checks against the rows that name them.
+OWN_JUDGE ?= yes
+
 signoff-l4:
 	rm -rf $(LANE_DIR) $(L4_DIR)
 	$(MAKE) lane-views lane-layout || echo "lane-layout" >> $(SIGNOFF_FAILED)
-	signoff run signoff/propagation_lane.toml 2>&1 | tee $(BUILD)/signoff_propagation_lane.log || \
-	    echo "signoff/propagation_lane.toml" >> $(SIGNOFF_FAILED)
+	signoff run signoff/propagation_lane.toml 2>&1 | tee $(BUILD)/signoff_propagation_lane.log || true
 	$(MAKE) l4-layout || echo "l4-layout" >> $(SIGNOFF_FAILED)
-	signoff run signoff/malaita_rc_l4.toml 2>&1 | tee $(BUILD)/signoff_malaita_rc_l4.log || \
-	    echo "signoff/malaita_rc_l4.toml" >> $(SIGNOFF_FAILED)
-	for check in $(L4_OWN_CHECKS); do $(MAKE) $$check || echo "$$check" >> $(SIGNOFF_FAILED); done
-	@if test -s $(SIGNOFF_FAILED); then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	signoff run signoff/malaita_rc_l4.toml 2>&1 | tee $(BUILD)/signoff_malaita_rc_l4.log || true
+	@$(call own_checks_run,$(L4_OWN_CHECKS))
+ifeq ($(OWN_JUDGE),yes)
+	@$(call own_checks_judge,$(L4_OWN_CHECKS),targets,$(L4_CONFIGS))
+endif
 
 # ============================================================================
 # Continuous integration

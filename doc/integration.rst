@@ -381,6 +381,12 @@ layout, the base of commit c31adf2 changed by metal, gave SIGNOFF PASS
 under both with frozen passed. The README holds the table of targets
 against measured results.
 
+A miss of the project's own checks stands in signoff/pending, one row each
+under the name of the check and its item, with its figure, the limit or
+aim, the cause and the run that measured it. ``make signoff`` and ``make
+l4-checks`` read that list: a listed miss is reported as open, and an
+unlisted miss or a row under which nothing failed fails the run.
+
 9  Known limitations
 ====================
 
@@ -416,7 +422,8 @@ design. None of them breaks a limit of the specification.
   about 5% smaller would need the floorplan set again.
 - Global routing of the release layout ends with 3 overflowed gcells
   after the repair on global routes (7 before it), where
-  the layout flow aims at none. Detailed routing ends with no violations.
+  the layout flow aims at none (listed in signoff/pending). Detailed
+  routing ends with no violations.
 
 10  Revisions and spare cells
 =============================
@@ -475,13 +482,12 @@ build/malaita_rc_l4/handoff/malaita_rc_l4/.
    malaita_rc_l4_ff.lib        timing model  FF      functional mode, both levels timed flat
    ==========================  ============  ======  ==========================================
 
-The derivative's sign-off ends OPEN at both levels, on the locked
-testbench's small run alone, whose counters are the two-lane block's own.
-Every timing, layout, IR, DRC and LVS check passes. Its constraints for the
+The derivative gives SIGNOFF PASS at both levels. Its constraints for the
 chip are the two-lane block's at 900 ps, whose hand-off files (section 4.2)
 name the two-lane netlist's register pins, so they are not written for the
-derivative. Its known limitations are listed in the README and the run
-record "Release 1.5". The top's own timing by the lane's Liberty can be
-up to 8 ps optimistic at a few lane ports against both levels timed flat,
-which the derivative's own check reports, and flat timing is positive at
-all of them.
+derivative. The lane's Liberty views carry the corrected tables and the 1
+ps guard band of the Malaita-RC specification, section 15.9, and the top's
+timing by them agrees with both levels timed flat at every lane port,
+never optimistic and at most 12.0 ps pessimistic. The aims that the
+derivative's own checks still miss are listed in signoff/pending, each
+with its figure and cause.

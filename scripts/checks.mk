@@ -87,3 +87,15 @@ latency:
 clock-slew: $(LAYOUT_DIR)/11_final.odb
 	$(call layout_check,scripts/clock_slew.tcl,11_final,clock_slew_slow,slow SS)
 	$(call layout_check,scripts/clock_slew.tcl,11_final,clock_slew_fast,fast FF)
+
+# ----------------------------------------------------------------------------
+# Routing aim
+# ----------------------------------------------------------------------------
+# Overflowed gcells after global routing's repair, aimed at none as for the
+# derivative (specification, section 15.9)
+OVERFLOW_AIM ?= 0
+
+route-overflow:
+	@python3 scripts/route_overflow.py $(LAYOUT_DIR)/reports/stages.txt --level two-lane --aim $(OVERFLOW_AIM)
+
+.PHONY: route-overflow

@@ -123,8 +123,12 @@ l4-clock-slew:
 # ----------------------------------------------------------------------------
 # Hold-delay cells
 # ----------------------------------------------------------------------------
+# The aims of this file are those of the specification, section 15.9,
+# each judged as an item of its own check.
+L4_HOLD_CELL_AIM ?= 2200
+
 l4-hold-cells:
-	@$(call l4_session,scripts/l4/flat_hold_cells.tcl,hold_cells,SS,func)
+	@$(call l4_session,scripts/l4/flat_hold_cells.tcl,hold_cells,SS,func,FLAT_HOLD_CELL_AIM=$(L4_HOLD_CELL_AIM))
 
 # ----------------------------------------------------------------------------
 # Threshold mix
@@ -141,6 +145,7 @@ l4-vt-share:
 # of both in one map
 spare_kinds = $(shell awk '/^setting spare_cells/,/^}/' $(1) 2>/dev/null | awk 'NF == 2 && $$1 != "setting" {print $$1}')
 L4_SPARE_REACH := 20
+L4_SPARE_AIM   ?= 1.2
 
 l4-spares:
 	@mkdir -p $(L4_CHECKS)
@@ -153,7 +158,8 @@ l4-spares:
 	        --map $(L4_CHECKS)/spare_groups_$$level.txt > $(L4_CHECKS)/spare_reach_$$level.txt || failed=1; \
 	    sed "s/^spare_reach: /spare_reach: $$level, /" $(L4_CHECKS)/spare_reach_$$level.txt; \
 	done; \
-	python3 scripts/l4/spare_map.py $(L4_DEF) $(LANE_DEF) --lanes $(L4_LANES) --map $(L4_CHECKS)/spare_map.txt || failed=1; \
+	python3 scripts/l4/spare_map.py $(L4_DEF) $(LANE_DEF) --lanes $(L4_LANES) --aim $(L4_SPARE_AIM) \
+	    --map $(L4_CHECKS)/spare_map.txt || failed=1; \
 	exit $$failed
 
 # ----------------------------------------------------------------------------
@@ -198,13 +204,34 @@ l4-lane-insertion:
 	      exit verdict != "PASS"}'
 
 # ----------------------------------------------------------------------------
+# Floorplan and routing aims
+# ----------------------------------------------------------------------------
+L4_BANK_REACH_AIM ?= 140
+L4_OVERFLOW_AIM   ?= 0
+
+l4-bank-reach:
+	@mkdir -p $(L4_CHECKS)
+	@python3 scripts/l4/bank_reach.py $(L4_DEF) --aim $(L4_BANK_REACH_AIM) > $(L4_CHECKS)/bank_reach.txt \
+	    && status=0 || status=$$?; tail -n 1 $(L4_CHECKS)/bank_reach.txt; exit $$status
+
+l4-route-overflow:
+	@failed=0; \
+	python3 scripts/route_overflow.py $(L4_DIR)/reports/stages.txt --name top_overflow_aim --level top \
+	    --aim $(L4_OVERFLOW_AIM) || failed=1; \
+	python3 scripts/route_overflow.py $(LANE_DIR)/reports/stages.txt --name lane_overflow_aim --level lane \
+	    --aim $(L4_OVERFLOW_AIM) || failed=1; \
+	exit $$failed
+
+.PHONY: l4-bank-reach l4-route-overflow
+
+# ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
-L4_CHECK_TARGETS := l4-lane-insertion l4-flat-timing l4-clock-report l4-clock-slew l4-vt-share l4-hold-cells l4-scan-flush l4-spares
+L4_CHECK_TARGETS := l4-lane-insertion l4-flat-timing l4-clock-report l4-clock-slew l4-vt-share l4-hold-cells \
+                    l4-scan-flush l4-spares l4-bank-reach l4-route-overflow
 
-L4_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-
+# Each check's failing items are judged against signoff/pending, as
+# make signoff judges them
 l4-checks:
-	@failed=""; for check in $(L4_CHECK_TARGETS); do \
-	    $(MAKE) --no-print-directory -f $(L4_MAKEFILE) $$check || failed="$$failed $$check"; done; \
-	if test -n "$$failed"; then echo "l4 checks failed:$$failed"; exit 1; fi; echo "l4 checks: PASS"
+	@$(call own_checks_run,$(L4_CHECK_TARGETS))
+	@python3 scripts/own_checks.py --pending signoff/pending --logs $(OWN_LOGS) --targets $(L4_CHECK_TARGETS)

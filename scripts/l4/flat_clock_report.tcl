@@ -62,6 +62,7 @@ proc mean {entries} {
 
 set failed 0
 set notes {}
+set aim_misses {}
 puts [format "%-6s %-5s %-6s %7s %7s %8s %8s %8s %8s  %s" corner mode clock pins macros earliest latest skew mean "latest pin"]
 foreach clock [lsort [dict keys $arrivals]] {
     set entries [lsort -real -index 0 [dict get $arrivals $clock]]
@@ -93,10 +94,10 @@ foreach clock [lsort [dict keys $arrivals]] {
         incr failed
     }
     if {$latest > $insertion_aim} {
-        lappend notes [format "%s insertion %.1f ps over the %g ps aimed at" $clock $latest $insertion_aim]
+        lappend aim_misses [format "%s insertion %.1f ps" $clock $latest]
     }
     if {$skew > $skew_aim} {
-        lappend notes [format "%s skew %.1f ps over the %g ps aimed at" $clock $skew $skew_aim]
+        lappend aim_misses [format "%s skew %.1f ps" $clock $skew]
     }
 }
 dict for {clock number} $falling {
@@ -111,3 +112,10 @@ if {$failed} {
     exit 1
 }
 puts "clock_report: PASS at $corner in $mode, insertion within ${insertion_limit} ps and skew within ${skew_limit} ps over both levels"
+
+# The aims, judged as an item of their own
+if {[llength $aim_misses]} {
+    puts "clock_aim: FAIL at $corner in $mode, [join $aim_misses {, }] over both levels, aims $insertion_aim and $skew_aim ps"
+    exit 1
+}
+puts "clock_aim: PASS at $corner in $mode, insertion within $insertion_aim ps and skew within $skew_aim ps over both levels"

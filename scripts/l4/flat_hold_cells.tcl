@@ -332,3 +332,12 @@ if {[dict size $on_loop]} {
     exit 1
 }
 puts "hold_cells: PASS, no hold cell on any of the $banks banks' accumulate loops, $write_note"
+
+# Count over both levels, every lane copy included
+set aim [flat_env FLAT_HOLD_CELL_AIM]
+set total [dict size $hold_cells]
+puts "hold_cells_aim: [expr {$total <= $aim ? "PASS" : "FAIL"}], [count $total] hold-delay cells over both levels,\
+    aim [count $aim] or fewer"
+if {$total > $aim} {
+    exit 1
+}

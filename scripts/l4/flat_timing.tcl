@@ -19,6 +19,8 @@ source [file join [file dirname [info script]] flat_load.tcl]
 # inside the lane at its grant inputs
 set budgets [flat_env FLAT_GRANT_BUDGETS "115 533 225"]
 set loop_failed 0
+set split_over 0
+set split_worst {}
 
 proc ps {seconds} {
     sta::time_sta_ui $seconds
@@ -363,26 +365,45 @@ if {$view eq "flat"} {
         }
         puts [format "%-16s %-12s %-16s %8.1f %9.1f %7.1f %7.1f %7.1f %7.1f  %s" $lane $grant_name $start_lane \
             $slack $insertion $lane_out $top_share $lane_in [expr {$lane_out + $top_share + $lane_in}] [join $over {, }]]
-        if {$slack < 0 || [llength $over]} {
+        if {$slack < 0} {
             incr loop_failed
+        }
+        if {[llength $over]} {
+            incr split_over
+        }
+        foreach value [list $lane_out $top_share $lane_in] name {out top in} {
+            if {![dict exists $split_worst $name] || $value > [dict get $split_worst $name]} {
+                dict set split_worst $name $value
+            }
         }
     }
     if {[dict exists $worst min,loop]} {
         puts [format "grant loop hold: worst %.1f ps, %s -> %s" {*}[dict get $worst min,loop]]
     }
-    puts [format "grant loop: %d of %d grant inputs over a budget (%s ps) or short of slack" \
-        $loop_failed [dict size $worst_grant] [join $budgets " / "]]
+    puts [format "grant loop: %d of %d grant inputs short of slack, %d over a budget (%s ps)" \
+        $loop_failed [dict size $worst_grant] $split_over [join $budgets " / "]]
     if {$loop_failed} {
         incr failed
     }
+    set grants_judged [dict size $worst_grant]
 }
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
+# The split of the grant loop is judged as an item of its own, beside the
+# slack of every path
 set what [expr {$view eq "flat" ? "both levels flat" : "the top by the lane's Liberty"}]
+if {[info exists grants_judged]} {
+    set shares [lmap name {out top in} { format "%s %.1f ps" $name [dict get $split_worst $name] }]
+    puts "grant_split: [expr {$split_over ? "FAIL" : "PASS"}] at $corner, $split_over of $grants_judged grant\
+        inputs over the split of [join $budgets " / "] ps, largest shares [join $shares {, }]"
+}
 if {$failed} {
     puts "$flat_check: FAIL at $corner, $what: [join $summary {, }][expr {$loop_failed ? ", grant loop as above" : ""}]"
     exit 1
 }
 puts "$flat_check: PASS at $corner, $what: [join $summary {, }]"
+if {[info exists grants_judged] && $split_over} {
+    exit 1
+}

@@ -68,6 +68,8 @@ def main():
     parser.add_argument("--lanes", type=int, default=4)
     parser.add_argument("--share", type=float, nargs=2, default=(0.5, 2.0),
                         help="band of spare cells in percent of the level's cells")
+    parser.add_argument("--aim", type=float, required=True,
+                        help="spare share of each level aimed at, at most, in percent")
     parser.add_argument("--map", required=True, help="file for the map")
     arguments = parser.parse_args()
 
@@ -99,6 +101,7 @@ def main():
     Path(arguments.map).write_text("\n".join(lines) + "\n")
 
     failed = 0
+    shares = []
     for level, cells in (("top", top), ("lane", lane)):
         spares, logic = share(cells)
         percent = 100.0 * spares / logic if logic else 0.0
@@ -106,13 +109,20 @@ def main():
         print(f"spare_map: {level} {spares} spare cells in {len(groups_of(cells))} groups, {percent:.2f}% of "
               f"{logic} cells ({'within' if inside else 'outside'} {arguments.share[0]:g}% to {arguments.share[1]:g}%)")
         failed += not inside
+        shares.append((level, percent))
     groups = len(groups_of(top)) + len(instances) * len(lane_groups)
     if failed:
         print(f"spare_map: FAIL, spare share outside the band at {failed} level(s); map of {groups} groups in "
               f"{arguments.map}")
         return 1
     print(f"spare_map: PASS, {groups} groups of both levels mapped in {arguments.map}")
-    return 0
+
+    # The aim, judged as an item of its own
+    over = [f"{level} {percent:.2f}%" for level, percent in shares if percent > arguments.aim]
+    figures = ", ".join(f"{level} {percent:.2f}%" for level, percent in shares)
+    print(f"spare_share_aim: {'FAIL' if over else 'PASS'}, spares {figures} of each level's cells, "
+          f"aim {arguments.aim:g}% or less")
+    return 1 if over else 0
 
 
 if __name__ == "__main__":
