@@ -46,7 +46,7 @@ malaita_rc_l4,max_delays_ns,0.9
 malaita_rc_l4,period_ns,0.9
 malaita_rc_l4,power_mw,145.374
 malaita_rc_l4,rerun_cycles_times_lanes,288872
-malaita_rc_l4,setup_slack_ns,0.013916
+malaita_rc_l4,setup_slack_ns,0.010764
 malaita_rc_l4,synth_cells,41999
 malaita_rc_l4,timed_endpoints,58004
 malaita_rc_l4,wire_length_um,703891
