@@ -157,6 +157,12 @@ RTL.
    78  derivative top, --record  e9b3ab3  SIGNOFF PASS       +13.9         0     +4.3        16     0      9,601 Release 1.6
    79  make signoff, release 1.6 bedbcb0  SIGNOFF PASS       +56.1         0     +5.7        --     0     13,037 Release 1.6
        (two-lane; lane, top)
+   80  derivative, own checks,   5f60f2b  flat, FAIL          +8.1         0     +6.1        --    --         -- Release 1.7
+       corrected views
+   81  lane, whole sign-off      5f60f2b  SIGNOFF PASS        +8.8         0     +9.7         8     0      3,225 Release 1.7
+   82  derivative top, --record  5f60f2b  SIGNOFF PASS       +10.8         0     +4.3        16     0      9,601 Release 1.7
+   83  make signoff, release 1.7 78d7bad  SIGNOFF PASS       +56.1         0     +5.7        --     0     13,037 Release 1.7
+       (two-lane; lane, top)
    === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
 
 \* Synthesis's own estimate with ideal clocks, before any layout repair. Run
@@ -221,3 +227,12 @@ build folders whose final DEFs run 79 rebuilt byte for byte, run 78 writing
 runs/signoff.csv, so its record check was not applicable. Run 79 gave
 SIGNOFF PASS under all four configurations, with the two-lane block's
 figures in its row; the lane's and the top's are those of runs 77 and 78.
+Runs 80 to 82 used the build folder of release 1.6's layouts, whose final
+DEFs run 79 built, with the lane views and checks of the working tree of
+commits 5f60f2b to 51ed33d; run 80 ran ``make l4-flat-timing``, whose agreement of the
+views with flat timing passed at both corners and whose grant-loop split
+failed at SS, and run 82 wrote runs/signoff.csv, so its record check was
+not applicable. Run 83 gave SIGNOFF PASS under
+all four configurations, with the two-lane block's figures in its row and
+the lane's and the top's those of runs 81 and 82, and ended with the own
+checks open on signoff/pending's eight rows alone.
