@@ -153,6 +153,7 @@ early: $(PLACED_DEF)
 
 # Equivalence of the last routed netlist with the RTL
 equivalence: $(OUT)/equivalence/passed
+	@$(check_complete)
 
 $(OUT)/equivalence/passed: $(ROUTED_NETLIST) $(SYNTH_NETLIST)
 	$(call check_equivalence,$(realpath $(BUILD))/$(TOP)/equivalence,$(ROUTED_NETLIST),$(RTL),$(SYNTH_REPORTS)/stages)
@@ -180,6 +181,7 @@ REVISION_CHECK   := $(REVISION_DIR)/equivalence$(if $(REVISION_SWAP),_swapped)
 .PHONY: revision-equivalence
 
 revision-equivalence: $(REVISION_CHECK)/passed
+	@$(check_complete)
 
 # Checked on every run, and rewritten only when the name resolves to
 # another commit
@@ -224,7 +226,8 @@ endif
 # signoff.failed. Each own check's output and status go to OWN_LOGS, and
 # scripts/own_checks.py judges them against signoff/pending: the run ends
 # with one line for every configuration's verdict and the own checks'
-# state, and fails if anything failed that the list does not hold.
+# state, and fails if anything failed that the list does not hold. A check
+# without its completion lines fails whatever the list holds.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 OWN_LOGS       := $(BUILD)/own_checks
 L4_CONFIGS     := signoff/propagation_lane.toml signoff/malaita_rc_l4.toml
@@ -240,6 +243,20 @@ for check in $(1); do \
     echo $$status > $(OWN_LOGS)/$$check.status; cat $(OWN_LOGS)/$$check.log; \
 done
 endef
+
+# Runs every part of a check, even after one failed, and exits with the
+# worst status. The first line gives the number of parts, and each part ends
+# with a completion line of its own.
+# $(1) names of the parts' make variables
+define check_parts
+echo "parts: $(words $(1))"; worst=0; \
+$(foreach part,$(1),( $(call $(part)) ) || { status=$$?; test $$status -le $$worst || worst=$$status; };) \
+exit $$worst
+endef
+
+# Completion line of a check that prints no verdict line and is judged by its
+# exit status alone
+check_complete = echo "complete, verdicts: 0"
 
 # $(1) targets, $(2) row scope, $(3) configurations
 own_checks_judge = python3 scripts/own_checks.py --pending signoff/pending --logs $(OWN_LOGS) --targets $(1) \

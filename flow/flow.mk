@@ -83,26 +83,34 @@ $(LAYOUT_DIR)/layout.png: scripts/layout_picture.tcl $(LAYOUT_DIR)/final.def
 # ----------------------------------------------------------------------------
 # Layout checks
 # ----------------------------------------------------------------------------
+# One shell line, so that a check of several parts can run each in a
+# subshell (check_parts in the Makefile). The verdict lines and the
+# completion line are shown.
 # $(1) script, $(2) stage, $(3) report name, $(4) corner libraries
 define layout_check
-@mkdir -p $(LAYOUT_DIR)/reports
+mkdir -p $(LAYOUT_DIR)/reports; \
 $(LAYOUT_ENV) STAGE=$(2) CORNER_LIBS="$(4)" $(PNR) $(1) > $(LAYOUT_DIR)/reports/$(3).txt 2>&1 \
-    && status=0 || status=$$?; grep -h '^[a-z_]*: \(PASS\|FAIL\)' $(LAYOUT_DIR)/reports/$(3).txt; exit $$status
+    && status=0 || status=$$?; grep -h '^[a-z_]*: \(PASS\|FAIL\)\|^complete, ' $(LAYOUT_DIR)/reports/$(3).txt; \
+exit $$status
 endef
 
 check-floorplan: $(LAYOUT_DIR)/7_scan_stitch.odb
 	$(call layout_check,scripts/check_floorplan.tcl,7_scan_stitch,check_floorplan,slow SS fast FF)
 
+clock_report_slow = $(call layout_check,scripts/clock_report.tcl,11_final,clock_slow,slow SS)
+clock_report_fast = $(call layout_check,scripts/clock_report.tcl,11_final,clock_fast,fast FF)
+
 clock-report: $(LAYOUT_DIR)/11_final.odb
-	$(call layout_check,scripts/clock_report.tcl,11_final,clock_slow,slow SS)
-	$(call layout_check,scripts/clock_report.tcl,11_final,clock_fast,fast FF)
+	@$(call check_parts,clock_report_slow clock_report_fast)
 
 vt-share: $(LAYOUT_DIR)/11_final.odb
 	$(call layout_check,scripts/vt_share.tcl,11_final,vt_share,slow SS fast FF)
 
+bank_loop_slow = $(call layout_check,scripts/bank_loop.tcl,11_final,bank_loop_slow,slow SS)
+bank_loop_fast = $(call layout_check,scripts/bank_loop.tcl,11_final,bank_loop_fast,fast FF)
+
 bank-loop: $(LAYOUT_DIR)/11_final.odb
-	$(call layout_check,scripts/bank_loop.tcl,11_final,bank_loop_slow,slow SS)
-	$(call layout_check,scripts/bank_loop.tcl,11_final,bank_loop_fast,fast FF)
+	@$(call check_parts,bank_loop_slow bank_loop_fast)
 
 # Every cell within SPARE_REACH um of a spare group that still holds
 # every kind, and the groups' map

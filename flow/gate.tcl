@@ -10,12 +10,17 @@ load_stage 11_final
 set block [ord::get_db_block]
 set faults {}
 
-proc stop_on_faults {} {
+# The completion line follows the verdict only once every fault was looked
+# for, so a stop after extraction leaves the check incomplete.
+proc stop_on_faults {{judged 0}} {
     if {[llength $::faults]} {
         foreach fault $::faults {
             puts "gate: $fault"
         }
         puts "gate: FAIL"
+        if {$judged} {
+            puts "complete, verdicts: 1"
+        }
         exit 1
     }
 }
@@ -94,5 +99,6 @@ foreach {side corner check} {max slow setup min fast hold} {
     }
 }
 
-stop_on_faults
+stop_on_faults 1
 puts "gate: PASS, routed clean, constrained, and no slack missed"
+puts "complete, verdicts: 1"

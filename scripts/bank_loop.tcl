@@ -248,6 +248,10 @@ if {$worst_path ne ""} {
 set period [dict get $periods func]
 if {[dict size $failed_banks]} {
     puts "bank_loop: FAIL at $corner, [dict size $failed_banks] banks whose loop misses one cycle or carries an exception"
+} else {
+    puts [format "bank_loop: PASS at %s, every bank's loop meets one %.0f ps cycle with no exception" $corner $period]
+}
+puts "complete, verdicts: 1"
+if {[dict size $failed_banks]} {
     exit 1
 }
-puts [format "bank_loop: PASS at %s, every bank's loop meets one %.0f ps cycle with no exception" $corner $period]

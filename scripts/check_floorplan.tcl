@@ -430,6 +430,10 @@ rule clock_gates [expr {$unforced == 0 && $ungated_macros == 0}] \
 
 if {$failures} {
     puts "check_floorplan: FAIL, $failures rules broken on $stage"
+} else {
+    puts "check_floorplan: PASS on $stage[expr {$stitched ? "" : ", scan chains not checked"}]"
+}
+puts "complete, verdicts: 1"
+if {$failures} {
     exit 1
 }
-puts "check_floorplan: PASS on $stage[expr {$stitched ? "" : ", scan chains not checked"}]"

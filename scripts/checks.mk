@@ -56,6 +56,7 @@ scan-flush: $(KIT_CELLS)
 	grep '^chain\|^SCAN' $(SCAN_DIR)/shift.log
 	grep -q '^SCAN FLUSH PASS' $(SCAN_DIR)/shift.log
 	! grep -q 'FAIL\|ERROR' $(SCAN_DIR)/shift.log
+	@$(check_complete)
 
 # ----------------------------------------------------------------------------
 # Reset X-check
@@ -70,6 +71,7 @@ reset-xcheck: $(KIT_CELLS)
 	grep '^check\|known\|^RESET' $(XCHECK_DIR)/reset.log
 	grep -q '^RESET XCHECK PASS' $(XCHECK_DIR)/reset.log
 	! grep -q 'FAIL\|ERROR' $(XCHECK_DIR)/reset.log
+	@$(check_complete)
 
 # ----------------------------------------------------------------------------
 # Latency
@@ -80,13 +82,16 @@ latency:
 	rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
 	python3 tests/latency/run_latency.py --log $(LATENCY_DIR)/latency.log --seconds $(CHECK_SECONDS) -- \
 	    $(call simulate_rtl,$(LATENCY_SOURCES),latency_tb)
+	@$(check_complete)
 
 # ----------------------------------------------------------------------------
 # Clock-tree slew
 # ----------------------------------------------------------------------------
+clock_slew_slow = $(call layout_check,scripts/clock_slew.tcl,11_final,clock_slew_slow,slow SS)
+clock_slew_fast = $(call layout_check,scripts/clock_slew.tcl,11_final,clock_slew_fast,fast FF)
+
 clock-slew: $(LAYOUT_DIR)/11_final.odb
-	$(call layout_check,scripts/clock_slew.tcl,11_final,clock_slew_slow,slow SS)
-	$(call layout_check,scripts/clock_slew.tcl,11_final,clock_slew_fast,fast FF)
+	@$(call check_parts,clock_slew_slow clock_slew_fast)
 
 # ----------------------------------------------------------------------------
 # Routing aim

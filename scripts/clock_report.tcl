@@ -58,6 +58,10 @@ foreach clock [lsort [dict keys $arrivals]] {
 
 if {$failed} {
     puts "clock_report: FAIL at $corner, $failed clocks over ${insertion_limit} ps of insertion or ${skew_limit} ps of skew"
+} else {
+    puts "clock_report: PASS at $corner, insertion within ${insertion_limit} ps and skew within ${skew_limit} ps"
+}
+puts "complete, verdicts: 1"
+if {$failed} {
     exit 1
 }
-puts "clock_report: PASS at $corner, insertion within ${insertion_limit} ps and skew within ${skew_limit} ps"

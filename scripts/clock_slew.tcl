@@ -104,6 +104,15 @@ if {[dict size $bare]} {
 # ----------------------------------------------------------------------------
 # Slews
 # ----------------------------------------------------------------------------
+# One verdict a clock, or one for a mode without clocks, at each corner,
+# then the summary
+set verdicts 1
+foreach corner [dict keys $corner_libs] {
+    foreach mode $modes {
+        incr verdicts [expr {max(1, [llength [dict get $mode_clocks $mode]])}]
+    }
+}
+
 set checks 0
 set failed 0
 foreach corner [dict keys $corner_libs] {
@@ -173,6 +182,10 @@ foreach corner [dict keys $corner_libs] {
 set corners [join [dict keys $corner_libs] " and "]
 if {$failed || !$checks} {
     puts "clock_slew: FAIL at $corners, $failed of $checks clock checks failed"
+} else {
+    puts "clock_slew: PASS at $corners, every clock-tree slew within its mode's clock-path limit"
+}
+puts "complete, verdicts: $verdicts"
+if {$failed || !$checks} {
     exit 1
 }
-puts "clock_slew: PASS at $corners, every clock-tree slew within its mode's clock-path limit"

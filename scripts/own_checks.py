@@ -9,6 +9,16 @@
 # whole, and one that passed without a verdict line passes as a whole. The
 # key of an item is TARGET.NAME, of a whole target TARGET.
 #
+# A check proves that it ran to its end with a completion line, "complete,
+# verdicts: N", where N is the number of verdict lines that it set out to
+# print. A target of several parts (scripts or sessions) declares them on a
+# first line, "parts: N", and each part ends with a completion line of its
+# own. The target fails, whatever rows are listed, unless it printed
+# exactly as many completion lines as it has parts, each counting the
+# verdict lines since the one before, and no verdict line after the last.
+# A check that crashed, stopped early or skipped an item thus fails even
+# where its failing items are listed.
+#
 # signoff/pending holds one row a miss: the key, then its reason. Rows whose
 # key has a colon belong to the sign-off command and are left to it. A
 # failing item with a row is open, one without a row fails, and a row under
@@ -22,6 +32,8 @@ from pathlib import Path
 
 VERDICT = re.compile(r"^([a-z][a-z0-9_]*): (?:[^\n]*?\b)?(PASS|FAIL)\b")
 SIGNOFF = re.compile(r"^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)\b")
+COMPLETE = re.compile(r"^complete, verdicts: (\d+)\s*$")
+PARTS = re.compile(r"^parts: (\d+)\s*$")
 
 
 def read_rows(path):
@@ -43,18 +55,51 @@ def read_rows(path):
     return rows, problems
 
 
+def incomplete(lines):
+    """Why a check's output does not show every part run to its end, or None."""
+    declared = None
+    ends = []
+    since = 0
+    for line in lines:
+        if PARTS.match(line):
+            if declared is not None or ends or since:
+                return "its parts line follows a verdict or completion line"
+            declared = int(PARTS.match(line).group(1))
+        elif COMPLETE.match(line):
+            ends.append((int(COMPLETE.match(line).group(1)), since))
+            since = 0
+        elif VERDICT.match(line):
+            since += 1
+    expected = 1 if declared is None else declared
+    if expected == 1 and not ends:
+        return "no completion line, so it stopped before judging every item"
+    if len(ends) < expected:
+        return f"{len(ends)} of its {expected} parts ended with a completion line"
+    if len(ends) > expected:
+        return f"{len(ends)} completion lines for {expected} parts"
+    for number, (count, printed) in enumerate(ends, 1):
+        if count != printed:
+            part = f"part {number} " if expected > 1 else ""
+            return f"{part}set out to print {count} verdict lines and printed {printed}"
+    if since:
+        return f"{since} verdict lines after its last completion line"
+    return None
+
+
 def read_target(logs, target):
-    """Failing items as {key: first failing line} and the count of passed items."""
+    """Failing items as {key: first failing line}, the count of passed items
+    and why the check is incomplete, or None."""
     log = logs / f"{target}.log"
     status_file = logs / f"{target}.status"
     if not log.is_file() or not status_file.is_file():
-        return {target: "did not run: no log or status"}, 0
+        return {}, 0, "it did not run, no log or status"
     try:
         status = int(status_file.read_text().strip())
     except ValueError:
-        return {target: f"status unreadable: {status_file.read_text().strip()!r}"}, 0
+        return {}, 0, f"status unreadable: {status_file.read_text().strip()!r}"
+    lines = log.read_text(errors="replace").splitlines()
     verdicts = {}
-    for line in log.read_text(errors="replace").splitlines():
+    for line in lines:
         match = VERDICT.match(line)
         if match:
             name, verdict = match.groups()
@@ -68,7 +113,7 @@ def read_target(logs, target):
         failing[target] = f"ended with status {status} and no failing item"
     if status == 0 and not verdicts:
         passed += 1
-    return failing, passed
+    return failing, passed, incomplete(lines)
 
 
 def main():
@@ -91,10 +136,13 @@ def main():
     logs = Path(arguments.logs)
     failing = {}
     passed = 0
+    broken = []
     for target in arguments.targets:
-        target_failing, target_passed = read_target(logs, target)
+        target_failing, target_passed, reason = read_target(logs, target)
         failing.update(target_failing)
         passed += target_passed
+        if reason:
+            broken.append(f"{target}: incomplete, {reason}")
 
     unlisted = []
     if arguments.steps and Path(arguments.steps).is_file():
@@ -129,16 +177,14 @@ def main():
         if key not in failing:
             problems.append(f"row '{key}' in {arguments.pending}, under which nothing failed")
 
-    for line in unlisted:
-        print(f"own_checks: FAIL {line}")
-    for line in problems:
+    for line in broken + unlisted + problems:
         print(f"own_checks: FAIL {line}")
 
     head = f"sign-off {', '.join(verdicts)}; " if verdicts else ""
-    if unlisted or problems:
-        keys = [line.split(":", 1)[0] for line in unlisted] + [line.split(",", 1)[0] for line in problems]
-        print(f"{head}own checks FAILED: {len(unlisted)} unlisted failures, {len(problems)} rows at fault "
-              f"({'; '.join(keys)}); {len(opened)} open, {passed} items passed")
+    if broken or unlisted or problems:
+        keys = [line.split(":", 1)[0] for line in broken + unlisted] + [line.split(",", 1)[0] for line in problems]
+        print(f"{head}own checks FAILED: {len(broken)} checks incomplete, {len(unlisted)} unlisted failures, "
+              f"{len(problems)} rows at fault ({'; '.join(keys)}); {len(opened)} open, {passed} items passed")
         return 1
     state = f"OPEN with {', '.join(opened)} listed in {arguments.pending}" if opened else "PASS"
     print(f"{head}own checks {state}; {passed} items passed; nothing unlisted failed")

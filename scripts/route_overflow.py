@@ -33,6 +33,7 @@ def main():
     verdict = "PASS" if found <= arguments.aim else "FAIL"
     print(f"{arguments.name}: {verdict}, {level}{found} gcells overflowed after global routing's repair, "
           f"aim {arguments.aim}")
+    print("complete, verdicts: 1")
     return 0 if verdict == "PASS" else 1
 
 

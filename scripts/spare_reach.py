@@ -108,6 +108,7 @@ def main():
         return 0
     verdict = "PASS" if worst[0] <= arguments.limit else "FAIL"
     print(f"spare_reach: {verdict}")
+    print("complete, verdicts: 1")
     return 0 if verdict == "PASS" else 1
 
 

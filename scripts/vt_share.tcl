@@ -34,6 +34,10 @@ foreach {flavour label} {L LVT R RVT SL SLVT} {
 set share [expr {100.0 * [dict get $counts SL] / $total}]
 if {$share > $limit} {
     puts [format "vt_share: FAIL, SLVT %.1f%% of %d cells is over %.0f%%" $share $total $limit]
+} else {
+    puts [format "vt_share: PASS, SLVT %.1f%% of %d cells, limit %.0f%%" $share $total $limit]
+}
+puts "complete, verdicts: 1"
+if {$share > $limit} {
     exit 1
 }
-puts [format "vt_share: PASS, SLVT %.1f%% of %d cells, limit %.0f%%" $share $total $limit]

@@ -117,11 +117,13 @@ $(L4_DIR)/final.gds: flow/l4/gds_merge.py $(L4_DIR)/final.def $(L4_LANE_DIR)/pro
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+# One shell line, as layout_check in flow/flow.mk
 # $(1) script, $(2) stage, $(3) report name, $(4) corner libraries
 define l4_check
-@mkdir -p $(L4_DIR)/reports
+mkdir -p $(L4_DIR)/reports; \
 $(L4_ENV) STAGE=$(2) CORNER_LIBS="$(4)" $(L4_PNR) $(1) > $(L4_DIR)/reports/$(3).txt 2>&1 \
-    && status=0 || status=$$?; grep -h '^[a-z_]*: \(PASS\|FAIL\)' $(L4_DIR)/reports/$(3).txt; exit $$status
+    && status=0 || status=$$?; grep -h '^[a-z_]*: \(PASS\|FAIL\)\|^complete, ' $(L4_DIR)/reports/$(3).txt; \
+exit $$status
 endef
 
 l4-check-floorplan: $(L4_DIR)/7_scan_stitch.odb
@@ -143,8 +145,10 @@ l4-layout: $(L4_DIR)/final.gds
 
 # Every accumulate loop in one cycle with no exception, on the top's
 # layout, where the banks stand
+l4_bank_loop_slow = $(call l4_check,scripts/bank_loop.tcl,11_final,bank_loop_slow,slow SS)
+l4_bank_loop_fast = $(call l4_check,scripts/bank_loop.tcl,11_final,bank_loop_fast,fast FF)
+
 l4-bank-loop: $(L4_DIR)/11_final.odb
-	$(call l4_check,scripts/bank_loop.tcl,11_final,bank_loop_slow,slow SS)
-	$(call l4_check,scripts/bank_loop.tcl,11_final,bank_loop_fast,fast FF)
+	@$(call check_parts,l4_bank_loop_slow l4_bank_loop_fast)
 
 .PHONY: l4-bank-loop

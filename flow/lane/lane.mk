@@ -156,15 +156,24 @@ LANE_VIEW_FILES := $(addprefix $(LANE_VIEWS)/propagation_lane, .lef .gds .v .spe
 LANE_SPARE_KINDS := $(shell awk '/^setting spare_cells/,/^}/' flow/lane/settings.tcl | awk 'NF == 2 && $$1 != "setting" {print $$1}')
 LANE_SPARE_REACH := 20
 
+lane_spare_reach = python3 scripts/spare_reach.py $(LANE_DIR)/final.def --kinds "$(LANE_SPARE_KINDS)" \
+                       --limit $(LANE_SPARE_REACH) --map $(LANE_DIR)/reports/spare_map.txt \
+                       | tee $(LANE_DIR)/reports/spare_reach.txt
+lane_vt_share    = $(LANE_ENV) STAGE=11_final $(LANE_PNR) scripts/vt_share.tcl > $(LANE_DIR)/reports/vt_share.txt 2>&1 \
+                       && status=0 || status=$$?; grep -h '^vt_share: \|^complete, ' $(LANE_DIR)/reports/vt_share.txt; \
+                   exit $$status
+
 lane-spare-reach: $(LANE_DIR)/final.def
 	@mkdir -p $(LANE_DIR)/reports
-	python3 scripts/spare_reach.py $(LANE_DIR)/final.def --kinds "$(LANE_SPARE_KINDS)" --limit $(LANE_SPARE_REACH) \
-	    --map $(LANE_DIR)/reports/spare_map.txt | tee $(LANE_DIR)/reports/spare_reach.txt
+	$(lane_spare_reach)
 
 lane-vt-share: $(LANE_DIR)/11_final.odb
 	@mkdir -p $(LANE_DIR)/reports
-	$(LANE_ENV) STAGE=11_final $(LANE_PNR) scripts/vt_share.tcl > $(LANE_DIR)/reports/vt_share.txt 2>&1 \
-	    && status=0 || status=$$?; grep -h '^vt_share: ' $(LANE_DIR)/reports/vt_share.txt; exit $$status
+	$(lane_vt_share)
+
+lane-checks: $(LANE_DIR)/final.def $(LANE_DIR)/11_final.odb
+	@mkdir -p $(LANE_DIR)/reports
+	@$(call check_parts,lane_spare_reach lane_vt_share)
 
 # ----------------------------------------------------------------------------
 # Entry points
@@ -173,6 +182,5 @@ lane-synth: $(LANE_INPUT)
 lane-layout: $(LANE_DIR)/final.gds
 lane-views: $(LANE_VIEW_FILES)
 	@ls -l $^
-lane-checks: lane-spare-reach lane-vt-share
 
 .PHONY: lane-synth lane-layout lane-views lane-checks lane-spare-reach lane-vt-share

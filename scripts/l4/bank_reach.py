@@ -61,6 +61,7 @@ def main():
     verdict = "PASS" if farthest <= arguments.aim else "FAIL"
     print(f"bank_reach_aim: {verdict}, farthest bank {name.split('.')[0]} {farthest:.1f} um from the crossbar's "
           f"centre, aim {arguments.aim:g} um")
+    print("complete, verdicts: 1")
     return 0 if verdict == "PASS" else 1
 
 

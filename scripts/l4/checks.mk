@@ -5,7 +5,7 @@
 # LANE_DIR and L4_DIR are the build folders of the lane and of the top,
 # each holding final.v, final.def and final.spef, and L4_LANE_DIR holds the
 # lane's Liberty. Reports go to L4_CHECKS. Each check prints its PASS or
-# FAIL lines, and one that cannot run fails.
+# FAIL lines and then its completion line, and one that cannot run fails.
 
 LANE_DIR      ?= build/propagation_lane
 L4_DIR        ?= build/malaita_rc_l4
@@ -46,21 +46,16 @@ L4_CORNER_SS := slow SS
 L4_CORNER_FF := fast FF
 
 # A session that ends without a verdict line fails with one of its own.
+# Its completion line is passed on with the verdicts.
 # $(1) script, $(2) report name, $(3) corner, $(4) mode, $(5) more settings
 define l4_session
 mkdir -p $(L4_CHECKS); start=$$(date +%s); \
 $(L4_FLAT_ENV) FLAT_CORNER="$(L4_CORNER_$(3))" FLAT_MODE=$(4) $(5) \
     $(STA) -no_init -no_splash -threads $(STA_THREADS) -exit $(1) > $(L4_CHECKS)/$(2).txt 2>&1 \
     && status=0 || status=$$?; \
-grep -h '^[a-z_]*: \(PASS\|FAIL\)' $(L4_CHECKS)/$(2).txt || { echo "$(2): FAIL, no verdict (exit $$status)"; status=1; }; \
+grep -h '^[a-z_]*: \(PASS\|FAIL\)\|^complete, ' $(L4_CHECKS)/$(2).txt || { echo "$(2): FAIL, no verdict (exit $$status)"; status=1; }; \
 echo "$(2) $$(( $$(date +%s) - start )) s" >> $(L4_CHECKS)/times.txt; \
 exit $$status
-endef
-
-# Runs every listed session and fails at the end if one failed
-# $(1) names of the sessions' make variables
-define l4_sessions
-failed=0; $(foreach session,$(1),( $(call $(session)) ) || failed=1;) exit $$failed
 endef
 
 .PHONY: l4-lane-insertion l4-flat-timing l4-clock-report l4-clock-slew l4-vt-share l4-hold-cells l4-scan-flush l4-spares l4-checks
@@ -93,14 +88,14 @@ l4_model_FF = $(call l4_session,scripts/l4/flat_timing.tcl,top_timing_ff,FF,func
                   FLAT_PORT_REFERENCE=$(L4_CHECKS)/port_reference_ff.txt)
 l4_agree_SS = python3 scripts/l4/timing_agree.py $(L4_CHECKS)/ports_flat_slow.txt $(L4_CHECKS)/ports_model_slow.txt \
                   --optimism $(L4_OPTIMISM_PS) --pessimism $(L4_PESSIMISM_PS) --corner slow > $(L4_CHECKS)/timing_agree_ss.txt \
-              && status=0 || status=$$?; grep -h '^timing_agree: ' $(L4_CHECKS)/timing_agree_ss.txt; exit $$status
+              && status=0 || status=$$?; grep -h '^timing_agree: \|^complete, ' $(L4_CHECKS)/timing_agree_ss.txt; exit $$status
 l4_agree_FF = python3 scripts/l4/timing_agree.py $(L4_CHECKS)/ports_flat_fast.txt $(L4_CHECKS)/ports_model_fast.txt \
                   --optimism $(L4_OPTIMISM_PS) --pessimism $(L4_PESSIMISM_PS) --corner fast > $(L4_CHECKS)/timing_agree_ff.txt \
-              && status=0 || status=$$?; grep -h '^timing_agree: ' $(L4_CHECKS)/timing_agree_ff.txt; exit $$status
+              && status=0 || status=$$?; grep -h '^timing_agree: \|^complete, ' $(L4_CHECKS)/timing_agree_ff.txt; exit $$status
 
 l4-flat-timing:
 	@rm -f $(L4_CHECKS)/port_reference_ss.txt $(L4_CHECKS)/port_reference_ff.txt
-	@$(call l4_sessions,l4_model_SS l4_flat_SS l4_agree_SS l4_model_FF l4_flat_FF l4_agree_FF)
+	@$(call check_parts,l4_model_SS l4_flat_SS l4_agree_SS l4_model_FF l4_flat_FF l4_agree_FF)
 
 # ----------------------------------------------------------------------------
 # Clock trees over both levels
@@ -115,10 +110,10 @@ l4_slew_FF_func   = $(call l4_session,scripts/l4/flat_clock_slew.tcl,clock_slew_
 l4_slew_FF_shift  = $(call l4_session,scripts/l4/flat_clock_slew.tcl,clock_slew_ff_shift,FF,shift)
 
 l4-clock-report:
-	@$(call l4_sessions,l4_clock_SS_func l4_clock_SS_shift l4_clock_FF_func l4_clock_FF_shift)
+	@$(call check_parts,l4_clock_SS_func l4_clock_SS_shift l4_clock_FF_func l4_clock_FF_shift)
 
 l4-clock-slew:
-	@$(call l4_sessions,l4_slew_SS_func l4_slew_SS_shift l4_slew_FF_func l4_slew_FF_shift)
+	@$(call check_parts,l4_slew_SS_func l4_slew_SS_shift l4_slew_FF_func l4_slew_FF_shift)
 
 # ----------------------------------------------------------------------------
 # Hold-delay cells
@@ -142,14 +137,14 @@ l4-vt-share:
 # Spares
 # ----------------------------------------------------------------------------
 # Each level against its own kinds, from its own settings, and the groups
-# of both in one map
+# of both in one map, as three parts
 spare_kinds = $(shell awk '/^setting spare_cells/,/^}/' $(1) 2>/dev/null | awk 'NF == 2 && $$1 != "setting" {print $$1}')
 L4_SPARE_REACH := 20
 L4_SPARE_AIM   ?= 1.2
 
 l4-spares:
 	@mkdir -p $(L4_CHECKS)
-	@failed=0; \
+	@echo "parts: 3"; failed=0; \
 	for level in top lane; do \
 	    if test $$level = top; then def=$(L4_DEF); kinds="$(call spare_kinds,$(L4_SETTINGS))"; \
 	    else def=$(LANE_DEF); kinds="$(call spare_kinds,$(LANE_SETTINGS))"; fi; \
@@ -184,6 +179,7 @@ l4-scan-flush: $(KIT_CELLS)
 	grep '^chain\|^SCAN' $(L4_SCAN_DIR)/shift.log
 	grep -q '^SCAN FLUSH PASS' $(L4_SCAN_DIR)/shift.log
 	! grep -q 'FAIL\|ERROR' $(L4_SCAN_DIR)/shift.log
+	@$(check_complete)
 
 # ----------------------------------------------------------------------------
 # Lane insertion planned at the top
@@ -201,7 +197,7 @@ l4-lane-insertion:
 	     {d1 = $$1 - $$3; d2 = $$2 - $$4; if (d1 < 0) d1 = -d1; if (d2 < 0) d2 = -d2; \
 	      verdict = (d1 <= limit && d2 <= limit) ? "PASS" : "FAIL"; \
 	      printf "lane_insertion: %s, planned %s to %s ps, lane views %s to %s ps at SS\n", verdict, $$1, $$2, $$3, $$4; \
-	      exit verdict != "PASS"}'
+	      print "complete, verdicts: 1"; exit verdict != "PASS"}'
 
 # ----------------------------------------------------------------------------
 # Floorplan and routing aims
@@ -212,10 +208,11 @@ L4_OVERFLOW_AIM   ?= 0
 l4-bank-reach:
 	@mkdir -p $(L4_CHECKS)
 	@python3 scripts/l4/bank_reach.py $(L4_DEF) --aim $(L4_BANK_REACH_AIM) > $(L4_CHECKS)/bank_reach.txt \
-	    && status=0 || status=$$?; tail -n 1 $(L4_CHECKS)/bank_reach.txt; exit $$status
+	    && status=0 || status=$$?; grep -h '^[a-z_]*: \(PASS\|FAIL\)\|^complete, ' $(L4_CHECKS)/bank_reach.txt; \
+	    exit $$status
 
 l4-route-overflow:
-	@failed=0; \
+	@echo "parts: 2"; failed=0; \
 	python3 scripts/route_overflow.py $(L4_DIR)/reports/stages.txt --name top_overflow_aim --level top \
 	    --aim $(L4_OVERFLOW_AIM) || failed=1; \
 	python3 scripts/route_overflow.py $(LANE_DIR)/reports/stages.txt --name lane_overflow_aim --level lane \

@@ -109,13 +109,17 @@ foreach note $notes {
 
 if {$failed} {
     puts "clock_report: FAIL at $corner in $mode, $failed clocks over ${insertion_limit} ps of insertion or ${skew_limit} ps of skew over both levels"
-    exit 1
+} else {
+    puts "clock_report: PASS at $corner in $mode, insertion within ${insertion_limit} ps and skew within ${skew_limit} ps over both levels"
 }
-puts "clock_report: PASS at $corner in $mode, insertion within ${insertion_limit} ps and skew within ${skew_limit} ps over both levels"
 
 # The aims, judged as an item of their own
 if {[llength $aim_misses]} {
     puts "clock_aim: FAIL at $corner in $mode, [join $aim_misses {, }] over both levels, aims $insertion_aim and $skew_aim ps"
+} else {
+    puts "clock_aim: PASS at $corner in $mode, insertion within $insertion_aim ps and skew within $skew_aim ps over both levels"
+}
+puts "complete, verdicts: 2"
+if {$failed || [llength $aim_misses]} {
     exit 1
 }
-puts "clock_aim: PASS at $corner in $mode, insertion within $insertion_aim ps and skew within $skew_aim ps over both levels"

@@ -25,6 +25,14 @@ proc level_of {name} {
 # ----------------------------------------------------------------------------
 # From each source pin along the timing graph to every pin that the clock
 # reaches as a clock. A register's output carries data and ends the walk.
+# One verdict a clock, then the summary
+set verdicts 1
+foreach clock [all_clocks] {
+    if {![get_property $clock is_virtual]} {
+        incr verdicts
+    }
+}
+
 set failed 0
 set checks 0
 puts [format "%-6s %-5s %-6s %7s %7s %8s %7s  %s" corner mode clock pins over worst level "worst pin"]
@@ -113,6 +121,10 @@ foreach clock [all_clocks] {
 
 if {$failed || !$checks} {
     puts "clock_slew: FAIL at $corner in $mode, $failed of $checks clocks over the limit over both levels"
+} else {
+    puts "clock_slew: PASS at $corner in $mode, every clock-path slew within $limit ps over both levels"
+}
+puts "complete, verdicts: $verdicts"
+if {$failed || !$checks} {
     exit 1
 }
-puts "clock_slew: PASS at $corner in $mode, every clock-path slew within $limit ps over both levels"

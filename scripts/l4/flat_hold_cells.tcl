@@ -329,15 +329,16 @@ puts "hold_cells: [count [dict size $hold_cells]] cells in [count $chains] chain
 set write_note "[count [dict size $on_write]] between the write_data registers and the write ports"
 if {[dict size $on_loop]} {
     puts "hold_cells: FAIL, [dict size $on_loop] hold cells on the banks' accumulate loops, $write_note"
-    exit 1
+} else {
+    puts "hold_cells: PASS, no hold cell on any of the $banks banks' accumulate loops, $write_note"
 }
-puts "hold_cells: PASS, no hold cell on any of the $banks banks' accumulate loops, $write_note"
 
 # Count over both levels, every lane copy included
 set aim [flat_env FLAT_HOLD_CELL_AIM]
 set total [dict size $hold_cells]
 puts "hold_cells_aim: [expr {$total <= $aim ? "PASS" : "FAIL"}], [count $total] hold-delay cells over both levels,\
     aim [count $aim] or fewer"
-if {$total > $aim} {
+puts "complete, verdicts: 2"
+if {[dict size $on_loop] || $total > $aim} {
     exit 1
 }

@@ -10,8 +10,10 @@
 
 set flat_check flat_timing
 set view [expr {[info exists ::env(FLAT_VIEW)] ? $::env(FLAT_VIEW) : "flat"}]
+set items {grant_split flat_timing}
 if {$view eq "model"} {
     set flat_check top_timing
+    set items {top_timing}
 }
 source [file join [file dirname [info script]] flat_load.tcl]
 
@@ -401,9 +403,10 @@ if {[info exists grants_judged]} {
 }
 if {$failed} {
     puts "$flat_check: FAIL at $corner, $what: [join $summary {, }][expr {$loop_failed ? ", grant loop as above" : ""}]"
-    exit 1
+} else {
+    puts "$flat_check: PASS at $corner, $what: [join $summary {, }]"
 }
-puts "$flat_check: PASS at $corner, $what: [join $summary {, }]"
-if {[info exists grants_judged] && $split_over} {
+puts "complete, verdicts: [llength $items]"
+if {$failed || $split_over} {
     exit 1
 }

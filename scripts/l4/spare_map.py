@@ -114,15 +114,16 @@ def main():
     if failed:
         print(f"spare_map: FAIL, spare share outside the band at {failed} level(s); map of {groups} groups in "
               f"{arguments.map}")
-        return 1
-    print(f"spare_map: PASS, {groups} groups of both levels mapped in {arguments.map}")
+    else:
+        print(f"spare_map: PASS, {groups} groups of both levels mapped in {arguments.map}")
 
     # The aim, judged as an item of its own
     over = [f"{level} {percent:.2f}%" for level, percent in shares if percent > arguments.aim]
     figures = ", ".join(f"{level} {percent:.2f}%" for level, percent in shares)
     print(f"spare_share_aim: {'FAIL' if over else 'PASS'}, spares {figures} of each level's cells, "
           f"aim {arguments.aim:g}% or less")
-    return 1 if over else 0
+    print("complete, verdicts: 2")
+    return 1 if failed or over else 0
 
 
 if __name__ == "__main__":

@@ -94,9 +94,10 @@ def main():
         for line in outside[:20]:
             print(f"  {line}")
         print(f"timing_agree: FAIL{where}, {len(outside)} of {compared} slacks outside; {spread}")
-        return 1
-    print(f"timing_agree: PASS{where}, {compared} slacks; {spread}")
-    return 0
+    else:
+        print(f"timing_agree: PASS{where}, {compared} slacks; {spread}")
+    print("complete, verdicts: 1")
+    return 1 if outside else 0
 
 
 if __name__ == "__main__":

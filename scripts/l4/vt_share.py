@@ -90,6 +90,7 @@ def main():
     verdict = "PASS" if share <= arguments.limit else "FAIL"
     relation = "within" if verdict == "PASS" else "over"
     print(f"vt_share: {verdict}, SLVT {share:.1f}% of {cells} cells over both levels, {relation} {arguments.limit:.0f}%")
+    print("complete, verdicts: 1")
     return 0 if verdict == "PASS" else 1
 
 
