@@ -387,6 +387,15 @@ aim, the cause and the run that measured it. ``make signoff`` and ``make
 l4-checks`` read that list: a listed miss is reported as open, and an
 unlisted miss or a row under which nothing failed fails the run.
 
+Every own check ends with a completion line, ``complete, verdicts: N``,
+once it has judged all of its items, N being the number of verdict lines
+that it set out to print. A check of several scripts or sessions first
+prints ``parts: N``, runs every part even after one has failed, and ends
+each part with a completion line of its own. A check whose completion
+lines are missing, too few, or disagree with the verdict lines before them
+fails the run whatever the list holds, so that a check that crashed,
+stopped on a missing input or skipped an item is never taken as open.
+
 9  Known limitations
 ====================
 
