@@ -113,7 +113,11 @@ LANE_CORNER_tt := typical TT
 LANE_CORNER_ff := fast FF
 
 # The writer's own model, which the top's synthesis and layout read, with
-# the clock arcs that the same session measured beside it
+# the clock arcs that the same session measured beside it. The typical
+# corner's serves only as the input of its published view, and is kept,
+# since make would otherwise delete it as an intermediate file.
+.SECONDARY: $(foreach corner,ss tt ff,$(LANE_VIEWS)/model/propagation_lane_$(corner).lib)
+
 $(LANE_VIEWS)/model/propagation_lane_%.lib: $(LANE_DIR)/views_model.sdc $(LANE_DIR)/11_final.odb $(LANE_DIR)/final.spef \
         flow/lane/views.tcl flow/lane/view_margin.py
 	@mkdir -p $(@D) $(LANE_LOGS)

@@ -192,7 +192,7 @@ Weaknesses that no check measures against a figure:
 | `make revision-equivalence` | The proof that the two-lane block's `rtl/` equals release 1.4's, both ways. |
 | `make synth`, `make layout` | Synthesis, then the layout stages to GDS under `build/malaita_rc/`. |
 | `make signoff` | Rebuilds the two-lane layout from a clean checkout to GDS at 800 ps and runs the sign-off command under both grades' configurations and the project's own checks, then `make signoff-l4`: the lane to its views and its sign-off, the derivative's top to GDS and its sign-off, and the derivative's own checks. It judges every own check against `signoff/pending` and ends with one line of each configuration's verdict and the own checks' state; it fails only on what that list does not hold. |
-| `make lane-views`, `make l4-layout` | The derivative's lane from RTL to its LEF, GDS, netlist, SPEF and Liberty at SS, TT and FF under `build/propagation_lane/` (the writer's own tables under `views/model/`, the input of the corrected views beside them with their 1 ps guard band, which the top's synthesis, layout and sign-off read), and its top to GDS under `build/malaita_rc_l4/`. |
+| `make lane-views`, `make l4-layout` | The derivative's lane from RTL to its LEF, GDS, netlist, SPEF and Liberty at SS, TT and FF under `build/propagation_lane/` (the writer's own tables under `views/model/`, which the top's layout reads, and beside them the corrected views with their 1 ps guard band, which sign-off reads), and its top to GDS under `build/malaita_rc_l4/`. |
 | `make l4-checks` | The derivative's own checks over both levels, flat: the lane insertion that the top plans, timing and the grant loop, the top's timing by the lane's Liberty against flat timing, insertion and skew, clock slew, SLVT share, hold-delay cells, scan flush, spares, the farthest bank and each level's overflow, judged against the rows of `signoff/pending` that name them. |
 | `make mutant-proofs` | The proofs that the lane's two surviving mutants change outputs only while their valids are low (`formal/lane_mutants/`). |
 | `scripts/own_checks_fail.sh DIR` | Judges made-up check logs and requires each of six outcomes: listed and open, unlisted and failing, a row under which nothing failed, a listed failure followed by a crash without its completion line, a completion count that disagrees with the verdict lines, and a part that never ran. |
