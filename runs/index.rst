@@ -163,6 +163,20 @@ RTL.
    82  derivative top, --record  5f60f2b  SIGNOFF PASS       +10.8         0     +4.3        16     0      9,601 Release 1.7
    83  make signoff, release 1.7 78d7bad  SIGNOFF PASS       +56.1         0     +5.7        --     0     13,037 Release 1.7
        (two-lane; lane, top)
+   84  top, corrected views,     3edbd3e  global route       -86.9     -4679    -15.3        --    --      9,114 Release 1.8
+       spares off feed registers
+   85  top, release 1.7 netlist, 3edbd3e  GDS                -22.8       -39     +0.5        20     0      9,685 Release 1.8
+       corrected views
+   86  top as run 84, no design  fbe050b  GDS               -110.7     -1254     +4.6        13     0      9,475 Release 1.8
+       repair on global routes
+   87  top as run 84, feed       fbe050b  global route       -48.6     -1466    -17.2        --    --      9,225 Release 1.8
+       registers clocked early
+   88  top as run 85, feed       fbe050b  detailed route    -134.6     -8279     +4.3        18     0      9,760 Release 1.8
+       registers clocked early
+   89  make signoff, release 1.8 ad23f43  SIGNOFF PASS       +56.1         0     +5.7        --     0     13,037 Release 1.8
+       (two-lane; lane, top)
+   90  top, corrected synthesis, ad23f43  global route       -35.0      -266    -15.9        --    --      9,010 Release 1.8
+       writer's tables at layout
    === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
 
 \* Synthesis's own estimate with ideal clocks, before any layout repair. Run
@@ -236,3 +250,14 @@ not applicable. Run 83 gave SIGNOFF PASS under
 all four configurations, with the two-lane block's figures in its row and
 the lane's and the top's those of runs 81 and 82, and ended with the own
 checks open on signoff/pending's eight rows alone.
+Runs 84 to 88 are tops on the lane's corrected views, on copies of release
+1.7's build with the working tree of the commit named and the changes of
+the run record "Release 1.8", section 3; their setup is the flow's own at
+SS and hold at FF at the stage reached. Runs 84 and 87 stopped where the
+design repair on global routes ran away and the global route after it
+failed, and give the figures of the first global route. Run 88 was
+stopped after detailed routing. Run 89 gave SIGNOFF PASS under all four configurations, on release 1.7's
+layouts byte for byte, and ended with the own checks open on
+signoff/pending's eight rows alone. Run 90 ran beside run 89 on a
+copy of its lane, with release 1.7's top flow and run 84's netlist, and was
+stopped once its design repair on global routes had run away.

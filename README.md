@@ -17,22 +17,27 @@ times, and the rest of the block stays flat at the top.
 ![Layout of malaita_rc](doc/layout.png)
 ![Layout of malaita_rc_l4, the four-lane derivative](doc/layout_l4.png)
 
-**Release 1.7** is commit 78d7bad. It lists every open miss of the
-project's own checks in [`signoff/pending`](signoff/pending), which `make
-signoff` reads, makes the GDS merge's checks able to fail, and corrects
-the lane's timing views at their cause: the views' session now measures
-every arc by its own path search, raises the tables that fall short (up to
-4.7 ps at `pass_type` setup), and adds a guard band of 1 ps. No layout
-changed. `make signoff` on a clean clone of 78d7bad, with an empty build
-folder and the lock beside it, gave **SIGNOFF PASS** under all four
-configurations (run 83, run record "Release 1.7"): `malaita_rc_1250` and
-`malaita_rc` with 29 checks passed each, `propagation_lane` with 28 and `malaita_rc_l4` with 30, record and lock
-among them, every final DEF and netlist byte for byte release 1.6's. The
-run took 108 min 42 s and ended with its own checks open on the eight rows
-of `signoff/pending` alone, nothing unlisted failing.
-`.ci/run` passed 10 of 10 steps in 17 min 1 s on a clean clone of 78d7bad.
+**Release 1.8** is commit ad23f43. Every project-written check now ends
+with a completion line that counts the items it judged, and the judge of
+`signoff/pending` fails a check that crashed, stopped early or skipped an
+item even where its failing item is listed. The derivative's top was laid
+out on the lane's corrected views in five runs and did not close, so
+release 1.7's top stays the released layout (run record "Release 1.8").
+No layout changed. `make signoff` on a clean clone of ad23f43, with an
+empty build folder and the lock beside it, gave **SIGNOFF PASS** under all
+four configurations (run 89): `malaita_rc_1250` and `malaita_rc` with 29
+checks passed each, `propagation_lane` with 28 and `malaita_rc_l4` with 30,
+record and lock among them, every final DEF, netlist and GDS byte for byte
+release 1.7's. The run took 128 min 39 s and ended with its own checks open
+on the eight rows of `signoff/pending` alone, nothing unlisted failing and
+every check complete. `.ci/run` passed 10 of 10 steps in 25 min 38 s on a
+clean clone of ad23f43, beside the release run.
 
 Later commits change only the README, run records and the table of runs.
+
+Release 1.7 (78d7bad) listed every open miss in `signoff/pending`, made the
+GDS merge's checks able to fail and corrected the lane's timing views at
+their cause (run record "Release 1.7").
 
 Release 1.6 (bedbcb0) closed the four-lane derivative to SIGNOFF PASS at
 both levels (run record "Release 1.6").
@@ -61,10 +66,10 @@ make signoff                                   # 1.1 and 1.0: malaita_rc_1250.li
 
 ## Targets and results
 
-Every figure comes from the release run of commit 78d7bad (run 83, run
-record "Release 1.7"). The two-lane figures equal release 1.4's, the
-lane's release 1.5's, and the derivative top's release 1.6's but for its
-setup slack by the corrected lane views. A miss marked open is a row of
+Every figure comes from the release run of commit ad23f43 (run 89, run
+record "Release 1.8"), on layouts byte for byte release 1.7's. The two-lane
+figures equal release 1.4's, the lane's release 1.5's, and the derivative
+top's release 1.6's but for its setup slack by the corrected lane views. A miss marked open is a row of
 `signoff/pending`. "Sign-off" rows are from the sign-off command
 under the configuration named; the others name the project's own check, the
 flow or the testbench run.
@@ -112,7 +117,7 @@ test cases are locked.
 **Four-lane derivative** (`propagation_lane`, `malaita_rc_l4`): both levels
 are laid out from RTL to GDS at 900 ps and signed off, SIGNOFF PASS
 `propagation_lane` with 28 checks passed and `malaita_rc_l4` with 30 (run
-83). The outlines are frozen at 303.264 x 189.540 um and 67.824 x 68.040
+89). The outlines are frozen at 303.264 x 189.540 um and 67.824 x 68.040
 um. The top's timing by the lane's Liberty views now agrees with both
 levels timed flat at every lane port, never optimistic (+0.0 to +12.0 ps
 at SS, +0.0 to +6.9 ps at FF).
@@ -121,8 +126,8 @@ at SS, +0.0 to +6.9 ps at FF).
 each under the own check and item that report it, with its figure, aim,
 cause and run. `make signoff` and `make l4-checks` read it: a listed miss
 is reported as open, and an unlisted miss or a row under which nothing
-failed fails the run. Release 1.7's run ended with these rows open and
-nothing unlisted:
+failed fails the run, as does a check without its completion lines.
+Release 1.8's run ended with these rows open and nothing unlisted:
 
 | Row | Figure | Limit or aim |
 |---|---|---|
@@ -136,18 +141,25 @@ nothing unlisted:
 | `route-overflow.overflow_aim` | two-lane block: 3 gcells overflowed after global routing's repair | none |
 
 Detailed routing leaves no violation at any level. The causes are in the
-rows and in the run records "Release 1.6" and "Release 1.7".
+rows and in the run records "Release 1.6" and "Release 1.7". The rows'
+figures are those of run 79, which run 89 measured again on the same
+layouts.
 
 Weaknesses that no check measures against a figure:
 
 - Derivative: the top's setup margin is +10.8 ps at SS by the lane's
-  corrected views (+13.9 ps by the writer's own tables in release 1.6) and
-  +8.1 ps flat, into the lanes from `pass_type`, whose feed registers lost
-  their place to a spare group. The top's layout repair read the writer's
-  tables, which are up to 4.7 ps optimistic there; a next layout of the top
-  should read the corrected views. The lane's setup margin is +8.8 ps, at
-  75% utilization after repair, which leaves little room for a change by
-  metal on M2 to M5.
+  corrected views and +8.1 ps flat, into the lanes from `pass_type`, whose
+  feed registers launch from the tree's deepest leaves. The top is still
+  laid out on the writer's tables, up to 4.7 ps optimistic there. Laid out
+  on the corrected views it did not close in five runs: they change the
+  top's synthesis, and on the new netlist's placement the design repair on
+  global routes ran away to over 100,000 buffers (run record "Release
+  1.8", section 3). The lane's setup margin is +8.8 ps, at 75% utilization
+  after repair, which leaves little room for a change by metal on M2 to M5.
+- Own checks: a check judged by its exit status alone (equivalence, scan
+  flush, latency, the mutant proofs) prints a completion count of 0, which
+  shows only that it reached its end, and cannot be held open when it
+  fails. The count is of verdict lines, not of distinct items.
 - Derivative: two lane mutants survive sign-off's draw. Each changes a
   lane output only while its valid is low, and `make mutant-proofs`
   proves that, under the model its README states. The width256 run's
