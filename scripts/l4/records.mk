@@ -39,6 +39,19 @@ runs/l4_paths.txt: $(L4_CHECKS)/flat_timing_ss.txt $(L4_DIR)/reports/bank_loop_s
 	grep -q '^grant loop: ' $@.new
 	mv $@.new $@
 
+# What the design repair on global routes starts from on the top's tree
+# stage, and where its first buffers stand (run record "Release 1.9",
+# section 2). DIAG_UTILIZATION bounds the repair, in percent of the rows.
+L4_REPAIR_DIAG   := $(L4_DIR)/reports/repair_diag
+DIAG_UTILIZATION ?=
+
+l4-repair-diag: $(L4_DIR)/8_cts.odb
+	$(L4_ENV) DIAG_OUT=$(L4_REPAIR_DIAG) DIAG_UTILIZATION=$(DIAG_UTILIZATION) $(L4_PNR) scripts/l4/repair_diag.tcl \
+	    > $(L4_REPAIR_DIAG).log 2>&1 || { tail -20 $(L4_REPAIR_DIAG).log; exit 1; }
+	grep -h '^repair_diag: ' $(L4_REPAIR_DIAG).log
+
+.PHONY: l4-repair-diag
+
 l4-records: doc/layout_l4.png runs/placement_units_l4.png runs/l4_paths.txt
 
 .PHONY: l4-records
