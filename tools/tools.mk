@@ -44,11 +44,15 @@ CHECK_LIBS := $(SLOW_LIBS) $(foreach vt,RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# The synthesis log's summary lines: its self-check and its cell count
+# against the clock. Each level's synthesis prints them.
+SYNTH_SUMMARY := grep -h 'FLOW-040\|PROOF-001'
+
 # $(1) file list, $(2) SDC, $(3) netlist, $(4) report folder
 define synthesize
 mkdir -p $(4)
 $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) 2>&1 | tee $(4)/synth.log
-grep -h 'FLOW-040\|PROOF-001' $(4)/synth.log > $(4)/summary.txt
+$(SYNTH_SUMMARY) $(4)/synth.log > $(4)/summary.txt
 awk '$$3 ~ /_ASAP7_75t_/ {all += $$1; if ($$3 ~ /_SL$$/) slvt += $$1} \
      END {printf "SLVT cells: %d of %d (%.1f%%)\n", slvt, all, 100 * slvt / all}' $(4)/cells.txt >> $(4)/summary.txt
 endef
