@@ -42,7 +42,7 @@ L4_SYNTH_ENV := CORE_PERIOD=900 SYNTH_TOP=malaita_rc SYNTH_BLACKBOXES=propagatio
 define synthesize_l4
 mkdir -p $(4)
 $(L4_SYNTH_ENV) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) 2>&1 | tee $(4)/synth.log
-grep -h 'FLOW-040\|PROOF-001' $(4)/synth.log > $(4)/summary.txt
+$(SYNTH_SUMMARY) $(4)/synth.log > $(4)/summary.txt
 endef
 
 define count_units_l4

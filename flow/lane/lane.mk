@@ -33,7 +33,7 @@ $(LANE_INPUT): $(LANE_RTL_LIST) $(call listed,$(LANE_RTL_LIST)) $(LANE_SDC) $(LA
 	mkdir -p $(LANE_DIR)/synth
 	CORE_PERIOD=$(LANE_PERIOD) SYNTH_TOP=propagation_lane \
 	    $(SYNTH) $(LANE_SYNTH_TCL) $(LANE_RTL_LIST) $(LANE_SDC) $@ $(LANE_DIR)/synth > $(LANE_DIR)/synth/synth.log 2>&1
-	grep -h 'FLOW-040\|PROOF-001' $(LANE_DIR)/synth/synth.log
+	$(SYNTH_SUMMARY) $(LANE_DIR)/synth/synth.log
 
 # ----------------------------------------------------------------------------
 # Stages
