@@ -177,6 +177,24 @@ RTL.
        (two-lane; lane, top)
    90  top, corrected synthesis, ad23f43  global route       -35.0      -266    -15.9        --    --      9,010 Release 1.8
        writer's tables at layout
+   91  top, both units held in   b480a42  global route       +33.3         0    +10.0        --    --     10,311 Release 1.9
+       boxes
+   92  top, both units guided,   b480a42  global route       -62.2      -295     +9.7        --    --      9,458 Release 1.9
+       released at 0.3
+   93  top, register port held   b480a42  global route       +46.6         0    +10.0        --    --      9,671 Release 1.9
+       in its box
+   94  top, register port        b480a42  global route       -76.3     -4740     +4.0        39    --      9,964 Release 1.9
+       guided, released at 0.3
+   95  top, both units guided,   b480a42  detailed route    -423.5    -66009     -1.6        15     0     10,338 Release 1.9
+       released at 0.5
+   96  top, sequencer guided     b480a42  global route       -54.0      -103    +10.0        --    --      9,447 Release 1.9
+       over buffer 0's two sides
+   97  top, both units held, to  b480a42  scan stitch           --        --       --        --    --     10,231 Release 1.9
+       the floorplan check
+   98  top, data-flow guide of   b480a42  global route       -62.1      -728     +4.5       541    --     10,077 Release 1.9
+       the sequencer
+   99  make signoff, release 1.9 2a96250  SIGNOFF PASS       +56.1         0     +5.7        --     0     13,037 Release 1.9
+       (two-lane; lane, top)
    === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
 
 \* Synthesis's own estimate with ideal clocks, before any layout repair. Run
@@ -261,3 +279,15 @@ layouts byte for byte, and ended with the own checks open on
 signoff/pending's eight rows alone. Run 90 ran beside run 89 on a
 copy of its lane, with release 1.7's top flow and run 84's netlist, and was
 stopped once its design repair on global routes had run away.
+Runs 91 to 98 are tops with placement regions or guides for the register
+port and the sequencer, on copies of release 1.8's build with commit
+b480a42 and runs/top_floorplan_regions.patch, at four threads. Each laid
+out both the corrected views' netlist and release 1.7's; the row gives the
+corrected netlist's flow figures at the stage reached, those of the tree
+stage where the first global route failed (runs 91, 92, 93 and 96), and
+table 2 of the run record "Release 1.9" gives both netlists. Runs 94 and 98
+stopped where the repaired global routes left over 30 congested gcells.
+Run 97 placed the corrected netlist with both boxes held, up to the scan
+stitch stage, for the floorplan check's region rules. Run 99 gave SIGNOFF PASS under
+all four configurations, on release 1.7's layouts byte for byte, and ended
+with the own checks open on signoff/pending's eight rows alone.

@@ -159,11 +159,8 @@ register block's 653 cells about (150, 157) um, where they stood at (42,
 168) um, and the sequencer's at (159, 168) um against (92, 159) um. On
 that placement the design repair on global routes ran away: it found 105
 slew violations, then resized 82,668 cells and put in 145,390 buffers, and
-the global route after it failed at 113% of the tracks::
-
-   [WARNING RSZ-9906] The changed cells are left to detailed_placement: Utilization greater than 100%, impossible to legalize: 88459 sites short.
-   [INFO RSZ-0038] Inserted 145390 buffers in 85554 nets.
-   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+the global route after it failed at 113% of the tracks. The layout tool's
+lines are in "Tool log excerpts", section 3.1.
 
 The same repair on release 1.7's placement put in 6,087 buffers. Table 1
 gives each run.

@@ -17,23 +17,32 @@ times, and the rest of the block stays flat at the top.
 ![Layout of malaita_rc](doc/layout.png)
 ![Layout of malaita_rc_l4, the four-lane derivative](doc/layout_l4.png)
 
-**Release 1.8** is commit ad23f43. Every project-written check now ends
-with a completion line that counts the items it judged, and the judge of
-`signoff/pending` fails a check that crashed, stopped early or skipped an
-item even where its failing item is listed. The derivative's top was laid
-out on the lane's corrected views in five runs and did not close, so
-release 1.7's top stays the released layout (run record "Release 1.8").
-No layout changed. `make signoff` on a clean clone of ad23f43, with an
-empty build folder and the lock beside it, gave **SIGNOFF PASS** under all
-four configurations (run 89): `malaita_rc_1250` and `malaita_rc` with 29
-checks passed each, `propagation_lane` with 28 and `malaita_rc_l4` with 30,
-record and lock among them, every final DEF, netlist and GDS byte for byte
-release 1.7's. The run took 128 min 39 s and ended with its own checks open
-on the eight rows of `signoff/pending` alone, nothing unlisted failing and
-every check complete. `.ci/run` passed 10 of 10 steps in 25 min 38 s on a
-clean clone of ad23f43, beside the release run.
+**Release 1.9** is commit 2a96250. It traced the runaway of the
+derivative top's design repair on global routes to nets across record
+buffer 0 (`make l4-repair-diag`) and tried placement regions and guides
+that hold the register port and the sequencer against small netlist
+changes. They held the two units within 10 um on both netlists, but none
+also kept the top's timing and routes, so the floorplan fix did not land,
+the top on the lane's corrected views did not close, and release 1.7's top
+stays the released layout (run record "Release 1.9"). No layout changed.
+`make signoff` on a clean clone of 2a96250, with an empty build folder and
+the lock beside it, gave **SIGNOFF PASS** under all four configurations
+(run 99): `malaita_rc_1250` and `malaita_rc` with 29 checks passed each,
+`propagation_lane` with 28 and `malaita_rc_l4` with 30, record and lock
+among them, every final DEF, netlist and GDS byte for byte release 1.7's.
+The run took 157 min 10 s and ended with its own checks open on the eight rows
+of `signoff/pending` alone, nothing unlisted failing and every check
+complete. `.ci/run` passed 10 of 10 steps in 26 min 50 s on a clean clone
+of 2a96250, with an empty home folder, beside the release run.
 
-Later commits change only the README, run records and the table of runs.
+Later commits change the README, the run records, the table of runs and
+the tools' log excerpts, and take the synthesis summary's pattern from the
+tools' make include in the lane's and the top's make files, which run the
+same command as before (`.ci/run` passed 10 of 10 steps on 0ea8a71 too).
+
+Release 1.8 (ad23f43) made every project-written check end with a
+completion line, which the judge of `signoff/pending` requires (run record
+"Release 1.8").
 
 Release 1.7 (78d7bad) listed every open miss in `signoff/pending`, made the
 GDS merge's checks able to fail and corrected the lane's timing views at
@@ -66,8 +75,8 @@ make signoff                                   # 1.1 and 1.0: malaita_rc_1250.li
 
 ## Targets and results
 
-Every figure comes from the release run of commit ad23f43 (run 89, run
-record "Release 1.8"), on layouts byte for byte release 1.7's. The two-lane
+Every figure comes from the release run of commit 2a96250 (run 99, run
+record "Release 1.9"), on layouts byte for byte release 1.7's. The two-lane
 figures equal release 1.4's, the lane's release 1.5's, and the derivative
 top's release 1.6's but for its setup slack by the corrected lane views. A miss marked open is a row of
 `signoff/pending`. "Sign-off" rows are from the sign-off command
@@ -117,7 +126,7 @@ test cases are locked.
 **Four-lane derivative** (`propagation_lane`, `malaita_rc_l4`): both levels
 are laid out from RTL to GDS at 900 ps and signed off, SIGNOFF PASS
 `propagation_lane` with 28 checks passed and `malaita_rc_l4` with 30 (run
-89). The outlines are frozen at 303.264 x 189.540 um and 67.824 x 68.040
+99). The outlines are frozen at 303.264 x 189.540 um and 67.824 x 68.040
 um. The top's timing by the lane's Liberty views now agrees with both
 levels timed flat at every lane port, never optimistic (+0.0 to +12.0 ps
 at SS, +0.0 to +6.9 ps at FF).
@@ -127,7 +136,7 @@ each under the own check and item that report it, with its figure, aim,
 cause and run. `make signoff` and `make l4-checks` read it: a listed miss
 is reported as open, and an unlisted miss or a row under which nothing
 failed fails the run, as does a check without its completion lines.
-Release 1.8's run ended with these rows open and nothing unlisted:
+Release 1.9's run ended with these rows open and nothing unlisted:
 
 | Row | Figure | Limit or aim |
 |---|---|---|
@@ -142,8 +151,8 @@ Release 1.8's run ended with these rows open and nothing unlisted:
 
 Detailed routing leaves no violation at any level. The causes are in the
 rows and in the run records "Release 1.6" and "Release 1.7". The rows'
-figures are those of run 79, which run 89 measured again on the same
-layouts.
+figures are those of run 79, which runs 89 and 99 measured again on the
+same layouts.
 
 Weaknesses that no check measures against a figure:
 
@@ -151,11 +160,22 @@ Weaknesses that no check measures against a figure:
   corrected views and +8.1 ps flat, into the lanes from `pass_type`, whose
   feed registers launch from the tree's deepest leaves. The top is still
   laid out on the writer's tables, up to 4.7 ps optimistic there. Laid out
-  on the corrected views it did not close in five runs: they change the
-  top's synthesis, and on the new netlist's placement the design repair on
-  global routes ran away to over 100,000 buffers (run record "Release
-  1.8", section 3). The lane's setup margin is +8.8 ps, at 75% utilization
-  after repair, which leaves little room for a change by metal on M2 to M5.
+  on the corrected views it did not close in two attempts (run records
+  "Release 1.8", section 3, and "Release 1.9", sections 3 and 4). The
+  corrected views change the top's synthesis, whose placement moves the
+  register port and the sequencer east of record buffer 0; with regions or
+  guides that hold them, the best top (run 98) began its global routes at
+  +14.1 ps with 8 congested gcells, but its repairs took it to -62.1 ps and
+  541 gcells, on paths between the register port and the sequencer 125 um
+  apart. The best top on the corrected views stays release 1.7's netlist at
+  -22.8 ps (run 85). The lane's setup margin is +8.8 ps, at 75%
+  utilization after repair, which leaves little room for a change by metal
+  on M2 to M5.
+- Derivative: the design repair on global routes spreads from some ninety
+  nets over a limit, across record buffer 0, to over 100,000 buffers on
+  nets that met their limits, by a rule inside the repair command that its
+  reports do not show (run record "Release 1.9", section 2). The flow can
+  only keep the placement from which it starts.
 - Own checks: a check judged by its exit status alone (equivalence, scan
   flush, latency, the mutant proofs) prints a completion count of 0, which
   shows only that it reached its end, and cannot be held open when it
@@ -207,6 +227,7 @@ Weaknesses that no check measures against a figure:
 | `make lane-views`, `make l4-layout` | The derivative's lane from RTL to its LEF, GDS, netlist, SPEF and Liberty at SS, TT and FF under `build/propagation_lane/` (the writer's own tables under `views/model/`, which the top's layout reads, and beside them the corrected views with their 1 ps guard band, which sign-off reads), and its top to GDS under `build/malaita_rc_l4/`. |
 | `make l4-checks` | The derivative's own checks over both levels, flat: the lane insertion that the top plans, timing and the grant loop, the top's timing by the lane's Liberty against flat timing, insertion and skew, clock slew, SLVT share, hold-delay cells, scan flush, spares, the farthest bank and each level's overflow, judged against the rows of `signoff/pending` that name them. |
 | `make mutant-proofs` | The proofs that the lane's two surviving mutants change outputs only while their valids are low (`formal/lane_mutants/`). |
+| `make l4-repair-diag` | Routes the derivative top's tree stage globally as the route stage does, lists every net over a slew, capacitance or fanout limit with its driver, loads, length and pin box, then runs the design repair (bounded by `DIAG_UTILIZATION` percent if given) and lists its first thousand buffers with their place and net, under `build/malaita_rc_l4/reports/`. |
 | `scripts/own_checks_fail.sh DIR` | Judges made-up check logs and requires each of six outcomes: listed and open, unlisted and failing, a row under which nothing failed, a listed failure followed by a crash without its completion line, a completion count that disagrees with the verdict lines, and a part that never ran. |
 | `scripts/gds_merge_fail.sh DEF PLATFORM DIR` | Requires the GDS merge to fail with its message on a platform without cell layouts and on a layout with many top cells, and to merge a good DEF twice to the same file. |
 | `scripts/bench_counter_fail.sh LANES DIR` | Builds copies of the testbench with one wrong counter value each and requires the small run to fail with the named error. |
