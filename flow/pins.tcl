@@ -61,6 +61,7 @@ foreach name $signal_ports {
 # Positions
 # ----------------------------------------------------------------------------
 # Each edge's anchor pin goes on the track nearest the middle of the edge,
+# or on the north edge nearest north_pin_centre where the settings give it,
 # and the others follow it at the edge's pitch.
 proc nearest_track {layer position} {
     set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
@@ -92,7 +93,8 @@ foreach {edge layer pitch anchor} $pin_edges {
     }
     if {$edge eq "north"} {
         set direction 1
-        set middle [nearest_track $layer [expr {$die_width / 2.0}]]
+        set centre [expr {[info exists ::north_pin_centre] ? $::north_pin_centre : $die_width / 2.0}]
+        set middle [nearest_track $layer $centre]
     } else {
         set direction -1
         set middle [nearest_track $layer [expr {$die_height / 2.0}]]

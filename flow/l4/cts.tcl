@@ -490,6 +490,125 @@ puts [format "cts: latest register at SS %.1f ps before the gates, %.1f ps after
 source [file join [file dirname [info script]] lane_clocks.tcl]
 set lane_buffers [drive_lane_clocks $lane_clocks]
 
+# ----------------------------------------------------------------------------
+# Lane feed registers
+# ----------------------------------------------------------------------------
+# A lane feed register drives the same pin of all four lanes, over some
+# 110 um of wire to both lane channels, into about 500 ps of the lane's own
+# logic at SS. On its leaf it launches among the latest registers. The feed
+# registers of a leaf take their clock from the leaf or a level above it,
+# straight or through a buffer beside them, wherever they come earliest but
+# still feed_lead_guard after the earliest register or macro, and delaying
+# the latest register by no more than feed_latest_guard, so that the skew
+# over both levels hardly grows. A level above the leaf alone comes about
+# 45 ps earlier, which can pass that bound. The lanes hold these inputs
+# for under 50 ps at FF, far less than the wire to them takes.
+estimate_parasitics -placement
+lassign [window_ends ""] low high
+set latest_before [tcl::mathfunc::max {*}[dict values [latest_below]]]
+set feed_floor [expr {$low + $feed_lead_guard}]
+puts [format "cts: lane feeds no earlier than %.1f ps at SS, latest register %.1f ps" $feed_floor $latest_before]
+
+set feed_groups {}
+foreach inst [$block getInsts] {
+    set matched 0
+    foreach pattern $lane_feed_registers {
+        if {[string match $pattern [$inst getName]]} {
+            set matched 1
+        }
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$matched && $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+        dict lappend feed_groups [[$clock_pin getNet] getName] $inst
+    }
+}
+
+proc group_arrivals {pins} {
+    set arrivals [lmap pin $pins { slow_arrival $pin }]
+    list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+set feed_index 0
+dict for {leaf_name members} $feed_groups {
+    set leaf [$block findNet $leaf_name]
+    set pins [lmap inst $members { $inst findITerm CLK }]
+    lassign [group_arrivals $pins] earliest before
+
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $feed_clock_cell] "lane_feed_clock_$feed_index"]
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block "lane_feed_clock_net_$feed_index"]
+    $buffered setSigType CLOCK
+    [$buffer findITerm Y] connect $buffered
+    global_connect
+    set buffer_input [$buffer findITerm A]
+
+    set choice [list $leaf direct $before]
+    set net [driver_input $leaf]
+    for {set level 1} {$level <= $feed_levels && $net ne "" && [clock_root $net] eq "clk"} {incr level} {
+        foreach way {direct buffered} {
+            foreach pin [concat $pins [list $buffer_input]] {
+                if {[$pin getNet] ne "NULL"} {
+                    $pin disconnect
+                }
+            }
+            if {$way eq "direct"} {
+                foreach pin $pins {
+                    $pin connect $net
+                }
+            } else {
+                $buffer_input connect $net
+                foreach pin $pins {
+                    $pin connect $buffered
+                }
+            }
+            estimate_parasitics -placement
+            lassign [group_arrivals $pins] earliest arrival
+            set latest [tcl::mathfunc::max {*}[dict values [latest_below]]]
+            set slew [expr {max([worst_slew $net], $way eq "direct" ? 0.0 : [worst_slew $buffered])}]
+            if {$earliest >= $feed_floor && $arrival < [lindex $choice 2] && $latest <= $latest_before + $feed_latest_guard
+                && $slew <= $clock_slew_target && [fanout $net] <= $clock_fanout_limit} {
+                set choice [list $net $way $arrival]
+            }
+            puts [format "cts: lane feeds of %s tried on %s %s, %.1f to %.1f ps, latest register %.1f ps, slew %.1f ps, fanout %d" \
+                $leaf_name [$net getName] $way $earliest $arrival $latest $slew [fanout $net]]
+        }
+        set net [driver_input $net]
+    }
+
+    lassign $choice net way arrival
+    foreach pin [concat $pins [list $buffer_input]] {
+        if {[$pin getNet] ne "NULL"} {
+            $pin disconnect
+        }
+    }
+    if {$way eq "direct"} {
+        foreach pin $pins {
+            $pin connect $net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffered
+    } else {
+        $buffer_input connect $net
+        foreach pin $pins {
+            $pin connect $buffered
+        }
+        lappend feed_buffers $buffer
+    }
+    estimate_parasitics -placement
+    lassign [group_arrivals $pins] earliest arrival
+    puts [format "cts: %d lane feeds of %s on %s %s, %.1f to %.1f ps at SS, were up to %.1f ps" [llength $pins] \
+        $leaf_name [$net getName] $way $earliest $arrival $before]
+    incr feed_index
+}
+
 # Timing repair may rebuild the tree's lower levels, but not these gates
 # and their feed buffers
 set fixed_outputs [lmap name [dict keys $macro_gates] { [$block findInst $name] findITerm GCLK }]

@@ -53,8 +53,10 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Both modes are loaded, so setup is repaired at the slow corner and hold at
-# the fast one in func and shift alike.
+# Both modes are loaded, so setup is repaired at the slow corner in func
+# and shift alike. Hold is repaired at both corners, because a scan input
+# into a lane can fall short at the slow one alone, where the lane's own
+# tree is slower than the top's.
 global_route -start_incremental
 
 # The placement estimate can read a tree net well under the routed slew,
@@ -79,7 +81,7 @@ puts "eco: $clock_resized clock buffers raised a size"
 
 repair_design
 repair_setup $eco_setup_margin {*}$repair_args
-set hold_left [repair_hold $eco_hold_margin $eco_setup_margin]
+set hold_left [repair_hold $eco_hold_margin $eco_setup_margin -hold_scenes [concat [corner_scenes fast] [corner_scenes slow]]]
 repair_design
 
 # Cells that the repair left alone are locked, so that legalization moves

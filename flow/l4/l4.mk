@@ -14,8 +14,8 @@ L4_SETTINGS  := flow/l4/settings.tcl
 L4_SDC       ?= constraints/func.sdc
 L4_SHIFT_SDC ?= constraints/shift.sdc
 L4_INPUT     ?= $(L4_DIR)/synth.v
-L4_LANE_VIEWS := $(L4_LANE_DIR)/propagation_lane.lef $(L4_LANE_DIR)/model/propagation_lane_ss.lib \
-                 $(L4_LANE_DIR)/model/propagation_lane_ff.lib
+L4_LANE_VIEWS := $(L4_LANE_DIR)/propagation_lane.lef $(L4_LANE_DIR)/propagation_lane_ss.lib \
+                 $(L4_LANE_DIR)/propagation_lane_ff.lib
 
 # The tools' make include gives the tree builder's options for this level in
 # L4_CTS_ARGS. The layout was closed with a bound on skew there, without
@@ -36,7 +36,7 @@ L4_COMMON := $(L4_SETTINGS) flow/common.tcl flow/hold_repair.tcl $(L4_SDC) $(L4_
 L4_RTL           := $(call listed,$(L4_RTL_LIST))
 L4_SYNTH_THREADS ?= 4
 L4_SYNTH_ENV := CORE_PERIOD=900 SYNTH_TOP=malaita_rc SYNTH_BLACKBOXES=propagation_lane \
-                SYNTH_BLOCK_LIBS=$(L4_LANE_DIR)/model/propagation_lane_ss.lib SYNTH_THREADS=$(L4_SYNTH_THREADS)
+                SYNTH_BLOCK_LIBS=$(L4_LANE_DIR)/propagation_lane_ss.lib SYNTH_THREADS=$(L4_SYNTH_THREADS)
 
 # $(1) file list, $(2) SDC, $(3) netlist, $(4) report folder
 define synthesize_l4
@@ -50,7 +50,7 @@ mkdir -p $(4)
 $(L4_SYNTH_ENV) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) units > $(4)/synth.log 2>&1
 endef
 
-$(L4_INPUT): $(L4_RTL_LIST) $(L4_RTL) constraints/func.sdc tools/synth.tcl $(L4_LANE_DIR)/model/propagation_lane_ss.lib
+$(L4_INPUT): $(L4_RTL_LIST) $(L4_RTL) constraints/func.sdc tools/synth.tcl $(L4_LANE_DIR)/propagation_lane_ss.lib
 	$(call synthesize_l4,$(L4_RTL_LIST),constraints/func.sdc,$@,$(L4_DIR)/synth)
 
 $(L4_DIR)/units/cells_by_unit.txt: $(L4_INPUT)

@@ -42,17 +42,20 @@ proc clock_tree_nets {port} {
 }
 
 # A chain of count buffers from the net's driver at (x, y) to the free
-# point nearest the pin. A lone buffer stands at that point. Of more, the
-# first stands beside the driver, so that the tree's own net stays short,
-# the last at that point, and the others on the free points nearest their
-# even shares of the way between. Returns the buffers.
+# point nearest the pin. The first stands beside the driver, so that the
+# tree's own net stays short, the last of more than one at that point, and
+# the others on the free points nearest their even shares of the way
+# between. A lone buffer that stood at the pin hung the whole wire on the
+# tree's net, which made the registers below it up to 27 ps later and left
+# lane 3 no chain within the slew limit but one 37 ps behind its target.
+# Returns the buffers.
 proc lane_chain {name pin net count x y} {
     set block [ord::get_db_block]
     lassign [free_point {*}[centre [$pin getBBox]]] pin_x pin_y
     set buffers {}
     set source $net
     for {set stage 0} {$stage < $count} {incr stage} {
-        set share [expr {$count == 1 ? 1.0 : double($stage) / ($count - 1)}]
+        set share [expr {$count == 1 ? 0.0 : double($stage) / ($count - 1)}]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::lane_clock_cell] "${name}_clock_$stage"]
         $buffer setLocation {*}[free_point [expr {round($x + $share * ($pin_x - $x))}] [expr {round($y + $share * ($pin_y - $y))}]]
         $buffer setPlacementStatus PLACED
@@ -83,8 +86,10 @@ proc lane_chain_remove {buffers} {
     }
 }
 
-proc chain_slew {net buffers} {
-    set slew [pin_slew $net]
+# The worst slew of the chain's own nets, and that of the tree net that it
+# hangs on above what the net had without it
+proc chain_slew {net buffers base} {
+    set slew [expr {[pin_slew $net] > $base + 0.05 ? [pin_slew $net] : 0.0}]
     foreach buffer $buffers {
         set slew [expr {max($slew, [pin_slew [[$buffer findITerm Y] getNet]])}]
     }
@@ -133,14 +138,19 @@ proc drive_lane_clocks {lane_clocks} {
                 lappend tried $candidate
             }
         }
+        # A chain is charged with the slew of the tree net that it hangs on
+        # only where it raises it, so that a net which other loads hold near
+        # the limit does not bar every chain from it
         set choice {}
         foreach candidate $tried {
             lassign $candidate distance net driver_x driver_y
+            estimate_parasitics -placement
+            set base [pin_slew $net]
             for {set count 1} {$count <= $lane_chain_limit} {incr count} {
                 set buffers [lane_chain $name $pin $net $count $driver_x $driver_y]
                 estimate_parasitics -placement
                 set arrival [pin_arrival $pin]
-                set slew [chain_slew $net $buffers]
+                set slew [chain_slew $net $buffers $base]
                 lane_chain_remove $buffers
                 set cost [list [expr {max(0.0, $slew - $macro_slew_limit)}] [expr {abs($arrival - $lane_target)}]]
                 if {$choice eq "" || [cheaper $cost [lindex $choice 1]]} {

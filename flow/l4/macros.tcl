@@ -88,19 +88,20 @@ puts [format "macros: %d banks placed, narrowest pair channel %.3f um" [llength 
 # ----------------------------------------------------------------------------
 # Record buffers and summary store
 # ----------------------------------------------------------------------------
-# RB0 and RB1 hang from the north edge on either side of the die's centre
-# line, pins facing the channel of the AXI reader. SB stands west of RB0
-# with its pins east, across a gap that holds the summary store's logic.
-# Their origins go down to the M4 pitch, under which the pins lie on track.
+# The three stand at full height under the north edge, at the places of the
+# settings. Their origins go down to the M4 pitch, under which the pins lie
+# on track.
 set m4_pitch [microns [[[ord::get_db_tech] findLayer M4] getPitch]]
-set centre [expr {($x0 + $x1) / 2.0}]
 set y [expr {floor(($y1 - $ram_height) / $m4_pitch + 1e-6) * $m4_pitch}]
-set rb0_x [expr {$centre - $record_channel / 2.0 - $ram_width}]
-set rb1_x [expr {$centre + $record_channel / 2.0}]
-set sb_x [expr {$rb0_x - $summary_gap - $ram_width}]
-place_macro -macro_name [lindex $records 0] -location [list $rb0_x $y] -orientation MY -exact
-place_macro -macro_name [lindex $records 1] -location [list $rb1_x $y] -orientation R0 -exact
-place_macro -macro_name [lindex $summaries 0] -location [list $sb_x $y] -orientation MY -exact
+set rams [dict create summary [lindex $summaries 0] record_0 [lindex $records 0] record_1 [lindex $records 1]]
+set roles [lsort [lmap {role x orient} $ram_places { set role }]]
+if {$roles ne [lsort [dict keys $rams]]} {
+    error "macros: ram places name $roles, expected [dict keys $rams]"
+}
+foreach {role x orient} $ram_places {
+    place_macro -macro_name [dict get $rams $role] -location [list $x $y] -orientation $orient -exact
+    puts [format "macros: %-8s %-40s %8.3f %8.3f %s" $role [dict get $rams $role] $x $y $orient]
+}
 
 # ----------------------------------------------------------------------------
 # Lanes

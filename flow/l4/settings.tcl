@@ -36,14 +36,14 @@ setting corner_libs     {slow SS fast FF}
 setting macro_masters   {fakeram7_64x256 fakeregfile_128x64}
 
 # The four lanes are one hardened block. Its abstract and its Liberty of
-# each corner come from the lane's own layout, in LANE_DIR. The layout
-# reads the model writer's tables, as release 1.6 did. Sign-off and the
-# flat checks read the corrected views beside them, which are at most a
-# few ps more pessimistic.
+# each corner come from the lane's own layout, in LANE_DIR. Every stage
+# reads the corrected, guard-banded views that sign-off and the flat checks
+# read, never the model writer's raw tables, which fell up to 4.7 ps short
+# at the pass_type inputs.
 setting lane_master     propagation_lane
 setting lane_dir        build/propagation_lane/views
 setting lane_lef        $::lane_dir/propagation_lane.lef
-setting lane_libs       [list slow $::lane_dir/model/propagation_lane_ss.lib fast $::lane_dir/model/propagation_lane_ff.lib]
+setting lane_libs       [list slow $::lane_dir/propagation_lane_ss.lib fast $::lane_dir/propagation_lane_ff.lib]
 
 # The stages read their libraries through common.tcl, which knows the
 # platform's macros alone. Once it has defined read_libraries, that proc
@@ -149,8 +149,28 @@ setting lane_places {
     g_lane[3].u_lane  233.280   70.944  R0
 }
 
-setting record_channel  30.0
-setting summary_gap     14.0
+# The three 64x256 macros by role: x of the origin in um and orientation.
+# They stand at full height under the north edge, SB at its west end with
+# its pins east to the sequencer, and RB0 and RB1 at its east end, RB1
+# flush with the core's edge, their pins facing a record channel of 30 um.
+# Between SB and RB0 lies one region of rows. Set apart along the band, as
+# in release 1.7, they cut it into four pockets, and a netlist change of
+# about a hundred cells spread the sequencer over all of them.
+#   macro      x         orient
+setting ram_places {
+    summary     2.160   MY
+    record_0  204.604   MY
+    record_1  267.854   R0
+}
+
+# Regions of the floorplan's track budget, boxes in um: the rows between SB
+# and RB0, the record channel and the crossbar's region
+#   region    x0        y0        x1        y1
+setting budget_regions {
+    main       37.410  140.984  202.604  187.380
+    channel   239.854  140.984  265.854  187.380
+    crossbar   53.984   37.760  249.280   68.944
+}
 setting pair_channel    20.0
 setting edge_gap        14.0
 setting macro_halo      2.0
@@ -166,7 +186,11 @@ setting tap_distance    25
 # enters at mid-height and its trunk runs straight east to the tree. The
 # side pins all lie above the bank stacks, whose M4 obstructions would block
 # a pin beside them. Pitches are whole multiples of the 0.048 um track pitch
-# of M4 and M5.
+# of M4 and M5. The north edge's anchor goes nearest north_pin_centre
+# instead, the middle of RB0, the record channel and RB1, so that the AXI
+# read data comes down beside the record buffers.
+setting north_pin_centre 252.854
+
 #   edge   layer  pitch  anchor
 setting pin_edges {
     north  M5     0.288  middle
@@ -267,6 +291,10 @@ setting lane_segment_lengths {946 945 945 945}
 # ----------------------------------------------------------------------------
 setting place_density   0.66
 
+# The floorplan check wants all but this share of the sequencer's
+# registers in one connected region of rows
+setting unit_stray      0.05
+
 # Registers that feed the same pin of every lane, within a budget that the
 # lanes' two channels strain. Each is put at the centre of its lane pins.
 setting lane_feed_registers {u_sequencer.pass_*}
@@ -286,9 +314,10 @@ setting strip_density   40
 # top's own cells may take, the lanes left out, so that every cell lies
 # within 20 um of a group, and one at the centre of each control unit.
 # Sites within spare_halo of a macro, spare_edge of the core's edge, in a
-# gap closed to placement or in the crossbar's strip get none. Sites are
-# chosen from free points spare_step apart until every bin of spare_bin in
-# that area lies within spare_cover of one. Those 17 um leave 3 um for a
+# gap closed to placement, in the crossbar's strip or within spare_feed_gap
+# of a lane feed register get none. Sites are chosen from free points
+# spare_step apart until every bin of spare_bin in that area lies within
+# spare_cover of one. Those 17 um leave 3 um for a
 # cell's place within its bin and the group's own spread. Kinds are named
 # in the instance.
 setting spare_bin       1.0
@@ -297,6 +326,7 @@ setting spare_cover     17.0
 setting spare_halo      2.0
 setting spare_edge      3.0
 setting spare_gap       5.0
+setting spare_feed_gap  8.0
 setting spare_row_width 4.0
 setting spare_units     {u_regs u_sequencer u_reader u_offsets}
 setting spare_tie       TIELOx1_ASAP7_75t_L
@@ -360,6 +390,15 @@ setting macro_slew_limit 62
 setting macro_leaves       5
 setting macro_levels       3
 setting clock_fanout_limit 32
+
+# A lane feed register may take its clock up to feed_levels above its leaf,
+# and come no earlier than feed_lead_guard after the earliest register or
+# macro at SS. The latest register may come feed_latest_guard later for
+# it. A buffer beside the registers, feed_clock_cell, may drive them.
+setting feed_levels       4
+setting feed_lead_guard   2
+setting feed_latest_guard 1.0
+setting feed_clock_cell   BUFx4_ASAP7_75t_L
 
 # A gate may take its clock through this buffer, which may drive the whole
 # wire from the feed's driver

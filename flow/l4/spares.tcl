@@ -35,7 +35,23 @@ foreach blockage [$block getBlockages] {
                               [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
 }
+set area_blocked $blocked
 lappend blocked $strip_box
+
+# The lanes' feed registers keep the free point that placement gave them.
+# A group on it pushed them and their repeaters aside, and cost the
+# pass_type inputs their setup margin into the lanes.
+foreach inst [$block getInsts] {
+    foreach pattern $lane_feed_registers {
+        if {[string match $pattern [$inst getName]]} {
+            lassign [$inst getLocation] x y
+            set x [expr {$x / double($dbu)}]
+            set y [expr {$y / double($dbu)}]
+            lappend blocked [list [expr {$x - $spare_feed_gap}] [expr {$y - $spare_feed_gap}] \
+                                  [expr {$x + $spare_feed_gap}] [expr {$y + $spare_feed_gap}]]
+        }
+    }
+}
 
 proc inside {x y box} {
     lassign $box x0 y0 x1 y1
@@ -104,7 +120,6 @@ foreach unit $spare_units {
 # group, and cells that later stages put anywhere in the top stay within
 # reach. The margin of spare_cover under the reach leaves room for a
 # cell's place in its bin and the group's own spread.
-set area_blocked [lrange $blocked 0 end-1]
 set bins {}
 set columns [expr {int(($core_x1 - $core_x0) / $spare_bin)}]
 set rows    [expr {int(($core_y1 - $core_y0) / $spare_bin)}]
