@@ -172,6 +172,154 @@ foreach inst [$block getInsts] {
 }
 rule keep_outs [expr {$intruders == 0}] "$intruders cells within ${macro_halo} um of a macro"
 
+# 64x256 macros at their planned places, at full height under the north
+# edge, each with its pins toward at least edge_gap of the core
+set records {}
+foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $record_master && [string match $record_pattern [$inst getName]]} {
+        lappend records [list [$inst getName] $inst]
+    }
+}
+set records [lmap entry [lsort -dictionary -index 0 $records] { lindex $entry 1 }]
+set summaries [lmap inst $macros {
+    expr {[[$inst getMaster] getName] eq $record_master && [string match $summary_pattern [$inst getName]] ? $inst : [continue]}
+}]
+set rams [dict create summary [lindex $summaries 0] record_0 [lindex $records 0] record_1 [lindex $records 1]]
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+set ram_misplaced {}
+if {[llength $records] != 2 || [llength $summaries] != 1} {
+    lappend ram_misplaced "[llength $records] record buffers and [llength $summaries] summary stores"
+}
+foreach {role x orient} $ram_places {
+    set inst [dict get $rams $role]
+    if {$inst eq ""} {
+        continue
+    }
+    set box [$inst getBBox]
+    set top [expr {([$core yMax] - [$box dy]) / $m4_pitch * $m4_pitch}]
+    if {[$box xMin] != round($x * $dbu) || [$box yMin] != $top || [$inst getOrient] ne $orient} {
+        lappend ram_misplaced [format "%s at %.3f %.3f %s" $role [microns [$box xMin]] [microns [$box yMin]] [$inst getOrient]]
+        continue
+    }
+    # Pins lie on the west edge in R0 and on the east edge in MY
+    set facing [expr {$orient eq "R0" ? [microns [$box xMin]] - $x0 : $x1 - [microns [$box xMax]]}]
+    foreach other $macros {
+        set near [$other getBBox]
+        if {$other eq $inst || [$near yMin] >= [$box yMax] || [$near yMax] <= [$box yMin]} {
+            continue
+        }
+        if {$orient eq "R0" && [$near xMax] <= [$box xMin]} {
+            set facing [expr {min($facing, [microns [expr {[$box xMin] - [$near xMax]}]])}]
+        } elseif {$orient eq "MY" && [$near xMin] >= [$box xMax]} {
+            set facing [expr {min($facing, [microns [expr {[$near xMin] - [$box xMax]}]])}]
+        }
+    }
+    if {$facing < $edge_gap - 0.01} {
+        lappend ram_misplaced [format "%s pins face %.2f um" $role $facing]
+    }
+}
+rule ram_places [expr {![llength $ram_misplaced]}] \
+    "[dict size $rams] 64x256 macros at their planned places, pins toward at least ${edge_gap} um [join $ram_misplaced {, }]"
+
+# The sequencer's registers in one connected region of rows, all but
+# unit_stray of them. The rows are cut into bins of one um by 4 rows, and a
+# bin belongs to a region when a row covers its middle outside every
+# placement blockage. Bins that share an edge are connected.
+set bin_width [expr {round(1.0 * $dbu)}]
+set bin_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set columns [expr {([$core xMax] - [$core xMin]) / $bin_width + 1}]
+set lines [expr {([$core yMax] - [$core yMin]) / $bin_height + 1}]
+set closed_boxes [lmap blockage [$block getBlockages] { $blockage getBBox }]
+array unset free
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set line0 [expr {max(0, int(ceil(([$box yMin] - [$core yMin] - $bin_height / 2.0) / $bin_height)))}]
+    set line1 [expr {int(floor(([$box yMax] - [$core yMin] - $bin_height / 2.0) / $bin_height))}]
+    set column0 [expr {max(0, int(ceil(([$box xMin] - [$core xMin] - $bin_width / 2.0) / $bin_width)))}]
+    set column1 [expr {int(floor(([$box xMax] - [$core xMin] - $bin_width / 2.0) / $bin_width))}]
+    for {set line $line0} {$line <= $line1} {incr line} {
+        set y [expr {[$core yMin] + $line * $bin_height + $bin_height / 2}]
+        for {set column $column0} {$column <= $column1} {incr column} {
+            set x [expr {[$core xMin] + $column * $bin_width + $bin_width / 2}]
+            set open 1
+            foreach closed $closed_boxes {
+                if {$x > [$closed xMin] && $x < [$closed xMax] && $y > [$closed yMin] && $y < [$closed yMax]} {
+                    set open 0
+                    break
+                }
+            }
+            if {$open} {
+                set free($column,$line) -1
+            }
+        }
+    }
+}
+set region_count 0
+foreach bin [array names free] {
+    if {$free($bin) >= 0} {
+        continue
+    }
+    set free($bin) $region_count
+    set queue [list $bin]
+    while {[llength $queue]} {
+        lassign [split [lindex $queue end] ,] column line
+        set queue [lrange $queue 0 end-1]
+        foreach {dc dl} {1 0 -1 0 0 1 0 -1} {
+            set next "[expr {$column + $dc}],[expr {$line + $dl}]"
+            if {[info exists free($next)] && $free($next) < 0} {
+                set free($next) $region_count
+                lappend queue $next
+            }
+        }
+    }
+    incr region_count
+}
+proc region_of {inst} {
+    set box [$inst getBBox]
+    set column [expr {int(([$box xCenter] - [$::core xMin]) / $::bin_width)}]
+    set line [expr {int(([$box yCenter] - [$::core yMin]) / $::bin_height)}]
+    foreach {dc dl} {0 0 1 0 -1 0 0 1 0 -1 1 1 -1 -1 1 -1 -1 1} {
+        set bin "[expr {$column + $dc}],[expr {$line + $dl}]"
+        if {[info exists ::free($bin)]} {
+            return $::free($bin)
+        }
+    }
+    return none
+}
+set sequencer_regions {}
+foreach inst [$block getInsts] {
+    if {[string match "u_sequencer.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+        dict incr sequencer_regions [region_of $inst]
+    }
+}
+set held [lsort -integer -decreasing [dict values $sequencer_regions]]
+set registers [tcl::mathop::+ 0 {*}$held]
+set largest [expr {[llength $held] ? [lindex $held 0] : 0}]
+set stray [expr {$registers - $largest}]
+set counts [lsort -integer -decreasing -stride 2 -index 1 $sequencer_regions]
+rule sequencer_region [expr {$registers > 0 && $stray <= $unit_stray * $registers && ![dict exists $sequencer_regions none]}] \
+    [format "%d of %d registers of u_sequencer in one region of rows, %d outside it against at most %.0f%% (%d of %d regions: %s)" \
+        $largest $registers $stray [expr {100 * $unit_stray}] [dict size $sequencer_regions] $region_count \
+        [join [lmap {region count} $counts { format "%s in %s" $count $region }] {, }]]
+
+# Nets over a limit on the first global route that cross a macro, where
+# repair cannot buffer them, from the route stage's report
+set limits_report $build_dir/reports/first_route_limits.txt
+if {![file exists $limits_report]} {
+    rule limit_crossings 0 "no report of the first global route in $limits_report"
+} else {
+    set channel [open $limits_report]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^first_route_limits: (\d+) nets over a limit, (\d+) crossing a macro$} $text -> over crossing]} {
+        rule limit_crossings 0 "no summary line in $limits_report"
+    } else {
+        set examples [lrange [regexp -all -inline -line {^net \S+ crosses (?!no macro)\S+} $text] 0 2]
+        rule limit_crossings [expr {$crossing == 0}] \
+            "$crossing of $over nets over a limit on the first global route cross a macro [join $examples {, }]"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Pin map
 # ----------------------------------------------------------------------------
@@ -268,7 +416,7 @@ foreach {edge layer pitch anchor} $pin_edges {
     set pins [expr {[dict exists $placed $edge] ? [dict get $placed $edge] : {}}]
     if {$edge eq "north"} {
         set pins [lsort -integer -increasing -index 1 $pins]
-        set middle [expr {[$die xMax] / 2.0}]
+        set middle [expr {[info exists north_pin_centre] ? round($north_pin_centre * $dbu) : [$die xMax] / 2.0}]
     } else {
         set pins [lsort -integer -decreasing -index 1 $pins]
         set middle [expr {[$die yMax] / 2.0}]

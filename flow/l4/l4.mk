@@ -94,7 +94,8 @@ $(L4_DIR)/7_scan_stitch.odb $(L4_DIR)/placed.def &: flow/l4/scan_stitch.tcl $(L4
 $(L4_DIR)/8_cts.odb: flow/l4/cts.tcl flow/l4/lane_clocks.tcl flow/l4/free_point.tcl $(L4_DIR)/7_scan_stitch.odb $(L4_COMMON)
 	$(call l4_stage,$<,$@)
 
-$(L4_DIR)/10_route.odb $(L4_DIR)/route.spef &: flow/l4/route.tcl $(L4_DIR)/8_cts.odb $(L4_COMMON)
+$(L4_DIR)/10_route.odb $(L4_DIR)/route.spef $(L4_DIR)/reports/first_route_limits.txt &: flow/l4/route.tcl \
+        flow/l4/route_limits.tcl $(L4_DIR)/8_cts.odb $(L4_COMMON)
 	$(call l4_stage,$<,$(L4_DIR)/10_route.odb)
 
 $(L4_DIR)/10_1_eco.odb $(L4_DIR)/eco.spef &: flow/l4/eco.tcl $(L4_DIR)/10_route.odb $(L4_DIR)/route.spef $(L4_COMMON)
@@ -126,8 +127,28 @@ $(L4_ENV) STAGE=$(2) CORNER_LIBS="$(4)" $(L4_PNR) $(1) > $(L4_DIR)/reports/$(3).
 exit $$status
 endef
 
-l4-check-floorplan: $(L4_DIR)/7_scan_stitch.odb
+l4-check-floorplan: $(L4_DIR)/7_scan_stitch.odb $(L4_DIR)/reports/first_route_limits.txt
 	$(call l4_check,flow/l4/check_floorplan.tcl,7_scan_stitch,check_floorplan,slow SS fast FF)
+
+# Release 1.7's floorplan with the netlist that synthesis gives on the
+# corrected views: the floorplan check must fail its rules on the
+# sequencer's region and on the nets that cross a macro. The first global
+# route stands in for the route stage, whose repair ran away there.
+L4_FLOORPLAN_1_7 := $(L4_DIR)_floorplan_1_7
+L4_FLOORPLAN_1_7_ENV := $(L4_ENV) FLOW_SETTINGS=flow/l4/settings_release_1_7.tcl BUILD_DIR=$(L4_FLOORPLAN_1_7)
+
+l4-floorplan-fail: $(L4_INPUT) flow/l4/settings_release_1_7.tcl
+	$(MAKE) --no-print-directory $(L4_FLOORPLAN_1_7)/8_cts.odb L4_DIR=$(L4_FLOORPLAN_1_7) \
+	    L4_SETTINGS=flow/l4/settings_release_1_7.tcl L4_INPUT=$(L4_INPUT)
+	$(L4_FLOORPLAN_1_7_ENV) $(L4_PNR) flow/l4/first_route.tcl > $(L4_FLOORPLAN_1_7)/logs/first_route.log 2>&1 \
+	    || { tail -20 $(L4_FLOORPLAN_1_7)/logs/first_route.log; exit 1; }
+	$(L4_FLOORPLAN_1_7_ENV) STAGE=7_scan_stitch CORNER_LIBS="slow SS fast FF" $(L4_PNR) flow/l4/check_floorplan.tcl \
+	    > $(L4_FLOORPLAN_1_7)/reports/check_floorplan.txt 2>&1 && status=0 || status=$$?; \
+	grep -h '^FAIL\|^check_floorplan: ' $(L4_FLOORPLAN_1_7)/reports/check_floorplan.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL sequencer_region' $(L4_FLOORPLAN_1_7)/reports/check_floorplan.txt \
+	    || ! grep -q '^FAIL limit_crossings' $(L4_FLOORPLAN_1_7)/reports/check_floorplan.txt; then \
+	    echo "l4-floorplan-fail: the floorplan check did not fail both rules on release 1.7's floorplan (exit $$status)"; exit 1; fi; \
+	echo "l4-floorplan-fail: the floorplan check failed both rules on release 1.7's floorplan, as it must"
 
 l4-layout-gate: $(L4_DIR)/11_final.odb
 	$(call l4_check,flow/gate.tcl,11_final,gate,slow SS fast FF)
@@ -141,7 +162,7 @@ l4-place: $(L4_DIR)/placed.def
 l4-route: $(L4_DIR)/10_route.odb
 l4-layout: $(L4_DIR)/final.gds
 
-.PHONY: l4-synth l4-units l4-place l4-route l4-layout l4-check-floorplan l4-layout-gate
+.PHONY: l4-synth l4-units l4-place l4-route l4-layout l4-check-floorplan l4-floorplan-fail l4-layout-gate
 
 # Every accumulate loop in one cycle with no exception, on the top's
 # layout, where the banks stand

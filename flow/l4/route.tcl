@@ -31,6 +31,11 @@ estimate_parasitics -global_routing
 report_stage 9_global_route congested_gcells [count_markers $congestion {^violation type}]
 
 # ----------------------------------------------------------------------------
+# Limits on the first global route
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] route_limits.tcl]
+
+# ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
 global_route -start_incremental

@@ -52,6 +52,15 @@ l4-repair-diag: $(L4_DIR)/8_cts.odb
 
 .PHONY: l4-repair-diag
 
+# The floorplan's track budget: nets across each region's edges against
+# the tracks that cross them, on the scan stitch stage
+l4-region-budget: $(L4_DIR)/7_scan_stitch.odb
+	$(L4_ENV) STAGE=7_scan_stitch CORNER_LIBS="slow SS" $(L4_PNR) scripts/l4/region_budget.tcl \
+	    > $(L4_DIR)/reports/region_budget.txt 2>&1 || { tail -20 $(L4_DIR)/reports/region_budget.txt; exit 1; }
+	grep -h '^region_budget: \|^complete, ' $(L4_DIR)/reports/region_budget.txt
+
+.PHONY: l4-region-budget
+
 l4-records: doc/layout_l4.png runs/placement_units_l4.png runs/l4_paths.txt
 
 .PHONY: l4-records
