@@ -130,8 +130,11 @@ set kind_cells {}
 set depths {}
 dict for {name entry} $hold_cells {
     lassign $entry input output level
+    # A port's pin names no cell of its own, and the timer answers with the
+    # cells on its net, so a cell that a port drives starts a chain
     set driver [wire_driver $input]
-    if {$driver ne "" && [dict exists $hold_cells [get_full_name [get_cells -of_objects $driver]]]} {
+    if {$driver ne "" && ![llength [get_ports -quiet [get_full_name $driver]]]
+        && [dict exists $hold_cells [get_full_name [get_cells -of_objects $driver]]]} {
         continue
     }
     incr chains
