@@ -270,3 +270,33 @@ covered as the last column gives, in the run records "Release 1.5" to
                    writer's setup tables there fall up to 4.7 ps short of its   timing counts the top's port budgets from the top's own
                    own session's path search.                                   reference register (specification, section 15.9).
    ====== ======== ============================================================ ============================================================ ===================================================
+
+The top's floorplan was drawn again in release 1.10, after the design
+repair on global routes ran away in releases 1.8 and 1.9 on a netlist
+about a hundred cells from release 1.7's. The items of table 9 are the
+failing cases of that change. Each is covered as the last column gives, in
+the run record "Release 1.10".
+
+.. table:: Table 9. Items of the derivative's floorplan in release 1.10
+
+   =====  ========  ============================================================  ============================================================  ===================================================
+   Id     Severity  Failing case                                                  Fix                                                           Covered by
+   =====  ========  ============================================================  ============================================================  ===================================================
+   DR-21  serious   The 64x256 macros cut the north band into four pockets        SB stands at the band's west end and RB0 and RB1 at its east  make l4-check-floorplan (sequencer_region,
+                    joined only over macros. On the netlist synthesized on the    end around their record channel, so that one region of rows   limit_crossings), and make l4-floorplan-fail on
+                    corrected views the sequencer spread over all four, 73 nets   holds the sequencer, the register port and the AXI reader     release 1.7's floorplan: five regions and 89
+                    crossed RB0 on detours of five times their half-perimeter,    (specification, section 15.4).                                crossing nets.
+                    and the repair put in 114,028 buffers.
+   DR-22  serious   Arrangements that stack the macros or add a strip under them  The height budget of section 15.4 leaves 36.78 um for the     Table 32 of the specification and the route stage's
+                    have no height. Banks, lanes and macros take 148.44 of the    crossbar's region and the strip, so the floorplan is drawn    overflow on the three inputs of the run record.
+                    core's 185.22 um.                                             in the band's width.
+   DR-23  medium    A floorplan rule judged by the outcome, such as the repair's  A rule of the floorplan check judges the floorplan before     The check on the released top and on the three
+                    buffer count or the final slack, refuses a top that signs     repair: the units' regions of rows and the nets over a limit  inputs of section 2 of the run record.
+                    off and passes one whose next netlist runs away.              on the first global route.
+   DR-24  serious   Relative criteria pass a fragile floorplan. Release 1.9's     The check's two rules are absolute, and the floorplan is      The table of section 2 of the run record, with
+                    regions held the units within 10 um of one point on both      judged on three inputs: release 1.7's netlist, the one        every grant and bank loop read at the tree stage.
+                    netlists, while the layout lost the grant loops or the        synthesized on the corrected views and one synthesized at
+                    routes.                                                       890 ps.
+   DR-25  medium    Pins published for a floorplan that is not released send the  The integration notes and the hand-off LEF change only with   The integration notes, section 11, and make handoff
+                    chip's integrator to the wrong AXI pins.                      the released top, and give the largest move of any pin.       on the release run.
+   =====  ========  ============================================================  ============================================================  ===================================================

@@ -472,6 +472,14 @@ block, LANES giving 4. Its outline is 303.264 x 189.540 um, with the pins on
 the same edges and in the same order. Inside, the four lanes are one
 hardened block placed four times, so the chip sees one flat cell.
 
+Release 1.10 drew the derivative's floorplan again, with the record
+buffers at the east end of the north band. The 323 AXI pins on the north
+edge keep their order and pitch but now run from x = 206.508 to 299.244
+um, over the record buffers, each 101.232 um east of its place on release
+1.9's top. That is the largest move of any pin. The side pins keep their
+places. The hand-off LEF and the pin map in
+build/malaita_rc_l4/reports/pin_map.txt give the places.
+
 ``make handoff`` also writes the derivative's views of table 9 under
 build/malaita_rc_l4/handoff/malaita_rc_l4/.
 
@@ -497,6 +505,6 @@ name the two-lane netlist's register pins, so they are not written for the
 derivative. The lane's Liberty views carry the corrected tables and the 1
 ps guard band of the Malaita-RC specification, section 15.9, and the top's
 timing by them agrees with both levels timed flat at every lane port,
-never optimistic and at most 12.0 ps pessimistic. The aims that the
+never optimistic and at most 21.1 ps pessimistic at SS. The aims that the
 derivative's own checks still miss are listed in signoff/pending, each
 with its figure and cause.

@@ -1608,22 +1608,114 @@ lane at its full outline.
 ---------------
 
 The derivative keeps the north-to-south data flow of section 11.2, drawn for
-four lanes. The record buffers and the summary store hang from the north
-edge under the AXI pins. The four lanes stand in a band under them, from
-y = 70.944 um, with their record pins facing north and their update and
-take pins facing south to the crossbar. Lanes 0 and 2 are mirrored, so
-that their west pins face those of lanes 1 and 3 across channels of 13.4
-and 13.8 um, which carry the configuration and pass wires, the clock and
-the chain hops. Lanes 1 and 2 stand 0.504 um apart. The six registers that
-drive ``pass_*`` are placed midway between the lanes' pins, because the
-lanes leave them 200 ps. The crossbar lies at the
-centre between the bank stacks, about (151, 54) um, and the farthest bank
-stands 146 um from it, against about 140 um planned. The banks stand as facing pairs along the south edge and in the lower
-corners, with their loops in the pair channels. The offset unit stands
-east. Lanes route their signals on M2 to M5, so that the top crosses them
-on M6 and M7, and their M5 straps meet the top's M6 straps. The flow and the
-floorplan check take the outline, the macro and lane places, the pins, the
-spare grid and the chain plan from each level's settings file.
+four lanes. The banks stand as facing pairs along the south edge and in
+the lower corners, with their loops in the pair channels. The crossbar lies
+at the centre between the bank stacks, about (151, 54) um. The farthest
+bank's pins stood 146 um from the mean place of the crossbar's cells in
+release 1.7, against about 140 um planned, and stand 156 um from it on this
+floorplan, where 63 of the crossbar's registers sit in the north band
+beside the sequencer; the banks have not moved. The four lanes
+stand in a band above it, from y = 70.944 um, with their record pins facing
+north and their update and take pins facing south to the crossbar. Lanes 0
+and 2 are mirrored, so that their west pins face those of lanes 1 and 3
+across channels of 13.4 and 13.8 um, which carry the configuration and pass
+wires, the clock and the chain hops. Lanes 1 and 2 stand 0.504 um apart.
+Lanes route their signals on M2 to M5, so that the top crosses them on M6
+and M7, and their M5 straps meet the top's M6 straps. The three 64x256
+macros stand at full height in the north band above the lanes. The places
+are given in table 31.
+
+.. table:: Table 31. Places of the derivative's macros and lanes
+
+   ======================  ====================  ======  ==========================================
+   Item                    Origin                Orient  Pins toward
+   ======================  ====================  ======  ==========================================
+   SB                      (2.160, 140.544) um   MY      east, the main region
+   RB0                     (204.604, 140.544)    MY      east, the record channel
+   RB1                     (267.854, 140.544)    R0      west, the record channel
+   lane 0                  (2.184, 70.944)       MY      north to SB and the main region
+   lane 1                  (83.376, 70.944)      R0      north to the main region
+   lane 2                  (151.704, 70.944)     MY      north to the main region
+   lane 3                  (233.280, 70.944)     R0      north to the record channel and RB1
+   banks 0 to 15           as in the settings    MY, R0  each pair's channel
+   ======================  ====================  ======  ==========================================
+
+The height leaves the band no room. Of the core's 185.22 um the bank rows
+take 33.6 um, the lanes 68.04 um and the 64x256 macros 46.8 um, which
+leaves 36.78 um for the crossbar's region and the 1.56 um strip between the
+lanes and the macros. The crossbar stays under the lanes' south pins, and
+moving the upper corner bank pairs would free only about 8 um at the ends,
+so the macros stay in the band and the floorplan is drawn in its width.
+Release 1.7 set SB, RB0 and RB1 apart along the band, which cut it into
+four pockets joined only over macros that carry no rows. Its sequencer
+spread over all four, and a netlist change of about a hundred cells sent
+73 of its nets across RB0 on detours of five times their half-perimeter,
+where the design repair on global routes ran away.
+
+SB now stands at the west end of the band with its pins east, and RB0 and
+RB1 stand together at the east end, RB1 flush with the core's edge, their
+pins facing a record channel of 30 um between them. Between SB and RB0 lies
+one region of rows, 165.2 um wide and 46.4 um high. It holds the sequencer,
+which reads SB, the register port, the offset unit's queues, the record
+logic of lanes 0 to 2 and the AXI reader's requests. The record channel,
+26 um of rows, holds the record buffers' write and read logic, lane 3's
+records and the reader's write data. The AXI pins lie over RB0, the
+channel and RB1, centred on them, so that the read data comes down beside
+the record buffers. The six registers that drive ``pass_*`` are placed
+midway between the lanes' pins, in the main region above lanes 1 and 2,
+because the lanes leave them 200 ps. On the layout of run 110 the main
+region holds 657 of the sequencer's 674 registers, whose other 17 capture
+the crossbar's debug port beside it, 607 of the register port's 621 and
+1,094 of the offset unit's 1,222, and the channel 242 of the reader's 424
+and 133 of the record logic's 541.
+
+The record wires enter each lane's north edge on M5, 99 to a lane. Lane 0's
+record pins lie at x = 22.0 to 50.2 um, under SB and the main region's west
+end, lane 1's at 103.2 to 131.4 um and lane 2's at 171.5 to 199.7 um under
+the main region, and lane 3's at 253.1 to 281.3 um under the channel and
+RB1. Over a region's edge a net crosses on the layers that run across it,
+and beside a macro only on those that the macro leaves free, M6 and M7.
+Table 32 gives the nets that leave each region against the tracks across
+its edge, less the global route's adjustments, on the layout of run 110
+(``make l4-region-budget``).
+A net that ends at the pins of a macro facing the region counts at its
+edge.
+
+.. table:: Table 32. Nets across the region edges and their tracks
+
+   ==================  ========  ============  ===========  ======  ========================
+   Region, edge        Length    Nets at edge  Nets beyond  Tracks  Layers beyond the edge
+   ==================  ========  ============  ===========  ======  ========================
+   main, west (SB)     46.4 um   343           152          666     M6 over SB
+   main, east (RB0)    46.4 um   10            766          666     M6 over RB0
+   main, south         165.2 um  271           379          2,532   M7 over the lanes, M3
+                                                                    and M5 in their channel
+   channel, west       46.4 um   357           766          666     M6 over RB0
+   channel, east       46.4 um   542           265          666     M6 over RB1
+   channel, south      26.0 um   45            13           325     M7 over lane 3
+   crossbar, west      31.2 um   12            422          438     M6 over bank 1
+   crossbar, east      31.2 um   17            391          438     M6 over bank 14
+   crossbar, north     195.3 um  763           348          3,416   M7 over the lanes
+   crossbar, south     195.3 um  682           560          8,261   M3, M5 and M7
+   ==================  ========  ============  ===========  ======  ========================
+
+The 766 nets between the main region and the record channel outnumber the
+652 M6 tracks over RB0, so some of them pass over the lanes below it, where
+M6 gives about 950 more tracks. The crossbar region's side edges are nearly
+as full, since the corner bank stacks leave only M6 across them, and the
+wires to the corner banks also run through the pair channels below. Every
+other edge has at least twice as many tracks as nets beyond it.
+
+The floorplan check takes the outline, the macro and lane places, the
+pins, the spare grid and the chain plan from each level's settings file. At
+the top it also holds the floorplan's two aims absolutely. At least 95% of
+the sequencer's registers must lie in one connected region of rows, and no
+signal net over a slew, capacitance or fanout limit on the first global
+route may cross a macro, where no repair buffer can stand. Clock nets are
+left to the tree's own repair. Release 1.7's floorplan fails both with the
+netlist that synthesis gives on the corrected views: its sequencer's
+registers stood in five regions, 314 of 674 in the largest, and all 89
+nets over a limit crossed a macro (``make l4-floorplan-fail``).
 
 The lane's pins are listed in table 28.
 
@@ -1677,8 +1769,8 @@ its M6 straps meet the lanes' M5 straps through a macro grid.
 Each level holds spare groups of table 22 with a complete group within 20
 um of every cell and a spare map. The lane's 9 groups are 0.93% of its
 cells. The top's groups cover the area that its own cells may take, with
-the lanes and macros left out, and one stands at each control unit: 70
-groups of 1,120 cells, 1.64% of the top's cells, since 1% would leave parts
+the lanes and macros left out, and one stands at each control unit: 67
+groups of 1,072 cells, 1.58% of the top's cells, since 1% would leave parts
 of that area beyond 20 um.
 
 The model's bank-level estimate at four lanes is 71,275 rerun cycles on
@@ -1716,9 +1808,10 @@ ps at FF, the error of a table read between its indices at the slew and
 load that the top gives, which one table an arc cannot hold. That largest
 figure, rounded up, is the guard band of 1 ps on every constraint,
 clock-to-output and feedthrough arc at each corner: constraints and late
-delays rise by it, early delays fall by it. The top's layout reads the
-writer's own tables, and its sign-off and the flat checks read the
-corrected views. For the comparison, flat timing counts the top's port
+delays rise by it, early delays fall by it. The top's synthesis, every
+stage of its layout, its sign-off and the flat checks read the corrected
+views, and the writer's own tables serve only as the correction's input.
+For the comparison, flat timing counts the top's port
 budgets from the register that the top's own timing takes as the mean
 clock arrival, since flat the lanes' registers move the mean and picked a
 lane register 3.2 ps later at FF.

@@ -36,20 +36,20 @@ malaita_rc_1250,wire_length_um,571223
 malaita_rc_l4,bench_lanes,4
 malaita_rc_l4,bench_rerun_cycles,72218
 malaita_rc_l4,bench_stall_cycles,35507
-malaita_rc_l4,cell_area_um2,9601.19
-malaita_rc_l4,core_area_um2,55370.4
+malaita_rc_l4,cell_area_um2,9517.28
+malaita_rc_l4,core_area_um2,51529.7
 malaita_rc_l4,die_area_um2,57480.7
 malaita_rc_l4,excepted_endpoints,538
 malaita_rc_l4,exceptions,11
-malaita_rc_l4,hold_slack_ns,0.004283
+malaita_rc_l4,hold_slack_ns,0.005754
 malaita_rc_l4,max_delays_ns,0.9
 malaita_rc_l4,period_ns,0.9
-malaita_rc_l4,power_mw,145.374
+malaita_rc_l4,power_mw,145.772
 malaita_rc_l4,rerun_cycles_times_lanes,288872
-malaita_rc_l4,setup_slack_ns,0.010764
-malaita_rc_l4,synth_cells,41999
-malaita_rc_l4,timed_endpoints,58004
-malaita_rc_l4,wire_length_um,703891
+malaita_rc_l4,setup_slack_ns,0.04305
+malaita_rc_l4,synth_cells,42105
+malaita_rc_l4,timed_endpoints,57986
+malaita_rc_l4,wire_length_um,694118
 propagation_lane,bench_lanes,4
 propagation_lane,bench_rerun_cycles,72218
 propagation_lane,bench_stall_cycles,35507

@@ -17,28 +17,25 @@ times, and the rest of the block stays flat at the top.
 ![Layout of malaita_rc](doc/layout.png)
 ![Layout of malaita_rc_l4, the four-lane derivative](doc/layout_l4.png)
 
-**Release 1.9** is commit 2a96250. It traced the runaway of the
-derivative top's design repair on global routes to nets across record
-buffer 0 (`make l4-repair-diag`) and tried placement regions and guides
-that hold the register port and the sequencer against small netlist
-changes. They held the two units within 10 um on both netlists, but none
-also kept the top's timing and routes, so the floorplan fix did not land,
-the top on the lane's corrected views did not close, and release 1.7's top
-stays the released layout (run record "Release 1.9"). No layout changed.
-`make signoff` on a clean clone of 2a96250, with an empty build folder and
-the lock beside it, gave **SIGNOFF PASS** under all four configurations
-(run 99): `malaita_rc_1250` and `malaita_rc` with 29 checks passed each,
-`propagation_lane` with 28 and `malaita_rc_l4` with 30, record and lock
-among them, every final DEF, netlist and GDS byte for byte release 1.7's.
-The run took 157 min 10 s and ended with its own checks open on the eight rows
-of `signoff/pending` alone, nothing unlisted failing and every check
-complete. `.ci/run` passed 10 of 10 steps in 26 min 50 s on a clean clone
-of 2a96250, with an empty home folder, beside the release run.
+**Release 1.10** draws the derivative top's floorplan again: the summary
+store at the west end of the north band and the two record buffers at its
+east end round their record channel, so that one region of rows holds the
+sequencer, the register port and the AXI reader. On that floorplan the top
+is laid out, at every stage, on the lane's corrected timing views, which
+releases 1.8 and 1.9 attempted without closing, and it becomes the released
+top. The AXI pins move 101.232 um east over the record buffers, in the same
+order; no other pin moves. The floorplan check gains rules on the macros'
+places, on the sequencer's region of rows and on nets over a limit that
+cross a macro, each seen to fail on release 1.7's floorplan (run record
+"Release 1.10"). No function, RTL, `LANES`, outline, grade, limit or
+testbench changed, and the two-lane block and the lane keep their layouts.
+The top's figures below are those of run 112, which laid it out with this
+flow and gave SIGNOFF PASS under `malaita_rc_l4` with its figures recorded;
+the release run on a clean clone follows.
 
-Later commits change the README, the run records, the table of runs and
-the tools' log excerpts, and take the synthesis summary's pattern from the
-tools' make include in the lane's and the top's make files, which run the
-same command as before (`.ci/run` passed 10 of 10 steps on 0ea8a71 too).
+Release 1.9 (2a96250) traced the runaway of the derivative top's design
+repair on global routes to nets across record buffer 0 and tried placement
+regions and guides, which did not land (run record "Release 1.9").
 
 Release 1.8 (ad23f43) made every project-written check end with a
 completion line, which the judge of `signoff/pending` requires (run record
@@ -75,39 +72,38 @@ make signoff                                   # 1.1 and 1.0: malaita_rc_1250.li
 
 ## Targets and results
 
-Every figure comes from the release run of commit 2a96250 (run 99, run
-record "Release 1.9"), on layouts byte for byte release 1.7's. The two-lane
-figures equal release 1.4's, the lane's release 1.5's, and the derivative
-top's release 1.6's but for its setup slack by the corrected lane views. A miss marked open is a row of
+The two-lane figures come from release 1.9's run (run 99) and equal
+release 1.4's, the lane's release 1.5's, and the derivative top's come
+from run 112 (run record "Release 1.10"). A miss marked open is a row of
 `signoff/pending`. "Sign-off" rows are from the sign-off command
 under the configuration named; the others name the project's own check, the
 flow or the testbench run.
 
 | Target | Limit | 1.25 GHz grade (800 ps) | 1.11 GHz grade (900 ps) | Four-lane derivative (900 ps) | Source |
 |---|---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), functional mode | 800 ps / 900 ps | setup +56.1 ps (SS), hold +5.7 ps (FF) | setup +156.1 ps (SS), hold +5.7 ps (FF) | lane setup +8.8 ps, hold +9.7 ps; top +10.8 / +4.3 ps by the lane's corrected Liberty; both levels flat +8.1 ps (SS) / +6.1 ps (FF), the views never optimistic against them (`make l4-flat-timing`) | sign-off |
-| Scan shift, 5 ns on both clocks in phase | 5 ns | setup +122.1 ps (SS, `rst_n` to `m_axi_rready` within one core period), hold +5.7 ps (FF) | setup +222.1 ps, hold +5.7 ps | top setup +64.8 ps, hold +4.3 ps; lane +2,939.9 / +9.7 ps | sign-off |
+| Core clock at SS (0.63 V, 100 C), functional mode | 800 ps / 900 ps | setup +56.1 ps (SS), hold +5.7 ps (FF) | setup +156.1 ps (SS), hold +5.7 ps (FF) | lane setup +8.8 ps, hold +9.7 ps; top +43.1 / +5.8 ps by the lane's corrected Liberty; both levels flat +26.8 ps (SS), the views never optimistic against them (`make l4-flat-timing`) | sign-off |
+| Scan shift, 5 ns on both clocks in phase | 5 ns | setup +122.1 ps (SS, `rst_n` to `m_axi_rready` within one core period), hold +5.7 ps (FF) | setup +222.1 ps, hold +5.7 ps | top setup +107.7 ps, hold +5.8 ps; lane +2,939.9 / +9.7 ps | sign-off |
 | Two-lane RTL against release 1.4 | equal | proved both ways (`make revision-equivalence`) | same RTL | not applicable | project's equivalence run |
-| Power on the reference workload at TT | 150 mW / 135 mW; derivative 12.1 uJ per window | 130.1 mW (macros 90.7 mW, an estimate) | 122.6 mW (macros 87.2 mW) | 145.4 mW (lanes 4 x 5.8 mW), 9.45 uJ per window against 12.1 uJ | sign-off |
-| Spare cells | about 1% of cells, a complete group within about 20 um | 1,344 cells in 84 groups (1.6%), 164.3 um2, all free; 18.8 um at most | same | top 1,120 cells in 70 groups (1.64%, open), 18.0 um at most; lane 198 in 9 groups (0.93%), 15.5 um at most (`make l4-spares`) | `make spare-reach` |
-| Placed timing at SS before the tree | within about 5% of 800 ps | +45.3 ps at global placement |  | top +57.1 ps, lane +29.3 ps at global placement | flow |
-| Global routing overflow | none | 7 gcells after the first route, 3 after its repair (open) |  | top 16 gcells, lane 8, after repair (open) | `make route-overflow`, `make l4-route-overflow` |
-| Accumulate loop in one cycle, no exception | 800 ps | worst bank 1 at +68.6 ps at SS and +374.5 ps at FF (flow timing), all 16 pass |  | worst bank 3 at +80.6 ps at SS and +428.9 ps at FF (bank 12), all 16 pass (`make l4-bank-loop`) | `make bank-loop` |
-| Hold-delay cells | at their causes, none on an accumulate loop; aim 1,922 or fewer | 1,186 (556 at macro inputs), none on a loop |  | top 1,388, lane 1,300 each copy, 6,588 in all against an aim of 2,200 or fewer (open), none on a loop (`make l4-hold-cells`) | `make records` |
+| Power on the reference workload at TT | 150 mW / 135 mW; derivative 12.1 uJ per window | 130.1 mW (macros 90.7 mW, an estimate) | 122.6 mW (macros 87.2 mW) | 145.8 mW (lanes 4 x 5.8 mW), 9.47 uJ per window against 12.1 uJ | sign-off |
+| Spare cells | about 1% of cells, a complete group within about 20 um | 1,344 cells in 84 groups (1.6%), 164.3 um2, all free; 18.8 um at most | same | top 1,072 cells in 67 groups (1.58%, open), 17.7 um at most; lane 198 in 9 groups (0.93%), 15.5 um at most (`make l4-spares`) | `make spare-reach` |
+| Placed timing at SS before the tree | within about 5% of 800 ps | +45.3 ps at global placement |  | top +54.9 ps, lane +29.3 ps at global placement | flow |
+| Global routing overflow | none | 7 gcells after the first route, 3 after its repair (open) |  | top 10 gcells, lane 8, after repair (open) | `make route-overflow`, `make l4-route-overflow` |
+| Accumulate loop in one cycle, no exception | 800 ps | worst bank 1 at +68.6 ps at SS and +374.5 ps at FF (flow timing), all 16 pass |  | worst bank 14 at +93.6 ps at SS and +427.9 ps at FF, all 16 pass (`make l4-bank-loop`) | `make bank-loop` |
+| Hold-delay cells | at their causes, none on an accumulate loop; aim 1,922 or fewer | 1,186 (556 at macro inputs), none on a loop |  | top 1,489, lane 1,300 each copy, 6,689 in all against an aim of 2,200 or fewer (open), 2 on bank 14's loop (open) (`make l4-hold-cells`) | `make records` |
 | Rerun cycles x lanes, reference workload | at most 320,000 | 99,859 x 2 = 199,718 | same | 72,218 x 4 = 288,872 (at most 80,000 cycles) | testbench run `workload` |
 | Record-buffer read to accumulator write | at most 22 cycles | 15 (B record), 19 (P record) | same | 15 (B record), 19 (P record) | `make latency` |
-| Clock insertion / skew, macros included | 380 ps / 60 ps at SS; aim 54 ps of skew | 271.4 / 50.4 ps at SS, 165.5 / 33.1 ps at FF | same tree | 347.1 / 56.9 ps at SS (aims 340 / 54 ps open), 213.6 / 40.0 ps at FF over both levels (`make l4-clock-report`) | `make clock-report` |
-| Clock-path slew, SS and FF, both modes | 75 ps; aim 67 ps | 59.2 ps at SS, 51.0 ps at FF | same tree | 64.8 ps at SS, 56.6 ps at FF over both levels (`make l4-clock-slew`) | `make clock-slew` |
+| Clock insertion / skew, macros included | 380 ps / 60 ps at SS; aim 54 ps of skew | 271.4 / 50.4 ps at SS, 165.5 / 33.1 ps at FF | same tree | 341.7 / 56.7 ps at SS (aims 340 / 54 ps open), 212.8 / 40.9 ps at FF over both levels (`make l4-clock-report`) | `make clock-report` |
+| Clock-path slew, SS and FF, both modes | 75 ps; aim 67 ps | 59.2 ps at SS, 51.0 ps at FF | same tree | 61.1 ps at SS, 55.5 ps at FF over both levels (`make l4-clock-slew`) | `make clock-slew` |
 | Data slew, fanout, capacitance, port budgets | specification's limits | all pass | all pass | all pass at each level | sign-off |
-| SLVT share of cells | at most 32% | 13.6% of 85,928 | same | 14.0% of 155,270 over both levels (`make l4-vt-share`) | `make vt-share` |
+| SLVT share of cells | at most 32% | 13.6% of 85,928 | same | 15.6% of 154,660 over both levels (`make l4-vt-share`) | `make vt-share` |
 | Outline, frozen | 1.6:1, at most 34,140 um2 | 233.712 x 146.070 um (1.600:1), 34,138 um2 | same | 303.264 x 189.540 um (1.600:1), 57,481 um2; lane 67.824 x 68.040 um | sign-off, `make check-floorplan` |
 | Starting utilization | 62% (band 60% to 64%) | 62.3% (68.7% after scan, spares, taps and buffers) | same | 62.0% at each level | `make check-floorplan` |
-| Pin sides and pin map | AXI north, streams east, the rest west | all pins on their planned edge, layer, order and pitch | same | all pins on their planned edge, layer, order and pitch (`make l4-check-floorplan`) | `make check-floorplan` |
-| Scan | 16 balanced chains | 16 chains with the spare flops, 1 lockup latch beside its launching flop | same | 16 chains of 1,571 to 1,572 flops, each through one lane segment (`make l4-scan-flush`) | `make scan-flush` |
+| Pin sides and pin map | AXI north, streams east, the rest west | all pins on their planned edge, layer, order and pitch | same | all pins on their planned edge, layer, order and pitch, the AXI pins over the record buffers (`make l4-check-floorplan`) | `make check-floorplan` |
+| Scan | 16 balanced chains | 16 chains with the spare flops, 1 lockup latch beside its launching flop | same | 16 chains of 1,570 to 1,571 flops, each through one lane segment (`make l4-scan-flush`) | `make scan-flush` |
 | Routing layers, router violations | M1 to M7 signals, 0 | M2 to M7, 0 | same | top M2 to M7, lane M2 to M5, 0 | flow, sign-off |
 | Static IR drop per rail | at most 3% | VDD 0.70%, VSS 0.60% (estimates: macro power assumed) | VDD 0.67%, VSS 0.57% | top 0.68% (limit 2%), lane 0.17% (limit 1%) | sign-off |
 | DRC, LVS | stock-block rules | 0 violations beyond stock-block rules, LVS clean | same | 0 beyond stock-block rules, LVS clean, each level | sign-off |
-| Synthesized cells | about 83,000 (estimate; LANES set to come nearest) | 71,428 (85,928 placed with scan, spares, tree, taps and buffers) | same | lane 17,197, top 41,999 (109,581 over all levels) | sign-off |
+| Synthesized cells | about 83,000 (estimate; LANES set to come nearest) | 71,428 (85,928 placed with scan, spares, tree, taps and buffers) | same | lane 17,197, top 42,105 (109,687 over all levels) | sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% / 98.1%; 30 of 30 and 20 of 20 | same | lane 100% / 97.4%, 29 of 30 and 19 of 20 (two survivors proved to change no qualified output); top 99.0% / 98.1%, 30 of 30 and 20 of 20 | sign-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (record among them) | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS: lane 28 checks passed, top 30 passed (record and levels among them) | sign-off |
 
@@ -125,57 +121,60 @@ test cases are locked.
 
 **Four-lane derivative** (`propagation_lane`, `malaita_rc_l4`): both levels
 are laid out from RTL to GDS at 900 ps and signed off, SIGNOFF PASS
-`propagation_lane` with 28 checks passed and `malaita_rc_l4` with 30 (run
-99). The outlines are frozen at 303.264 x 189.540 um and 67.824 x 68.040
-um. The top's timing by the lane's Liberty views now agrees with both
-levels timed flat at every lane port, never optimistic (+0.0 to +12.0 ps
-at SS, +0.0 to +6.9 ps at FF).
+`propagation_lane` with 28 checks passed (run 99) and `malaita_rc_l4` with
+28 and its figures recorded (run 112). The outlines are frozen at 303.264 x 189.540 um and 67.824 x 68.040
+um. Since release 1.10 the top is synthesized and laid out on the lane's
+corrected timing views, on a floorplan whose north band holds one region
+of rows between the summary store and the record buffers, and its timing
+by those views agrees with both levels timed flat at every lane port,
+never optimistic (+0.0 to +21.1 ps at SS, run 112).
 
 **Open items** are listed in [`signoff/pending`](signoff/pending), one row
 each under the own check and item that report it, with its figure, aim,
 cause and run. `make signoff` and `make l4-checks` read it: a listed miss
 is reported as open, and an unlisted miss or a row under which nothing
 failed fails the run, as does a check without its completion lines.
-Release 1.9's run ended with these rows open and nothing unlisted:
+Run 112's own checks of the derivative ended with these rows open and nothing unlisted:
 
 | Row | Figure | Limit or aim |
 |---|---|---|
-| `l4-flat-timing.grant_split` | grant inputs up to 249.8 ps inside the capturing lane, one path 566.1 ps at the top; every grant path +33.1 ps or more flat at SS | 225 and 533 ps |
-| `l4-hold-cells.hold_cells_aim` | 6,588 hold-delay cells over both levels, none on a loop | 2,200 or fewer |
-| `l4-clock-report.clock_aim` | insertion 347.1 ps, skew 56.9 ps over both levels at SS | 340 and 54 ps (limits 380 and 60 ps met) |
-| `l4-bank-reach.bank_reach_aim` | farthest bank 146.0 um from the crossbar | 140 um |
-| `l4-spares.spare_share_aim` | top's spares 1.64% of its cells (lane 0.93%) | about 1%, judged at 1.2% |
-| `l4-route-overflow.top_overflow_aim` | 16 gcells overflowed after global routing's repair | none |
+| `l4-flat-timing.grant_split` | grant inputs up to 267.4 ps inside the capturing lane; every top share within 533 ps; every grant path +66.9 ps or more flat at SS | 225 and 533 ps |
+| `l4-hold-cells.hold_cells_aim` | 6,689 hold-delay cells over both levels | 2,200 or fewer |
+| `l4-hold-cells.hold_cells` | 2 hold-delay cells on bank 14's accumulate loop, which keeps +93.6 ps at SS | none on a loop |
+| `l4-clock-report.clock_aim` | insertion 341.7 ps, skew 56.7 ps over both levels at SS | 340 and 54 ps (limits 380 and 60 ps met) |
+| `l4-bank-reach.bank_reach_aim` | farthest bank 156.1 um from the crossbar's centre (the banks have not moved; 63 crossbar registers now stand in the north band) | 140 um |
+| `l4-spares.spare_share_aim` | top's spares 1.58% of its cells (lane 0.93%) | about 1%, judged at 1.2% |
+| `l4-route-overflow.top_overflow_aim` | 10 gcells overflowed after global routing's repair | none |
 | `l4-route-overflow.lane_overflow_aim` | 8 gcells overflowed after global routing's repair | none |
 | `route-overflow.overflow_aim` | two-lane block: 3 gcells overflowed after global routing's repair | none |
 
 Detailed routing leaves no violation at any level. The causes are in the
-rows and in the run records "Release 1.6" and "Release 1.7". The rows'
-figures are those of run 79, which runs 89 and 99 measured again on the
-same layouts.
+rows and in the run records "Release 1.6", "Release 1.7" and "Release
+1.10". The top's rows have the figures of run 112; the lane's and the
+two-lane block's keep those of run 79. Against release 1.7's top, the
+hold-delay cells rose by 101, the bank reach by 10.1 um and the grant
+inputs' largest share inside a lane by 17.6 ps, and two hold cells stand
+on a loop, for the reasons in the rows.
 
 Weaknesses that no check measures against a figure:
 
-- Derivative: the top's setup margin is +10.8 ps at SS by the lane's
-  corrected views and +8.1 ps flat, into the lanes from `pass_type`, whose
-  feed registers launch from the tree's deepest leaves. The top is still
-  laid out on the writer's tables, up to 4.7 ps optimistic there. Laid out
-  on the corrected views it did not close in two attempts (run records
-  "Release 1.8", section 3, and "Release 1.9", sections 3 and 4). The
-  corrected views change the top's synthesis, whose placement moves the
-  register port and the sequencer east of record buffer 0; with regions or
-  guides that hold them, the best top (run 98) began its global routes at
-  +14.1 ps with 8 congested gcells, but its repairs took it to -62.1 ps and
-  541 gcells, on paths between the register port and the sequencer 125 um
-  apart. The best top on the corrected views stays release 1.7's netlist at
-  -22.8 ps (run 85). The lane's setup margin is +8.8 ps, at 75%
-  utilization after repair, which leaves little room for a change by metal
-  on M2 to M5.
-- Derivative: the design repair on global routes spreads from some ninety
-  nets over a limit, across record buffer 0, to over 100,000 buffers on
-  nets that met their limits, by a rule inside the repair command that its
-  reports do not show (run record "Release 1.9", section 2). The flow can
-  only keep the placement from which it starts.
+- Derivative: the top's floorplan was judged on three inputs (run record
+  "Release 1.10", section 3), and only the released netlist was routed.
+  Laid out on it, release 1.7's netlist ends its repair on global routes
+  with 68 congested gcells, over the route stage's 30, and two nets over a
+  limit across lanes 2 and 3, and a netlist synthesized at 890 ps with
+  7,830 repair buffers and 11.2 ps short. Between the main region and the
+  record channel 766 nets outnumber the 652 M6 tracks over record buffer 0
+  and pass partly over the lanes. The lane's setup margin is +8.8 ps, at
+  75% utilization after repair, which leaves little room for a change by
+  metal on M2 to M5.
+- Derivative: the design repair on global routes spread, on release 1.7's
+  floorplan with the netlist synthesized on the corrected views, from some
+  ninety nets over a limit across record buffer 0 to over 100,000 buffers,
+  by a rule inside the repair command that its reports do not show (run
+  record "Release 1.9", section 2). The new floorplan keeps those nets off
+  the macros, and the floorplan check fails any layout with such a net,
+  but the rule itself is not known.
 - Own checks: a check judged by its exit status alone (equivalence, scan
   flush, latency, the mutant proofs) prints a completion count of 0, which
   shows only that it reached its end, and cannot be held open when it
@@ -224,9 +223,11 @@ Weaknesses that no check measures against a figure:
 | `make revision-equivalence` | The proof that the two-lane block's `rtl/` equals release 1.4's, both ways. |
 | `make synth`, `make layout` | Synthesis, then the layout stages to GDS under `build/malaita_rc/`. |
 | `make signoff` | Rebuilds the two-lane layout from a clean checkout to GDS at 800 ps and runs the sign-off command under both grades' configurations and the project's own checks, then `make signoff-l4`: the lane to its views and its sign-off, the derivative's top to GDS and its sign-off, and the derivative's own checks. It judges every own check against `signoff/pending` and ends with one line of each configuration's verdict and the own checks' state; it fails only on what that list does not hold. |
-| `make lane-views`, `make l4-layout` | The derivative's lane from RTL to its LEF, GDS, netlist, SPEF and Liberty at SS, TT and FF under `build/propagation_lane/` (the writer's own tables under `views/model/`, which the top's layout reads, and beside them the corrected views with their 1 ps guard band, which sign-off reads), and its top to GDS under `build/malaita_rc_l4/`. |
+| `make lane-views`, `make l4-layout` | The derivative's lane from RTL to its LEF, GDS, netlist, SPEF and Liberty at SS, TT and FF under `build/propagation_lane/` (the writer's own tables under `views/model/`, the input of the correction, and beside them the corrected views with their 1 ps guard band, which the top's synthesis, layout and sign-off read), and its top to GDS under `build/malaita_rc_l4/`. |
 | `make l4-checks` | The derivative's own checks over both levels, flat: the lane insertion that the top plans, timing and the grant loop, the top's timing by the lane's Liberty against flat timing, insertion and skew, clock slew, SLVT share, hold-delay cells, scan flush, spares, the farthest bank and each level's overflow, judged against the rows of `signoff/pending` that name them. |
 | `make mutant-proofs` | The proofs that the lane's two surviving mutants change outputs only while their valids are low (`formal/lane_mutants/`). |
+| `make l4-floorplan-fail` | Lays out the netlist synthesized on the corrected views on release 1.7's floorplan to its first global route, under `build/malaita_rc_l4_floorplan_1_7/`, and requires the floorplan check to fail its rules on the sequencer's region of rows and on nets over a limit that cross a macro. |
+| `make l4-region-budget` | Prints, for each region of the top's track budget and each of its edges, the nets that leave it and the tracks that cross the edge. |
 | `make l4-repair-diag` | Routes the derivative top's tree stage globally as the route stage does, lists every net over a slew, capacitance or fanout limit with its driver, loads, length and pin box, then runs the design repair (bounded by `DIAG_UTILIZATION` percent if given) and lists its first thousand buffers with their place and net, under `build/malaita_rc_l4/reports/`. |
 | `scripts/own_checks_fail.sh DIR` | Judges made-up check logs and requires each of six outcomes: listed and open, unlisted and failing, a row under which nothing failed, a listed failure followed by a crash without its completion line, a completion count that disagrees with the verdict lines, and a part that never ran. |
 | `scripts/gds_merge_fail.sh DEF PLATFORM DIR` | Requires the GDS merge to fail with its message on a platform without cell layouts and on a layout with many top cells, and to merge a good DEF twice to the same file. |
