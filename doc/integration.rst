@@ -505,6 +505,6 @@ name the two-lane netlist's register pins, so they are not written for the
 derivative. The lane's Liberty views carry the corrected tables and the 1
 ps guard band of the Malaita-RC specification, section 15.9, and the top's
 timing by them agrees with both levels timed flat at every lane port,
-never optimistic and at most 21.1 ps pessimistic at SS. The aims that the
+never optimistic and at most 21.1 ps pessimistic at SS and 7.0 ps at FF. The aims that the
 derivative's own checks still miss are listed in signoff/pending, each
 with its figure and cause.

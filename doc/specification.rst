@@ -1657,9 +1657,10 @@ RB1 stand together at the east end, RB1 flush with the core's edge, their
 pins facing a record channel of 30 um between them. Between SB and RB0 lies
 one region of rows, 165.2 um wide and 46.4 um high. It holds the sequencer,
 which reads SB, the register port, the offset unit's queues, the record
-logic of lanes 0 to 2 and the AXI reader's requests. The record channel,
-26 um of rows, holds the record buffers' write and read logic, lane 3's
-records and the reader's write data. The AXI pins lie over RB0, the
+logic's per-lane counters and the AXI reader's requests. The record
+channel, 26 um of rows, holds the reader's beat-data registers, which
+write both record buffers, and about half of the record logic's 256
+output registers, which their read ports load. The AXI pins lie over RB0, the
 channel and RB1, centred on them, so that the read data comes down beside
 the record buffers. The six registers that drive ``pass_*`` are placed
 midway between the lanes' pins, in the main region above lanes 1 and 2,

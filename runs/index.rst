@@ -195,6 +195,33 @@ RTL.
        the sequencer
    99  make signoff, release 1.9 2a96250  SIGNOFF PASS       +56.1         0     +5.7        --     0     13,037 Release 1.9
        (two-lane; lane, top)
+   100 top, arrangement A,       d439312  global route       +39.8         0     +4.6        17    --      9,648 Release 1.10
+       corrected netlist
+   101 top, arrangement B,       d439312  GDS                +39.3         0     +6.0         6     0      9,645 Release 1.10
+       corrected netlist
+   102 top, arrangement C,       d439312  GDS                +37.2         0     +6.1        12     0      9,723 Release 1.10
+       corrected netlist
+   103 top, release 1.7's        d439312  global route       -48.6     -1466    -17.2        44    --      9,225 Release 1.10
+       floorplan, corrected
+   104 top, arrangement B,       d439312  global route       +19.7         0     +4.0        18    --      9,594 Release 1.10
+       release 1.7's netlist
+   105 top, arrangement C,       d439312  global route        -2.4        -2     +4.2         8    --      9,579 Release 1.10
+       release 1.7's netlist
+   106 top, arrangement C,       d439312  global route       +44.4         0     +4.1        51    --      9,537 Release 1.10
+       netlist at 890 ps
+   107 top, arrangement D,       d439312  global route       +20.3         0     +4.0         8    --      9,549 Release 1.10
+       corrected netlist
+   108 top, arrangement D,       d439312  global route       +19.7         0     +4.0        68    --      9,486 Release 1.10
+       release 1.7's netlist
+   109 top, arrangement D,       d439312  global route       -11.2       -12     +4.1        13    --      9,666 Release 1.10
+       netlist at 890 ps
+   110 make l4-layout and own    d439312  GDS                +34.8         0     +6.3         8     0      9,560 Release 1.10
+       checks, arrangement D
+   111 make l4-floorplan-fail    d439312  first route           --        --       --        --    --         -- Release 1.10
+   112 top from the tree stage,  d439312  SIGNOFF PASS       +32.0         0     +6.0        10     0      9,649 Release 1.10
+       own checks, --record
+   113 make signoff, 1.10        c5fa206  SIGNOFF PASS       +56.1         0     +5.7        --     0     13,037 Release 1.10
+       (two-lane; lane, top)
    === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
 
 \* Synthesis's own estimate with ideal clocks, before any layout repair. Run
@@ -291,3 +318,15 @@ Run 97 placed the corrected netlist with both boxes held, up to the scan
 stitch stage, for the floorplan check's region rules. Run 99 gave SIGNOFF PASS under
 all four configurations, on release 1.7's layouts byte for byte, and ended
 with the own checks open on signoff/pending's eight rows alone.
+Runs 100 to 110 and 112 are tops on the floorplans of the run record
+"Release 1.10", sections 2 and 3, on a copy of release 1.9's build with
+commit d439312 and the working tree that became commits cfcba10 to
+c5fa206; runs 100 to 109 ran at four threads. Runs 100 and 103 to 109 stop
+at the repaired global routes and give their figures there, run 103 those
+of its first global route, whose repair had run away in release 1.9. Run
+110 laid out arrangement D with the flow and ran the own checks, which
+read 75.1 ps of skew over both levels. Run 111 is ``make
+l4-floorplan-fail``. Run 112 laid the top out again from the tree stage,
+with the lane clock chains that start beside their tree net, ran the own
+checks and gave SIGNOFF PASS under ``malaita_rc_l4`` with ``--record``.
+Run 113 is the release run.

@@ -17,21 +17,32 @@ times, and the rest of the block stays flat at the top.
 ![Layout of malaita_rc](doc/layout.png)
 ![Layout of malaita_rc_l4, the four-lane derivative](doc/layout_l4.png)
 
-**Release 1.10** draws the derivative top's floorplan again: the summary
-store at the west end of the north band and the two record buffers at its
-east end round their record channel, so that one region of rows holds the
-sequencer, the register port and the AXI reader. On that floorplan the top
-is laid out, at every stage, on the lane's corrected timing views, which
-releases 1.8 and 1.9 attempted without closing, and it becomes the released
-top. The AXI pins move 101.232 um east over the record buffers, in the same
-order; no other pin moves. The floorplan check gains rules on the macros'
-places, on the sequencer's region of rows and on nets over a limit that
-cross a macro, each seen to fail on release 1.7's floorplan (run record
-"Release 1.10"). No function, RTL, `LANES`, outline, grade, limit or
-testbench changed, and the two-lane block and the lane keep their layouts.
-The top's figures below are those of run 112, which laid it out with this
-flow and gave SIGNOFF PASS under `malaita_rc_l4` with its figures recorded;
-the release run on a clean clone follows.
+**Release 1.10** is commit c5fa206. It draws the derivative top's floorplan
+again: the summary store at the west end of the north band and the two
+record buffers at its east end round their record channel, so that one
+region of rows holds the sequencer, the register port and the AXI reader.
+On that floorplan the top is laid out, at every stage, on the lane's
+corrected timing views, which releases 1.8 and 1.9 attempted without
+closing, and it becomes the released top. The AXI pins move 101.232 um
+east over the record buffers, in the same order; no other pin moves. The
+floorplan check gains rules on the macros' places, on the sequencer's
+region of rows and on nets over a limit that cross a macro, each seen to
+fail on release 1.7's floorplan (run record "Release 1.10"). No function,
+RTL, `LANES`, outline, grade, limit or testbench changed, and the two-lane
+block and the lane keep their final DEF, netlist and GDS byte for byte.
+`make signoff` on a clean clone of c5fa206, with an empty build folder and
+the lock beside it, gave **SIGNOFF PASS** under all four configurations
+(run 113): `malaita_rc_1250` and `malaita_rc` with 29 checks passed each,
+`propagation_lane` with 28 and `malaita_rc_l4` with 30, record and lock
+among them. The run took 156 min 28 s and ended with its own checks open
+on the nine rows of `signoff/pending` alone, nothing unlisted failing and
+every check complete. `.ci/run` passed 10 of 10 steps in 24 min 59 s on a
+clean clone of c5fa206, with an empty home folder, beside the release run.
+
+Later commits change the README, the run record "Release 1.10", the table
+of runs, the layout and unit pictures, the path excerpts, the
+specification's account of the record channel and the integration notes'
+agreement figure at FF.
 
 Release 1.9 (2a96250) traced the runaway of the derivative top's design
 repair on global routes to nets across record buffer 0 and tried placement
@@ -72,16 +83,16 @@ make signoff                                   # 1.1 and 1.0: malaita_rc_1250.li
 
 ## Targets and results
 
-The two-lane figures come from release 1.9's run (run 99) and equal
-release 1.4's, the lane's release 1.5's, and the derivative top's come
-from run 112 (run record "Release 1.10"). A miss marked open is a row of
+Every figure comes from the release run of commit c5fa206 (run 113, run
+record "Release 1.10"). The two-lane figures equal release 1.4's, the
+lane's release 1.5's, and the derivative top's are new in release 1.10. A miss marked open is a row of
 `signoff/pending`. "Sign-off" rows are from the sign-off command
 under the configuration named; the others name the project's own check, the
 flow or the testbench run.
 
 | Target | Limit | 1.25 GHz grade (800 ps) | 1.11 GHz grade (900 ps) | Four-lane derivative (900 ps) | Source |
 |---|---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), functional mode | 800 ps / 900 ps | setup +56.1 ps (SS), hold +5.7 ps (FF) | setup +156.1 ps (SS), hold +5.7 ps (FF) | lane setup +8.8 ps, hold +9.7 ps; top +43.1 / +5.8 ps by the lane's corrected Liberty; both levels flat +26.8 ps (SS), the views never optimistic against them (`make l4-flat-timing`) | sign-off |
+| Core clock at SS (0.63 V, 100 C), functional mode | 800 ps / 900 ps | setup +56.1 ps (SS), hold +5.7 ps (FF) | setup +156.1 ps (SS), hold +5.7 ps (FF) | lane setup +8.8 ps, hold +9.7 ps; top +43.1 / +5.8 ps by the lane's corrected Liberty; both levels flat +26.8 ps (SS) / +6.1 ps (FF), the views never optimistic against them (`make l4-flat-timing`) | sign-off |
 | Scan shift, 5 ns on both clocks in phase | 5 ns | setup +122.1 ps (SS, `rst_n` to `m_axi_rready` within one core period), hold +5.7 ps (FF) | setup +222.1 ps, hold +5.7 ps | top setup +107.7 ps, hold +5.8 ps; lane +2,939.9 / +9.7 ps | sign-off |
 | Two-lane RTL against release 1.4 | equal | proved both ways (`make revision-equivalence`) | same RTL | not applicable | project's equivalence run |
 | Power on the reference workload at TT | 150 mW / 135 mW; derivative 12.1 uJ per window | 130.1 mW (macros 90.7 mW, an estimate) | 122.6 mW (macros 87.2 mW) | 145.8 mW (lanes 4 x 5.8 mW), 9.47 uJ per window against 12.1 uJ | sign-off |
@@ -121,20 +132,20 @@ test cases are locked.
 
 **Four-lane derivative** (`propagation_lane`, `malaita_rc_l4`): both levels
 are laid out from RTL to GDS at 900 ps and signed off, SIGNOFF PASS
-`propagation_lane` with 28 checks passed (run 99) and `malaita_rc_l4` with
-28 and its figures recorded (run 112). The outlines are frozen at 303.264 x 189.540 um and 67.824 x 68.040
+`propagation_lane` with 28 checks passed and `malaita_rc_l4` with 30 (run
+113). The outlines are frozen at 303.264 x 189.540 um and 67.824 x 68.040
 um. Since release 1.10 the top is synthesized and laid out on the lane's
 corrected timing views, on a floorplan whose north band holds one region
 of rows between the summary store and the record buffers, and its timing
 by those views agrees with both levels timed flat at every lane port,
-never optimistic (+0.0 to +21.1 ps at SS, run 112).
+never optimistic (+0.0 to +21.1 ps at SS, +0.0 to +7.0 ps at FF).
 
 **Open items** are listed in [`signoff/pending`](signoff/pending), one row
 each under the own check and item that report it, with its figure, aim,
 cause and run. `make signoff` and `make l4-checks` read it: a listed miss
 is reported as open, and an unlisted miss or a row under which nothing
 failed fails the run, as does a check without its completion lines.
-Run 112's own checks of the derivative ended with these rows open and nothing unlisted:
+Release 1.10's run ended with these rows open and nothing unlisted:
 
 | Row | Figure | Limit or aim |
 |---|---|---|
@@ -150,8 +161,8 @@ Run 112's own checks of the derivative ended with these rows open and nothing un
 
 Detailed routing leaves no violation at any level. The causes are in the
 rows and in the run records "Release 1.6", "Release 1.7" and "Release
-1.10". The top's rows have the figures of run 112; the lane's and the
-two-lane block's keep those of run 79. Against release 1.7's top, the
+1.10". The top's rows have the figures of run 112, which run 113 measured
+again; the lane's and the two-lane block's keep those of run 79. Against release 1.7's top, the
 hold-delay cells rose by 101, the bank reach by 10.1 um and the grant
 inputs' largest share inside a lane by 17.6 ps, and two hold cells stand
 on a loop, for the reasons in the rows.
