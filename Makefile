@@ -164,13 +164,15 @@ $(OUT)/equivalence/passed: $(ROUTED_NETLIST) $(SYNTH_NETLIST)
 # ============================================================================
 # The two-lane block's RTL is held equal to release 1.4's across later
 # changes. The release's rtl/ is taken from its commit (and patched, where a
-# release carried its change as patches) and synthesized, and that netlist is
-# proved against the present rtl/ as the reference. The present rtl/'s own
-# netlist is then proved against the release RTL, so the proof holds both
-# ways. With REVISION_SWAP="INSTANCE CELL" one cell of a copy of the release
-# netlist is swapped first, and the proof must then fail.
+# release carried its change as patches), the later mends of REVISION_MENDS
+# are applied from this checkout, and the result is synthesized. That netlist
+# is proved against the present rtl/ as the reference. The present rtl/'s own
+# netlist is then proved against the patched release RTL, so the proof holds
+# both ways. With REVISION_SWAP="INSTANCE CELL" one cell of a copy of the
+# release netlist is swapped first, and the proof must then fail.
 REVISION_COMMIT  := b72dfd5
 REVISION_PATCHES :=
+REVISION_MENDS   := formal/revision/register_port_mend.patch
 REVISION_DIR     := $(BUILD)/revision
 REVISION_SOURCE  := $(REVISION_DIR)/source
 REVISION_LIST    := $(REVISION_DIR)/files.f
@@ -193,11 +195,13 @@ $(REVISION_DIR)/commit: FORCE
 	    { rm -f $@.new; echo "commit $(REVISION_COMMIT) is not in this checkout (a full clone is needed)"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(REVISION_LIST): $(REVISION_DIR)/commit
+$(REVISION_LIST): $(REVISION_DIR)/commit $(REVISION_MENDS)
 	rm -rf $(REVISION_SOURCE) && mkdir -p $(REVISION_SOURCE)
 	git archive $$(cat $<) rtl $(REVISION_PATCHES) | tar -x -C $(REVISION_SOURCE)
 	$(foreach patch,$(REVISION_PATCHES),\
 	    patch -s -d $(REVISION_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch < $(REVISION_SOURCE)/$(patch);)
+	$(foreach patch,$(REVISION_MENDS),\
+	    patch -s -d $(REVISION_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch < $(patch);)
 	sed -e 's|^rtl/|$(REVISION_SOURCE)/rtl/|' $(REVISION_SOURCE)/rtl/files.f > $@
 
 $(REVISION_NETLIST): $(REVISION_LIST) constraints/func.sdc tools/synth.tcl tools/tools.mk

@@ -708,7 +708,10 @@ Release 1.3 draws ID[15:0] from a pair of tie cells per bit, so that a
 revision costs metal alone (section 14.2), and adds GOP_MAX as a change by
 metal on that base (section 14.4). Release 1.4 folds that change into the
 RTL, so that the layout built from it carries revision 2 in its base layers
-and keeps every spare free for a later change.
+and keeps every spare free for a later change. Release 1.11 mends two faults
+that tests showed. The core holds its run results through a core reset
+(section 10.4), and a DBG_ADDR write is ignored while a taken readback waits
+to be launched (Malaita-RC interface, section 6.2). The revision stays 2.
 
 10  Clocks, resets and scan
 ===========================
@@ -823,6 +826,9 @@ before the synchronizer has cleared. The NoC port's AXI interface and the final-
 share rst_n, so no beat or stream word of an interrupted run survives a core
 reset. The contents of the banks are not cleared by a reset, because each run
 clears them at its start. The core's copy of the configuration resets to 0.
+The core's run results (cycle count, stall count and error flag) and its
+debug data have no reset and hold while rst_n is low, so they stay as the
+run or the readback left them until the next START or readback.
 
 ``hresetn`` is the fabric reset and is synchronous to hclk. It resets the
 fabric registers directly at the first hclk edge at which it is low, so
@@ -869,9 +875,13 @@ the lengths are set by the crossings.
 * The core's ready flag falls at the first clk edge of a core reset and stays
   low for the whole reset. 16 clk cycles (14.4 ns at 900 ps, 12.8 ns at
   800 ps) span at least five hclk edges, so the fabric's two-flop synchronizer
-  always sees the flag low, and the fabric's second check of it before
-  reporting DONE sees it as well. An aborted run is therefore not reported as
-  done.
+  always sees the flag low. A reset that meets a run in flight drops the
+  acknowledge on the same edge, and the fabric checks the ready flag once
+  more after the acknowledge has fallen, so an aborted run is never reported
+  as done. A reset after the run's end can reach the fabric before or after
+  that check. The fabric then either sets ABORTED or takes the run results
+  and sets DONE, and ERROR if it applies, because the core holds the results
+  through the reset.
 * The fabric in reset flag rises at the first hclk edge of a fabric reset,
   together with the fall of the start request. 8 hclk cycles (20 ns) are about
   22 clk cycles at 900 ps and 25 at 800 ps, far longer than the three that the
@@ -1493,7 +1503,8 @@ list: ``rtl/config/lanes_2.sv`` for the two-lane block, which is the default,
 and ``rtl/config/lanes_4.sv`` for the derivative. The lane is instantiated
 with no parameter override. The lane declares four scan chain segments
 (section 15.6), tied low until stitching. The two-lane block's RTL is
-proved equal to release 1.4's across both changes.
+proved equal to release 1.4's across both changes, with release 1.11's mend
+(section 9.4) applied to release 1.4's RTL.
 
 The testbench runs at four lanes with its data checks unchanged, since it
 reads ``LANES`` from its register and the accumulator results do not depend

@@ -431,10 +431,9 @@ module ahb_regs #(
   logic          dbg_valid_next;
   logic [16:0]   dbg_address_next;
 
-  // The address may change whenever no request is out, because the core
-  // captures it only on a rising request. The request itself waits until the
-  // ack of the previous readback has fallen.
-  assign dbg_taken      = write_dbg_addr & handshake_idle & ~dbg_request;
+  // A readback is outstanding from the taken write until its data is
+  // captured, including the time it waits for the previous ack to fall.
+  assign dbg_taken      = write_dbg_addr & handshake_idle & ~dbg_queued & ~dbg_request;
   assign dbg_launch     = dbg_queued & ~dbg_ack_sync;
   assign dbg_capture    = dbg_request & dbg_ack_sync;
   assign dbg_valid_next = (dbg_valid & ~dbg_taken) | dbg_capture;

@@ -213,6 +213,33 @@ module sequencer #(
   assign running = run_state != RUN_IDLE;
 
   // ==========================================================================
+  // Run results
+  // ==========================================================================
+
+  // These have no reset and hold while rst_n is low. The fabric takes them
+  // a few hclk cycles after the run's end, and a core reset in that time
+  // must not change them. A START clears them.
+  logic geometry_bad;
+
+  assign geometry_bad = run_state == RUN_GEOMETRY && (config_bad || blocks_sum > 12'd2048);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (run_state == RUN_IDLE && start) begin
+        run_error    <= 1'b0;
+        run_cycles   <= 32'd0;
+        stall_cycles <= 32'd0;
+      end else if (run_state != RUN_IDLE) begin
+        run_cycles   <= run_cycles + 32'd1;
+        stall_cycles <= stall_cycles + 32'(dispatch_stall);
+        if (axi_error || geometry_bad) begin
+          run_error <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
 
@@ -220,9 +247,6 @@ module sequencer #(
     if (!rst_n) begin
       run_state     <= RUN_IDLE;
       run_done      <= 1'b0;
-      run_error     <= 1'b0;
-      run_cycles    <= 32'd0;
-      stall_cycles  <= 32'd0;
       run_sequence  <= 8'd0;
       fetch_valid   <= 1'b0;
       sb_rd_en      <= 1'b0;
@@ -241,15 +265,6 @@ module sequencer #(
       pass_go     <= 1'b0;
       score_pipe  <= {score_pipe[0], sb_rd_en};
       quiet_q     <= quiet;
-
-      // Counters
-      if (run_state != RUN_IDLE) begin
-        run_cycles   <= run_cycles + 32'd1;
-        stall_cycles <= stall_cycles + 32'(dispatch_stall);
-        if (axi_error) begin
-          run_error <= 1'b1;
-        end
-      end
 
       // Drain: three quiet samples in a row, since the first one may still
       // describe the cycle before the wait began.
@@ -277,17 +292,13 @@ module sequencer #(
       case (run_state)
         RUN_IDLE: begin
           if (start) begin
-            run_state    <= RUN_GEOMETRY;
-            run_error    <= 1'b0;
-            run_cycles   <= 32'd0;
-            stall_cycles <= 32'd0;
+            run_state <= RUN_GEOMETRY;
           end
         end
 
         // B = W * H by repeated addition, stopping once past 2048 blocks
         RUN_GEOMETRY: begin
-          if (config_bad || blocks_sum > 12'd2048) begin
-            run_error <= 1'b1;
+          if (geometry_bad) begin
             run_state <= RUN_DONE;
           end else if (rows_left == 11'd0) begin
             fetch_valid <= 1'b1;
