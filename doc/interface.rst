@@ -100,7 +100,9 @@ up to 64 beats, one chunk per record buffer, and the bursts of a chunk are
 issued only after a buffer is free for it. Every beat therefore has room, and
 RREADY is 1 whenever the core is out of reset. At most two chunks (eight
 bursts) are outstanding, and the reader may work up to one frame ahead of the
-lanes. A run with an invalid configuration reads nothing.
+lanes. The summaries and the records of each frame are read in ascending
+address order, modulo 2^32. A run with an invalid configuration reads
+nothing.
 
 A beat with RRESP other than OKAY, with RID other than 0, or with RLAST not
 set on exactly the last beat of its burst sets the run's error flag. The
@@ -178,8 +180,10 @@ same mini-GOP with a zero map.
 Descriptors leave in coding order, the anchor first and then its B frames in
 ascending order. The offset words of a frame leave in any order, and each
 position from 0 to B - 1 appears exactly once. A frame's descriptor is
-accepted before its first offset word is presented. The encoder must accept
-descriptors without waiting for offset words, or the run stops.
+accepted before its first offset word is presented. The B frames'
+descriptors are presented only after the anchor's last offset word has been
+accepted. The encoder must accept descriptors without waiting for offset
+words, or the run stops.
 
 4  Registers
 ============
@@ -219,14 +223,15 @@ from 0x04C to 0xFFC read 0 and ignore writes.
    0x048  LANES         R       0x0000_0002   the LANES parameter, L
    =====  ============  ======  ============  ==========================================================
 
-STATUS shows the live state. With the core idle and ready, STATUS reads 0.
+STATUS shows the live state. With the core idle and ready, BUSY, PENDING and
+CORE_RESET read 0.
 After hresetn, PENDING, DBG_VALID and ABORTED are 0, CORE_RESET follows the
 core, and BUSY is 1 only while a run started before the reset is still in
 the core. After an hresetn in mid-run, the first STATUS read therefore
 returns 0x1, and the run completes without DONE. After rst_n is released,
 the core reports ready about three clk cycles after its reset synchronizer
-has released, and CORE_RESET falls two hclk edges later, about ten clk
-cycles after the release in all.
+has released, and CORE_RESET falls at most 6 clk cycles and 3 hclk cycles
+after the release.
 
 RUN_CYCLES counts core cycles from the cycle in which the core takes the
 START to the end of the run. RUN_CYCLES, STALL_CYCLES and the run's error
@@ -277,17 +282,22 @@ acknowledge of a run started before the reset has fallen, which BUSY shows.
 A taken START copies the configuration registers into a shadow set at the
 same edge, and the run uses the shadow, so writes after START apply to the
 next run. A taken START shows PENDING for at least one hclk cycle, and for
-as long as STATUS.CORE_RESET is 1, and is delivered when the core is ready.
-Once delivered, BUSY is 1 until the run ends or is aborted.
+as long as STATUS.CORE_RESET is 1. A START is delivered when BUSY rises, one
+hclk cycle after the START when the core is ready, and a core reset from
+then on ends it as a run in flight. Once delivered, BUSY is 1 until the run
+ends or is aborted.
 
 A run ends when its last word has been accepted and the pipeline has
 drained. The fabric then copies the run results and sets DONE, and ERROR if
 it applies, in the same cycle in which BUSY falls.
 
 A configuration is invalid when W < 2, H < 1, W x H > 2,048 or N is outside
-2 to 64. A run with an invalid configuration ends at once without AXI
-traffic or stream words, and DONE and ERROR are set. It still counts in the
-sequence number of the descriptors (section 3.3).
+2 to 64. A run with an invalid configuration ends without AXI traffic or
+stream words, and DONE and ERROR are set. RUN_CYCLES is 2 when W < 2, H < 1
+or N is outside 2 to 64, and floor(2,048 / W) + 3, at most 1,027, when only
+W x H is too large. The run leaves the banks unchanged, and readbacks after
+it map with its K and M (section 6.2). It still counts in the sequence
+number of the descriptors (section 3.3).
 
 6.2  Debug readback
 -------------------

@@ -85,7 +85,8 @@ but not used.
 SUMMARY_BASE, RECORD_BASE and FRAME_STRIDE keep only bits 31:9, and summary
 tables and frames start on 512-byte boundaries. Because bursts are at most 16
 beats (512 bytes) long and start at multiples of 512 bytes from these bases,
-no burst crosses a 4 KB boundary.
+no burst crosses a 4 KB boundary. Frame and summary addresses are computed
+modulo 2^32.
 
 2.4  Numbers
 ------------
