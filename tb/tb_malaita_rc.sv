@@ -353,6 +353,8 @@ module tb_malaita_rc;
   int          sb_seq;
   longint      sb_start_cycle;
   longint      sb_end_cycle;
+  longint      sb_last_word_cycle;
+  realtime     sb_last_word_time;
   int          sb_ofs_count;
   int          sb_lch_count;
   logic [63:0] expect_ofs [int];
@@ -373,6 +375,8 @@ module tb_malaita_rc;
     sb_seq             = 0;
     sb_start_cycle     = 0;
     sb_end_cycle       = 0;
+    sb_last_word_cycle = 0;
+    sb_last_word_time  = 0.0;
     sb_ofs_count       = 0;
     sb_lch_count       = 0;
     early_offset_noted = 1'b0;
@@ -444,6 +448,8 @@ module tb_malaita_rc;
                                   case_name, sb_lch_count, expected, fp_lch_data));
         end
         sb_lch_count++;
+        sb_last_word_cycle = clk_cycle;
+        sb_last_word_time  = $realtime;
         desc_accepted[fp_lch_data[5:0]] = 1'b1;
         desc_gate[fp_lch_data[5:0]] <= 1'b1;
       end
@@ -482,6 +488,8 @@ module tb_malaita_rc;
           end
           seen_ofs[key] = 1'b1;
           sb_ofs_count++;
+          sb_last_word_cycle = clk_cycle;
+          sb_last_word_time  = $realtime;
         end
       end
 
@@ -1051,9 +1059,51 @@ module tb_malaita_rc;
     end
   endtask
 
+  // Two DBG_ADDR writes, the second one gap idle cycles after the first,
+  // then reads of DBG_ADDR and STATUS right behind them. The second write
+  // meets the first one's readback in flight and must be ignored.
+  task automatic readback_pair(input int gap, input string what);
+    localparam int FIRST  = 1;
+    localparam int SECOND = 11;
+    realtime     edge_time;
+    int          tickets [4];
+    logic [31:0] status;
+    int          polls;
+
+    @(posedge hclk);
+    edge_time = $realtime;
+    #(0.1);
+    tickets[0] = u_ahb.post(REG_DBG_ADDR, 1'b1, 32'(FIRST), 3'b010, 0.0);
+    tickets[1] = u_ahb.post(REG_DBG_ADDR, 1'b1, 32'(SECOND), 3'b010,
+                            edge_time + (2.5 + gap) * hclk_period);
+    tickets[2] = u_ahb.post(REG_DBG_ADDR, 1'b0, '0, 3'b010, 0.0);
+    tickets[3] = u_ahb.post(REG_STATUS, 1'b0, '0, 3'b010, 0.0);
+    u_ahb.wait_ticket(tickets[3]);
+    foreach (tickets[i])
+      if (u_ahb.result_error[tickets[i] % u_ahb.RING])
+        check_error($sformatf("%s: access %0d got an ERROR response", what, i));
+    if (u_ahb.result_data[tickets[2] % u_ahb.RING] !== 32'(FIRST))
+      check_error($sformatf("%s: DBG_ADDR reads %h right after the second write, expected %h",
+                            what, u_ahb.result_data[tickets[2] % u_ahb.RING], 32'(FIRST)));
+    if (u_ahb.result_data[tickets[3] % u_ahb.RING][STATUS_DBG_VALID] !== 1'b0)
+      check_error($sformatf("%s: STATUS %h with the first readback in flight, DBG_VALID set",
+                            what, u_ahb.result_data[tickets[3] % u_ahb.RING]));
+
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+      if (polls > 200)
+        fail_now($sformatf("%s: DBG_VALID never set", what));
+    end while (!status[STATUS_DBG_VALID]);
+    reg_expect(REG_DBG_DATA, acc_file[FIRST], {what, ": DBG_DATA"});
+    reg_expect(REG_DBG_ADDR, 32'(FIRST), {what, ": DBG_ADDR after the readback"});
+  endtask
+
   task automatic test_small();
     logic [31:0] status;
     logic [31:0] data;
+    logic [31:0] dbg_data;
     int          tickets [2];
 
     check_registers();
@@ -1068,7 +1118,14 @@ module tb_malaita_rc;
     expect_counters(1'b1, "small run 1");
     check_accumulators(1, 0, "small run 1");
 
-    // second run: sequence number 1, status while running
+    // a second DBG_ADDR write while the first one's readback is in flight
+    readback_pair(0, "DBG_ADDR written twice back to back");
+    readback_pair(1, "DBG_ADDR written twice one cycle apart");
+
+    // second run: sequence number 1, status while running, and START and
+    // DBG_ADDR written during the run are ignored
+    reg_read(REG_DBG_DATA, dbg_data);
+    reg_read(REG_DBG_ADDR, data);
     sb_arm(SB_CHECK);
     clear_irq();
     start_run();
@@ -1076,7 +1133,18 @@ module tb_malaita_rc;
     if (!status[STATUS_BUSY] && !status[STATUS_PENDING])
       check_error($sformatf("STATUS %h right after START shows neither BUSY nor PENDING", status));
     reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_DBG_ADDR, (32'd1 << 16) | 32'd7);
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_BUSY] && !status[STATUS_PENDING])
+      check_error($sformatf("STATUS %h, the run was over before the DBG_ADDR write", status));
+    if (!status[STATUS_DBG_VALID])
+      check_error($sformatf("STATUS %h after a DBG_ADDR write during a run, DBG_VALID clear", status));
+    reg_expect(REG_DBG_ADDR, data, "DBG_ADDR written during a run");
     finish_run("small run 2", 1'b0);
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_DBG_VALID])
+      check_error($sformatf("STATUS %h after a run with a DBG_ADDR write ignored, DBG_VALID clear", status));
+    reg_expect(REG_DBG_DATA, dbg_data, "DBG_DATA after a DBG_ADDR write during a run");
     check_accumulators(3, 1, "small run 2");
 
     // a readback and a START back to back: the run is unaffected, and the
@@ -1601,12 +1669,184 @@ module tb_malaita_rc;
       check_error($sformatf("%s: STATUS %h after the next run", what, status));
   endtask
 
-  task automatic test_reset_crossing();
-    realtime data_edge;
-    realtime assert_time;
-    int      ticket;
-    bit      started;
+  // Starts a run of words_offsets offset words and words_descriptors
+  // descriptors, and asserts the core reset inside the clk cycle that begins
+  // offset cycles after the edge that accepts the last of them.
+  task automatic core_reset_after_words(input int offset, input int mode, input int words_offsets,
+                                        input int words_descriptors, input string what);
+    longint limit;
+    sb_arm(mode);
+    clear_irq();
+    start_run();
+    if (mode == SB_DISCARD)
+      irq_allowed = 1'b1;
+    limit = clk_cycle + run_timeout();
+    wait ((sb_ofs_count >= words_offsets && sb_lch_count >= words_descriptors) || clk_cycle > limit);
+    if (clk_cycle > limit)
+      fail_now($sformatf("%s: %0d/%0d offset words and %0d/%0d descriptors after %0d core cycles",
+                         what, sb_ofs_count, words_offsets, sb_lch_count, words_descriptors,
+                         run_timeout()));
+    #((offset + random_fraction()) * clk_period - ($realtime - sb_last_word_time));
+    core_reset_begin();
+    core_reset_release(CORE_RESET_CYCLES);
+  endtask
+
+  task automatic wait_core_ready(input string what, output logic [31:0] status);
+    longint limit;
+    limit = clk_cycle + 4000;
+    do begin
+      reg_read(REG_STATUS, status);
+      if (clk_cycle > limit)
+        fail_now($sformatf("%s: STATUS %h, core not ready and idle after 4000 core cycles", what, status));
+    end while (status[STATUS_CORE_RESET] || status[STATUS_BUSY] || status[STATUS_PENDING]);
+  endtask
+
+  // A core reset near the end of a run gives ABORTED alone with the counters
+  // kept, or DONE (and ERROR for a run with one) with the run's own counters.
+  // The kept counters are those read after the previous run, so a wrong
+  // capture is reported once and not again at the next abort.
+  task automatic judge_core_reset(input string what, input bit run_error, input logic [31:0] run_cycles,
+                                  input logic [31:0] stall_cycles, inout logic [31:0] kept_run_cycles,
+                                  inout logic [31:0] kept_stall_cycles);
+    logic [31:0] status;
     logic [31:0] causes;
+    logic [31:0] run_seen;
+    logic [31:0] stall_seen;
+    logic [31:0] done;
+    string       done_text;
+    bit          right;
+    wait_core_ready(what, status);
+    reg_read(REG_IRQ_STATUS, causes);
+    reg_read(REG_RUN_CYCLES, run_seen);
+    reg_read(REG_STALL_CYCLES, stall_seen);
+    done      = run_error ? 32'h3 : 32'h1;
+    done_text = "DONE alone";
+    if (run_error)
+      done_text = "DONE and ERROR";
+    right = (causes === 32'h4 && status[STATUS_ABORTED] === 1'b1
+             && run_seen === kept_run_cycles && stall_seen === kept_stall_cycles)
+            || (causes === done && status[STATUS_ABORTED] === 1'b0
+                && run_seen === run_cycles && stall_seen === stall_cycles);
+    if (!right)
+      check_error($sformatf("%s: IRQ_STATUS %h, STATUS %h, RUN_CYCLES %0d, STALL_CYCLES %0d; expected ABORTED alone with %0d and %0d kept, or %s with %0d and %0d",
+                            what, causes, status, run_seen, stall_seen, kept_run_cycles, kept_stall_cycles,
+                            done_text, run_cycles, stall_cycles));
+    crossing_outcomes = {crossing_outcomes, !right ? $sformatf("%0h", causes[3:0])
+                                            : causes == 32'h4 ? "A" : "D"};
+    kept_run_cycles   = run_seen;
+    kept_stall_cycles = stall_seen;
+    reg_write(REG_IRQ_STATUS, 32'h7);
+  endtask
+
+  // Core resets near the end of runs that report ERROR. The first run reads
+  // two blocks and two frames outside the slave's memory, so every beat
+  // returns SLVERR. The second has an invalid configuration, and its reset is
+  // swept over the START in steps of half a clk cycle.
+  task automatic test_error_crossing();
+    logic [31:0] run_cycles;
+    logic [31:0] stall_cycles;
+    logic [31:0] kept_run_cycles;
+    logic [31:0] kept_stall_cycles;
+    int          words_offsets;
+    int          words_descriptors;
+    realtime     data_edge;
+    realtime     assert_time;
+    int          ticket;
+    longint      at_ports;
+    logic [31:0] status;
+
+    // every beat in error
+    reg_write(REG_SUMMARY_BASE, 32'h0030_0000);
+    reg_write(REG_RECORD_BASE, 32'h0030_0000);
+    reg_write(REG_GEOMETRY, (32'd1 << 16) | 32'd2);
+    reg_write(REG_FRAMES, 32'd2);
+    sb_arm(SB_DISCARD);
+    clear_irq();
+    irq_allowed = 1'b1;
+    reg_write(REG_CTRL, 32'h1);
+    finish_unchecked_run("two blocks with AXI errors", 1'b1);
+    words_offsets     = sb_ofs_count;
+    words_descriptors = sb_lch_count;
+    reg_read(REG_RUN_CYCLES, run_cycles);
+    reg_read(REG_STALL_CYCLES, stall_cycles);
+    at_ports = sb_last_word_cycle - sb_start_cycle + 1;
+    $display("NOTE two blocks with AXI errors: %0d offset words, %0d descriptors, RUN_CYCLES %0d, STALL_CYCLES %0d",
+             words_offsets, words_descriptors, run_cycles, stall_cycles);
+    if (words_offsets + words_descriptors == 0)
+      fail_now("two blocks with AXI errors: no stream words");
+
+    // bracketed as in expect_counters, for a height of one row
+    if (longint'(run_cycles) < at_ports || longint'(run_cycles) > at_ports + 256 + 2
+        || stall_cycles > run_cycles)
+      check_error($sformatf("two blocks with AXI errors: RUN_CYCLES %0d and STALL_CYCLES %0d for %0d cycles seen at the ports",
+                            run_cycles, stall_cycles, at_ports));
+
+    crossing_outcomes = "";
+    kept_run_cycles   = run_cycles;
+    kept_stall_cycles = stall_cycles;
+    for (int offset = 0; offset < 40; offset++) begin
+      string what;
+      what = $sformatf("core reset at DONE offset %0d with AXI errors", offset);
+      core_reset_after_words(offset, SB_DISCARD, words_offsets, words_descriptors, what);
+      judge_core_reset(what, 1'b1, run_cycles, stall_cycles, kept_run_cycles, kept_stall_cycles);
+    end
+    $display("NOTE core reset at DONE offsets 0..39 with AXI errors: %s (D done, A aborted, a digit the IRQ_STATUS of a wrong outcome)",
+             crossing_outcomes);
+
+    // invalid configuration
+    reg_write(REG_GEOMETRY, (32'd1 << 16) | 32'd1);
+    reg_write(REG_FRAMES, 32'd4);
+    sb_arm(SB_DISCARD);
+    clear_irq();
+    irq_allowed = 1'b1;
+    reg_write(REG_CTRL, 32'h1);
+    finish_unchecked_run("invalid configuration", 1'b1);
+    reg_read(REG_RUN_CYCLES, run_cycles);
+    reg_read(REG_STALL_CYCLES, stall_cycles);
+    $display("NOTE invalid configuration: RUN_CYCLES %0d, STALL_CYCLES %0d", run_cycles, stall_cycles);
+    if (run_cycles == 0 || run_cycles > 8 || stall_cycles != 0)
+      check_error($sformatf("invalid configuration: RUN_CYCLES %0d and STALL_CYCLES %0d, expected a few cycles and 0",
+                            run_cycles, stall_cycles));
+
+    crossing_outcomes = "";
+    kept_run_cycles   = run_cycles;
+    kept_stall_cycles = stall_cycles;
+    for (int step = -4; step < 80; step++) begin
+      string what;
+      what = $sformatf("core reset %0.2f ns after the data phase of an invalid START",
+                       step * clk_period / 2.0);
+      sb_arm(SB_DISCARD);
+      clear_irq();
+      irq_allowed = 1'b1;
+      timed_start(data_edge, ticket);
+      assert_time = clear_of_clk_edges(data_edge + step * clk_period / 2.0);
+      #(assert_time - $realtime);
+      core_reset_begin();
+      core_reset_release(CORE_RESET_CYCLES);
+      judge_core_reset(what, 1'b1, run_cycles, stall_cycles, kept_run_cycles, kept_stall_cycles);
+    end
+    $display("NOTE core reset -2..39.5 cycles after an invalid START: %s (D done, A aborted, a digit the IRQ_STATUS of a wrong outcome)",
+             crossing_outcomes);
+
+    // The bench cannot tell whether the last invalid run came after its
+    // reset, so one more core reset sets the sequence number to 0 before the
+    // case runs checked.
+    core_reset(CORE_RESET_CYCLES, random_fraction());
+    wait_core_ready("small after the error crossings", status);
+    program_case();
+    run_case("small after the error crossings");
+    expect_counters(1'b1, "small after the error crossings");
+  endtask
+
+  task automatic test_reset_crossing();
+    realtime     data_edge;
+    realtime     assert_time;
+    int          ticket;
+    bit          started;
+    logic [31:0] run_cycles;
+    logic [31:0] stall_cycles;
+    logic [31:0] kept_run_cycles;
+    logic [31:0] kept_stall_cycles;
 
     load_case("small");
     program_case();
@@ -1659,29 +1899,20 @@ module tb_malaita_rc;
     check_accumulators(8, 5, "after the fabric resets");
     $display("NOTE fabric reset at START offsets 0..8: %s (D delivered, L lost)", crossing_outcomes);
 
-    // core reset in each cycle from the last output word to 39 cycles later;
-    // every run but the last is cut short by the next reset
+    // core reset in each cycle from the last output word to 39 cycles later
+    expected_counters(1'b1, run_cycles, stall_cycles, "core reset at DONE");
+    reg_read(REG_RUN_CYCLES, kept_run_cycles);
+    reg_read(REG_STALL_CYCLES, kept_stall_cycles);
     crossing_outcomes = "";
-    sb_arm(SB_CHECK);
-    clear_irq();
-    start_run();
     for (int offset = 0; offset < 40; offset++) begin
       string what;
       what = $sformatf("core reset at DONE offset %0d", offset);
-      wait_outputs_done(what);
-      clk_wait(offset);
-      core_reset(CORE_RESET_CYCLES, random_fraction());
-      hclk_wait(20);
-      reg_read(REG_IRQ_STATUS, causes);
-      if (causes != 32'h1 && causes != 32'h4)
-        check_error($sformatf("%s: IRQ_STATUS %h, expected DONE or ABORTED", what, causes));
-      crossing_outcomes = {crossing_outcomes, causes == 32'h1 ? "D" : "A"};
-      sb_arm(SB_CHECK);
-      clear_irq();
-      start_run();
+      core_reset_after_words(offset, SB_CHECK, expect_ofs_count, expect_lch_count, what);
+      judge_core_reset(what, 1'b0, run_cycles, stall_cycles, kept_run_cycles, kept_stall_cycles);
     end
-    finish_run("run after the DONE crossings", 1'b0);
-    $display("NOTE core reset at DONE offsets 0..39: %s (D done, A aborted)", crossing_outcomes);
+    run_case("run after the DONE crossings");
+    $display("NOTE core reset at DONE offsets 0..39: %s (D done, A aborted, a digit the IRQ_STATUS of a wrong outcome)",
+             crossing_outcomes);
 
     // fabric reset in each cycle from the last output word to 12 cycles later
     for (int offset = 0; offset <= 12; offset++) begin
@@ -1699,6 +1930,8 @@ module tb_malaita_rc;
     end
     run_case("run after the fabric resets at DONE");
     check_accumulators(4, 1, "after the DONE crossings");
+
+    test_error_crossing();
   endtask
 
   // --------------------------------------------------------------------------
