@@ -156,8 +156,10 @@ setting place_density   0.66
 # the lanes' 256 update-value wires fan out to every bank and overflowed the
 # horizontal layers at global route. A partial blockage over the strip during
 # global placement spreads those cells over more rows. Box in um, then the
-# highest density of cells under it in percent.
-setting strip_box       {78.0 35.0 150.0 62.0}
+# highest density of cells under it in percent. The box starts at x = 70 um,
+# because with its west edge at 78 um the cells pushed out of it gathered at
+# that edge and overflowed it.
+setting strip_box       {70.0 35.0 150.0 62.0}
 setting strip_density   40
 
 # ----------------------------------------------------------------------------
