@@ -68,19 +68,37 @@ endef
 # ----------------------------------------------------------------------------
 # The checker refuses paths through links and inputs in its working folder,
 # so it runs in the real folder with every input one level below. The scan
-# outputs are taken off both sides and scan_en is held at 0. Where the RTL
-# leaves a value unknown (a read past an array's end), any netlist value is
-# accepted there.
+# outputs are taken off both sides and the scan enable is held at 0. Where
+# the RTL leaves a value unknown (a read past an array's end), any netlist
+# value is accepted there. A level with one clock keeps the checker's guard
+# against pulses on clocks and resets, which two clocks rule out.
 # $(1) working folder, $(2) netlist, $(3) RTL files, $(4) synthesis stages
 define check_equivalence
+$(call check_level_equivalence,$(1),$(2),$(3),$(4),$(TOP),clk hclk,scan_en,,)
+endef
+
+# Any level, with hardened blocks compared at their pins. Block inputs that
+# the RTL ties low and the layout rewires, such as a lane's scan inputs, are
+# tied low again in the netlist copy (tie_pins.py).
+# $(1) to $(4) as above, $(5) top, $(6) clocks, $(7) scan enable, $(8) black
+# boxes, $(9) block pins to tie low, as MODULE.PIN
+define check_level_equivalence
 rm -rf $(1)
 mkdir -p $(1)/in
-$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+$(SYNTH) ref --top $(strip $(5)) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(addprefix --blackbox ,$(8)) \
     --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1
-python3 tools/drop_output.py scan_out < $(2) > $(1)/in/netlist.v
+python3 tools/drop_output.py scan_out < $(2) | python3 tools/tie_pins.py $(9) > $(1)/in/netlist.v
 cp -r $(4) $(1)/in/stages
-sed -e 's|@LIBS@|$(foreach lib,$(CHECK_LIBS),"$(realpath $(lib))",)|; s|,\]|]|' \
-    -e 's|@TOP@|$(TOP)|g' tools/eqcheck.job > $(1)/job.yaml
+sed -e 's|@LIBS@|$(foreach lib,$(CHECK_LIBS),"$(realpath $(lib))",)|; s|,\]|]|' -e 's|@TOP@|$(strip $(5))|g' \
+    -e "s|@CLOCKS@|$(subst $(equivalence_space),$(equivalence_comma) ,$(patsubst %,'%',$(6)))|" -e 's|@SCAN_ENABLE@|$(strip $(7))|' \
+    -e 's|@CONTROL_RULE@|$(if $(word 2,$(6)),off,on)|' tools/eqcheck.job > $(1)/job.yaml
 if grep -q '^x ' $(1)/in/ref.findings; then sed -i 's|^golden_x: free|golden_x: dont_care|' $(1)/job.yaml; fi
-cd $(1) && status=0 && $(EQ) --config job.yaml > eqcheck.log 2>&1 || status=$$?; grep 'Verdict' eqcheck.log; exit $$status
+cd $(1) && status=0 && $(EQ) --config job.yaml > eqcheck.log 2>&1 || status=$$?; echo $$status > status; \
+    grep 'Verdict' eqcheck.log; exit $$status
 endef
+
+# The checker's exit status when it finds a difference; 2 is no answer
+EQ_DIFFERENCE := 1
+
+equivalence_comma := ,
+equivalence_space := $(subst ,, )
