@@ -338,8 +338,8 @@ ci-flow:
 	$(call present,$(SYNTH_NETLIST))
 	$(MAKE) $(ROUTED_NETLIST)
 
-# Router violations, unrouted nets, open supplies, unconstrained endpoints
-# and slack that signoff/pending does not list
+# Router violations of every detailed route, unrouted nets, open supplies,
+# unconstrained endpoints and slack that signoff/pending does not list
 ci-layout-gate:
 	$(call present,$(ROUTED_NETLIST))
 	$(MAKE) layout-gate

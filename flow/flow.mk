@@ -127,6 +127,12 @@ spare-reach: $(LAYOUT_DIR)/final.def
 layout-gate: $(LAYOUT_DIR)/11_final.odb
 	$(call layout_check,flow/gate.tcl,11_final,gate,slow SS fast FF)
 
+# The gate on spoilt copies of the route reports and shift constraints,
+# where it must fail with each fault (scripts/gate_fail.sh)
+layout-gate-fail: $(LAYOUT_DIR)/11_final.odb flow/gate.tcl scripts/gate_fail.sh
+	scripts/gate_fail.sh $(LAYOUT_DIR) $(SHIFT_SDC) $(LAYOUT_DIR)_gate_fail \
+	    env $(filter-out BUILD_DIR=% SHIFT_SDC_FILE=%,$(LAYOUT_ENV)) STAGE=11_final CORNER_LIBS="slow SS fast FF" $(PNR)
+
 # ----------------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------------
@@ -135,4 +141,4 @@ route: $(LAYOUT_DIR)/10_route.odb
 layout: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/layout.png
 layout-checks: check-floorplan clock-report clock-slew vt-share bank-loop spare-reach
 
-.PHONY: place route layout layout-checks layout-gate check-floorplan clock-report vt-share bank-loop spare-reach
+.PHONY: place route layout layout-checks layout-gate layout-gate-fail check-floorplan clock-report vt-share bank-loop spare-reach

@@ -153,6 +153,12 @@ l4-floorplan-fail: $(L4_INPUT) flow/l4/settings_release_1_7.tcl
 l4-layout-gate: $(L4_DIR)/11_final.odb
 	$(call l4_check,flow/gate.tcl,11_final,gate,slow SS fast FF)
 
+# The gate on spoilt copies of the top's route reports and shift
+# constraints, where it must fail with each fault (scripts/gate_fail.sh)
+l4-gate-fail: $(L4_DIR)/11_final.odb flow/gate.tcl scripts/gate_fail.sh
+	scripts/gate_fail.sh $(L4_DIR) $(L4_SHIFT_SDC) $(L4_DIR)_gate_fail \
+	    env $(filter-out BUILD_DIR=% SHIFT_SDC_FILE=%,$(L4_ENV)) STAGE=11_final CORNER_LIBS="slow SS fast FF" $(L4_PNR)
+
 # ----------------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------------
@@ -162,7 +168,7 @@ l4-place: $(L4_DIR)/placed.def
 l4-route: $(L4_DIR)/10_route.odb
 l4-layout: $(L4_DIR)/final.gds
 
-.PHONY: l4-synth l4-units l4-place l4-route l4-layout l4-check-floorplan l4-floorplan-fail l4-layout-gate
+.PHONY: l4-synth l4-units l4-place l4-route l4-layout l4-check-floorplan l4-floorplan-fail l4-layout-gate l4-gate-fail
 
 # Every accumulate loop in one cycle with no exception, on the top's
 # layout, where the banks stand
