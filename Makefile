@@ -159,6 +159,19 @@ $(OUT)/equivalence/passed: $(ROUTED_NETLIST) $(SYNTH_NETLIST)
 	$(call check_equivalence,$(realpath $(BUILD))/$(TOP)/equivalence,$(ROUTED_NETLIST),$(RTL),$(SYNTH_REPORTS)/stages)
 	touch $@
 
+# A level's proof on a copy of its netlist with its first NAND2 made a
+# NOR2, and the check that it ended with the checker's difference
+# $(1) netlist, $(2) copy
+define swap_nand
+python3 scripts/swap_cell.py \
+    $$(sed -n 's/^ *NAND2x1_ASAP7_75t_[A-Z]* \(_[0-9]*_\) .*/\1/p' $(1) | head -1) NOR2x1_ASAP7_75t_R < $(1) > $(2)
+endef
+
+# $(1) working folder of the proof
+require_difference = test "$$(cat $(1)/status 2>/dev/null)" = "$(EQ_DIFFERENCE)" \
+    || { echo "the proof on the swapped copy ended with status $$(cat $(1)/status 2>/dev/null || echo none)"; exit 1; }; \
+    echo "the proof on the swapped copy found the difference, as it must"
+
 # ============================================================================
 # Equivalence with release 1.4
 # ============================================================================
@@ -235,7 +248,8 @@ endif
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 OWN_LOGS       := $(BUILD)/own_checks
 L4_CONFIGS     := signoff/propagation_lane.toml signoff/malaita_rc_l4.toml
-L4_OWN_CHECKS  ?= lane-checks l4-check-floorplan l4-layout-gate l4-bank-loop $(L4_CHECK_TARGETS) mutant-proofs
+L4_OWN_CHECKS  ?= lane-checks lane-check-floorplan lane-layout-gate lane-equivalence l4-check-floorplan l4-layout-gate \
+                  l4-equivalence l4-bank-loop $(L4_CHECK_TARGETS) mutant-proofs
 SIGNOFF_LOGS    = $(foreach config,$(1),$(basename $(notdir $(config)))=$(BUILD)/signoff_$(basename $(notdir $(config))).log)
 
 # Runs each named check, keeping its output and status, and shows the output
@@ -300,28 +314,64 @@ CI_STEPS := signoff-function latency synth flow layout-gate early check-floorpla
 CI_STEPS += revision-equivalence
 present   = test -f $(1) || { echo "$(1) is missing"; exit 1; }
 
-# The derivative's two levels are laid out side by side with these steps,
-# lane first and then the top, through detailed routing to GDS.
+# The derivative's steps run side by side with these, the lane through its
+# views and its checks first, then the top through detailed routing to GDS
+# and its checks. A step named side:STEP starts in the background and runs
+# beside the steps after it: the early sign-off reads only the placed DEF,
+# so each level's starts once its placement is done and runs while the
+# layout goes on. Its output follows the other steps' when it ends.
+CI_DERIVATIVE_STEPS := lane-layout side:lane-early lane-checks lane-check-floorplan lane-layout-gate lane-equivalence
+CI_DERIVATIVE_STEPS += l4-place side:l4-early l4-layout l4-check-floorplan l4-layout-gate l4-equivalence
+
+# Runs each step of $(1) and prints its time, then the counts of passed and
+# failed steps on the last line, headed by $(2)
+define ci_run
+passed=0; failed=0; sides=""; \
+for step in $(1); do \
+    name=$${step#side:}; \
+    if [ "$$name" != "$$step" ]; then \
+        ( start=$$(date +%s); \
+          $(MAKE) --no-print-directory ci-$$name > $(BUILD)/ci_$$name.log 2>&1 && status=0 || status=$$?; \
+          seconds=$$(($$(date +%s) - start)); \
+          echo "==== $$name $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$((seconds / 60)) min $$((seconds % 60)) s" \
+              >> $(BUILD)/ci_$$name.log; \
+          exit $$status ) & \
+        sides="$$sides $$name=$$!"; echo "==== $$name started beside the next steps"; continue; \
+    fi; \
+    echo "==== $$step"; start=$$(date +%s); \
+    if $(MAKE) --no-print-directory ci-$$step; then \
+        passed=$$((passed + 1)); verdict=passed; \
+    else \
+        failed=$$((failed + 1)); verdict=FAILED; \
+    fi; \
+    seconds=$$(($$(date +%s) - start)); \
+    echo "==== $$step $$verdict in $$((seconds / 60)) min $$((seconds % 60)) s"; \
+done; \
+for job in $$sides; do \
+    wait $${job#*=} && passed=$$((passed + 1)) || failed=$$((failed + 1)); \
+    echo "==== $${job%=*}, beside"; cat $(BUILD)/ci_$${job%=*}.log; \
+done; \
+echo "$(2)$$passed passed, $$failed failed"
+endef
+
+# The derivative's steps count one by one, and a side run that ended
+# without its counts counts as one failed step.
 ci:
 	@mkdir -p $(BUILD); \
-	$(MAKE) --no-print-directory ci-derivative > $(BUILD)/ci_derivative.log 2>&1 & side=$$!; \
-	passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "==== $$step"; \
-	    if $(MAKE) --no-print-directory ci-$$step; then \
-	        passed=$$((passed + 1)); echo "==== $$step passed"; \
-	    else \
-	        failed=$$((failed + 1)); echo "==== $$step FAILED"; \
-	    fi; \
-	done; \
+	$(MAKE) --no-print-directory ci-derivative > $(BUILD)/ci_derivative.log 2>&1 & derivative=$$!; \
+	begin=$$(date +%s); \
+	$(call ci_run,$(CI_STEPS),main steps: ); \
 	echo "==== derivative, side by side"; \
-	if wait $$side; then status=passed; passed=$$((passed + 1)); else status=FAILED; failed=$$((failed + 1)); fi; \
+	wait $$derivative && side_status=0 || side_status=$$?; \
 	cat $(BUILD)/ci_derivative.log; \
-	echo "==== derivative $$status"; \
-	echo "$$passed passed, $$failed failed"; \
+	counts=$$(sed -n 's/^derivative steps: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p' $(BUILD)/ci_derivative.log | tail -n 1); \
+	if [ -z "$$counts" ]; then counts="0 1"; elif [ $$side_status -ne 0 ] && [ "$${counts#* }" = 0 ]; then counts="$${counts% *} 1"; fi; \
+	passed=$$((passed + $${counts% *})); failed=$$((failed + $${counts#* })); \
+	seconds=$$(($$(date +%s) - begin)); \
+	echo "$$passed passed, $$failed failed in $$((seconds / 60)) min $$((seconds % 60)) s"; \
 	test $$failed -eq 0
 
-.PHONY: $(addprefix ci-,$(CI_STEPS)) ci-derivative
+.PHONY: $(addprefix ci-,$(subst side:,,$(CI_STEPS) $(CI_DERIVATIVE_STEPS))) ci-derivative
 
 ci-signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
@@ -360,11 +410,59 @@ ci-equivalence:
 ci-revision-equivalence:
 	$(MAKE) revision-equivalence
 
-# The lane to its views, then the top through detailed routing to GDS, with
-# each level's own checks
 ci-derivative:
-	$(MAKE) lane-views lane-layout lane-checks
-	$(MAKE) l4-layout l4-check-floorplan l4-layout-gate
+	@$(call ci_run,$(CI_DERIVATIVE_STEPS),derivative steps: ); \
+	test $$failed -eq 0
+
+# The lane to its views, then each of its checks
+ci-lane-layout:
+	$(MAKE) lane-views lane-layout
+
+ci-lane-checks:
+	$(call present,$(LANE_DIR)/final.def)
+	$(MAKE) lane-checks
+
+ci-lane-check-floorplan:
+	$(call present,$(LANE_DIR)/placed.def)
+	$(MAKE) lane-check-floorplan
+
+ci-lane-layout-gate:
+	$(call present,$(LANE_DIR)/final.v)
+	$(MAKE) lane-layout-gate
+
+ci-lane-early:
+	$(call present,$(LANE_DIR)/placed.def)
+	$(MAKE) lane-early
+
+ci-lane-equivalence:
+	$(call present,$(LANE_DIR)/final.v)
+	$(MAKE) lane-equivalence
+
+# The top on the lane's views to its placement, then through detailed
+# routing to GDS, then each of its checks
+ci-l4-place:
+	$(foreach view,$(L4_LANE_VIEWS),$(call present,$(view));)
+	$(MAKE) l4-place
+
+ci-l4-layout:
+	$(call present,$(L4_DIR)/placed.def)
+	$(MAKE) l4-layout
+
+ci-l4-check-floorplan:
+	$(call present,$(L4_DIR)/placed.def)
+	$(MAKE) l4-check-floorplan
+
+ci-l4-layout-gate:
+	$(call present,$(L4_DIR)/final.v)
+	$(MAKE) l4-layout-gate
+
+ci-l4-early:
+	$(call present,$(L4_DIR)/placed.def)
+	$(MAKE) l4-early
+
+ci-l4-equivalence:
+	$(call present,$(L4_DIR)/final.v)
+	$(MAKE) l4-equivalence
 
 clean:
 	rm -rf $(BUILD)/*

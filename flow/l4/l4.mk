@@ -159,6 +159,37 @@ l4-gate-fail: $(L4_DIR)/11_final.odb flow/gate.tcl scripts/gate_fail.sh
 	scripts/gate_fail.sh $(L4_DIR) $(L4_SHIFT_SDC) $(L4_DIR)_gate_fail \
 	    env $(filter-out BUILD_DIR=% SHIFT_SDC_FILE=%,$(L4_ENV)) STAGE=11_final CORNER_LIBS="slow SS fast FF" $(L4_PNR)
 
+# Constraints and taps on the placed top, in every mode and corner, with the
+# lanes read from their views
+l4-early: $(L4_DIR)/placed.def
+	signoff run signoff/malaita_rc_l4.toml --early $(L4_DIR)/placed.def
+
+# Equivalence of the top's last routed netlist with its RTL, the lanes
+# compared at their pins as black boxes. The RTL ties the lanes' scan inputs
+# low, and the scan stitch drives them from top flops, which shift alone
+# reads, so the netlist copy ties them low again.
+L4_EQUIVALENCE_BOXES := propagation_lane
+L4_EQUIVALENCE_TIED  := propagation_lane.scan_in
+
+l4-equivalence: $(L4_DIR)/equivalence/passed
+	@$(check_complete)
+
+$(L4_DIR)/equivalence/passed: $(L4_DIR)/final.v $(L4_INPUT)
+	$(call check_level_equivalence,$(realpath $(L4_DIR))/equivalence,$(L4_DIR)/final.v,$(L4_RTL),$(L4_DIR)/synth/stages,\
+	    malaita_rc,clk hclk,scan_en,$(L4_EQUIVALENCE_BOXES),$(L4_EQUIVALENCE_TIED))
+	touch $@
+
+# The same proof on a copy of the netlist with one NAND2 made a NOR2, which
+# must end with the checker's difference
+l4-equivalence-fail: $(L4_DIR)/final.v $(L4_INPUT) scripts/swap_cell.py
+	$(call swap_nand,$(L4_DIR)/final.v,$(L4_DIR)/swapped.v)
+	$(MAKE) --no-print-directory l4-equivalence-swapped || true
+	$(call require_difference,$(realpath $(L4_DIR))/equivalence_swapped)
+
+l4-equivalence-swapped:
+	$(call check_level_equivalence,$(realpath $(L4_DIR))/equivalence_swapped,$(L4_DIR)/swapped.v,$(L4_RTL),\
+	    $(L4_DIR)/synth/stages,malaita_rc,clk hclk,scan_en,$(L4_EQUIVALENCE_BOXES),$(L4_EQUIVALENCE_TIED))
+
 # ----------------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------------
@@ -168,7 +199,8 @@ l4-place: $(L4_DIR)/placed.def
 l4-route: $(L4_DIR)/10_route.odb
 l4-layout: $(L4_DIR)/final.gds
 
-.PHONY: l4-synth l4-units l4-place l4-route l4-layout l4-check-floorplan l4-floorplan-fail l4-layout-gate l4-gate-fail
+.PHONY: l4-synth l4-units l4-place l4-route l4-layout l4-check-floorplan l4-floorplan-fail l4-layout-gate l4-gate-fail \
+        l4-early l4-equivalence l4-equivalence-fail l4-equivalence-swapped
 
 # Every accumulate loop in one cycle with no exception, on the top's
 # layout, where the banks stand

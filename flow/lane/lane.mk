@@ -67,8 +67,8 @@ $(LANE_DIR)/6_place.odb: flow/place.tcl $(LANE_DIR)/5_scan_swap.odb $(LANE_COMMO
 $(LANE_DIR)/6_1_spares.odb: flow/lane/spares.tcl $(LANE_DIR)/6_place.odb $(LANE_COMMON)
 	$(call lane_stage,$<,$@)
 
-$(LANE_DIR)/7_scan_stitch.odb: flow/lane/scan_stitch.tcl $(LANE_DIR)/6_1_spares.odb $(LANE_COMMON)
-	$(call lane_stage,$<,$@)
+$(LANE_DIR)/7_scan_stitch.odb $(LANE_DIR)/placed.def &: flow/lane/scan_stitch.tcl $(LANE_DIR)/6_1_spares.odb $(LANE_COMMON)
+	$(call lane_stage,$<,$(LANE_DIR)/7_scan_stitch.odb)
 
 $(LANE_DIR)/8_cts.odb: flow/lane/cts.tcl flow/scan_order.tcl $(LANE_DIR)/7_scan_stitch.odb $(LANE_COMMON)
 	$(call lane_stage,$<,$@)
@@ -179,6 +179,80 @@ lane-checks: $(LANE_DIR)/final.def $(LANE_DIR)/11_final.odb
 	@mkdir -p $(LANE_DIR)/reports
 	@$(call check_parts,lane_spare_reach lane_vt_share)
 
+# One shell line, as layout_check in flow/flow.mk
+# $(1) script, $(2) stage, $(3) report name, $(4) corner libraries
+define lane_check
+mkdir -p $(LANE_DIR)/reports; \
+$(LANE_ENV) STAGE=$(2) CORNER_LIBS="$(4)" $(LANE_PNR) $(1) > $(LANE_DIR)/reports/$(3).txt 2>&1 \
+    && status=0 || status=$$?; grep -h '^[a-z_]*: \(PASS\|FAIL\)\|^complete, ' $(LANE_DIR)/reports/$(3).txt; \
+exit $$status
+endef
+
+# Outline, keep-outs, pin map, layers and scan segments on the placed lane
+lane-check-floorplan: $(LANE_DIR)/7_scan_stitch.odb
+	$(call lane_check,flow/lane/check_floorplan.tcl,7_scan_stitch,check_floorplan,slow SS fast FF)
+
+# The floorplan check on a spoilt copy of the placed lane, read with a copy
+# of the settings that routes signals up to M7 and allows 400 um2 for hold:
+# it must fail the rules on utilization, keep-outs, pin edges and order,
+# routing layers and scan segments.
+LANE_FLOORPLAN_FAIL := $(LANE_DIR)_floorplan_fail
+LANE_FLOORPLAN_RULES := utilization keep_outs pin_edges pin_order routing_layers scan_chains
+
+lane-floorplan-fail: $(LANE_DIR)/7_scan_stitch.odb flow/lane/check_floorplan.tcl scripts/lane_floorplan_spoil.tcl
+	rm -rf $(LANE_FLOORPLAN_FAIL) && mkdir -p $(LANE_FLOORPLAN_FAIL)/reports
+	sed -e 's/^setting signal_layers .*/setting signal_layers   M2-M7/' \
+	    -e 's/^setting hold_allowance .*/setting hold_allowance   400/' flow/lane/settings.tcl > $(LANE_FLOORPLAN_FAIL)/settings.tcl
+	! cmp -s flow/lane/settings.tcl $(LANE_FLOORPLAN_FAIL)/settings.tcl
+	$(LANE_ENV) SPOILT_DB=$(LANE_FLOORPLAN_FAIL)/7_scan_stitch.odb $(LANE_PNR) scripts/lane_floorplan_spoil.tcl \
+	    > $(LANE_FLOORPLAN_FAIL)/spoil.log 2>&1 || { tail -20 $(LANE_FLOORPLAN_FAIL)/spoil.log; exit 1; }
+	grep '^spoil: ' $(LANE_FLOORPLAN_FAIL)/spoil.log
+	$(LANE_ENV) FLOW_SETTINGS=$(LANE_FLOORPLAN_FAIL)/settings.tcl BUILD_DIR=$(LANE_FLOORPLAN_FAIL) STAGE=7_scan_stitch \
+	    CORNER_LIBS="slow SS fast FF" $(LANE_PNR) flow/lane/check_floorplan.tcl > $(LANE_FLOORPLAN_FAIL)/reports/check_floorplan.txt 2>&1 \
+	    && status=0 || status=$$?; \
+	grep -h '^FAIL\|^check_floorplan: ' $(LANE_FLOORPLAN_FAIL)/reports/check_floorplan.txt; \
+	missed=$$(for rule in $(LANE_FLOORPLAN_RULES); do \
+	    grep -q "^FAIL $$rule " $(LANE_FLOORPLAN_FAIL)/reports/check_floorplan.txt || echo $$rule; done); \
+	if [ $$status -ne 1 ] || [ -n "$$missed" ]; then \
+	    echo "lane-floorplan-fail: the check ended with status $$status, rules not failed: $${missed:-none}"; exit 1; fi; \
+	echo "lane-floorplan-fail: the floorplan check failed every spoilt rule, as it must"
+
+# Router violations of every detailed route, unrouted nets, open supplies,
+# unconstrained endpoints and slack misses that signoff/pending does not
+# list
+lane-layout-gate: $(LANE_DIR)/11_final.odb
+	$(call lane_check,flow/gate.tcl,11_final,gate,slow SS fast FF)
+
+# The gate on spoilt copies of the lane's route reports and shift
+# constraints, where it must fail with each fault (scripts/gate_fail.sh)
+lane-gate-fail: $(LANE_DIR)/11_final.odb flow/gate.tcl scripts/gate_fail.sh
+	scripts/gate_fail.sh $(LANE_DIR) $(LANE_SHIFT_SDC) $(LANE_DIR)_gate_fail \
+	    env $(filter-out BUILD_DIR=% SHIFT_SDC_FILE=%,$(LANE_ENV)) STAGE=11_final CORNER_LIBS="slow SS fast FF" $(LANE_PNR)
+
+# Constraints and taps on the placed lane, in every mode and corner
+lane-early: $(LANE_DIR)/placed.def
+	signoff run signoff/propagation_lane.toml --early $(LANE_DIR)/placed.def
+
+# Equivalence of the lane's last routed netlist with its RTL
+lane-equivalence: $(LANE_DIR)/equivalence/passed
+	@$(check_complete)
+
+$(LANE_DIR)/equivalence/passed: $(LANE_DIR)/final.v $(LANE_INPUT)
+	$(call check_level_equivalence,$(realpath $(LANE_DIR))/equivalence,$(LANE_DIR)/final.v,$(call listed,$(LANE_RTL_LIST)),\
+	    $(LANE_DIR)/synth/stages,propagation_lane,clk,test_enable,,)
+	touch $@
+
+# The same proof on a copy of the netlist with one NAND2 made a NOR2, which
+# must end with the checker's difference
+lane-equivalence-fail: $(LANE_DIR)/final.v $(LANE_INPUT) scripts/swap_cell.py
+	$(call swap_nand,$(LANE_DIR)/final.v,$(LANE_DIR)/swapped.v)
+	$(MAKE) --no-print-directory lane-equivalence-swapped || true
+	$(call require_difference,$(realpath $(LANE_DIR))/equivalence_swapped)
+
+lane-equivalence-swapped:
+	$(call check_level_equivalence,$(realpath $(LANE_DIR))/equivalence_swapped,$(LANE_DIR)/swapped.v,\
+	    $(call listed,$(LANE_RTL_LIST)),$(LANE_DIR)/synth/stages,propagation_lane,clk,test_enable,,)
+
 # ----------------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------------
@@ -187,4 +261,6 @@ lane-layout: $(LANE_DIR)/final.gds
 lane-views: $(LANE_VIEW_FILES)
 	@ls -l $^
 
-.PHONY: lane-synth lane-layout lane-views lane-checks lane-spare-reach lane-vt-share
+.PHONY: lane-synth lane-layout lane-views lane-checks lane-spare-reach lane-vt-share lane-check-floorplan \
+        lane-layout-gate lane-gate-fail lane-floorplan-fail lane-early \
+        lane-equivalence lane-equivalence-fail lane-equivalence-swapped
