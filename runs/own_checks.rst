@@ -81,7 +81,37 @@ failed at the slow corner on the previous release layout (section 2).
                          keep                                                 and an error with the strict option
    scan order            one scan input cut in chain 4, then two flops'       "net ... reaches 0 scan inputs or ports", "chain
                          scan inputs swapped after ordering                   0 does not trace as ordered", exit 1
+   layout gate           a made-up Short marker at the end of the lane's ECO  "1 router violations in .../eco_drc.rpt", and its
+                         report                                               count against the stage's 0, exit 1
+   layout gate           the lane's route report removed                      "route_drc.rpt is missing, though 10_route routed
+                                                                              all nets", exit 1
+   layout gate           the lane's ECO report removed                        "eco_drc.rpt is missing, though 10_1_eco routed 244
+                                                                              nets", exit 1
+   layout gate           a line of no marker in the lane's route report       "route_drc.rpt cannot be read: line 1 is not part
+                                                                              of a marker", exit 1
+   layout gate           the lane's shift constraints with clk at 300 ps and  setup -1,768.6 and -1,396.8 ps, hold -368.0 and
+                         400 ps of hold uncertainty                           -382.0 ps in shift_slow and shift_fast, no
+                                                                              functional scene, exit 1
+   layout gate           the lane's shift constraints with clk held at 0      "11341 unconstrained endpoints in mode shift",
+                                                                              exit 1
+   lane floorplan check  rst_n moved north, one cell in the die's corner,     utilization, keep_outs, pin_edges, pin_order,
+                         segment 2's first flop fed from scan_in[3], settings routing_layers and scan_chains broken, exit 1
+                         with M2-M7 and 400 um2 of hold allowance
+   lane proof            one NAND2 of the lane's netlist made a NOR2          a difference found, exit 1
+   top proof             one NAND2 of the top's netlist made a NOR2           a difference found, exit 1
+   top proof             the lanes' scan inputs left as the stitch drives     a difference at g_lane[0].u_lane.scan_in[3], exit 1
+                         them
    ===================== ==================================================== ===================================================
+
+The gate of release 1.10 passed the first and fifth of the gate's inputs,
+since it read the route stage's report alone and judged the functional
+scenes alone. Each gate input was also run on the two-lane block and the
+top (``make layout-gate-fail``, ``make l4-gate-fail``), where the top's
+marker went into its second ECO round's report, and every one failed with
+its fault. The lane's and top's floorplan checks, layout gates, early
+sign-offs and proofs then passed on the lane's release layout and on a
+layout of the top whose final DEF begins 00fc538d (SHA-256), and the
+two-lane block's gate and proof on its release layout.
 
 2  Clock-tree slew
 ==================

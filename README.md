@@ -220,6 +220,20 @@ Weaknesses that no check measures against a figure:
   read optimistic there. Sign-off, one corner at a time, is not affected.
 - The latency testbench counts cycles at its own 900 ps clock, and the scan
   flushes run at the shift period; all are zero-delay simulations.
+- Derivative: the top's early sign-off finds 5.52% of its rows over 30 um
+  from a tap, against at most 2%. They are the rows of the channels between
+  lanes 0 and 1 and lanes 2 and 3, which the floorplan closes to placement
+  and leaves without taps, and no cell stands in them. The row
+  `early/malaita_rc_l4:placement:tapped_rows` of `signoff/pending` holds
+  the item open, and the whole run's placement check, which judges each
+  cell, passes.
+- The layout gate takes the detailed routes that the final database
+  descends from out of the level's settings (one ECO round, or
+  `eco_rounds`) and each stage's last line in `reports/stages.txt`. A
+  changed order of stages must be taught to it.
+- The top's proof ties the lanes' scan inputs low in its netlist copy, as
+  the RTL does, so the chains' hops into the lanes rest on the scan flush
+  (`make l4-scan-flush`), which CI does not run.
 - The other known limitations are listed in the Malaita-RC integration
   notes, section 9. The sign-off command takes one pending list, so the
   locked `tb/pending`, whose only row was `*`, was dropped for
@@ -229,7 +243,7 @@ Weaknesses that no check measures against a figure:
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command. It runs `make ci`: the sign-off command's lock, design, bench, mutant and coverage checks at 800 ps and the bench at 900 ps, the latency testbench, synthesis, the layout at full size through detailed routing and the routed ECO stage, the layout gate, the early sign-off on the placed DEF, the floorplan check, the equivalence proof of the routed netlist against the RTL, and the proof of the RTL against release 1.4's; side by side with these, the derivative's lane to its views and its top through detailed routing to GDS, with each level's floorplan, spare and layout gate checks. It ends with `N passed, N failed`. |
+| `.ci/run` | The test command. It runs `make ci`: the sign-off command's lock, design, bench, mutant and coverage checks at 800 ps and the bench at 900 ps, the latency testbench, synthesis, the layout at full size through detailed routing and the routed ECO stage, the layout gate, the early sign-off on the placed DEF, the floorplan check, the equivalence proof of the routed netlist against the RTL, and the proof of the RTL against release 1.4's; side by side with these, the derivative's lane to its views and its top through detailed routing to GDS, each level with the same gate, floorplan check, early sign-off and proof, and the lane's spare and SLVT checks. Each step prints its time, and the run ends with `N passed, N failed in M min S s`. |
 | `make bench` | The testbench runs on the RTL. |
 | `make revision-equivalence` | The proof that the two-lane block's `rtl/` equals release 1.4's, both ways. |
 | `make synth`, `make layout` | Synthesis, then the layout stages to GDS under `build/malaita_rc/`. |
@@ -243,9 +257,39 @@ Weaknesses that no check measures against a figure:
 | `scripts/own_checks_fail.sh DIR` | Judges made-up check logs and requires each of six outcomes: listed and open, unlisted and failing, a row under which nothing failed, a listed failure followed by a crash without its completion line, a completion count that disagrees with the verdict lines, and a part that never ran. |
 | `scripts/gds_merge_fail.sh DEF PLATFORM DIR` | Requires the GDS merge to fail with its message on a platform without cell layouts and on a layout with many top cells, and to merge a good DEF twice to the same file. |
 | `scripts/bench_counter_fail.sh LANES DIR` | Builds copies of the testbench with one wrong counter value each and requires the small run to fail with the named error. |
+| `make layout-gate-fail`, `make lane-gate-fail`, `make l4-gate-fail` | Runs a level's layout gate on copies of its final database with one bad input each (`scripts/gate_fail.sh`): a made-up marker in the last ECO round's router report, the route stage's or that round's report missing, a report line that belongs to no marker, the shift clock at 300 ps with 400 ps of hold uncertainty, and the shift clock held at 0. The gate must fail on each with its fault. |
+| `make lane-floorplan-fail` | Requires the lane's floorplan check to fail its rules on utilization, keep-outs, pin edges and order, routing layers and scan segments, on a copy of the placed lane with one pin, one cell and one segment spoilt, read with settings that route signals to M7. |
+| `make lane-equivalence-fail`, `make l4-equivalence-fail` | Requires each derivative level's proof to find the difference in a copy of its netlist with one NAND2 made a NOR2. |
 | `make eco` | The change-by-metal procedure, for a change given as `ECO_RTL_PATCH` and `ECO_CHANGE`; without one, every eco target stops. None is pending. |
 | `make handoff` | The hand-off views of the layout under `build/malaita_rc/handoff/`: GDS, abstract LEF, netlist, SPEF, Liberty at SS and FF, SDC by mode for each grade; and the derivative's under `build/malaita_rc_l4/handoff/malaita_rc_l4/`: GDS with the lanes merged, LEF, both levels' netlists and SPEF, Liberty at SS and FF from both levels timed flat. |
 | `make records` | The excerpts behind the run records: bank loop, worst paths, workload, placement by unit, hold-delay cells, hold at the macro inputs. `make l4-records` writes the derivative's pictures and path excerpts. |
+
+CI holds every level to the same checks on its layout, as the table below
+shows. Each time is that of one run of the check on a shared machine, on
+the two-lane block's and the lane's release layouts and on a layout of the
+top whose final DEF begins 00fc538d, with the thread counts of
+`tools/tools.mk` (the two-lane block's floorplan check at 6 threads). The
+early sign-offs start once their level is placed and run in the background
+beside its remaining steps, so that only the lane's gate, floorplan check
+and proof and the top's proof, about 1.5 minutes in all, lengthen the
+derivative's side. A whole CI run with them has not been timed yet.
+
+| Check in CI | Two-lane block | Lane | Derivative top |
+|---|---|---|---|
+| Layout at full size through detailed routing and the routed ECO | to GDS | to its views | to GDS, two ECO rounds |
+| Layout gate (`layout-gate`, `lane-layout-gate`, `l4-layout-gate`) | 21 s | 9 to 13 s | 20 to 24 s |
+| Floorplan check (`check-floorplan`, `lane-check-floorplan`, `l4-check-floorplan`) | 7 s | 2 to 3 s | 6 to 8 s |
+| Early sign-off on the placed DEF (`early`, `lane-early`, `l4-early`) | 4 min 54 s | 1 min 32 s, beside the top's synthesis | 3 min 24 s alone, 4 min 25 s beside the lane's, beside the top's route |
+| Equivalence of the last netlist with the RTL (`equivalence`, `lane-equivalence`, `l4-equivalence`) | 25 s | 8 to 15 s | 55 s, the lanes as black boxes |
+| Spare reach and SLVT share | outside CI (`make layout-checks`) | 5 s (`lane-checks`) | outside CI (`make l4-checks`) |
+| Proof against release 1.4's RTL | yes | not applicable | not applicable |
+
+The layout gate fails on a router violation in the report of any detailed
+route that the final database descends from (the route stage and every ECO
+round), on such a report that is missing or holds a line of no violation,
+on an unrouted net, an illegal placement, an open supply, an unconstrained
+endpoint in either mode, and on negative setup or hold slack in either mode
+at either corner that `signoff/pending` does not list.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools listed in
