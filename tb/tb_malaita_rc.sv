@@ -1793,7 +1793,7 @@ module tb_malaita_rc;
     $display("NOTE core reset at DONE offsets 0..39 with AXI errors: %s (D done, A aborted, a digit the IRQ_STATUS of a wrong outcome)",
              crossing_outcomes);
 
-    // invalid configuration
+    // invalid configuration, W = 1
     reg_write(REG_GEOMETRY, (32'd1 << 16) | 32'd1);
     reg_write(REG_FRAMES, 32'd4);
     sb_arm(SB_DISCARD);
@@ -1804,13 +1804,17 @@ module tb_malaita_rc;
     reg_read(REG_RUN_CYCLES, run_cycles);
     reg_read(REG_STALL_CYCLES, stall_cycles);
     $display("NOTE invalid configuration: RUN_CYCLES %0d, STALL_CYCLES %0d", run_cycles, stall_cycles);
-    if (run_cycles == 0 || run_cycles > 8 || stall_cycles != 0)
-      check_error($sformatf("invalid configuration: RUN_CYCLES %0d and STALL_CYCLES %0d, expected a few cycles and 0",
+    if (run_cycles !== 32'd2 || stall_cycles !== 32'd0)
+      check_error($sformatf("invalid configuration: RUN_CYCLES %0d and STALL_CYCLES %0d, expected 2 and 0",
                             run_cycles, stall_cycles));
 
+    // The sweep's DONE is judged against the stated 2 and 0, and an abort
+    // against the counters that the registers held before it.
     crossing_outcomes = "";
     kept_run_cycles   = run_cycles;
     kept_stall_cycles = stall_cycles;
+    run_cycles        = 32'd2;
+    stall_cycles      = 32'd0;
     for (int step = -4; step < 80; step++) begin
       string what;
       what = $sformatf("core reset %0.2f ns after the data phase of an invalid START",
