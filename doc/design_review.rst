@@ -300,3 +300,23 @@ the run record "Release 1.10".
    DR-25  medium    Pins published for a floorplan that is not released send the  The integration notes and the hand-off LEF change only with   The integration notes, section 11, and make handoff
                     chip's integrator to the wrong AXI pins.                      the released top, and give the largest move of any pin.       on the release run.
    =====  ========  ============================================================  ============================================================  ===================================================
+
+Release 1.11 mends two faults of the register port that tests showed, and
+the plan's account of the crossings with them. Table 10 gives the failing
+cases, each covered by a test of the testbench that fails on release
+1.10's RTL (run record "Release 1.11").
+
+.. table:: Table 10. Items of the register port in release 1.11
+
+   =====  ========  ============================================================  ============================================================  ===================================================
+   Id     Severity  Failing case                                                  Fix                                                           Covered by
+   =====  ========  ============================================================  ============================================================  ===================================================
+   DR-26  serious   A core reset 11 to 17 clk cycles after a run's last word      The core's run results have no reset and hold while rst_n is  The sweep of core resets after DONE in test=resets,
+                    cleared the core's run results before the fabric took them,   low, so the fabric takes the run's own results whatever the   with an AXI error, an invalid configuration and
+                    and the fabric set DONE without ERROR, with RUN_CYCLES and    core reset does (specification, sections 10.4 and 10.5).      neither, checking ERROR and both counters after
+                    STALL_CYCLES 0. The plan's argument for the crossing held                                                                   every DONE.
+                    only for a reset before the acknowledge fell.
+   DR-27  medium    A DBG_ADDR write in the hclk cycle after another replaced     A write is also ignored while a taken readback waits for its  The back-to-back DBG_ADDR test in test=small.
+                    the address of a readback that was queued but not yet         launch (Malaita-RC interface, section 6.2).
+                    launched.
+   =====  ========  ============================================================  ============================================================  ===================================================

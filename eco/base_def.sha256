@@ -1,1 +1,1 @@
-e3755ef7678fe8a3c4fc998231c65f5c2df3b480018633f6ef5fa2264c13056d
+c517a2d05848973126b7ec4285b9db4bd23c9567ee42e8b766cfdef949a30555
