@@ -149,7 +149,7 @@ def loop(arguments):
 # ----------------------------------------------------------------------------
 FIGURE = re.compile(r"^FIGURE (\w+) (-?\d+)$")
 RUN_CYCLES = re.compile(r"^NOTE workload: RUN_CYCLES (\d+), measured at the ports (\d+)")
-STALL = re.compile(r"^STALL lane (\d+) records (\d+) bundle_queue (\d+) offset_queue (\d+) "
+STALL = re.compile(r"^STALL lane \S*g_lane\[(\d+)\]\S* records (\d+) bundle_queue (\d+) offset_queue (\d+) "
                    r"take_slots (\d+) second_load (\d+) almost_full (\d+)$")
 ESTIMATE = re.compile(r"^\s+(\d)\s+(no|yes)\s+(\d+)\s+(\d+)\s+(\d+)$")
 

@@ -2,9 +2,7 @@
 // stall_causes.sv : why a lane leaves a waiting record unread
 // ============================================================================
 
-module stall_causes #(
-  parameter int LANE_INDEX = 0
-) (
+module stall_causes (
   input logic       clk,
   input logic       rst_n,
   input logic       stall,
@@ -64,10 +62,10 @@ module stall_causes #(
   end
 
   final begin
-    $display("STALL lane %0d records %0d bundle_queue %0d offset_queue %0d take_slots %0d second_load %0d almost_full %0d",
-             LANE_INDEX, taken, queue_cycles, offset_cycles, slot_cycles, split_cycles, afull_cycles);
+    $display("STALL lane %m records %0d bundle_queue %0d offset_queue %0d take_slots %0d second_load %0d almost_full %0d",
+             taken, queue_cycles, offset_cycles, slot_cycles, split_cycles, afull_cycles);
   end
 
 endmodule
 
-bind propagation_lane stall_causes #(.LANE_INDEX(LANE_INDEX)) u_stall_causes (.*);
+bind propagation_lane stall_causes u_stall_causes (.*);
