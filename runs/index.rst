@@ -24,7 +24,8 @@ runs 47 to 49 the patched layout. Release 1.4 wrote GOP_MAX into the RTL
 use it. Release 1.5 removed the lane's unused parameter and declared its
 scan segments (commit b720280), proved equal to release 1.4's RTL, and
 runs 61 on use it, at four lanes from run 62. Release 1.6 changed no
-RTL.
+RTL. Release 1.11 mended the register port (commit a1036ab), proved equal
+to release 1.4's RTL with the mend applied to it, and runs 114 on use it.
 
 .. table:: Table 1. Runs
 
@@ -222,6 +223,17 @@ RTL.
        own checks, --record
    113 make signoff, 1.10        c5fa206  SIGNOFF PASS       +56.1         0     +5.7        --     0     13,037 Release 1.10
        (two-lane; lane, top)
+   114 two-lane, mended RTL,     a1036ab  global route       +38.4         0     +5.3        20    --     13,189 Release 1.11
+       release settings
+   115 two-lane, strip from      99f82df  SIGNOFF PASS       +45.9         0     +5.5         9     0     13,047 Release 1.11
+       70 um, both grades
+   116 two-lane, strip at 35%    a1036ab  global route       +31.5         0     +6.0        12    --     13,165 Release 1.11
+   117 top, mended RTL, own      a1036ab  sign-off           +46.4         0     +2.4        12     0      9,507 Release 1.11
+       checks, --record
+   118 make signoff, 1.11        f763703  SIGNOFF PASS       +45.9         0     +5.5        --     0     13,047 Release 1.11
+       (two-lane; lane, top)
+   119 top, bank 8's front gate  f763703  ECO route          +36.6         0    -22.8        --     0         -- Release 1.11
+       one level up (trial)
    === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
 
 \* Synthesis's own estimate with ideal clocks, before any layout repair. Run
@@ -330,3 +342,12 @@ l4-floorplan-fail``. Run 112 laid the top out again from the tree stage,
 with the lane clock chains that start beside their tree net, ran the own
 checks and gave SIGNOFF PASS under ``malaita_rc_l4`` with ``--record``.
 Run 113 is the release run.
+Runs 114 to 117 laid out the two-lane block and the derivative's top from
+the mended RTL, on copies of release 1.10's build; runs 114 and 116 stop
+where the repaired global routes left over 10 congested gcells, with the
+flow figures there. Run 115 signed off under both grades with
+``--record`` and ran the two-lane block's own checks. Run 117 ran the
+top's sign-off without the lane's run beside it, so its ``levels`` check
+failed and every other passed, and ran the derivative's own checks. Run
+118 is the release run. Run 119 is a trial on run 117's routed top, with
+the flow's timing of its extracted wires.
