@@ -79,6 +79,152 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $clock_resized clock buffers raised a size"
 
+# ----------------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------------
+# The tree stage balances on placement estimates. Routed, a lane feed
+# register hung on an upper net comes about 10 ps earlier than estimated,
+# and the leaves behind the banks' and crossbar's clock gates, whose weak
+# buffers drive up to 19 registers, later. Every round therefore balances
+# the top's clock pins on the extracted wires. A flop that comes before
+# eco_clock_window takes a delay cell ahead of its clock pin, as long as
+# its launches keep eco_setup_margin. While the latest pin lies past the
+# window, a move raises its leaf buffer, that buffer with the others on its
+# input net, the cell above it, or that cell with every cell it drives, a
+# size up its ladder. A move that leaves the latest pin no earlier is
+# undone.
+proc clock_sinks {} {
+    set sinks {}
+    foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] getName] ne $::lane_master} {
+            lappend sinks [list [get_property $pin arrival_max_rise] $iterm]
+        }
+    }
+    lsort -real -index 0 $sinks
+}
+
+proc next_size {master} {
+    set step [lsearch -exact $::clock_sizes $master]
+    if {$step >= 0} {
+        return [lindex $::clock_sizes [expr {$step + 1}]]
+    }
+    if {[regexp {^(ICG[^_]*)(_ASAP7_75t_[A-Z]+)$} $master -> base flavor]} {
+        set step [lsearch -exact $::eco_gate_sizes $base]
+        if {$step >= 0 && $step < [llength $::eco_gate_sizes] - 1} {
+            return [lindex $::eco_gate_sizes [expr {$step + 1}]]$flavor
+        }
+    }
+    return ""
+}
+
+proc launch_slack {iterm} {
+    set worst 1e9
+    foreach path_end [find_timing_paths -from [get_cells -of_objects [sta::db_to_sta_pin $iterm]] \
+                          -path_delay max -group_path_count 1] {
+        set slack [sta::time_sta_ui [$path_end slack]]
+        set worst [expr {min($worst, $slack)}]
+    }
+    return $worst
+}
+
+set db [ord::get_db]
+set sinks [clock_sinks]
+lassign $eco_clock_window window_start window_end
+puts [format "eco: top clock pins at SS from %.1f to %.1f ps, window %.1f to %.1f ps" \
+    [lindex $sinks 0 0] [lindex $sinks end 0] $window_start $window_end]
+
+# Early flops
+set delayed 0
+foreach sink $sinks {
+    lassign $sink arrival iterm
+    set flop [$iterm getInst]
+    if {$arrival >= $window_start} {
+        break
+    }
+    if {[[$flop getMaster] isBlock]} {
+        continue
+    }
+    set launch_before [launch_slack $iterm]
+    set net [$iterm getNet]
+    set delay [odb::dbInst_create $block [$db findMaster $eco_clock_delay_cell] "clock_delay_${round}_$delayed"]
+    $delay setLocation {*}[$flop getLocation]
+    $delay setPlacementStatus PLACED
+    set delayed_net [odb::dbNet_create $block "clock_delay_${round}_${delayed}_net"]
+    $delayed_net setSigType CLOCK
+    $iterm disconnect
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delayed_net
+    $iterm connect $delayed_net
+    global_connect
+    set launch_after [launch_slack $iterm]
+    set moved [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+    if {$launch_after < $eco_setup_margin} {
+        $iterm disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delayed_net
+        $iterm connect $net
+        puts [format "eco: %s at %.1f ps keeps its clock, a delay would leave %.1f ps of setup" \
+            [$flop getName] $arrival $launch_after]
+        continue
+    }
+    set_dont_touch [get_cells -of_objects [sta::db_to_sta_pin [$delay findITerm Y]]]
+    puts [format "eco: %s delayed from %.1f to %.1f ps by %s, setup from it %.1f to %.1f ps" \
+        [$flop getName] $arrival $moved $eco_clock_delay_cell $launch_before $launch_after]
+    incr delayed
+}
+
+# Late leaves
+set tried {}
+set raised 0
+while {[lindex [set sinks [clock_sinks]] end 0] > $window_end} {
+    lassign [lindex $sinks end] latest iterm
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    set input [$leaf findITerm A]
+    set parent ""
+    set siblings {}
+    if {$input ne "NULL" && [$input getNet] ne "NULL" && [[$input getNet] getFirstOutput] ne "NULL"} {
+        set parent [[[$input getNet] getFirstOutput] getInst]
+        foreach load [[$input getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getInst] findITerm Y] ne "NULL"} {
+                lappend siblings [$load getInst]
+            }
+        }
+    }
+    set accepted 0
+    foreach move [list [list $leaf] $siblings [list $parent] [concat [list $parent] $siblings]] {
+        set move [lmap inst $move { expr {$inst ne "" && ![$inst isDoNotTouch]
+            && [next_size [[$inst getMaster] getName]] ne "" ? $inst : [continue]} }]
+        set key [lsort [lmap inst $move { $inst getName }]]
+        if {![llength $move] || $key in $tried} {
+            continue
+        }
+        lappend tried $key
+        set old [lmap inst $move { [$inst getMaster] getName }]
+        foreach inst $move {
+            $inst swapMaster [$db findMaster [next_size [[$inst getMaster] getName]]]
+        }
+        set now [lindex [clock_sinks] end 0]
+        if {$now < $latest - 0.05} {
+            puts [format "eco: %s raised a size, latest clock pin %.1f -> %.1f ps" [join $key {, }] $latest $now]
+            incr raised [llength $move]
+            set accepted 1
+            break
+        }
+        foreach inst $move master $old {
+            $inst swapMaster [$db findMaster $master]
+        }
+    }
+    if {!$accepted} {
+        puts [format "eco: latest clock pin %s at %.1f ps, no raise brings it earlier" \
+            [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $latest]
+        break
+    }
+}
+set sinks [clock_sinks]
+puts [format "eco: %d flops delayed and %d clock cells raised, top clock pins at SS from %.1f to %.1f ps" \
+    $delayed $raised [lindex $sinks 0 0] [lindex $sinks end 0]]
+
 repair_design
 repair_setup $eco_setup_margin {*}$repair_args
 set hold_left [repair_hold $eco_hold_margin $eco_setup_margin -hold_scenes [concat [corner_scenes fast] [corner_scenes slow]]]

@@ -460,8 +460,20 @@ setting eco_setup_margin 30
 setting eco_hold_margin  6
 
 # The routed ECO raises a clock buffer whose net passes this slew at SS,
-# 5 ps under the 67 ps aimed at
-setting eco_clock_slew_target 62
+# 3 ps under the 67 ps aimed at. Flat timing reads the flow's clock slew
+# within 0.1 ps. A raise reroutes the nets on both sides of the buffer: at
+# 62 ps, a leaf buffer on the bank 8 and 9 branch was raised for 62.6 ps,
+# and its rerouted input net came out with 72 ps of slew and 8 ps later
+# at every gated branch below it.
+setting eco_clock_slew_target 64
+
+# Window for the top's clock pins at SS in every round, in ps, and the
+# cells that balance them (see eco.tcl). The window's start lies under the
+# record buffers' and banks' read clocks, and its width leaves the skew over
+# both levels 8 ps inside the limit for the rounds' routing.
+setting eco_clock_window     {310 362}
+setting eco_clock_delay_cell BUFx2_ASAP7_75t_L
+setting eco_gate_sizes       {ICGx4DC ICGx5p33DC ICGx6p67DC ICGx8DC}
 
 # ----------------------------------------------------------------------------
 # Routing and finishing
