@@ -95,7 +95,7 @@ l4_agree_FF = python3 scripts/l4/timing_agree.py $(L4_CHECKS)/ports_flat_fast.tx
 
 l4-flat-timing:
 	@rm -f $(L4_CHECKS)/port_reference_ss.txt $(L4_CHECKS)/port_reference_ff.txt
-	@$(call check_parts,l4_model_SS l4_flat_SS l4_agree_SS l4_model_FF l4_flat_FF l4_agree_FF)
+	@$(call check_parts_parallel,l4_model_SS+l4_flat_SS+l4_agree_SS l4_model_FF+l4_flat_FF+l4_agree_FF)
 
 # ----------------------------------------------------------------------------
 # Clock trees over both levels
@@ -110,10 +110,10 @@ l4_slew_FF_func   = $(call l4_session,scripts/l4/flat_clock_slew.tcl,clock_slew_
 l4_slew_FF_shift  = $(call l4_session,scripts/l4/flat_clock_slew.tcl,clock_slew_ff_shift,FF,shift)
 
 l4-clock-report:
-	@$(call check_parts,l4_clock_SS_func l4_clock_SS_shift l4_clock_FF_func l4_clock_FF_shift)
+	@$(call check_parts_parallel,l4_clock_SS_func l4_clock_SS_shift l4_clock_FF_func l4_clock_FF_shift)
 
 l4-clock-slew:
-	@$(call check_parts,l4_slew_SS_func l4_slew_SS_shift l4_slew_FF_func l4_slew_FF_shift)
+	@$(call check_parts_parallel,l4_slew_SS_func l4_slew_SS_shift l4_slew_FF_func l4_slew_FF_shift)
 
 # ----------------------------------------------------------------------------
 # Hold-delay cells
