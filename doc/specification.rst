@@ -1755,6 +1755,15 @@ aimed at 54 ps. Clock-path slew is held to 75 ps, aimed at 67 ps, at SS and
 FF in both modes. All three are measured flat over both levels by the
 project's own checks (section 15.9).
 
+The tree is balanced on placement estimates, which read the routed arrival
+at an upper net up to 10 ps late and at a weak leaf behind a clock gate
+several ps early. Each routed repair round therefore balances the top's
+clock pins again on the extracted wires, into 310 to 362 ps at SS. A flop
+that comes earlier takes a delay cell ahead of its clock pin where its
+launches keep 30 ps of setup, and the leaf buffer or clock gate of a later
+branch is raised a size. A clock buffer is raised for slew only where its
+routed net passes 64 ps.
+
 15.6  Scan
 ----------
 
