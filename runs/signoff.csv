@@ -36,20 +36,20 @@ malaita_rc_1250,wire_length_um,588512
 malaita_rc_l4,bench_lanes,4
 malaita_rc_l4,bench_rerun_cycles,72218
 malaita_rc_l4,bench_stall_cycles,35507
-malaita_rc_l4,cell_area_um2,9506.68
+malaita_rc_l4,cell_area_um2,9502.51
 malaita_rc_l4,core_area_um2,51529.7
 malaita_rc_l4,die_area_um2,57480.7
 malaita_rc_l4,excepted_endpoints,538
 malaita_rc_l4,exceptions,11
-malaita_rc_l4,hold_slack_ns,0.002353
+malaita_rc_l4,hold_slack_ns,0.002743
 malaita_rc_l4,max_delays_ns,0.9
 malaita_rc_l4,period_ns,0.9
-malaita_rc_l4,power_mw,145.815
+malaita_rc_l4,power_mw,145.801
 malaita_rc_l4,rerun_cycles_times_lanes,288872
-malaita_rc_l4,setup_slack_ns,0.046421
+malaita_rc_l4,setup_slack_ns,0.039428
 malaita_rc_l4,synth_cells,42749
 malaita_rc_l4,timed_endpoints,57980
-malaita_rc_l4,wire_length_um,707810
+malaita_rc_l4,wire_length_um,707594
 propagation_lane,bench_lanes,4
 propagation_lane,bench_rerun_cycles,72218
 propagation_lane,bench_stall_cycles,35507
