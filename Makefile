@@ -275,13 +275,15 @@ endef
 # The same for parts that share no file, run side by side. Parts joined by +
 # form a chain that runs in order. Each part's output is printed once all
 # have ended, in the order given, and a part that left no status fails.
+# Every failing command is guarded, since the recipe shell stops on the
+# first unguarded one.
 # $(1) chains of the parts' make variables
 define check_parts_parallel
 echo "parts: $(words $(subst +, ,$(1)))"; worst=0; outputs=$$(mktemp -d); \
-$(foreach chain,$(1),( $(foreach part,$(subst +, ,$(chain)),( $(call $(part)) ) > $$outputs/$(part).log 2>&1; \
-    echo $$? > $$outputs/$(part).status;) ) & ) wait; \
-$(foreach part,$(subst +, ,$(1)),cat $$outputs/$(part).log; status=$$(cat $$outputs/$(part).status 2>/dev/null || echo 2); \
-    test $$status -le $$worst || worst=$$status;) \
+$(foreach chain,$(1),( $(foreach part,$(subst +, ,$(chain)),( $(call $(part)) ) > $$outputs/$(part).log 2>&1 \
+    && echo 0 > $$outputs/$(part).status || echo $$? > $$outputs/$(part).status;) ) & ) wait; \
+$(foreach part,$(subst +, ,$(1)),cat $$outputs/$(part).log || echo "$(part): FAIL, no output"; \
+    status=$$(cat $$outputs/$(part).status 2>/dev/null || echo 2); test $$status -le $$worst || worst=$$status;) \
 rm -rf $$outputs; exit $$worst
 endef
 
