@@ -320,3 +320,20 @@ cases, each covered by a test of the testbench that fails on release
                     the address of a readback that was queued but not yet         launch (Malaita-RC interface, section 6.2).
                     launched.
    =====  ========  ============================================================  ============================================================  ===================================================
+
+Release 1.12 mends a regression of the derivative top's clock that the
+release 1.11 layout showed. Table 11 gives it, with the check that failed
+on that layout (run record "Release 1.12").
+
+.. table:: Table 11. Items of the derivative top's clock in release 1.12
+
+   =====  ========  ============================================================  ============================================================  ===================================================
+   Id     Severity  Failing case                                                  Fix                                                           Covered by
+   =====  ========  ============================================================  ============================================================  ===================================================
+   DR-28  medium    The routed repair of the derivative's top raised a leaf       Each routed round balances the top's clock pins on the        make l4-clock-report, which failed on release
+                    clock buffer for 0.6 ps of slew over its target. The raise    extracted wires, and a clock buffer is raised for slew only   1.11's top and passes on release 1.12's.
+                    routed the net above it again, which came out with 72 ps of   over 64 ps (specification, section 15.5).
+                    slew, and every gated branch below it arrived 8 ps later, so
+                    the clock over both levels spread over 70.8 ps at SS against
+                    the limit of 60 ps.
+   =====  ========  ============================================================  ============================================================  ===================================================

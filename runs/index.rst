@@ -234,6 +234,12 @@ to release 1.4's RTL with the mend applied to it, and runs 114 on use it.
        (two-lane; lane, top)
    119 top, bank 8's front gate  f763703  ECO route          +36.6         0    -22.8        --     0         -- Release 1.11
        one level up (trial)
+   120 top, clock balance on     2774134  ECO route          +37.5         0     +6.1        --     0         -- Release 1.12
+       1.11's routes (trials)
+   121 top, balanced rounds,     81a4de0  SIGNOFF PASS       +39.4         0     +2.7        12     0      9,503 Release 1.12
+       own checks, --record
+   122 make signoff, 1.12        e1878fe  SIGNOFF PASS       +45.9         0     +5.5        --     0     13,047 Release 1.12
+       (two-lane; lane, top)
    === ========================= ======== ============== ========= ========= ======== ========= ===== ========== ==============================
 
 \* Synthesis's own estimate with ideal clocks, before any layout repair. Run
@@ -351,3 +357,12 @@ top's sign-off without the lane's run beside it, so its ``levels`` check
 failed and every other passed, and ran the derivative's own checks. Run
 118 is the release run. Run 119 is a trial on run 117's routed top, with
 the flow's timing of its extracted wires.
+Run 120 holds three trials of the routed repair rounds on release 1.11's
+routed top, in the working tree of commit 2774134, each in a build folder
+of its own; the figures are those of the last trial, after its second
+round, compared in the run record "Release 1.12", table 1. Run 121 laid
+the top out with the balanced rounds in a copy of release 1.11's build,
+ran the derivative's own checks and gave SIGNOFF PASS under
+``malaita_rc_l4`` with ``--record``; its figures are sign-off's, its
+overflow the flow's after the repair on global routes. Run 122 is the
+release run.

@@ -17,34 +17,37 @@ times, and the rest of the block stays flat at the top.
 ![Layout of malaita_rc](doc/layout.png)
 ![Layout of malaita_rc_l4, the four-lane derivative](doc/layout_l4.png)
 
-**Release 1.11** is commit f763703. It mends two faults of the register
-port. The core's run results now hold through a core reset, so that a
-reset just after a run's end gives either ABORTED or DONE with the run's
-own RUN_CYCLES, STALL_CYCLES and ERROR, and a DBG_ADDR write is ignored
-while a taken readback waits for its launch. Two tests of the testbench,
-which failed on release 1.10's RTL, show both (run record "Release 1.11").
-The two-lane block and the derivative's top are laid out again from the
-mended RTL; the lane is unchanged byte for byte. CI's layout gate now
-counts the markers of every detailed route of the final database and
-judges both modes at both corners, and CI runs the gate, a floorplan
-check, the early sign-off and the equivalence proof at every level of the
-derivative. The interface and the specification settle eight port
-behaviours that they left open or misstated.
-`make signoff` on a clean clone of f763703, with an empty build folder and
+**Release 1.12** is commit e1878fe. It brings the derivative top's clock
+back within its limits. Each routed repair round of the top now balances
+the top's clock pins on the extracted wires, and a clock buffer is raised
+for slew only where its routed net passes 64 ps. On release 1.11's top
+such a raise routed the net above the buffer again and made every gated
+branch below it 8 ps later. Over both levels at SS the clock spans 310.9
+to 360.7 ps, 49.8 ps of skew against 70.8 ps in release 1.11 (run record
+"Release 1.12"). Only the top is laid out again. The RTL, the testbench,
+the test cases and the layouts of the two-lane block and the lane are
+release 1.11's. The derivative's flat checks run their sessions side by
+side.
+`make signoff` on a clean clone of e1878fe, with an empty build folder and
 the lock beside it, gave **SIGNOFF PASS** under all four configurations
-(run 118): `malaita_rc_1250` and `malaita_rc` with 29 checks passed each,
+(run 122): `malaita_rc_1250` and `malaita_rc` with 29 checks passed each,
 `propagation_lane` with 28 and `malaita_rc_l4` with 30, record and lock
-among them. When this release landed the run was still in
-the derivative's own checks: 22 of the 32 had ended, failing only on the
-listed row of the two-lane block's overflow, and the other ten had not
-ended. Nine of those ran on the same top, byte for byte, in run 117 and
-failed only on their rows of `signoff/pending`; the lane's mutant proofs
-last ran in release 1.10's run 113, on the same lane. `.ci/run` passed 21 of 21 steps in 35 min 47 s on
-a clean clone of f763703, with an empty home folder, beside the release
-run.
+among them. The run went to its last line. All 32 own checks ended, and
+the judge of `signoff/pending` found them open only on its rows, with
+nothing unlisted. The final DEFs of the two-lane block and the lane are
+release 1.11's byte for byte, and the top's is run 121's. `make handoff`
+then built every hand-off view of both configurations on the same build
+in 5 min 33 s (`make -j3`), and its LEF, SDC and model checks passed.
+`.ci/run` passed 21 of 21 steps in 38 min 24 s on a clean clone of
+e1878fe, with an empty home folder, beside the release run.
 
-Later commits change the README, the run record "Release 1.11", the table
+Later commits change the README, the run record "Release 1.12", the table
 of runs, the layout and unit pictures and the path excerpts.
+
+Release 1.11 (f763703) mended two faults of the register port, so that
+the core's run results hold through a core reset and a DBG_ADDR write is
+ignored while a taken readback waits, and ran CI's gate and checks at
+every level of the derivative (run record "Release 1.11").
 
 Release 1.10 (c5fa206) drew the derivative top's floorplan again around
 the record channel and laid the top out on the lane's corrected timing
@@ -89,9 +92,10 @@ make signoff                                   # 1.1 and 1.0: malaita_rc_1250.li
 
 ## Targets and results
 
-Every figure comes from the release run of commit f763703 (run 118, run
-record "Release 1.11"). The lane's figures equal release 1.5's; the
-two-lane block's and the derivative top's come from their new layouts. A
+Every figure comes from the release run of commit e1878fe (run 122, run
+record "Release 1.12"). The lane's figures equal release 1.5's and the
+two-lane block's release 1.11's; the derivative top's come from its new
+layout. A
 miss marked open is a row of
 `signoff/pending`. "Sign-off" rows are from the sign-off command
 under the configuration named; the others name the project's own check, the
@@ -99,21 +103,21 @@ flow or the testbench run.
 
 | Target | Limit | 1.25 GHz grade (800 ps) | 1.11 GHz grade (900 ps) | Four-lane derivative (900 ps) | Source |
 |---|---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), functional mode | 800 ps / 900 ps | setup +45.9 ps (SS), hold +5.5 ps (FF) | setup +145.9 ps (SS), hold +5.5 ps (FF) | lane setup +8.8 ps, hold +9.7 ps; top +46.4 / +2.4 ps by the lane's corrected Liberty; both levels flat +26.8 ps (SS) / +2.9 ps (FF), the views never optimistic against them (+0.0 to +17.5 ps at SS, +0.0 to +6.8 ps at FF, `make l4-flat-timing`) | sign-off |
-| Scan shift, 5 ns on both clocks in phase | 5 ns | setup +88.1 ps (SS, `rst_n` to `fp_ofs_valid` within one core period), hold +5.5 ps (FF) | setup +188.1 ps, hold +5.5 ps | top setup +80.6 ps, hold +2.4 ps; lane +2,939.9 / +9.7 ps | sign-off |
+| Core clock at SS (0.63 V, 100 C), functional mode | 800 ps / 900 ps | setup +45.9 ps (SS), hold +5.5 ps (FF) | setup +145.9 ps (SS), hold +5.5 ps (FF) | lane setup +8.8 ps, hold +9.7 ps; top +39.4 / +2.7 ps by the lane's corrected Liberty; both levels flat +26.8 ps (SS) / +6.1 ps (FF), the views never optimistic against them (+0.0 to +17.5 ps at SS, +0.0 to +6.8 ps at FF, `make l4-flat-timing`) | sign-off |
+| Scan shift, 5 ns on both clocks in phase | 5 ns | setup +88.1 ps (SS, `rst_n` to `fp_ofs_valid` within one core period), hold +5.5 ps (FF) | setup +188.1 ps, hold +5.5 ps | top setup +80.6 ps, hold +2.7 ps; lane +2,939.9 / +9.7 ps | sign-off |
 | Two-lane RTL against release 1.4 | equal but for the mend of release 1.11 | proved both ways, with the mend applied to release 1.4's RTL (`make revision-equivalence`) | same RTL | not applicable | project's equivalence run |
 | Power on the reference workload at TT | 150 mW / 135 mW; derivative 12.1 uJ per window | 130.5 mW (macros 90.7 mW, an estimate) | 122.9 mW (macros 87.2 mW) | 145.8 mW (lanes 4 x 5.8 mW), 9.48 uJ per window against 12.1 uJ | sign-off |
-| Spare cells | about 1% of cells, a complete group within about 20 um | 1,360 cells in 85 groups (1.6%), 166.3 um2, all free; 18.2 um at most | same | top 1,056 cells in 66 groups (1.54%, open), 17.7 um at most; lane 198 in 9 groups (0.93%), 15.5 um at most (`make l4-spares`) | `make spare-reach` |
+| Spare cells | about 1% of cells, a complete group within about 20 um | 1,360 cells in 85 groups (1.6%), 166.3 um2, all free; 18.2 um at most | same | top 1,056 cells in 66 groups (1.55%, open), 17.7 um at most; lane 198 in 9 groups (0.93%), 15.5 um at most (`make l4-spares`) | `make spare-reach` |
 | Placed timing at SS before the tree | within about 5% of 800 ps | +50.8 ps at global placement |  | top +54.9 ps, lane +29.3 ps at global placement | flow |
 | Global routing overflow | none | 11 gcells after the first route, 9 after its repair (open) |  | top 12 gcells, lane 8, after repair (open) | `make route-overflow`, `make l4-route-overflow` |
 | Accumulate loop in one cycle, no exception | 800 ps | worst bank 9 at +66.3 ps at SS and bank 6 at +384.8 ps at FF (flow timing), all 16 pass |  | worst bank 13 at +83.8 ps at SS and bank 3 at +427.5 ps at FF, all 16 pass (`make l4-bank-loop`) | `make bank-loop` |
-| Hold-delay cells | at their causes, none on an accumulate loop; aim 1,922 or fewer | 1,018 (525 at macro inputs), none on a loop |  | top 1,615, lane 1,300 each copy, 6,815 in all against an aim of 2,200 or fewer (open), none on a loop (`make l4-hold-cells`) | `make records` |
+| Hold-delay cells | at their causes, none on an accumulate loop; aim 1,922 or fewer | 1,018 (525 at macro inputs), none on a loop |  | top 1,558, lane 1,300 each copy, 6,758 in all against an aim of 2,200 or fewer (open), none on a loop (`make l4-hold-cells`) | `make records` |
 | Rerun cycles x lanes, reference workload | at most 320,000 | 99,859 x 2 = 199,718 | same | 72,218 x 4 = 288,872 (at most 80,000 cycles) | testbench run `workload` |
 | Record-buffer read to accumulator write | at most 22 cycles | 15 (B record), 19 (P record) | same | 15 (B record), 19 (P record) | `make latency` |
-| Clock insertion / skew, macros included | 380 ps / 60 ps at SS; aim 54 ps of skew | 264.5 / 47.0 ps at SS, 164.5 / 36.3 ps at FF | same tree | 373.6 / 70.8 ps at SS, the skew over its limit (open) and both over the aims of 340 / 54 ps (open), 236.0 / 51.5 ps at FF over both levels (`make l4-clock-report`) | `make clock-report` |
-| Clock-path slew, SS and FF, both modes | 75 ps; aim 67 ps | 63.5 ps at SS, 50.0 ps at FF | same tree | 67.4 ps at SS, 59.7 ps at FF over both levels (`make l4-clock-slew`) | `make clock-slew` |
+| Clock insertion / skew, macros included | 380 ps / 60 ps at SS; aim 54 ps of skew | 264.5 / 47.0 ps at SS, 164.5 / 36.3 ps at FF | same tree | 360.7 / 49.8 ps at SS, insertion over its aim of 340 ps (open), 226.8 / 40.5 ps at FF over both levels (`make l4-clock-report`) | `make clock-report` |
+| Clock-path slew, SS and FF, both modes | 75 ps; aim 67 ps | 63.5 ps at SS, 50.0 ps at FF | same tree | 66.7 ps at SS, 58.4 ps at FF over both levels (`make l4-clock-slew`) | `make clock-slew` |
 | Data slew, fanout, capacitance, port budgets | specification's limits | all pass | all pass | all pass at each level | sign-off |
-| SLVT share of cells | at most 32% | 12.1% of 86,467 | same | 14.9% of 155,362 over both levels (`make l4-vt-share`) | `make vt-share` |
+| SLVT share of cells | at most 32% | 12.1% of 86,467 | same | 14.9% of 155,306 over both levels (`make l4-vt-share`) | `make vt-share` |
 | Outline, frozen | 1.6:1, at most 34,140 um2 | 233.712 x 146.070 um (1.600:1), 34,138 um2 | same | 303.264 x 189.540 um (1.600:1), 57,481 um2; lane 67.824 x 68.040 um | sign-off, `make check-floorplan` |
 | Starting utilization | 62% (band 60% to 64%) | 62.3% (68.7% after scan, spares, taps and buffers) | same | 62.0% at each level | `make check-floorplan` |
 | Pin sides and pin map | AXI north, streams east, the rest west | all pins on their planned edge, layer, order and pitch | same | all pins on their planned edge, layer, order and pitch, the AXI pins over the record buffers (`make l4-check-floorplan`) | `make check-floorplan` |
@@ -140,42 +144,41 @@ of the mend, and the test cases are locked.
 
 **Four-lane derivative** (`propagation_lane`, `malaita_rc_l4`): both levels
 are laid out from RTL to GDS at 900 ps and signed off, SIGNOFF PASS
-`propagation_lane` with 28 checks passed and `malaita_rc_l4` with 30 (run
-118). The
+`propagation_lane` with 28 checks passed and `malaita_rc_l4` with 30, and
+their own checks are open only on listed rows (run 122). The
 outlines are frozen at 303.264 x 189.540 um and 67.824 x 68.040 um. The
 top is synthesized and laid out on the lane's corrected timing views, and
 its timing by those views agrees with both levels timed flat at every
 lane port, never optimistic (+0.0 to +17.5 ps at SS, +0.0 to +6.8 ps at
-FF). Laid out again for the mend, the top's clock over both levels is
-70.8 ps wide at SS against the limit of 60 ps, which is open: 389 of the
-top's registers, in bank 8 and the crossbar's ports to banks 7 and 9
-among them, arrive over 60 ps after the earliest.
+FF). Its clock over both levels is 49.8 ps wide at SS, within the limit of
+60 ps and the aim of 54 ps, with 360.7 ps of insertion over the aim of 340
+ps.
 
 **Open items** are listed in [`signoff/pending`](signoff/pending), one row
 each under the own check and item that report it, with its figure, aim,
 cause and run. `make signoff` and `make l4-checks` read it: a listed miss
 is reported as open, and an unlisted miss or a row under which nothing
 failed fails the run, as does a check without its completion lines.
-Release 1.11's run ended with these rows open and nothing unlisted:
+Release 1.12's run ended with these rows open and nothing unlisted:
 
 | Row | Figure | Limit or aim |
 |---|---|---|
-| `l4-clock-report.clock_report` | skew 70.8 ps over both levels at SS (insertion 373.6 ps within its limit) | 60 ps (and 380 ps) |
-| `l4-clock-report.clock_aim` | insertion 373.6 ps, skew 70.8 ps over both levels at SS | 340 and 54 ps |
+| `l4-clock-report.clock_aim` | insertion 360.7 ps over both levels at SS (skew 49.8 ps within its aim) | 340 ps |
 | `l4-flat-timing.grant_split` | grant inputs up to 258.3 ps inside the capturing lane; every top share within 533 ps; every grant path +55.9 ps or more flat at SS | 225 and 533 ps |
-| `l4-hold-cells.hold_cells_aim` | 6,815 hold-delay cells over both levels | 2,200 or fewer |
+| `l4-hold-cells.hold_cells_aim` | 6,758 hold-delay cells over both levels | 2,200 or fewer |
 | `l4-bank-reach.bank_reach_aim` | farthest bank 153.8 um from the crossbar's centre | 140 um |
-| `l4-spares.spare_share_aim` | top's spares 1.54% of its cells (lane 0.93%) | about 1%, judged at 1.2% |
+| `l4-spares.spare_share_aim` | top's spares 1.55% of its cells (lane 0.93%) | about 1%, judged at 1.2% |
 | `l4-route-overflow.top_overflow_aim` | 12 gcells overflowed after global routing's repair | none |
 | `l4-route-overflow.lane_overflow_aim` | 8 gcells overflowed after global routing's repair | none |
 | `route-overflow.overflow_aim` | two-lane block: 9 gcells overflowed after global routing's repair | none |
 | `early/malaita_rc_l4:placement:tapped_rows` | 5.52% of the top's rows over 30 um from a tap in the early run, all of them rows of the closed channels between lanes that hold no cell | at most 2% |
 
 Detailed routing leaves no violation at any level. The causes are in the
-rows and in the run records "Release 1.6", "Release 1.7", "Release 1.10"
-and "Release 1.11". The two-lane block's and the top's rows have the
-figures of runs 115 and 117, on the layouts that run 118 rebuilt byte for
-byte; the lane's keeps that of run 79. The row on the top's early tap rule
+rows and in the run records "Release 1.6", "Release 1.7", "Release 1.10",
+"Release 1.11" and "Release 1.12". The two-lane block's row has the
+figure of run 115 and the top's rows those of run 121, on the layouts
+that run 122 rebuilt byte for byte; the lane's keeps that of run 79. The
+row on the top's early tap rule
 holds an item of the early sign-off that CI runs; the whole run's
 placement check, which judges every cell, passes.
 
@@ -216,8 +219,11 @@ Weaknesses that no check measures against a figure:
   loop.
 - The tree stage's upsizing of clock buffers reads the placement estimate,
   which put every net under 58 ps on a layout whose routed tree reached
-  71.0 ps; the routed ECO's own pass reads extracted slew. Neither raised a
-  buffer on the release layout.
+  71.0 ps; the routed ECO's own pass reads extracted slew. At the
+  derivative's top the ECO raises a buffer only over 64 ps, since a raise
+  routes the buffer's input net again, and on release 1.11's top that net
+  came out 10 ps slower in slew. Neither raised a buffer on the release
+  layouts.
 - The update merge ahead of the crossbar is not built. Measured on the
   workload, it merged under 1% of updates, gained no throughput and lay on
   the crossbar's longest path (Malaita-RC specification, section 8.4).
@@ -246,11 +252,13 @@ Weaknesses that no check measures against a figure:
   fault is W x H is not tested; the reset sweep checks the figure of 2 for
   W < 2. The bench prints its first 20 errors, and the rest of a failing
   sweep shows only in its outcome string.
-- Derivative: the top's clock over both levels at SS is 70.8 ps wide,
-  over the limit of 60 ps (an open row). A trial that hung bank 8's front
-  clock gate one level up its tree (run 119) left the crossbar's port to
-  bank 9 at 372.3 ps and broke hold, so the fix needs the tree's late
-  branch balanced again or the tree built again, which has not been run.
+- Derivative: the routed rounds balance the top's clock into a window of
+  fixed times at SS (310 to 362 ps), set for this layout, and judge each
+  raise by the arrivals that the round reads, in which a resized cell's
+  own nets are estimated, not extracted; in one trial they read 3.6 ps
+  early once routed again. A new top layout needs the window read
+  again against its route stage. The delayed lane feed register
+  `pass_take` is now the top's worst setup path (+39.4 ps at SS).
 - The layout gate takes the detailed routes that the final database
   descends from out of the level's settings (one ECO round, or
   `eco_rounds`) and each stage's last line in `reports/stages.txt`. A
@@ -296,10 +304,10 @@ DEF 00fc538d), with the thread counts of
 early sign-offs start once their level is placed and run in the background
 beside its remaining steps, so that only the lane's gate, floorplan check
 and proof and the top's proof, about 1.5 minutes in all, lengthen the
-derivative's side. A whole CI run on the release commit f763703, on a clean clone with an
-empty home folder and beside the release run, passed 21 of 21 steps in 35
-min 47 s, and one on commit 8a94fad beside two sign-off runs took 52 min
-25 s. Both miss CI's aim of 30 minutes on this shared machine; no run has
+derivative's side. A whole CI run on the release commit e1878fe, on a clean clone
+with an empty home folder and beside the release run, passed 21 of 21
+steps in 38 min 24 s, its three final DEFs byte for byte the release's.
+It misses CI's aim of 30 minutes on this shared machine, and no run has
 been timed alone.
 
 | Check in CI | Two-lane block | Lane | Derivative top |
