@@ -139,8 +139,9 @@ constraints for the `func` and `shift` modes at either grade's period,
 synthesis, the layout with spare cells through a routed ECO stage to GDS,
 the hand-off views, the change-by-metal procedure for a next change and
 the project's own checks are in place. The outline and pin map are
-frozen. The testbench was unlocked in release 1.11 only for the two tests
-of the mend, and the test cases are locked.
+frozen. The testbench, unlocked in release 1.11 only for the two tests
+of the mend, is locked again at that content, and the test cases are
+locked.
 
 **Four-lane derivative** (`propagation_lane`, `malaita_rc_l4`): both levels
 are laid out from RTL to GDS at 900 ps and signed off, SIGNOFF PASS
